@@ -227,8 +227,11 @@ BIST path
 The BIST controller drives each macro's ``A_BIST_*`` pins; the functional
 pins carry no test multiplexer. ``A_BIST_CLK`` comes from a branch of
 ``core_clk`` that a clock gate opens only during BIST. Read data returns
-through the functional capture registers and the pair's path to the east
-strip, where it is compared. For the functional-pin check, the address and
+through the functional capture registers to the pair's sum register. Since a
+March or functional-pin read expects a word of all ones or all zeros, each
+pair reduces that register to two bits beside it (all ones, all zeros), and
+only those ten bits cross to the controller in the east strip, where they
+are compared with the expected background. For the functional-pin check, the address and
 write-data registers in front of each macro take a test value under a select
 from the controller.
 
@@ -496,10 +499,15 @@ The RTL is frozen with this outline. From the freeze on, a change to the
 RTL needs a reason from a report, a review or a failing test, and its
 commit names that reason. The first change after the freeze holds the soft
 resets off in ``test_mode``, because the scan shift simulation lost two
-chains to them. The second routing pass misses setup at the slow corner by
-1.47 ns after the trees, on the BIST select into the pair adders and on the
-estimator's weight lanes and region write data. Whether those paths need an
-RTL change is open.
+chains to them. The second change reduces each pair's sum word for the BIST
+compare inside the pair (all ones, all zeros) in place of sending all 320
+bits to the controller, because the second routing pass's global route
+carried 29 of those bits over the banks from north to south (228 overflowed
+edges, ``5_1_congestion.rpt``). The compare gives the same fail bits. The
+second routing pass misses setup at the slow corner by 1.47 ns after the
+trees, on the BIST select into the pair adders and on the estimator's weight
+lanes and region write data. Whether those paths need an RTL change is
+open.
 
 The bank-pair trial placed and globally routed pair 2 with its real logic at
 channel widths from 66.66 um down to 43.98 um. Every width down to 47.76 um

@@ -154,7 +154,8 @@ module fireworm_core
   logic              ftest_ren;
   logic [8:0]        ftest_addr;
   logic              ftest_wdata;
-  logic [5*64-1:0]   bist_pair_q;
+  logic [4:0]        bist_pair_ones;
+  logic [4:0]        bist_pair_zeros;
   logic [31:0]       bist_cm_q;
   logic [31:0]       bist_res_q;
 
@@ -358,7 +359,8 @@ module fireworm_core
     .ftest_ren    (ftest_ren),
     .ftest_addr   (ftest_addr),
     .ftest_wdata  (ftest_wdata),
-    .bist_pair_q  (bist_pair_q)
+    .bist_pair_ones (bist_pair_ones),
+    .bist_pair_zeros(bist_pair_zeros)
   );
 
   estimator u_estimator (
@@ -499,7 +501,8 @@ module fireworm_core
     .ftest_ren   (ftest_ren),
     .ftest_addr  (ftest_addr),
     .ftest_wdata (ftest_wdata),
-    .bist_pair_q (bist_pair_q),
+    .bist_pair_ones (bist_pair_ones),
+    .bist_pair_zeros(bist_pair_zeros),
     .bist_cm_q   (bist_cm_q),
     .bist_res_q  (bist_res_q)
   );

@@ -28,7 +28,8 @@ module mbist
   output logic [8:0]        ftest_addr,
   output logic              ftest_wdata,
 
-  input  logic [5*64-1:0]   bist_pair_q,
+  input  logic [4:0]        bist_pair_ones,
+  input  logic [4:0]        bist_pair_zeros,
   input  logic [31:0]       bist_cm_q,
   input  logic [31:0]       bist_res_q
 );
@@ -311,7 +312,7 @@ module mbist
     end
 
     for (int bank = 0; bank < TAP_BANKS; bank++) begin
-      mismatch[bank] = (bist_pair_q[64*(bank/2) +: 64] != {64{expect_one[bank]}});
+      mismatch[bank] = expect_one[bank] ? ~bist_pair_ones[bank/2] : ~bist_pair_zeros[bank/2];
     end
     mismatch[CM_MACRO] = (bist_cm_q != {32{expect_one[CM_MACRO]}});
     mismatch[RES_MACRO] = (bist_res_q != {32{expect_one[RES_MACRO]}});

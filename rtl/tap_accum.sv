@@ -54,7 +54,8 @@ module tap_accum
   input  logic                   ftest_ren,
   input  logic [8:0]             ftest_addr,
   input  logic                   ftest_wdata,
-  output logic [5*64-1:0]        bist_pair_q
+  output logic [4:0]             bist_pair_ones,
+  output logic [4:0]             bist_pair_zeros
 );
 
   localparam int STAGES = 4;
@@ -162,6 +163,8 @@ module tap_accum
     .add_taps    (add_taps),
     .add_first   (add_first),
     .pair_sum    (pair_sum[0]),
+    .sum_ones    (bist_pair_ones[0]),
+    .sum_zeros   (bist_pair_zeros[0]),
     .bist_clk    (bist_clk),
     .bist_port_en(bist_port_en),
     .bist_men    (bist_men[1:0]),
@@ -188,6 +191,8 @@ module tap_accum
     .add_taps    (add_taps),
     .add_first   (add_first),
     .pair_sum    (pair_sum[1]),
+    .sum_ones    (bist_pair_ones[1]),
+    .sum_zeros   (bist_pair_zeros[1]),
     .bist_clk    (bist_clk),
     .bist_port_en(bist_port_en),
     .bist_men    (bist_men[3:2]),
@@ -214,6 +219,8 @@ module tap_accum
     .add_taps    (add_taps),
     .add_first   (add_first),
     .pair_sum    (pair_sum[2]),
+    .sum_ones    (bist_pair_ones[2]),
+    .sum_zeros   (bist_pair_zeros[2]),
     .bist_clk    (bist_clk),
     .bist_port_en(bist_port_en),
     .bist_men    (bist_men[5:4]),
@@ -240,6 +247,8 @@ module tap_accum
     .add_taps    (add_taps),
     .add_first   (add_first),
     .pair_sum    (pair_sum[3]),
+    .sum_ones    (bist_pair_ones[3]),
+    .sum_zeros   (bist_pair_zeros[3]),
     .bist_clk    (bist_clk),
     .bist_port_en(bist_port_en),
     .bist_men    (bist_men[7:6]),
@@ -266,6 +275,8 @@ module tap_accum
     .add_taps    (add_taps),
     .add_first   (add_first),
     .pair_sum    (pair_sum[4]),
+    .sum_ones    (bist_pair_ones[4]),
+    .sum_zeros   (bist_pair_zeros[4]),
     .bist_clk    (bist_clk),
     .bist_port_en(bist_port_en),
     .bist_men    (bist_men[9:8]),
@@ -288,12 +299,6 @@ module tap_accum
     t_sum = '0;
     for (int pair = 0; pair < 5; pair++) begin
       t_sum = t_sum | (pair_sum[pair] & {64{stage_q[STAGES].pair[pair]}});
-    end
-  end
-
-  always_comb begin
-    for (int pair = 0; pair < 5; pair++) begin
-      bist_pair_q[64*pair +: 64] = pair_sum[pair];
     end
   end
 

@@ -11,6 +11,8 @@ module tap_pair (
   input  logic [15:0] add_taps,
   input  logic        add_first,
   output logic [63:0] pair_sum,
+  output logic        sum_ones,
+  output logic        sum_zeros,
 
   input  logic        bist_clk,
   input  logic        bist_port_en,
@@ -125,6 +127,13 @@ module tap_pair (
   end
 
   assign pair_sum = sum_q;
+
+  // Reduce the registered word for the BIST compare here, beside its
+  // register. A March or functional-pin read expects a word of all ones or
+  // all zeros, so these two bits say all that the compare needs, and the
+  // 64-bit word no longer crosses the core to the BIST controller.
+  assign sum_ones = &sum_q;
+  assign sum_zeros = ~|sum_q;
 
   sram_512x64 u_bank_even (
     .clk      (clk),
