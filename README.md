@@ -58,7 +58,7 @@ the routing is clean.
 | scan shift through every chain | every chain exact | all 8 chains | `make scan-sim` (`runs/gate_sims.rst`) | 74642cc |
 | no unknown control output after reset | none | none | `make reset-x` (`runs/reset_x.rst`) | 75846b3 |
 | flat timing, every mode and corner | met | setup -7.68 ns inside the core; hold -3.29 ns (func), -5.01 ns on the ring inputs in shift | `make flat-timing` | 74642cc |
-| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing, antenna, drc, lvs, slack, clocks, electrical and sdc are open; crossings failed only on its stale pending row (removed since) and record on the run figures of 8ffa624 in `runs/signoff.csv`, to be rewritten by the next run with `--record` | `signoff run signoff/fireworm_core.toml` | 74642cc |
+| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; routing, antenna, drc, lvs, slack, clocks, electrical and sdc are open, each on its pending row; the run's figures are in `runs/signoff.csv` (`--record`) | `signoff run signoff/fireworm_core.toml --record` on the second-pass layout | e488389 |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (routing, antenna, grid, IR drop 0.27%, power 99.59 mW, bench, coverage, mutants, goals among them); drc (12,084 markers), lvs, slack, clocks, electrical, constrained and levels are open | `signoff run signoff/fireworm_chip.toml` | 74642cc |
 
 The CI run (`.ci/run` on a clean clone with an empty HOME) passed in 11 min 4 s at b63dde4.
