@@ -28,7 +28,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
 endef
 
-FLOW_SCRIPTS = flow/scripts/load.tcl
+FLOW_SCRIPTS = flow/scripts/load.tcl flow/scripts/areas.tcl
 SDC_FILES = $(wildcard constraints/fireworm_core/*.sdc)
 
 .PHONY: all synth floorplan scan pdn place_global place check-floorplan check-floorplan-bad FORCE

@@ -48,7 +48,16 @@ export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
 
 # Floorplan
 export CORE_UTILIZATION = 52
-export WEST_STRIP_WIDTH = 44
+# The west strip carries the link data from its pins to the code generator
+# and down again to every channel's west mouth, and it holds the phase unit.
+# The bank column leaves the two strips about 250 um between them, and all
+# north-to-south wiring runs there. At 44 um (east strip 202 um) the second
+# pass's global route overflowed 316 vertical edges in the west strip and
+# spilled 592 edges of west-only nets over the banks. At 80 um with all
+# east units in the east strip (166 um) the east strip overflowed and spilled
+# 6,055 edges over the banks. At 100 um with the phase unit moved west, the
+# route overflowed 525 edges in all (runs/core_third_pass.rst).
+export WEST_STRIP_WIDTH = 100
 export BANK_CHANNEL = 62.5
 # Back to back, the banks' wells break the kit's NW.b and NW.b1 rules at
 # 0.48 um apart, and pass at 1.92 um

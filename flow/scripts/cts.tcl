@@ -3,6 +3,7 @@
 source [file join $::env(PROJECT_ROOT) flow scripts load.tcl]
 open_stage 4_1_scan
 read_constraints
+areas_init
 
 # Lift the placement fences
 # The trees put about 13,000 um2 of buffers into some channels, which took
@@ -29,14 +30,14 @@ set dbu [$block getDbUnitsPerMicron]
 # Tree settings
 # Liberty allows a fanout of 8 on every net, clocks included, and a branch
 # longer than the buffer distance gets repeaters. A pad buffer adds about
-# 0.09 ns at the slow corner in front of a tree buffer, a repeater on a
-# branch about 0.18 ns.
+# 0.13 ns at the slow corner once a chain of them is legalized (0.11 to
+# 0.21 ns on one chain of 16), a repeater on a branch about 0.18 ns.
 set fanout 8
 set buffer_distance 200
 set leaf_master [$db findMaster sg13g2_buf_8]
 set trunk_master [$db findMaster sg13g2_buf_16]
 set pad_master [$db findMaster sg13g2_buf_2]
-set pad_unit 0.09
+set pad_unit 0.13
 set repeater_delay 0.18
 set gate_span 250
 set sram_lead 0.8
@@ -84,16 +85,19 @@ proc output_net {inst} {
 }
 
 # Connect a load to a driver, with repeaters on a long branch
+# The branch follows the path that a wire between the two areas must take,
+# out of a channel through its mouth and along a strip, and its repeaters
+# stand on that path.
 proc connect_branch {driver load name} {
   lassign [pin_location [$driver findITerm X]] x0 y0
   lassign [pin_location $load] x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set length [path_length [area_path $x0 $y0 $x1 $y1]]
   set steps [expr {int(ceil($length / $::buffer_distance)) - 1}]
   set net [output_net $driver]
-  for {set step 1} {$step <= $steps} {incr step} {
-    set share [expr {$step / double($steps + 1)}]
-    set repeater [make_buffer $::trunk_master "${name}_r$step" \
-      [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+  set step 0
+  foreach place [repeater_places $x0 $y0 $x1 $y1 $steps] {
+    incr step
+    set repeater [make_buffer $::trunk_master "${name}_r$step" {*}$place]
     [$repeater findITerm A] connect $net
     set net [output_net $repeater]
   }
@@ -188,11 +192,63 @@ proc make_tree {node} {
   return $buffer
 }
 
+# Split items {x y ...} by the area they stand in
+proc split_by_area {items} {
+  set by_area [dict create]
+  foreach item $items {
+    dict lappend by_area [area_of {*}[off_bank {*}[lrange $item 0 1]]] $item
+  }
+  return $by_area
+}
+
+# Grow a tree over sinks, one subtree for each area
+# A subtree keeps to its area, and the top reaches a channel's subtree
+# through a buffer at the channel's mouth, so no branch crosses a bank. The
+# top stands in the strip that holds most sinks, beside the others' mean
+# height. Subtrees of different sizes differ in depth, and the padding
+# below evens out their arrivals.
 proc grow_tree {sinks name} {
-  set ::branch_lengths [dict create]
-  set plan [plan_tree $sinks $name 0]
-  set top [make_tree $plan]
-  return [list [lindex $plan 0] [lindex $plan 1] $top]
+  set by_area [split_by_area $sinks]
+  if {[dict size $by_area] == 1} {
+    set ::branch_lengths [dict create]
+    set plan [plan_tree $sinks $name 0]
+    set top [make_tree $plan]
+    return [list [lindex $plan 0] [lindex $plan 1] $top]
+  }
+  set west 0
+  set east 0
+  dict for {area members} $by_area {
+    if {$area eq "W"} {
+      incr west [llength $members]
+    } else {
+      incr east [llength $members]
+    }
+  }
+  set mouth [expr {$west > $east ? $::areas_mouth_west : $::areas_mouth_east}]
+  set entries {}
+  set index 0
+  dict for {area members} $by_area {
+    set ::branch_lengths [dict create]
+    set plan [plan_tree $members ${name}_a$index 1]
+    set top [make_tree $plan]
+    if {[string match C* $area]} {
+      set entry [make_buffer $::trunk_master ${name}_a${index}_mouth $mouth [channel_middle $area]]
+      connect_branch $entry [$top findITerm A] [$entry getName]
+      set top $entry
+    }
+    lappend entries [list {*}[pin_location [$top findITerm A]] $top]
+    incr index
+  }
+  set ys {}
+  foreach entry $entries {
+    lappend ys [lindex $entry 1]
+  }
+  set y [expr {[tcl::mathop::+ 0.0 {*}$ys] / [llength $ys]}]
+  set top [make_buffer $::trunk_master $name $mouth $y]
+  foreach entry $entries {
+    connect_branch $top [[lindex $entry 2] findITerm A] [[lindex $entry 2] getName]_b
+  }
+  return [list $mouth $y $top]
 }
 
 # Grow a branch to macro clock pins with one leaf per channel
@@ -223,7 +279,7 @@ proc grow_channels {pins name} {
     incr index
   }
   lassign [centroid $leaves] x y
-  set top [make_buffer $::trunk_master $name $x $y]
+  set top [make_buffer $::trunk_master $name $::areas_mouth_east $y]
   foreach leaf $leaves {
     connect_branch $top [[lindex $leaf 2] findITerm A] [[lindex $leaf 2] getName]_b
   }
@@ -304,7 +360,10 @@ foreach inst $gates {
     incr gate_count
     continue
   }
-  set groups [split_by_span [dict get $loads sinks] $gate_span]
+  set groups {}
+  dict for {area members} [split_by_area [dict get $loads sinks]] {
+    lappend groups {*}[split_by_span $members $gate_span]
+  }
   set copy $inst
   foreach group $groups {
     if {$copy eq ""} {
@@ -492,7 +551,9 @@ proc macro_pins {inst} {
 # load's branch. The load's own delay to its sinks is added, and so is that
 # of the buffers on its branch. The tree buffer that brings the load closest
 # to the target without passing it wins, and a shorter branch wins a near
-# tie. No tree buffer takes more than two such branches.
+# tie. No tree buffer takes more than two such branches, and no leaf takes
+# any, since the padding that evens out a node's sinks would then leave the
+# leaf's own registers early.
 proc hang {iterm candidates delay target} {
   unhang $iterm
   lassign [pin_location $iterm] x y
@@ -501,16 +562,24 @@ proc hang {iterm candidates delay target} {
   foreach buffer $candidates {
     set loads [lsearch -all -inline -not -exact [[output_net $buffer] getITerms] [$buffer findITerm X]]
     set branches 0
+    set drives_sinks 0
     foreach load $loads {
-      if {[string match clkbuf_hang_* [[$load getInst] getName]]} {
+      set load_inst [$load getInst]
+      if {[string match clkbuf_hang_* [$load_inst getName]]} {
         incr branches
+      } elseif {[[$load_inst getMaster] isSequential] && ![is_tree_node $load_inst]} {
+        set drives_sinks 1
       }
     }
-    if {[llength $loads] >= $::fanout || $branches >= 2} {
+    if {[llength $loads] >= $::fanout || $branches >= 2 || $drives_sinks} {
       continue
     }
     lassign [pin_location [$buffer findITerm X]] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    set buffer_area [area_of {*}[off_bank $bx $by]]
+    if {[string match C* $buffer_area] && $buffer_area ne [area_of {*}[off_bank $x $y]]} {
+      continue
+    }
+    set distance [path_length [area_path $bx $by $x $y]]
     set stages [expr {max(0, int(ceil($distance / $::buffer_distance)) - 1) + 1}]
     set miss [expr {$target - [arrival [$buffer findITerm X]] - $stages * $::repeater_delay - $delay}]
     set score [expr {($miss >= -0.03 ? $miss : 10.0 - $miss) + $distance * 0.0002}]

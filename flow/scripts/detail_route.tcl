@@ -10,14 +10,38 @@ file mkdir $reports
 
 # Route on Metal2 to Metal5
 # The guides hold no TopMetal1, and the router is kept off it too. The
-# router stops after 10 passes, whatever markers are left, because each
-# pass took over 5 minutes with 51,000 markers in the first routed layout.
+# router stops after 30 passes, whatever markers are left.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 10 -verbose 1
+set route_args [list -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 30 -verbose 1]
+detailed_route {*}$route_args
 puts "\[stage\] detailed route done"
 
-# Count the antenna faults left after the repair at global route
+# Repair the antennas on the routed nets by diodes, up to three rounds
+# Each round takes out the gap fill of the global route stage (decap and
+# filler cells named FILLER_, never the fixed decap grid), puts a diode at
+# the gates of each net still over the ratio, fills the gaps again and
+# routes the touched nets again.
+proc remove_gap_fill {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+set violations [check_antennas]
+set round 0
+while {$violations > 0 && $round < 3} {
+  incr round
+  remove_gap_fill
+  repair_antennas -ratio_margin 10
+  filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  detailed_route {*}$route_args
+  set violations [check_antennas]
+  puts "\[stage\] antenna round $round: $violations nets break the antenna rule"
+}
 set violations [check_antennas -report_file $reports/5_2_antenna.rpt]
 puts "\[stage\] $violations nets break the antenna rule"
 

@@ -1,5 +1,7 @@
 # Libraries and corners
 
+source [file join $::env(PROJECT_ROOT) flow scripts areas.tcl]
+
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
   foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -148,15 +150,108 @@ proc move_into {inst box members} {
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
 }
 
+# The pair whose cells take every load of a cell, or nothing
+# A channel holds only what its pair reads or writes: a cell whose loads
+# lie elsewhere would send its wire over a bank from there.
+proc served_pair {inst} {
+  set pair ""
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} {
+        continue
+      }
+      set load [$other getInst]
+      set group [$load getGroup]
+      if {$group ne "NULL" && [regexp {^pair(\d)$} [$group getName] -> load_pair]} {
+      } elseif {[regexp {^u_tap_accum\.u_pair(\d)\.} [$load getName] -> load_pair] && [[$load getMaster] isBlock]} {
+      } else {
+        return ""
+      }
+      if {$pair ne "" && $load_pair ne $pair} {
+        return ""
+      }
+      set pair $load_pair
+      incr loads
+    }
+  }
+  return [expr {$loads > 0 ? $pair : ""}]
+}
+
+# The mean place of a cell's loads, or of its own place without any
+proc loads_place {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {$other ne $iterm} {
+        set box [[$other getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  return [list [expr {[tcl::mathop::+ 0.0 {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ 0.0 {*}$ys] / [llength $ys]}]]
+}
+
+# Move a cell that serves no channel out of the column
+# It goes to the strip on its loads' side at its own height: into the west
+# strip's fence, or to the east strip's open rows past any fence there.
+proc move_to_strip {inst areas} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [loads_place $inst] load_x
+  set middle [expr {($::areas_column_west + $::areas_column_east) / 2.0 * $dbu}]
+  if {$load_x < $middle} {
+    set west [$block findGroup west]
+    foreach area $areas {
+      lassign $area group x0 y0 x1 y1
+      if {$group eq $west} {
+        $west addInst $inst
+        $inst setLocation [expr {$x1 - [$box getDX] - round(2 * $dbu)}] [expr {$y - [$box getDY] / 2}]
+        return west
+      }
+    }
+  }
+  set x [expr {round($::areas_mouth_east * $dbu)}]
+  foreach area $areas {
+    lassign $area group x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set x [expr {$x1 + round(2 * $dbu)}]
+    }
+  }
+  $inst setLocation $x [expr {$y - [$box getDY] / 2}]
+  return east
+}
+
 # Add new cells to the groups of the fenced areas they stand in
 # Cells made by repair, the clock tree and scan belong to no group, so the
 # legalizer would move them out of every fence. A cell whose centre lies
 # inside a fence joins its group and is moved wholly inside, since the
 # legalizer stopped on a buffer that stood across the fence's edge
-# (DPL-0017). A cell left over a macro by a buffer tree joins the nearest
-# fenced area among those of its nets, which may take several passes along
-# a buffer chain, and failing that the nearest fenced area of all, since the
-# legalizer can't carry it to the open rows of the east strip.
+# (DPL-0017). A channel's fence takes only a cell whose loads all belong to
+# its pair, and any other cell in a channel or over a bank goes to the strip
+# on its loads' side, since repair had laid buffers of nets between the
+# strips in the channels, and their wires then crossed the banks. A cell
+# left over a macro by a buffer tree otherwise joins the nearest fenced area
+# among those of its nets, which may take several passes along a buffer
+# chain.
 proc join_groups {} {
   set block [ord::get_db_block]
   set areas {}
@@ -168,6 +263,7 @@ proc join_groups {} {
   if {[llength $areas] == 0} {
     return
   }
+  areas_init
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -175,6 +271,7 @@ proc join_groups {} {
     }
   }
   set inside 0
+  set moved 0
   set stray {}
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
@@ -192,6 +289,11 @@ proc join_groups {} {
         break
       }
     }
+    if {$home ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [regexp {^pair(\d)$} [$home getName] -> pair] && [served_pair $inst] ne $pair} {
+      move_to_strip $inst $areas
+      incr moved
+      continue
+    }
     if {$home ne "NULL"} {
       $home addInst $inst
       move_into $inst $home_box {}
@@ -206,13 +308,13 @@ proc join_groups {} {
     }
   }
   set over_macro 0
-  set far 0
   set settled 1
   while {[llength $stray] > 0} {
     set still_open {}
     set found {}
     foreach entry $stray {
       lassign $entry inst x y
+      set pair [served_pair $inst]
       set neighbours {}
       set members {}
       foreach iterm [$inst getITerms] {
@@ -220,6 +322,9 @@ proc join_groups {} {
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
           foreach other [$net getITerms] {
             set group [[$other getInst] getGroup]
+            if {$group ne "NULL" && [regexp {^pair(\d)$} [$group getName] -> group_pair] && $group_pair ne $pair} {
+              continue
+            }
             lappend neighbours $group
             if {$group ne "NULL"} {
               dict lappend members $group [$other getInst]
@@ -229,16 +334,9 @@ proc join_groups {} {
       }
       set best NULL
       set best_distance ""
-      set nearest NULL
-      set nearest_distance ""
       foreach area $areas {
         lassign $area group x0 y0 x1 y1
         set distance [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
-        if {$nearest_distance eq "" || $distance < $nearest_distance} {
-          set nearest $group
-          set nearest_distance $distance
-          set nearest_box [list $x0 $y0 $x1 $y1]
-        }
         if {$group in $neighbours && ($best_distance eq "" || $distance < $best_distance)} {
           set best $group
           set best_distance $distance
@@ -249,9 +347,8 @@ proc join_groups {} {
         lappend found $inst $best
         move_into $inst $best_box [dict get $members $best]
       } elseif {!$settled} {
-        lappend found $inst $nearest
-        move_into $inst $nearest_box {}
-        incr far
+        move_to_strip $inst $areas
+        incr moved
       } else {
         lappend still_open $entry
       }
@@ -263,5 +360,5 @@ proc join_groups {} {
     set settled [expr {[llength $found] > 0}]
     set stray $still_open
   }
-  puts "\[stage\] $inside new cells joined the fence they stand in, $over_macro over a macro joined a fence ($far with none on their nets)"
+  puts "\[stage\] $inside new cells joined the fence they stand in, $over_macro over a macro joined a fence, $moved that serve no channel moved to a strip"
 }

@@ -6,11 +6,15 @@ set dbu [$block getDbUnitsPerMicron]
 # Name the area of each cell that keeps its module in its name
 # Synthesis is flat, so only registers, clock gates and the tie cells
 # named after their loads carry a module.
+# The phase unit stands in the west strip: its pipeline's wires are local,
+# and in the east strip they took the north-to-south tracks that the
+# estimator and the pair sums need there.
 set name_areas {
   {^u_(link_rx|code_gen|demod)\.}                                                 west
   {^u_tap_accum\.u_pair(\d)\.}                                                    pair
   {^u_tap_accum\.}                                                                west
-  {^u_(estimator|phase_amp|out_framer|cfg_ring|mbist)\.}                          east
+  {^u_phase_amp\.}                                                                west
+  {^u_(estimator|out_framer|cfg_ring|mbist)\.}                                    east
   {^(u_[a-z]+_clock_mux|u_[a-z]+_reset_sync\.|flush\$)}                           east
 }
 set area_of [dict create]
