@@ -68,6 +68,7 @@ load_ff = 100
 name = "rst_n"
 modes = ["func", "bist"]
 input_ns = [-0.11, 4.11]
+against = "pin"
 driver = "sg13g2_buf_8"
 load_ff = 100
 

@@ -60,3 +60,13 @@ set_output_delay -clock ring_clk -min 0.0 [get_ports ring_dout]
 # Reset against the core clock
 set_input_delay -clock core_clk -max 3.4 [get_ports rst_n]
 set_input_delay -clock core_clk -min 0.0 [get_ports rst_n]
+
+# Reset assertion into the core's link and ring domains
+# Inside the core, rst_n also reaches the reset synchronizers of the link
+# and ring domains, a crossing that the core's constraints bound by the
+# shortest source period, 8.51 ns, with clock latency left out and no hold
+# check, since the synchronizer takes the changing value. The core's timing
+# model gives those checks as arcs from its rst_n pin to its link_clk and
+# ring_clk pins, so the chip bounds them the same way.
+set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks {link_clk ring_clk}]
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks {link_clk ring_clk}]

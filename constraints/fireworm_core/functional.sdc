@@ -43,16 +43,20 @@ set_load 0.1 [all_outputs]
 #   sg13g2_IOPadIn        rise 0.125 ns, fall 0.693 ns (sg13g2_buf_8 driver)
 #   sg13g2_IOPadOut16mA   rise 3.488 ns, fall 3.262 ns (5 pF board load)
 #   sg13g2_IOPadOut4mA    rise 5.394 ns (5 pF board load)
-# The budgets count from the mean clock arrival at the core's registers, so
-# the core's own tree is left to the chip level.
+# Except for the link input bus and rst_n, the budgets count from the mean
+# clock arrival at the core's registers, so the core's own tree is left to
+# the chip level.
 
 # Link input bus
 #   latest   4.5 + 1.05 * 0.693 - 0.95 * 0.125 + 0.1 = 5.21 ns
 #   earliest 1.0 + 0.95 * 0.125 - 1.05 * 0.125 - 0.1 = 0.89 ns
+# The link is source-synchronous: link_clk enters beside its data, so the
+# bus is timed against the edge at the core's link_clk pin, and the core's
+# own link_clk tree counts against it. Hold repair then delays each input by
+# about the tree's insertion delay.
 set link_inputs [get_ports {link_valid link_frame link_data[*]}]
-set link_reference [at_mean_arrival link_clk]
-set_input_delay {*}$link_reference -max 5.21 $link_inputs
-set_input_delay {*}$link_reference -min 0.89 $link_inputs
+set_input_delay -clock link_clk -max 5.21 $link_inputs
+set_input_delay -clock link_clk -min 0.89 $link_inputs
 
 # Output bus against the forwarded clock
 # At the chip pins the bus changes between 0 and 4.0 ns after out_clk rises,
@@ -84,9 +88,11 @@ set_output_delay {*}$ring_reference -min 0.0 [get_ports ring_dout]
 # Reset against the core clock
 #   latest   3.4 + 1.05 * 0.693 - 0.95 * 0.125 + 0.1 = 4.11 ns
 #   earliest 0.0 + 0.95 * 0.125 - 1.05 * 0.125 - 0.1 = -0.11 ns
-set core_reference [at_mean_arrival core_clk]
-set_input_delay {*}$core_reference -max 4.11 [get_ports rst_n]
-set_input_delay {*}$core_reference -min -0.11 [get_ports rst_n]
+# The chip's pins give rst_n against core_clk's edge there, so it is timed
+# against the core's core_clk pin, and hold repair delays it by about the
+# core's insertion delay, as it does the link input bus.
+set_input_delay -clock core_clk -max 4.11 [get_ports rst_n]
+set_input_delay -clock core_clk -min -0.11 [get_ports rst_n]
 
 # Crossings
 # Every crossing between the three source clocks ends on the first stage of
