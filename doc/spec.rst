@@ -377,25 +377,32 @@ register and their pipeline. Pairs stand back to back, 1.92 um apart, since
 closer than 1.8 um the macros' wells break the kit's NW.b and NW.b1 rules. The
 two region memories stand on top of the stack, flush with its west side,
 facing each other across the region logic's channel, so that the rows east
-of them join the east strip. West of the column, a strip of 44 um holds the
-link capture registers beside their pins, the input FIFO, the code generator
-and the demodulator, and feeds the counts into the five channel mouths. East
-of the column, a strip of about 194 um holds the estimator's per-pixel part,
-the phase unit, the region statistics, the ring logic, the BIST controller
-and the clock muxes, with the output framer along the east edge. Pins face
-their pads: the link bus on the west edge, the output bus on the east edge,
-the ring and ``test_mode`` on the north edge over the east strip, and
-``core_clk`` and ``rst_n`` on the south edge under the east strip. Only the
-power grid and Metal5 signal wires cross the banks, and the global router is
-given no Metal4 over them.
+of them join the east strip. West of the column, a strip of 100 um holds the
+link capture registers beside their pins, the input FIFO, the code generator,
+the demodulator and the phase unit, and feeds the counts into the five
+channel mouths. East of the column, a strip of about 146 um holds the
+estimator's per-pixel part, the region statistics, the ring logic, the BIST
+controller and the clock muxes, with the output framer along the east edge.
+The column leaves the two strips about 250 um between them for all wiring
+from north to south, and the phase unit went west because in the east strip
+its pipeline took the tracks that the estimator and the pair sums need.
+Pins face their pads: the link bus on the west edge, the output bus on the
+east edge, the ring and ``test_mode`` on the north edge over the east strip,
+and ``core_clk`` and ``rst_n`` on the south edge under the east strip. Only
+the power grid and Metal5 signal wires cross the banks, and the global router
+is given no Metal4 over them. No wire may cross a bank from north to south:
+the clock trees grow one subtree for each area (each strip, the north and
+each channel), enter a channel's subtree through a buffer at its mouth and
+put their repeaters on paths through the strips, and a repair buffer joins a
+channel only if all its loads belong to that pair.
 
 The core is 1051.68 x 2551.50 um. The pair pitch is 449.82 um, and the
 channels are 65.22 um wide (62.92 um at the region memories). The west strip
 and each channel are exclusive placement fences, so that no other unit's
 logic fills them. The east logic that reads the pairs' registers (the pair
-sum multiplexer and the BIST compare) has a fence of its own, a strip 34 um
-wide along the banks' east side from the first channel to the last. The rest
-of the east strip has no fence. A signal net that reaches several channels is
+sum multiplexer and the reduction of each pair's word for the BIST compare)
+has a fence of its own, a strip 34 um wide along the banks' east side from
+the first channel to the last. The rest of the east strip has no fence. A signal net that reaches several channels is
 buffered at each channel's mouth, so that its tree never runs north to south
 through a channel. One sg13g2_decap_8 is fixed every 72 um of each row before
 placement, so that rows which the logic fills keep their decap.
