@@ -18,33 +18,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set route_args [list -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 16 -verbose 1]
 detailed_route {*}$route_args
 puts "\[stage\] detailed route done"
-write_db [file join $::env(BUILD_DIR) 5_2_routed_before_diodes.odb]
 
-# Repair the antennas on the routed nets by diodes, in one round
-# Each round takes out the gap fill of the global route stage (decap and
-# filler cells named FILLER_, never the fixed decap grid), puts a diode at
-# the gates of each net still over the ratio, fills the gaps again and
-# routes the touched nets again.
-proc remove_gap_fill {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-}
-set violations [check_antennas]
-set round 0
-while {$violations > 0 && $round < 1} {
-  incr round
-  remove_gap_fill
-  repair_antennas -ratio_margin 10
-  filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement -verbose
-  detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 4 -verbose 1
-  set violations [check_antennas]
-  puts "\[stage\] antenna round $round: $violations nets break the antenna rule"
-}
+# Count the antenna faults left after the jumpers at global route
+# Diodes wait for a route with fewer markers. On the third pass's route
+# (857 markers, 206 nets over the ratio) one round of 453 diodes, with the
+# gap fill taken out and put back, took the route to 20,344 markers, and
+# four passes brought it back only to 3,546.
 set violations [check_antennas -report_file $reports/5_2_antenna.rpt]
 puts "\[stage\] $violations nets break the antenna rule"
 
