@@ -9,25 +9,28 @@ log amplitude for every pixel. It is built in IHP SG13G2 at a core clock of
 117.5 MHz, with about 31,000 standard cells and 12 SRAM macros, as a
 hardened core (`fireworm_core`) inside a ring of 67 pads (`fireworm_chip`).
 
-| `fireworm_core`, second routed pass | `fireworm_chip` |
+| `fireworm_core`, third routed pass | `fireworm_chip`, around the second core pass |
 |---|---|
 | ![Routed fireworm_core](runs/fireworm_core_layout.png) | ![fireworm_chip](runs/fireworm_chip_layout.png) |
 
 The design is not signed off. The RTL is frozen, and the outline that the
 52% rule gives is fixed: core 1,051.68 x 2,551.50 um (51.96%), set once more
 after the freeze when the banks had to stand 1.92 um apart for the kit's
-well rules. Both levels have a GDS from a second, still congested routing
-pass, and the sign-off command has run on both in every mode. The core
-misses routing (9,261 router markers, nearly all where wires cross the SRAM
-banks from north to south), DRC and LVS from the same unfinished route,
-antennas, timing, clock skew and slew, and the chip inherits those misses.
-Every miss stands in `signoff/pending` with its figure.
+well rules. Both levels have a GDS, and the sign-off command has run on both
+in every mode on the second routing pass. The third pass of the core keeps
+every wire off the banks from north to south (area-aware clock trees and
+repair, a 100 um west strip holding the phase unit, the BIST compare reduced
+inside each pair): its global route overflows 525 edges against 4,249, and
+its detailed route leaves 892 markers against 9,261. The core still misses
+routing, DRC (40) and LVS (1 short) from those markers, antennas, timing,
+clock skew and slew; the chip was not rebuilt around the third pass. Every
+miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 Figures come from the run and commit named in each row. Timing before
 routing uses placement-estimated wires, and every figure of the routed core
-rests on a layout that still has 9,261 router markers, so it will move once
+rests on a layout that still has 892 router markers, so it will move once
 the routing is clean.
 
 | Target | Goal | Measured | Run | Commit |
@@ -40,25 +43,25 @@ the routing is clean.
 | mutants | 85% of 30, 70% of 20 in control | 86.7%, 95.0% in control | `signoff run` (core) | 74642cc |
 | equivalence, final netlist to synthesis and RTL | proved | pass | `signoff run` (core): equiv, rtl | 74642cc |
 | clock-domain crossings | every crossing listed and structured | pass | `signoff run` (core): crossings | 74642cc |
-| standard cells | about 31,000 | 31,154 at 16 CORDIC iterations | `signoff run` (core): size (`runs/size.rst`) | 74642cc |
-| utilization of the free core area | 52% | 51.92% at the scan stage | `make check-utilization` | 74642cc |
+| standard cells | about 31,000 | 31,003 at 16 CORDIC iterations (30,991 as sign-off counts them) | `make synth`, `signoff run` (core): size | 007924e |
+| utilization of the free core area | 52% | 51.90% at the scan stage | `make check-utilization` | 007924e |
 | outline | fixed | core 1,051.68 x 2,551.50 um (partition 1,071.84 x 2,574.18 um, 2,759,109 um2), chip die 2,310 x 3,465 um (8,004,150 um2) | floorplan, `runs/core_second_pass.rst` | a50ed50 |
-| global route of the core | no overflow | 4,249, 3,388 of it on vertical edges over the banks | `make global_route` (`runs/core_second_pass.rst`) | 74642cc |
-| detailed route of the core | no marker | 9,261 after ten passes, 8,757 of the router's 8,880 over the banks | `signoff run` (core): routing | 74642cc |
-| antennas of the core | none | 215 nets; jumpers only, diodes wait for a clean route | `signoff run` (core) | 74642cc |
-| DRC and LVS of the core | clean | DRC 820 spacing faults of the unfinished route, no NW.b1; LVS 6 shorts | `signoff run` (core) | 74642cc |
-| setup, slow corner | met | -1.465 ns after the trees, -9.203 ns routed | `make cts_repair`, `signoff run` (core) | 74642cc |
-| hold, every corner | met | -3.592 ns routed, at the banks' BIST inputs | `signoff run` (core) | 74642cc |
-| SRAM clock lead | 0.6 to 1.0 ns | inside at 2 of 12 macros routed | `make check-clock-tree` | 74642cc |
-| decap | 4% in every 100 um window | 33 of 607 windows under 4%, lowest 3.49% | `make check-decap-spares` | 74642cc |
-| spare groups | 2% of cell area, every cell within 150 um | 2.58%, every cell within 113.5 um | `make check-decap-spares` | 74642cc |
-| power of the core | from the workload | 75.63 mW | `signoff run` (core): power | 74642cc |
-| IR drop | 1.0% in the core, 0.6% at the chip | core 0.31%, fed where the chip's TopMetal2 straps cross its TopMetal1; chip 0.27% from the real pads | `signoff run` at each level: ir | 74642cc |
+| global route of the core | no overflow | 525 (458 on vertical edges over pair 3's upper bank and the region memories); 4,249 in the second pass | `make global_route` (`runs/core_third_pass.rst`) | 007924e |
+| detailed route of the core | no marker | 892 after 17 passes (826 Metal4 and Metal5 shorts to the grid); 9,261 in the second pass | `signoff run` (core): routing | 007924e |
+| antennas of the core | none | 206 nets; jumpers only, a round of diodes broke the route (`runs/core_third_pass.rst`) | `signoff run` (core) | 007924e |
+| DRC and LVS of the core | clean | DRC 40 spacing faults of the unfinished route; LVS 1 short | `signoff run` (core) | 007924e |
+| setup, slow corner | met | -1.418 ns after the trees, -2.001 ns on the routed estimate, -4.719 ns routed | `make cts_repair`, `make global_route`, `signoff run` (core) | 007924e |
+| hold, every corner | met | -1.519 ns routed, at the region memories' BIST address | `signoff run` (core) | 007924e |
+| SRAM clock lead | 0.6 to 1.0 ns | inside at the 10 tap banks; the region memories 0.569 to 0.850 ns | `make check-clock-tree` | 007924e |
+| decap | 4% in every 100 um window | 44 of 640 windows under 4%, 0% in windows that hold 30 um2 of cells beside the banks | `make check-decap-spares` | 007924e |
+| spare groups | 2% of cell area, every cell within 150 um | 2.67%; 6,009 of 37,627 logic cells, in the channels, farther than 150 um | `make check-decap-spares` | 007924e |
+| power of the core | from the workload | 63.99 mW | `signoff run` (core): power | 007924e |
+| IR drop | 1.0% in the core, 0.6% at the chip | core 0.17% (2.02 mV) on the third pass, fed where the chip's TopMetal2 straps cross its TopMetal1; chip 0.27% from the real pads | `signoff run` at each level: ir | 74642cc |
 | memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass after 14,195 core cycles | `make bist-netlist` (`runs/gate_sims.rst`) | 74642cc |
 | scan shift through every chain | every chain exact | all 8 chains | `make scan-sim` (`runs/gate_sims.rst`) | 74642cc |
 | no unknown control output after reset | none | none | `make reset-x` (`runs/reset_x.rst`) | 75846b3 |
 | flat timing, every mode and corner | met | setup -7.68 ns inside the core; hold -3.29 ns (func), -5.01 ns on the ring inputs in shift | `make flat-timing` | 74642cc |
-| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; routing, antenna, drc, lvs, slack, clocks, electrical and sdc are open, each on its pending row; the run's figures are in `runs/signoff.csv` (`--record`) | `signoff run signoff/fireworm_core.toml --record` on the second-pass layout | e488389 |
+| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, antenna, drc, lvs, slack, clocks and electrical are open on their pending rows; sdc now passes and failed only on its stale pending row (removed since); figures in `runs/signoff.csv` (`--record`) | `signoff run signoff/fireworm_core.toml --record` on the third-pass layout | 007924e |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (routing, antenna, grid, IR drop 0.27%, power 99.59 mW, bench, coverage, mutants, goals among them); drc (12,084 markers), lvs, slack, clocks, electrical, constrained and levels are open | `signoff run signoff/fireworm_chip.toml` | 74642cc |
 
 The CI run (`.ci/run` on a clean clone with an empty HOME) passed in 11 min 4 s at b63dde4.
@@ -77,28 +80,21 @@ The scan shift simulation, the clock-domain crossings and the core's IR drop
 fed at the chip's strap crossings pass since the second routing pass.
 
 Open, each with its row in `signoff/pending`:
-- Routing of the core. The global router gives no capacity to vertical
-  edges over the banks, yet nets between the strips and the channels still
-  cross them (pair sums, code taps, link count and frame, clock branches),
-  because the strips, the west one 54 um of rows wide, have no room for
-  them. The detailed router leaves its markers there, which also gives the
-  DRC and LVS misses. Wider strips or nets carried along a strip to their
-  channel's mouth come next (`runs/core_second_pass.rst`).
-- Antenna diodes, once the route has no overflow.
-- Timing: setup on the west-to-channel paths that detour around the banks,
-  hold at the banks' BIST inputs behind the gated BIST clock, the SRAM clock
-  lead, the clock slew and skew that the routed detours add, and the link
-  inputs' budget, which the constraints count from the mean register
-  arrival while the configuration times the source-synchronous link at the
-  pin.
-- Decap in 33 windows at the edges of the placed logic, where it lies
-  between 3.49% and 4%.
-- At the chip level, shift mode: the core's timing view is written in the
-  functional mode, so in shift the chip's timing sees the core's link and
-  ring clock pins without a clock. The project's flat timing covers shift
-  across the hierarchy instead.
-
-## Using the repository
+- Routing of the core: 892 markers, most over pair 3's upper bank and the
+  region memories, where the global route still overflows 458 vertical
+  edges over the banks (repair nets, the pair sums to their multiplexer, a
+  few clock branches) (`runs/core_third_pass.rst`).
+- Antenna diodes: one round after the detailed route broke the route, so
+  they wait for fewer markers.
+- Timing: setup -4.72 ns (estimator to ring logic, east strip), recovery
+  -2.44 ns on the core reset tree, hold -1.52 ns at the region memories'
+  BIST inputs, the region memories' SRAM clock lead, scan-mode port skew.
+- Decap beside the banks and spare reach into the channels.
+- At the chip level: the chip is not yet rebuilt around the third pass,
+  so its rows are the second pass's. The chip constraints now bound rst_n's
+  crossings into the core's link and ring domains, untried. Shift mode reads
+  the core's functional timing view (tool row); flat timing stands in and
+  was not rerun on the third pass.
 
 ## Using the repository
 
