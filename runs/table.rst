@@ -179,3 +179,33 @@ means the stage does not give the figure yet.
      - 9,261 router markers, 820 DRC
      - 670,022
      - ``core_second_pass.rst``
+   * - trial: 44 um west strip, area-aware trees and repair
+     - fbb4ff3
+     - global route
+     - -2.100 after the trees, -11.524 routed estimate
+     - -52.3
+     - -1.080
+     - 9,493
+     - 
+     - 
+     - ``core_third_pass.rst``
+   * - trial: 80 um west strip, every east unit east
+     - fbb4ff3
+     - global route
+     - -1.588 after the trees, -2.696 routed estimate
+     - -93.8
+     - -2.136 (out_clk mixed corners), -2.204 routed estimate
+     - 7,911
+     - 
+     - 
+     - ``core_third_pass.rst``
+   * - third routed pass: 100 um west strip with the phase unit, 17 router passes
+     - 007924e
+     - GDS, abstracts, sign-off
+     - -1.418 after the trees, -2.001 routed estimate, -4.719 routed
+     - -36.3 after the trees
+     - -1.519
+     - 525
+     - 892 router markers, 40 DRC, 1 LVS short
+     - 643,319 routed
+     - ``core_third_pass.rst``
