@@ -182,8 +182,11 @@ the diodes by the stage's own closing steps (antenna count, save).
      - 75.63
      - 63.99
 
-The verdict is SIGNOFF FAIL only because the sdc check now passes under a
-pending row that said it failed; that row is removed. The project's own
+That run's verdict was SIGNOFF FAIL only because the sdc check now passed
+under a pending row that said it failed. With the row removed, the same
+command with ``--record`` on the same layout gave SIGNOFF OPEN: 21 checks
+pass, and routing, antenna, drc, lvs, slack, clocks and electrical stand on
+their pending rows. The project's own
 checks on the third pass: ``check-utilization`` passes (51.90%);
 ``check-clock-tree`` passes at the ten tap banks (lead 0.69 to 0.98 ns) and
 misses at the two region memories (lowest 0.569 ns); ``check-decap-spares``
