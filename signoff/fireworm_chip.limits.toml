@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Own cells of the chip level (pads, pad-side glue); ceiling of twice the estimate of 100
-cells = 200
+# Own cells of the chip level (67 pads, corners, the I/O fillers that the pad
+# rules need, pad-side glue); ceiling of twice the estimate of 256
+cells = 512
 
 [limits]
 # 2% at 1.25 times the workload's power is 1.6% at its power; the chip level takes 0.6 of it, the core 1.0
@@ -111,3 +112,9 @@ max = 32
 [[goal]]
 figure = "bench_latency_spread_link_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: a 3:2 die of 2,310 x 3,465 um around the core
+# that 52% utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 8004150

@@ -41,3 +41,9 @@ name = "ring_clk"
 modes = ["func", "bist"]
 period_ns = 100.0
 uncertainty_ns = [0.05, 0.255]
+
+# Outline fixed at RTL freeze: the core partition of 1,071.84 x 2,574.18 um
+# that 52% utilization of the area left by macros and halos gives
+[[goal]]
+figure = "die_area_um2"
+max = 2759110
