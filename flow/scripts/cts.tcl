@@ -31,7 +31,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Liberty allows a fanout of 8 on every net, clocks included, and a branch
 # longer than the buffer distance gets repeaters. A pad buffer adds about
 # 0.13 ns at the slow corner once a chain of them is legalized (0.11 to
-# 0.21 ns on one chain of 16), a repeater on a branch about 0.18 ns.
+# 0.21 ns on one chain of 16), a repeater on a branch about 0.18 ns. The
+# SRAM lead is aimed at 0.85 ns, above the middle of its 0.6 to 1.0 ns
+# window, because the two macros of a leaf and their registers spread from
+# 0.23 ns under the aim to 0.09 ns over it.
 set fanout 8
 set buffer_distance 200
 set leaf_master [$db findMaster sg13g2_buf_8]
@@ -40,7 +43,7 @@ set pad_master [$db findMaster sg13g2_buf_2]
 set pad_unit 0.13
 set repeater_delay 0.18
 set gate_span 250
-set sram_lead 0.8
+set sram_lead 0.85
 
 proc micron {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -334,7 +337,9 @@ proc split_by_span {items span} {
 # one copy for each local group, because a branch across the core could not
 # be hung early enough to meet the free registers. Each gate drives one
 # buffer beside its group, since sg13g2_slgcp_1 is a weak driver, and that
-# buffer tops a tree of the group's registers.
+# buffer tops a tree of the group's registers. A gate of macro clocks drives
+# a buffer beside itself, which drives the branch to the macros, because the
+# BIST gate loaded 0.37 pF of wire directly (0.30 allowed).
 set tree_buffers {}
 set gate_trees [dict create]
 set gate_count 0
@@ -355,7 +360,10 @@ foreach inst $gates {
   $gated setSigType CLOCK
   if {[llength [dict get $loads macros]] > 0} {
     set top [grow_channels [dict get $loads macros] clkbuf_gate$gate_count]
-    [$top findITerm A] connect $gated
+    lassign [pin_location [$inst findITerm GCLK]] x y
+    set driver [make_buffer $::leaf_master clkbuf_gate${gate_count}_driver $x $y]
+    [$driver findITerm A] connect $gated
+    connect_branch $driver [$top findITerm A] clkbuf_gate${gate_count}_branch
     dict set gate_trees $inst $top
     incr gate_count
     continue
@@ -412,12 +420,55 @@ foreach gate_group $gate_groups {
 }
 puts "\[stage\] built the branches of $gate_count clock gates, $clone_count of them cloned"
 
+# Take the rst_n synchronizers off the core clock
+# rst_n is timed against the edge at the core's core_clk pin, and both pins
+# are at the south end of the east strip. The synchronizers stand beside
+# them on the root buffer's net, clocked about 0.2 ns after the pin, so that
+# rst_n meets their removal and recovery checks without a tree's worth of
+# hold buffers. Their outputs then need hold delay on a few nets only.
+proc take_reset_syncs {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![$iterm isOutputSignal] && [regexp {^u_(staging|core)_reset_sync\.} $name]} {
+      lappend found $iterm
+      $iterm disconnect
+    }
+  }
+  if {[llength $found] == 0} {
+    error "no rst_n synchronizer found on core_clk"
+  }
+  return $found
+}
+
+proc hang_reset_syncs {iterms root} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [lindex [[$block findBTerm rst_n] getBPins] 0]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[[$block getCoreArea] yMin] + round(4 * $dbu)}]
+  set net [output_net $root]
+  foreach iterm $iterms {
+    [$iterm getInst] setLocation $x $y
+    $iterm connect $net
+  }
+  puts "\[stage\] hung [llength $iterms] rst_n synchronizer registers on the core root"
+}
+
 # Build a register tree under a root net
 # The root drives a chain of repeaters to the tree's top, and the loads
 # that are not plain sinks are returned to be hung on the tree later.
-proc build_root {root_net name} {
+proc build_root {root_net name {move_source 0}} {
   set loads [take_loads $root_net]
   lassign [grow_tree [dict get $loads sinks] clkbuf_$name] x y top
+  if {$move_source} {
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        move_mux [$iterm getInst] $x $y
+      }
+    }
+  }
   set driver [make_buffer $::trunk_master clkbuf_${name}_root 0 0]
   set source ""
   foreach iterm [$root_net getITerms] {
@@ -438,15 +489,47 @@ proc build_root {root_net name} {
   return [list $driver $top $loads]
 }
 
+# Move a test clock mux to the top of its tree
+# In test_mode the mux passes core_clk, and the ring's registers are scan
+# registers at the tester's ports. Beside the ring_clk pin at the north end,
+# the mux was reached from the core tree through 1,300 um of repeaters and
+# drove 800 um of trunk back to its tree, and the ring's registers came 2.7
+# ns after the core's. At its tree's top the core tree meets it early, and
+# the pad clock's wire gets the repeaters instead.
+proc move_mux {mux x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $mux setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set input [$mux findITerm A0]
+  set source ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getInst]
+    }
+  }
+  if {$source eq ""} {
+    set net [$input getNet]
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [micron [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]]
+    set y [micron [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]]
+    set source [make_buffer $::trunk_master [$mux getName]_input $x $y]
+    [$source findITerm A] connect $net
+    $net setSigType CLOCK
+  }
+  connect_branch $source $input [$mux getName]_functional
+}
+
 # Build the register trees
 # core_clk comes from its pad, the link and ring trees from their test
 # clock muxes, which pass the pad clocks outside test_mode.
 set core_net [[$block findBTerm core_clk] getNet]
 set link_net [[[$block findInst u_link_clock_mux.mux_cell] findITerm X] getNet]
 set ring_net [[[$block findInst u_ring_clock_mux.mux_cell] findITerm X] getNet]
+set reset_syncs [take_reset_syncs $core_net]
 lassign [build_root $core_net core] core_root core_top core_loads
 lassign [build_root $link_net link] link_root link_top link_loads
-lassign [build_root $ring_net ring] ring_root ring_top ring_loads
+lassign [build_root $ring_net ring 1] ring_root ring_top ring_loads
+hang_reset_syncs $reset_syncs $core_root
 puts "\[stage\] built the core, link and ring register trees"
 
 # Build the SRAM branch
@@ -633,16 +716,22 @@ set link_mux [$block findInst u_link_clock_mux.mux_cell]
 set ring_mux [$block findInst u_ring_clock_mux.mux_cell]
 set out_mux [$block findInst u_out_framer.u_out_clock_mux.mux_cell]
 set out_port [[$block findBTerm out_clk] getNet]
+# Hang the test clock muxes and the SRAM branch first
+# They need the earliest points of the core tree, and the gates hung before
+# them had taken the trunk's free branches: the ring mux then hung 1.3 ns
+# late, and the ring's registers came that much after the core's in shift.
 set hangings {}
 foreach {tree loads} [list core $core_loads link $link_loads ring $ring_loads] {
-  foreach gate [dict get $loads gates] {
-    lappend hangings [list $tree gate [lindex $gate 2]]
-  }
   foreach mux [dict get $loads muxes] {
     lappend hangings [list $tree mux [lindex $mux 2]]
   }
 }
 lappend hangings [list core sram [$sram_top findITerm A]]
+foreach {tree loads} [list core $core_loads link $link_loads ring $ring_loads] {
+  foreach gate [dict get $loads gates] {
+    lappend hangings [list $tree gate [lindex $gate 2]]
+  }
+}
 
 proc percentile {values share} {
   set sorted [lsort -real $values]
@@ -694,7 +783,16 @@ foreach pass {guess measured} {
       set target [expr {$target - $sram_lead - 0.7}]
     }
     dict set delays [[$iterm getInst] getName] $delay
-    hang $iterm [tree_candidates clkbuf_$tree] $delay $target
+
+    # Hang the test clock muxes and the SRAM branch on the trunk or the top
+    # The padding below is sized by each node's own sinks, so a branch hung
+    # under an early subtree's entry was delayed with it: the ring mux, hung
+    # at 1.4 ns, came out at 2.4 ns behind the pads of its entry.
+    set candidates [tree_candidates clkbuf_$tree]
+    if {$kind eq "sram" || ($kind eq "mux" && $tree eq "core")} {
+      set candidates [concat [tree_candidates clkbuf_${tree}_trunk] [list [$block findInst clkbuf_$tree]]]
+    }
+    hang $iterm $candidates $delay $target
   }
   puts [format "\[stage\] hung %d gates, muxes and branches (%s delays), targets core %.3f, link %.3f, ring %.3f ns" \
     [llength $hangings] $pass [dict get $targets core] [dict get $targets link] [dict get $targets ring]]
