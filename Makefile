@@ -141,13 +141,15 @@ $(BUILD_DIR)/reports/4_3_timing_%.rpt: $(STAMPS)/4_3_timing_%
 	@test -f $@
 
 .SECONDARY: $(STAMPS)/4_3_timing_slow $(STAMPS)/4_3_timing_fast
-.PHONY: scan_stitch cts cts_repair
+.PHONY: scan_stitch cts cts_repair shift_hold
 scan_stitch: $(BUILD_DIR)/4_1_scan.odb
 cts: $(BUILD_DIR)/4_2_cts.odb
 cts_repair: $(BUILD_DIR)/4_3_cts_repair.odb $(BUILD_DIR)/reports/4_3_timing_slow.rpt $(BUILD_DIR)/reports/4_3_timing_fast.rpt
+shift_hold: $(BUILD_DIR)/4_4_shift_hold.odb
 
 # Routing and the final views
-$(eval $(call openroad_stage,5_1_global_route,$(BUILD_DIR)/4_3_cts_repair.odb,global_route))
+$(eval $(call openroad_stage,4_4_shift_hold,$(BUILD_DIR)/4_3_cts_repair.odb,shift_hold))
+$(eval $(call openroad_stage,5_1_global_route,$(BUILD_DIR)/4_4_shift_hold.odb,global_route))
 $(eval $(call openroad_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,detail_route))
 $(eval $(call openroad_stage,6_final,$(BUILD_DIR)/5_2_detail_route.odb,final))
 

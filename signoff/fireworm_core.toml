@@ -85,6 +85,7 @@ name = "*"
 modes = ["shift"]
 input_ns = [1.0, 10.0]
 output_ns = [0.0, 10.0]
+against = "pin"
 driver = "sg13g2_buf_8"
 load_ff = 100
 

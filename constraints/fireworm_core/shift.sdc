@@ -29,17 +29,20 @@ set_load 0.1 [all_outputs]
 # Tester budgets
 # The tester drives scan data, scan_en, rst_n and the idle functional pins
 # 10 ns after the edge, holds them 1 ns past the next one, and samples the
-# outputs 10 ns before the next edge.
+# outputs 10 ns before the next edge. It sees the edge at the chip's pins,
+# so the budgets count from the core's core_clk pin and the core's own tree
+# counts against them. Hold repair in shift then delays each input by about
+# the tree's insertion delay.
 set tester_inputs [get_ports {rst_n link_clk link_valid link_frame link_data[*] ring_clk ring_cs_n ring_din}]
 set tester_outputs [get_ports {out_valid out_frame out_data[*] ring_dout}]
-set core_reference [at_mean_arrival core_clk]
-set_input_delay {*}$core_reference -max 10.0 $tester_inputs
-set_input_delay {*}$core_reference -min 1.0 $tester_inputs
-set_output_delay {*}$core_reference -max 10.0 $tester_outputs
-set_output_delay {*}$core_reference -min 0.0 $tester_outputs
+set_input_delay -clock core_clk -max 10.0 $tester_inputs
+set_input_delay -clock core_clk -min 1.0 $tester_inputs
+set_output_delay -clock core_clk -max 10.0 $tester_outputs
+set_output_delay -clock core_clk -min 0.0 $tester_outputs
 
 # Forwarding delay of out_clk
 # The clock at the out_clk port is also data of core_clk here, which bounds
 # its insertion to 4 ns.
+set core_reference [at_mean_arrival core_clk]
 set_output_delay {*}$core_reference -max 46.0 [get_ports out_clk]
 set_output_delay {*}$core_reference -min 0.0 [get_ports out_clk]

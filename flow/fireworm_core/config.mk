@@ -83,4 +83,4 @@ export DECAP_GRID_PITCH = 72
 export SETUP_SLACK_MARGIN = 0.0
 
 # Runs
-export NUM_CORES ?= 4
+export NUM_CORES ?= 8

@@ -1,7 +1,7 @@
 # Fireworm core global route
 
 source [file join $::env(PROJECT_ROOT) flow scripts load.tcl]
-open_stage 4_3_cts_repair
+open_stage 4_4_shift_hold
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -29,26 +29,88 @@ file mkdir $reports
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose -allow_congestion
 puts "\[stage\] global route done"
 
-# Time the routed estimate
-estimate_parasitics -global_routing
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts [format "\[stage\] global route: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns (worst of both corners)" \
-  [sta::time_sta_ui [expr {min(0.0, $setup)}]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  [sta::time_sta_ui [expr {min(0.0, $hold)}]]]
+# Report the routed estimate
+proc report_estimate {label} {
+  estimate_parasitics -global_routing
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts [format "\[stage\] %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns (worst of both corners)" $label \
+    [sta::time_sta_ui [expr {min(0.0, $setup)}]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [expr {min(0.0, $hold)}]]]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set violators [sta::redirect_string_end]
+  set count [regexp -all -line {\(VIOLATED\)$} $violators]
+  puts "\[stage\] $label: $count slew, capacitance and fanout violations"
+  return $count
+}
+
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "\[stage\] legalization failed at the default reach ($message), trying 2,000 sites and 300 rows"
+    detailed_placement -max_displacement {2000 300}
+  }
+}
+
+report_estimate "global route"
+report_checks -path_delay max -group_path_count 20 -format end > $reports/5_1_timing_before_repair.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_1_timing_before_repair.rpt
+
+# Repair slew, capacitance and fanout on the routed estimate
+# Buffers are put on the routed wires, so a net that detours round the
+# banks is repaired along its detour. Each new cell then joins the area it
+# stands in, by the rules of the placement stage, and is legalized there.
+# The changed nets are routed again, and a second round repairs what the
+# moves left. test_mode is set free, as in the earlier repairs.
+foreach round {1 2} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+  global_route -start_incremental -allow_congestion
+  global_connect
+  join_groups
+  legalize
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repair$round.rpt
+  report_estimate "design repaired, round $round"
+}
+
+# Repair setup, then hold, on the routed estimate
+# Setup is repaired by sizing alone, for the reason given at the tree.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -skip_buffering
+repair_timing -hold -hold_margin 0.03
+global_route -start_incremental -allow_congestion
+global_connect
+join_groups
+legalize
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_timing.rpt
+report_estimate "timing repaired"
+
+# Repair the slew that the timing repair and the moves left
+# Each round's moves into the areas lengthen a few wires again, so the
+# rounds go on until none is left, four at most.
+set violations -1
+for {set round 1} {$round <= 4 && $violations != 0} {incr round} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+  global_route -start_incremental -allow_congestion
+  global_connect
+  join_groups
+  legalize
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_final.rpt
+  set violations [report_estimate "design repaired again, round $round"]
+}
+
 report_checks -path_delay max -group_path_count 20 -format end > $reports/5_1_timing.rpt
 report_checks -path_delay min -group_path_count 20 -format end >> $reports/5_1_timing.rpt
 report_checks -path_delay max -group_path_count 5 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 3 >> $reports/5_1_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_1_timing.rpt
 
-# Repair the antennas on the routed estimate by jumpers
-# Jumpers to a higher layer took the faults from 275 to 207 in seconds. The
-# diodes that followed (564) moved cells, and rerouting the 3,722 nets they
-# touched had not ended after 20 minutes on one thread, so diodes wait for
-# a route without overflow. Like the route, the repair goes on with
-# overflow, or it marks its guides congested and the detailed router stops
-# on them (DRT-0352).
+# Repair the antennas on the routed estimate
+# Jumpers come first, and diodes then take the rest on legal sites, before
+# the filler cells, so that the diodes find room beside the gates.
 repair_antennas -iterations 1 -ratio_margin 10 -jumper_only -allow_congestion
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
 global_connect
 check_placement -verbose
 puts "\[stage\] antennas repaired on the global route"
@@ -67,4 +129,10 @@ foreach net {VDD VSS} {
 }
 puts "\[stage\] decap and filler cells placed"
 
+# Stop on any slew, capacitance or fanout violation left
+# The detailed router starts only from a repaired route.
+if {$violations > 0} {
+  save_stage 5_1_global_route_rejected
+  error "$violations slew, capacitance and fanout violations remain on the routed estimate (reports/5_1_timing.rpt)"
+}
 save_stage 5_1_global_route
