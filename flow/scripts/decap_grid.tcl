@@ -19,22 +19,43 @@ set rows [lsort -command {apply {{a b} {
   set yb [[$b getBBox] yMin]
   expr {$ya == $yb ? [[$a getBBox] xMin] - [[$b getBBox] xMin] : $ya - $yb}
 }}} [$block getRows]]
+proc place_decap {row x} {
+  global block master placed
+  set inst [odb::dbInst_create $block $master decap_grid_$placed]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  incr placed
+}
+
 set placed 0
 set index 0
+set tile [expr {round(50.0 * $dbu)}]
+set core_x [[$block getCoreArea] xMin]
 foreach row $rows {
   set box [$row getBBox]
   set site [[$row getSite] getWidth]
   set phase [expr {fmod($index * 0.6180339887, 1.0)}]
-  incr index
   set x [expr {[$box xMin] + round($phase * $pitch / $site) * $site}]
+  set last ""
   while {$x + $width <= [$box xMax]} {
-    set inst [odb::dbInst_create $block $master decap_grid_$placed]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [$box yMin]
-    $inst setPlacementStatus FIRM
-    incr placed
+    place_decap $row $x
+    set last $x
     set x [expr {$x + $pitch}]
   }
+
+  # Close the row's last 50 um tile
+  # A row that runs a few um into a tile beside a bank, as the west strip's
+  # do at its east edge, left windows there with logic and no decap. Every
+  # eighth row gets a cell flush with its end where its last cell lies in
+  # an earlier tile.
+  set end [expr {[$box xMax] - $width}]
+  set end [expr {[$box xMin] + (($end - [$box xMin]) / $site) * $site}]
+  if {$index % 8 == 0 && $end >= [$box xMin] && ($last eq "" || \
+      ($end - $core_x) / $tile != ($last - $core_x) / $tile) && ($last eq "" || $end >= $last + $width)} {
+    place_decap $row $end
+  }
+  incr index
 }
 global_connect
 set area [expr {$placed * [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]

@@ -251,7 +251,8 @@ proc move_to_strip {inst areas} {
 # strips in the channels, and their wires then crossed the banks. A cell
 # left over a macro by a buffer tree otherwise joins the nearest fenced area
 # among those of its nets, which may take several passes along a buffer
-# chain.
+# chain. Spare groups have no loads, and each joins the fence it stands in,
+# since the channels need their own spares.
 proc join_groups {} {
   set block [ord::get_db_block]
   set areas {}
@@ -289,7 +290,8 @@ proc join_groups {} {
         break
       }
     }
-    if {$home ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [regexp {^pair(\d)$} [$home getName] -> pair] && [served_pair $inst] ne $pair} {
+    set spare [regexp {^(tie_)?spare_} [$inst getName]]
+    if {$home ne "NULL" && !$spare && [$inst getPlacementStatus] eq "PLACED" && [regexp {^pair(\d)$} [$home getName] -> pair] && [served_pair $inst] ne $pair} {
       move_to_strip $inst $areas
       incr moved
       continue
