@@ -181,10 +181,21 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(KLAYOUT_LYT)
 	@! grep -E '^\[(ERROR|WARNING)\]|Error' $(LOGS)/6_gds.log | grep -v 'Matches GDS_ALLOW_EMPTY' || { echo "streaming gave errors or warnings"; exit 1; }
 	@echo "wrote $@"
 
+# Each mode's constraints as one file, written on the routed layout
+$(BUILD_DIR)/6_final_%.sdc: $(BUILD_DIR)/6_final.odb flow/scripts/final_sdc.tcl $(SDC_FILES)
+	@mkdir -p $(LOGS)
+	MODE=$* CORNERS="slow typ fast" $(OPENROAD) flow/scripts/final_sdc.tcl 2>&1 | tee $(LOGS)/6_sdc_$*.log | awk '/^(\[stage\]|\[ERROR|Error)/ { print; fflush() }'
+	@test -f $@
+
+# The func constraints without the pads' driving cells, for the timing model
+$(BUILD_DIR)/fireworm_core_views.sdc: $(BUILD_DIR)/6_final_func.sdc
+	grep -v '^set_driving_cell ' $< > $@
+
 # Abstract views, each corner's Liberty written in a session of its own
 CORE_VIEWS = $(foreach corner,slow typ fast,$(BUILD_DIR)/fireworm_core_$(corner).lib)
 # The forwarded clock's arcs are then rewritten as one from link_clk.
-$(BUILD_DIR)/fireworm_core_%.lib: $(BUILD_DIR)/6_final.odb flow/scripts/abstract.tcl flow/scripts/forwarded_clock_arc.py
+$(BUILD_DIR)/fireworm_core_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/fireworm_core_views.sdc \
+  flow/scripts/abstract.tcl flow/scripts/forwarded_clock_arc.py
 	CORNERS=$* $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(LOGS)/abstract_$*.log | awk '/^(\[stage\]|\[ERROR|Error)/ { print; fflush() }'
 	@test -f $@
 	python3 flow/scripts/forwarded_clock_arc.py $@
