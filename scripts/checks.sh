@@ -41,6 +41,11 @@ step "reset and latency checks"
 make verif-checks
 done_step
 
+# Fail the hand-off manifest on a folder without a view
+step "hand-off manifest check"
+make handoff-bad
+done_step
+
 # Build the core through placement
 # Each stage stops on an SDC name that matches nothing, an untimed endpoint,
 # a grid in pieces or a supply pin left off it.

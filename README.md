@@ -111,6 +111,7 @@ and is not part of this repository.
 | `make cts_repair` | scan chains, clock trees and post-tree repair of the core |
 | `make core` | global and detailed routing, the final database, netlist and parasitics, GDS, abstract views (LEF and a Liberty file for each corner) and timing of every mode and corner |
 | `make chip-gds` | the chip from its pad ring to a sealed, filled GDS around the core's views |
+| `make handoff` | the hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty and SPEF at each corner, netlists, SDC of each mode) and their manifest, built from the RTL when nothing is built yet |
 | `make chip_ir` | static IR drop of the chip from the real supply pads |
 | `make core-sources` | the core's supply feed points where the chip's TopMetal2 straps cross its TopMetal1 (`signoff/fireworm_core.sources.toml`, generated and committed) |
 | `make core_placed_picture`, `core_layout_picture` | the pictures of the placed core by area and of the routed core's GDS under `runs/` |
