@@ -1,0 +1,591 @@
+Fireworm-DPP integration notes
+==============================
+
+``fireworm_core`` is a hardened block of 1,071.84 x 2,574.18 um that holds
+all of the logic and the twelve SRAMs. ``fireworm_chip`` places it in R0 at
+(619.20, 445.62) um inside a ring of 67 pads on a die of 2,310 x 3,465 um,
+and adds only the pad ring, antenna diodes on the pad-to-core nets, the
+power grid, the bond pads, the seal ring and fill. You can take either
+level into a design of your own. The ports and their function are given in
+the interface description, and the clocking and floorplan in the
+specification.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view under ``build/handoff/`` from the
+routed databases of both levels, and rebuilds the flow from the RTL where
+nothing is built yet. It ends by writing ``build/handoff/MANIFEST.txt``,
+which lists each file with its size, SHA-256, the commit and run that
+built it, and what it rests on. The manifest is not written if a view is
+missing or empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``fireworm_core/fireworm_core.gds``
+     - routed layout of the core, with the kit's cell and SRAM layouts
+   * - ``fireworm_core/fireworm_core.lef``
+     - abstract: signal pins, TopMetal1 supply straps, Metal1 to Metal5
+       blocked over the whole outline, and the gate area behind each input
+   * - ``fireworm_core/fireworm_core_{slow,typ,fast}.lib``
+     - timing model of the routed core at each corner, mode ``func``
+   * - ``fireworm_core/fireworm_core.v``, ``fireworm_core_pg.v``
+     - netlist without and with supply pins. Both keep the antenna
+       diodes, and the second keeps the decap cells for LVS
+   * - ``fireworm_core/fireworm_core_{slow,typ,fast}.spef``
+     - parasitics of the routed core, one extraction written for each
+       corner
+   * - ``fireworm_core/fireworm_core_{func,shift,bist}.sdc``
+     - constraints of each mode, written as one file on the routed core
+   * - ``fireworm_chip/fireworm_chip.gds``
+     - sealed, filled layout of the chip, with the core's GDS in it
+   * - ``fireworm_chip/fireworm_chip.v``
+     - netlist of the routed chip, with ``u_core`` as an instance of
+       ``fireworm_core``
+   * - ``fireworm_chip/fireworm_chip.spef``
+     - parasitics of the chip's own nets, from the pads to the core's pins
+   * - ``fireworm_chip/fireworm_chip_{func,shift,bist}.sdc``
+     - constraints of each mode at the chip's pins
+
+Each SDC is written by OpenSTA's ``write_sdc`` after the mode's own
+constraints (``constraints/fireworm_core/`` and
+``constraints/fireworm_chip/``) are read on the routed database. It needs
+none of the files that those constraints source, and each port budget that
+is counted from the mean clock arrival at the core's registers names that
+register's clock pin as its ``-reference_pin``. The reason for every
+exception is given in the source files.
+
+Note that the kit has one calibrated set of extraction rules. Every SPEF
+therefore holds typical wires, the three SPEF files of the core are the
+same, and each Liberty file of the core rests on those wires at its own
+corner's cells. The fast corner pairs the cells at -40 C with the SRAMs'
+only fast view, which is characterized at -55 C.
+
+Which view serves what
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 22 36
+
+   * - View
+     - Mode
+     - Corner
+     - Use
+   * - ``fireworm_core.lef``
+     - every mode
+     - 
+     - floorplan, routing and antenna checks of the level above
+   * - ``fireworm_core_slow.lib``
+     - ``func``, ``bist``
+     - 1.08 V, 125 C
+     - setup and hold at the level above
+   * - ``fireworm_core_typ.lib``
+     - ``func``, ``bist``
+     - 1.20 V, 25 C
+     - typical timing and the sign-off's typical corner
+   * - ``fireworm_core_fast.lib``
+     - ``func``, ``bist``
+     - 1.32 V, -40 C
+     - hold at the level above
+   * - ``fireworm_core.v`` with a SPEF
+     - every mode
+     - the SPEF's corner
+     - flat timing across the hierarchy (``make flat-timing``) and gate
+       simulation
+   * - ``fireworm_core_pg.v``, ``fireworm_core.gds``
+     - 
+     - 
+     - LVS and DRC of the level above
+
+``bist`` uses the functional constraints, so the ``func`` model serves it
+too. No Liberty file covers ``shift``, because the model is written with
+``test_mode`` held at 0. The chip reads the same model in all three modes,
+since its sign-off takes one timing view of the core for every mode. Its
+``shift`` timing is therefore checked only flat, by ``make flat-timing``,
+which links the chip netlist with the core netlist and reads both SPEF
+files.
+
+What the core's timing model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty files hold, for each pin, its capacitance, the clock tree's
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+on the three clock pins, setup and hold arcs of each input to its clock,
+and clock-to-output arcs. ``out_clk`` follows ``link_clk`` by one
+combinational arc, rewritten by ``flow/scripts/forwarded_clock_arc.py``
+from the two edge arcs that ``write_timing_model`` gives a generated clock
+at a port. The model leaves out:
+
+- every path from register to register inside the core, with its own slack,
+  so a passing chip says nothing about the core's own timing;
+- the ``shift`` mode, and ``test_mode``, which has no arc;
+- the crossings inside the core, except that ``rst_n`` has check arcs to
+  ``link_clk`` and ``ring_clk`` for the reset synchronizers of those
+  domains, which the chip's constraints bound to 8.51 ns as the core's do;
+- power, noise and any wire of the level above. Inputs are driven ideally
+  when the model is written, so your own drivers and wires add to every
+  arc.
+
+The model is written from the ``func`` constraints with their
+``set_driving_cell`` lines taken out. ``write_timing_model`` counts an
+input's driving cell into every arc from that input, and the clock ports'
+cells into every arc of the model, and ``set_drive 0`` does not remove a
+driving cell once set.
+
+Pads and pins
+-------------
+
+Every signal port of the core has its own pad, on the edge that the core's
+pin faces. The table lists the pads of each edge from its west or south
+end, as ``flow/chip/pad_ring.tsv`` gives them to the chip's floorplan. The
+offset is the pad's centre from the middle of its edge, and the centre is
+the same point along the edge in die coordinates (y on the west and east
+edges, x on the north and south edges), in um. Every pad is 180 um deep and
+stands 140 um in from the die's edge, behind the seal ring and the 70 um
+bond pads. Core pins are given by layer and by their centre along the
+core's edge, in the core's own coordinates.
+
+=====  ======  ======  =======================  =================  =======================  ==============
+Edge   Offset  Centre  Pad                      Signal             Pad cell                 Core pin
+=====  ======  ======  =======================  =================  =======================  ==============
+west   -1100   632.5   ``u_pad_w_link_data0``   ``link_data[0]``   ``sg13g2_IOPadIn``       Metal3 1196.58
+west   -1000   732.5   ``u_pad_w_link_data1``   ``link_data[1]``   ``sg13g2_IOPadIn``       Metal3 1206.66
+west   -900    832.5   ``u_pad_w_link_data2``   ``link_data[2]``   ``sg13g2_IOPadIn``       Metal3 1216.74
+west   -800    932.5   ``u_pad_w_link_data3``   ``link_data[3]``   ``sg13g2_IOPadIn``       Metal3 1226.82
+west   -700    1032.5  ``u_pad_w_link_data4``   ``link_data[4]``   ``sg13g2_IOPadIn``       Metal3 1236.90
+west   -600    1132.5  ``u_pad_w_link_data5``   ``link_data[5]``   ``sg13g2_IOPadIn``       Metal3 1246.98
+west   -500    1232.5  ``u_pad_w_link_data6``   ``link_data[6]``   ``sg13g2_IOPadIn``       Metal3 1257.06
+west   -400    1332.5  ``u_pad_w_link_data7``   ``link_data[7]``   ``sg13g2_IOPadIn``       Metal3 1267.14
+west   -300    1432.5  ``u_pad_w_iovss``        IOVSS              ``sg13g2_IOPadIOVss``
+west   -200    1532.5  ``u_pad_w_link_valid``   ``link_valid``     ``sg13g2_IOPadIn``       Metal3 1277.22
+west   -100    1632.5  ``u_pad_w_vdd``          VDD                ``sg13g2_IOPadVdd``
+west   0       1732.5  ``u_pad_w_link_clk``     ``link_clk``       ``sg13g2_IOPadIn``       Metal3 1287.30
+west   100     1832.5  ``u_pad_w_vss``          VSS                ``sg13g2_IOPadVss``
+west   200     1932.5  ``u_pad_w_link_frame``   ``link_frame``     ``sg13g2_IOPadIn``       Metal3 1297.38
+west   300     2032.5  ``u_pad_w_iovdd``        IOVDD              ``sg13g2_IOPadIOVdd``
+west   400     2132.5  ``u_pad_w_link_data8``   ``link_data[8]``   ``sg13g2_IOPadIn``       Metal3 1307.46
+west   500     2232.5  ``u_pad_w_link_data9``   ``link_data[9]``   ``sg13g2_IOPadIn``       Metal3 1317.54
+west   600     2332.5  ``u_pad_w_link_data10``  ``link_data[10]``  ``sg13g2_IOPadIn``       Metal3 1327.62
+west   700     2432.5  ``u_pad_w_link_data11``  ``link_data[11]``  ``sg13g2_IOPadIn``       Metal3 1337.70
+west   800     2532.5  ``u_pad_w_link_data12``  ``link_data[12]``  ``sg13g2_IOPadIn``       Metal3 1347.78
+west   900     2632.5  ``u_pad_w_link_data13``  ``link_data[13]``  ``sg13g2_IOPadIn``       Metal3 1357.86
+west   1000    2732.5  ``u_pad_w_link_data14``  ``link_data[14]``  ``sg13g2_IOPadIn``       Metal3 1367.94
+west   1100    2832.5  ``u_pad_w_link_data15``  ``link_data[15]``  ``sg13g2_IOPadIn``       Metal3 1378.02
+east   -1300   432.5   ``u_pad_e_out_data0``    ``out_data[0]``    ``sg13g2_IOPadOut16mA``  Metal3 1176.42
+east   -1200   532.5   ``u_pad_e_out_data1``    ``out_data[1]``    ``sg13g2_IOPadOut16mA``  Metal3 1186.50
+east   -1100   632.5   ``u_pad_e_out_data2``    ``out_data[2]``    ``sg13g2_IOPadOut16mA``  Metal3 1196.58
+east   -1000   732.5   ``u_pad_e_out_data3``    ``out_data[3]``    ``sg13g2_IOPadOut16mA``  Metal3 1206.66
+east   -900    832.5   ``u_pad_e_out_data4``    ``out_data[4]``    ``sg13g2_IOPadOut16mA``  Metal3 1216.74
+east   -800    932.5   ``u_pad_e_out_data5``    ``out_data[5]``    ``sg13g2_IOPadOut16mA``  Metal3 1226.82
+east   -700    1032.5  ``u_pad_e_out_data6``    ``out_data[6]``    ``sg13g2_IOPadOut16mA``  Metal3 1236.90
+east   -600    1132.5  ``u_pad_e_out_data7``    ``out_data[7]``    ``sg13g2_IOPadOut16mA``  Metal3 1246.98
+east   -500    1232.5  ``u_pad_e_out_data8``    ``out_data[8]``    ``sg13g2_IOPadOut16mA``  Metal3 1257.06
+east   -400    1332.5  ``u_pad_e_out_data9``    ``out_data[9]``    ``sg13g2_IOPadOut16mA``  Metal3 1267.14
+east   -300    1432.5  ``u_pad_e_iovss``        IOVSS              ``sg13g2_IOPadIOVss``
+east   -200    1532.5  ``u_pad_e_out_valid``    ``out_valid``      ``sg13g2_IOPadOut16mA``  Metal3 1277.22
+east   -100    1632.5  ``u_pad_e_vdd``          VDD                ``sg13g2_IOPadVdd``
+east   0       1732.5  ``u_pad_e_out_clk``      ``out_clk``        ``sg13g2_IOPadOut16mA``  Metal3 1287.30
+east   100     1832.5  ``u_pad_e_vss``          VSS                ``sg13g2_IOPadVss``
+east   200     1932.5  ``u_pad_e_out_frame``    ``out_frame``      ``sg13g2_IOPadOut16mA``  Metal3 1297.38
+east   300     2032.5  ``u_pad_e_iovdd``        IOVDD              ``sg13g2_IOPadIOVdd``
+east   400     2132.5  ``u_pad_e_out_data10``   ``out_data[10]``   ``sg13g2_IOPadOut16mA``  Metal3 1307.46
+east   500     2232.5  ``u_pad_e_out_data11``   ``out_data[11]``   ``sg13g2_IOPadOut16mA``  Metal3 1317.54
+east   600     2332.5  ``u_pad_e_out_data12``   ``out_data[12]``   ``sg13g2_IOPadOut16mA``  Metal3 1327.62
+east   700     2432.5  ``u_pad_e_out_data13``   ``out_data[13]``   ``sg13g2_IOPadOut16mA``  Metal3 1337.70
+east   800     2532.5  ``u_pad_e_out_data14``   ``out_data[14]``   ``sg13g2_IOPadOut16mA``  Metal3 1347.78
+east   900     2632.5  ``u_pad_e_out_data15``   ``out_data[15]``   ``sg13g2_IOPadOut16mA``  Metal3 1357.86
+east   1000    2732.5  ``u_pad_e_out_data16``   ``out_data[16]``   ``sg13g2_IOPadOut16mA``  Metal3 1367.94
+east   1100    2832.5  ``u_pad_e_out_data17``   ``out_data[17]``   ``sg13g2_IOPadOut16mA``  Metal3 1378.02
+east   1200    2932.5  ``u_pad_e_out_data18``   ``out_data[18]``   ``sg13g2_IOPadOut16mA``  Metal3 1388.10
+east   1300    3032.5  ``u_pad_e_out_data19``   ``out_data[19]``   ``sg13g2_IOPadOut16mA``  Metal3 1398.18
+north  -220    935.0   ``u_pad_n_iovss``        IOVSS              ``sg13g2_IOPadIOVss``
+north  -100    1055.0  ``u_pad_n_vdd``          VDD                ``sg13g2_IOPadVdd``
+north  20      1175.0  ``u_pad_n_vss``          VSS                ``sg13g2_IOPadVss``
+north  120     1275.0  ``u_pad_n_iovdd``        IOVDD              ``sg13g2_IOPadIOVdd``
+north  240     1395.0  ``u_pad_n_ring_clk``     ``ring_clk``       ``sg13g2_IOPadIn``       Metal2 963.36
+north  340     1495.0  ``u_pad_n_ring_cs_n``    ``ring_cs_n``      ``sg13g2_IOPadIn``       Metal2 973.44
+north  440     1595.0  ``u_pad_n_ring_din``     ``ring_din``       ``sg13g2_IOPadIn``       Metal2 983.52
+north  540     1695.0  ``u_pad_n_ring_dout``    ``ring_dout``      ``sg13g2_IOPadOut4mA``   Metal2 993.60
+north  640     1795.0  ``u_pad_n_test_mode``    ``test_mode``      ``sg13g2_IOPadIn``       Metal2 1003.68
+south  -300    855.0   ``u_pad_s_iovss``        IOVSS              ``sg13g2_IOPadIOVss``
+south  -180    975.0   ``u_pad_s_vdd0``         VDD                ``sg13g2_IOPadVdd``
+south  -60     1095.0  ``u_pad_s_vss0``         VSS                ``sg13g2_IOPadVss``
+south  60      1215.0  ``u_pad_s_vdd1``         VDD                ``sg13g2_IOPadVdd``
+south  180     1335.0  ``u_pad_s_vss1``         VSS                ``sg13g2_IOPadVss``
+south  300     1455.0  ``u_pad_s_iovdd``        IOVDD              ``sg13g2_IOPadIOVdd``
+south  400     1555.0  ``u_pad_s_rst_n``        ``rst_n``          ``sg13g2_IOPadIn``       Metal2 978.24
+south  500     1655.0  ``u_pad_s_core_clk``     ``core_clk``       ``sg13g2_IOPadIn``       Metal2 988.32
+=====  ======  ======  =======================  =================  =======================  ==============
+
+The core's pins are 1.2 um long and 0.4 um wide, at a pitch of 10.08 um. On
+the west and east edges they are on Metal3 and centred on the core's middle
+height, in the same order as their pads, so ``link_clk`` and ``out_clk``
+stand level with their pads at the middle of each edge. On the north and
+south edges they are on Metal2 over the east strip, where the ring, the
+clock muxes and the reset synchronizers are placed. The pads keep the
+earlier part's order over about 2,600 um, while the core's pins of each bus
+lie within about 220 um, so the outermost data pads get the longest wires
+(1,490 um in the chip's run around the second core pass). The chip's checks
+stop on a core pin that faces away from its pad.
+
+Inputs use ``sg13g2_IOPadIn``, the output bus and ``out_clk`` use
+``sg13g2_IOPadOut16mA``, and ``ring_dout`` uses ``sg13g2_IOPadOut4mA``. The
+board's 5 pF load is above the output pads' own Liberty limits (2.1 pF on
+the 16 mA pad, 0.66 pF on the 4 mA pad), and the chip is timed within the
+pads' delay tables, which reach 15 pF and 10 pF.
+
+Supplies and IR drop
+--------------------
+
+The core has one supply pair, ``VDD`` and ``VSS`` at 1.2 V typical, and
+its SRAMs take theirs inside it. Its pins are TopMetal1 straps 5 um wide
+that run the full height of the core, a VDD and a VSS strap every 50.4 um,
+25.2 um apart. Nothing else of the core reaches TopMetal1, and TopMetal2 is
+free over it.
+
+The chip feeds the core from five ``sg13g2_IOPadVdd`` and five
+``sg13g2_IOPadVss`` pads (one pair each on the west, east and north edges,
+two on the south) through a core ring and TopMetal2 straps 30 um wide, a
+VDD and a VSS strap every 80 um, 40 um apart, which run east to west across
+the whole core. Vias join them to the core's TopMetal1 pins wherever they
+cross, and nothing else touches the core. Each edge has one
+``sg13g2_IOPadIOVdd`` and one ``sg13g2_IOPadIOVss`` pad for the pad ring's
+own supply.
+
+The drop limit is 2% of the supply at 1.25 times the workload's power. Drop
+is linear in current, so that is 1.6% at the workload's power, and it is
+shared as the specification derives it (Derived figures, IR drop):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - ``fireworm_chip``, pads to the core's TopMetal1
+     - 0.6%
+     - 0.27%
+     - chip sign-off around the second core pass (74642cc)
+   * - ``fireworm_core``, its TopMetal1 to the cells
+     - 1.0%
+     - 0.17% (2.02 mV) at 63.99 mW
+     - core sign-off on the third routing pass (007924e)
+
+The core's share holds only when it is fed as the chip feeds it. Its own
+sign-off solves its grid with sources at the 672 points of each net where
+the chip's TopMetal2 straps cross its TopMetal1 pins
+(``signoff/fireworm_core.sources.toml``, which ``make core-sources`` writes
+from the chip's grid). If you place the core under a grid of your own, feed
+each TopMetal1 strap at least every 80 um along its length, write the feed
+points of your grid as ``flow/chip/core_sources.tcl`` writes the chip's, and
+run the core's sign-off again with them. The chip's own drop is solved with
+the core as one instance of its workload power and the ten core supply pads
+as sources, and the two shares add.
+
+Clocks
+------
+
+The three source clocks are asynchronous to each other, and each enters
+through its own pad. Their periods, sources and domains are given in the
+specification (Clocks and modes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Clock
+     - Period
+     - At the pins
+   * - ``core_clk``
+     - 8.51 ns, 50 ns in ``shift``
+     - south pad. Clocks the pipeline, BIST and the SRAMs, and every
+       register in ``test_mode``
+   * - ``link_clk``
+     - 10 ns
+     - west pad, in the middle of the input bus. The bus is
+       source-synchronous to it, and the core times the bus against the
+       edge at its own ``link_clk`` pin, so its ``link_clk`` tree counts
+       against the input budget
+   * - ``ring_clk``
+     - 100 ns
+     - north pad. Must run during and between ring accesses
+   * - ``out_clk``
+     - as ``link_clk``
+     - east pad, in the middle of the output bus. A copy of ``link_clk``
+       through the core's clock muxes (``core_clk`` in ``test_mode``),
+       declared in both SDC as a generated clock at the ``out_clk`` port.
+       The output bus is timed against it at the pin
+
+Every clock has 255 ps of setup and 50 ps of hold uncertainty and a 5%
+derate on cells and wires, early and late. The core's constraints bound
+the insertion of ``out_clk`` through its two clock muxes to 4 ns past the
+mean arrival at the ``link_clk`` registers, and the chip's bound the whole
+path from the ``link_clk`` pad to the ``out_clk`` pad to 9 ns.
+
+Resets
+------
+
+``rst_n`` is the only reset pin. It is asserted asynchronously and released
+through a two-flop synchronizer in each domain, which the core holds behind
+the ``sync_2ff`` wrapper:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Synchronizer
+     - Clock
+     - Reset input
+   * - ``u_core_reset_sync``
+     - ``core_clk``
+     - ``rst_n``, or ``core_soft_reset`` from the ring
+   * - ``u_staging_reset_sync``
+     - ``core_clk``
+     - ``rst_n`` alone, for the staging register and the core half of the
+       settings handshake
+   * - ``u_link_reset_sync``
+     - ``link_clk``
+     - ``rst_n``, or ``link_soft_reset`` from the ring
+   * - ``u_ring_reset_sync``
+     - ``ring_clk``
+     - ``rst_n`` alone
+
+Each asynchronous FIFO also releases each side from the other side's reset
+through a synchronizer of its own. What each reset clears and the first
+access after it are given in the interface description (Resets, and First
+access after a reset). In ``test_mode`` the synchronizers are bypassed,
+``rst_n`` drives every register's reset directly and the soft resets are
+held off.
+
+At the chip's pins ``rst_n`` is timed against ``core_clk`` with the budget
+of the interface description. Its assertion into the ``link_clk`` and
+``ring_clk`` synchronizers is a crossing, bounded at 8.51 ns with clock
+latency left out and no hold check, at both levels.
+
+Modes and test access
+---------------------
+
+``test_mode`` is a static pin, held by the board or the tester, and every
+mode has its own SDC at each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Mode
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - normal processing on all four clocks
+   * - ``bist``
+     - 0
+     - memory BIST at the core clock, started and read through the ring
+   * - ``shift``
+     - 1
+     - scan shift and capture at 20 MHz on the ``core_clk`` pad
+
+In ``test_mode`` the core's test clock muxes give every register
+``core_clk``, so the ``link_clk`` and ``ring_clk`` pins carry no clock.
+``link_data[7:0]`` are the scan inputs of the eight chains,
+``out_data[7:0]`` their outputs, and ``link_valid`` is ``scan_en``. The
+other pins are idle. The chains hold about 530 flops each, with lockup
+latches where a chain crosses between tree branches (run record
+"Gate-level simulations of the core", second routing pass), and their
+order is written by the scan stage to ``build/fireworm_core/scan_chains.txt``.
+SRAMs are not scanned.
+
+Memory BIST needs no test pin. You write ``bist_start`` through the ring,
+poll ``bist_done`` and read the twelve ``bist_fail`` bits, as the interface
+description gives it (Memory BIST, and Ring map). A run takes at most
+40,000 core cycles and drops the frame in progress. ``bist_inject`` lets
+you check the path from a macro's compare to the ring on the part.
+
+Port budgets
+------------
+
+The chip's pins carry the budgets of the interface description (Timing at
+the pins), against a board that drives each input like ``sg13g2_buf_8`` and
+loads each output with 5 pF. The core's pins carry the same budgets moved
+through the pads: each is widened or narrowed by the slow-corner delay of
+its pad from the kit's pad Liberty, a 5% derate on each pad and 0.1 ns of
+wire between pad and core pin, always against the core. The core is then
+driven by ``sg13g2_buf_8`` and loaded with 0.1 pF. The derivations are in
+``constraints/fireworm_core/functional.sdc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 20 20 18
+
+   * - Pins
+     - Reference
+     - Chip pins, ns (min, max)
+     - Core pins, ns (min, max)
+     - Core reference
+   * - ``link_valid``, ``link_frame``, ``link_data``, input delay
+     - ``link_clk``
+     - 1.0, 4.5
+     - 0.89, 5.21
+     - the edge at the ``link_clk`` pin
+   * - ``out_valid``, ``out_frame``, ``out_data``, output delay
+     - ``out_clk``
+     - 0.0, 6.0
+     - -0.66, 6.45
+     - ``out_clk`` at its pin
+   * - ``out_clk``, output delay
+     - ``link_clk``
+     - 0.0, 1.0
+     - 0.0, 6.0
+     - mean ``link_clk`` arrival
+   * - ``ring_cs_n``, ``ring_din``, input delay
+     - ``ring_clk``
+     - 0.0, 40.0
+     - -0.11, 40.71
+     - mean ``ring_clk`` arrival
+   * - ``ring_dout``, output delay
+     - ``ring_clk``
+     - 0.0, 60.0
+     - 0.0, 65.65
+     - mean ``ring_clk`` arrival
+   * - ``rst_n``, input delay
+     - ``core_clk``
+     - 0.0, 3.4
+     - -0.11, 4.11
+     - the edge at the ``core_clk`` pin
+   * - every input, ``shift``
+     - ``core_clk``
+     - 1.0, 10.0
+     - 1.0, 10.0
+     - mean ``core_clk`` arrival
+   * - every output but ``out_clk``, ``shift``
+     - ``core_clk``
+     - 0.0, 10.0
+     - 0.0, 10.0
+     - mean ``core_clk`` arrival
+   * - ``out_clk``, ``shift``
+     - ``core_clk``
+     - 0.0, 41.0
+     - 0.0, 46.0
+     - mean ``core_clk`` arrival
+
+An output delay of 6.0 ns on the output bus means that the bus must change
+no later than 4.0 ns after ``out_clk`` rises, since the receiver takes it
+at the next edge. Where the core's reference is a mean arrival, the budget
+counts from the mean clock arrival at the core's registers of that clock,
+so the core's own tree is left to the level above. In the hand-off SDC that
+mean is named as the clock pin of the register nearest it.
+
+Open items
+----------
+
+Neither level is signed off. Every miss that stands is below, with the
+run that measured it. The core's figures come from its sign-off on the
+third routing pass and the project's own checks on that layout. The chip
+was not rebuilt around the third pass, so its figures come from its
+sign-off around the second core pass. Each row stands in ``signoff/pending``
+under the key given, and the figures will change with the next pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Key
+     - Miss
+     - Run
+   * - ``fireworm_core:routing``
+     - 892 router markers after 17 passes (509 Metal4 and 317 Metal5
+       shorts to the grid), most over pair 3's upper bank and the region
+       memories
+     - core, third pass
+   * - ``fireworm_core:drc``
+     - 40 spacing faults of the unfinished route (V4.b 19, M4.b 15,
+       M4.e 5, M2.b 1)
+     - core, third pass
+   * - ``fireworm_core:lvs``
+     - 1 short from the unfinished route, over the region memories
+     - core, third pass
+   * - ``fireworm_core:antenna``
+     - 206 nets over the ratio (worst 476.77 on Metal4). Diodes wait for a
+       route with fewer markers
+     - core, third pass
+   * - ``fireworm_core:slack``
+     - setup -4.72 ns at the slow corner (estimator to ring logic, 734
+       endpoints), recovery -2.44 ns on the core reset tree, removal
+       -0.63 ns on ``rst_n`` into the staging reset synchronizer, hold
+       -1.52 ns at the region memories' BIST address (155 endpoints),
+       output setup -0.06 ns
+     - core, third pass
+   * - ``fireworm_core:clocks``
+     - ``core_clk`` port registers spread 2.70 ns in ``shift`` (1.5 ns
+       allowed), clock-pin slew 364 ps at the typical corner on 11 pins
+       (150 ps allowed)
+     - core, third pass
+   * - ``fireworm_core:electrical``
+     - 460 pins over the slew limit (worst 6.24 ns) and 118 over the
+       capacitance limit (worst 1,225 fF) at the slow corner, on long nets
+       of the east strip and the reset tree
+     - core, third pass
+   * - ``check-decap-spares``
+     - decap under 4% in 44 of 640 windows beside the banks. 6,009 of
+       37,627 logic cells lie more than 150 um from a complete spare group,
+       in the channels
+     - own checks, third pass
+   * - ``check-clock-tree``
+     - SRAM clock lead under 0.6 ns at the two region memories (lowest
+       0.569 ns)
+     - own checks, third pass
+   * - ``flat-timing``
+     - setup -7.68 ns inside the core (slow), ``rst_n`` removal -3.07 ns
+       (``func``), hold -5.01 ns on the ring inputs and -3.11 ns on
+       ``link_valid`` in ``shift``, setup -2.73 ns on ``out_data[18]``. Not
+       run on the third pass
+     - own checks, second pass
+   * - ``fireworm_chip:slack``
+     - ``rst_n`` to the core, setup -2.21 ns and hold -2.84 ns at the slow
+       corner against the core's timing model; output setup -3.10 ns on
+       ``out_data[18]``, from the core's clock-to-output and chip wires of
+       up to 1,490 um to the east pads
+     - chip, second pass
+   * - ``fireworm_chip:electrical``
+     - the inputs of 4 output pads over their slew limit at the slow corner
+       (``u_pad_e_out_data18/c2p`` 3.09 ns, 2.5 ns allowed)
+     - chip, second pass
+   * - ``fireworm_chip:clocks``
+     - in ``shift`` no clock reaches a register of the chip's own, since
+       every register lies inside the core's timing model
+     - chip, second pass
+   * - ``fireworm_chip:constrained``
+     - the chip reads one timing view of the core, written in ``func``, for
+       every mode, so in ``shift`` its ``link_clk`` and ``ring_clk`` pins
+       have no clock. ``make flat-timing`` times ``shift`` instead
+     - chip, second pass
+   * - ``fireworm_chip:levels``
+     - the core's own sign-off does not pass
+     - chip, second pass
+   * - ``fireworm_chip:drc``
+     - 12,084 markers, among them the core's unfinished route
+     - chip, second pass
+   * - ``fireworm_chip:lvs``
+     - the core counts as clean only once its own sign-off passes
+     - chip, second pass
+
+The runs are these:
+
+- core, third pass: ``signoff run signoff/fireworm_core.toml --record`` at
+  commit 007924e, recorded in the run record "Third routing pass of the
+  core";
+- own checks, third pass: ``make check-decap-spares`` and
+  ``check-clock-tree`` on the same layout, in the same record;
+- own checks, second pass: ``make flat-timing`` on the second routing pass
+  (74642cc), recorded in "Second routing pass of the core";
+- chip, second pass: ``signoff run signoff/fireworm_chip.toml`` around the
+  second core pass, at commit 74642cc.
+
+Beyond these, ESD, simultaneous switching of the 24 outputs and the current
+density of the grid were not analysed at either level.

@@ -127,7 +127,7 @@ Each own check has a `-bad` target that must fail on a faulty input.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, model, testbench, own checks |
+| `doc/` | specification, interface, integration notes, design review, model, testbench, own checks |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench and its reference model |
 | `model/` | Python reference model, its checks, the vector generator |
