@@ -187,6 +187,8 @@ $(BUILD_DIR)/6_final_%.sdc: $(BUILD_DIR)/6_final.odb flow/scripts/final_sdc.tcl 
 	MODE=$* CORNERS="slow typ fast" $(OPENROAD) flow/scripts/final_sdc.tcl 2>&1 | tee $(LOGS)/6_sdc_$*.log | awk '/^(\[stage\]|\[ERROR|Error)/ { print; fflush() }'
 	@test -f $@
 
+.SECONDARY: $(foreach mode,$(SDC_MODES),$(BUILD_DIR)/6_final_$(mode).sdc)
+
 # The func constraints without the pads' driving cells, for the timing model
 $(BUILD_DIR)/fireworm_core_views.sdc: $(BUILD_DIR)/6_final_func.sdc
 	grep -v '^set_driving_cell ' $< > $@
