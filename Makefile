@@ -62,7 +62,9 @@ $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1) $(2)
 	@test -f $$@
 endef
 
-$(eval $(call openroad_stage,2_1_floorplan,$(BUILD_DIR)/1_synth.odb,floorplan))
+# The pins face the pads that the chip's pad table and settings place
+$(eval $(call openroad_stage,2_1_floorplan,$(BUILD_DIR)/1_synth.odb,floorplan,\
+  flow/chip/geometry.tcl flow/chip/config.mk flow/chip/pad_ring.tsv))
 $(eval $(call openroad_stage,2_2_scan,$(BUILD_DIR)/2_1_floorplan.odb,scan))
 $(eval $(call openroad_stage,2_3_pdn,$(BUILD_DIR)/2_2_scan.odb,pdn))
 $(eval $(call openroad_stage,3_1_global_place,$(BUILD_DIR)/2_3_pdn.odb,global_place,flow/scripts/decap_grid.tcl flow/scripts/regions.tcl))

@@ -388,7 +388,13 @@ from north to south, and the phase unit went west because in the east strip
 its pipeline took the tracks that the estimator and the pair sums need.
 Pins face their pads: the link bus on the west edge, the output bus on the
 east edge, the ring and ``test_mode`` on the north edge over the east strip,
-and ``core_clk`` and ``rst_n`` on the south edge under the east strip. Only
+and ``core_clk`` and ``rst_n`` on the south edge under the east strip. Each
+pin stands opposite the centre of its own pad. The core floorplan reads the
+pad ring table and the chip's settings, sizes the chip's die and places the
+core in it exactly as the chip floorplan does, and puts each pin on the
+track nearest its pad's centre. Pins keep at least 10.08 um apart and stay
+level with the rows, and the north and south pins stay over the east strip.
+Only
 the power grid and Metal5 signal wires cross the banks, and the global router
 is given no Metal4 over them. No wire may cross a bank from north to south:
 the clock trees grow one subtree for each area (each strip, the north and

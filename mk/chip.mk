@@ -7,7 +7,7 @@ include $(CHIP_CONFIG)
 CHIP_STAMPS = $(CHIP_DIR)/stamps
 CHIP_LOGS = $(CHIP_DIR)/logs
 CHIP_REPORTS = $(CHIP_DIR)/reports
-CHIP_SCRIPTS = flow/chip/load.tcl
+CHIP_SCRIPTS = flow/chip/load.tcl flow/chip/geometry.tcl
 CHIP_KLAYOUT_PATH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 CHIP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(CHIP_KLAYOUT_PATH) klayout -n sg13g2 -zz
 CHIP_STAGE_LINES = awk '/^(\[stage\]|\[ERROR|Error)/ { print; fflush() }'

@@ -1,6 +1,7 @@
 # Fireworm chip floorplan
 
 source [file join $::env(PROJECT_ROOT) flow chip load.tcl]
+source [file join $::env(PROJECT_ROOT) flow chip geometry.tcl]
 
 # Read the kit's views, the core's abstract and the chip netlist
 set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
@@ -19,19 +20,11 @@ set core_width [micron [$core_master getWidth]]
 set core_height [micron [$core_master getHeight]]
 set pad_depth [micron [[$db findMaster sg13g2_IOPadIn] getHeight]]
 set edge $::env(CHIP_EDGE_OFFSET)
-set gap $::env(CHIP_CORE_GAP)
 puts [format "\[stage\] core abstract %.2f x %.2f um, pad depth %.2f um" $core_width $core_height $pad_depth]
 
 # Size the die
-# The height holds the core, its gap and the pad ring at both ends. The die
-# is 3:2 on whole microns, and the width must then hold the core too.
+lassign [chip_die_size $core_width $core_height $pad_depth] die_width die_height
 set ring_depth [expr {$edge + $pad_depth}]
-set unit [expr {int(ceil(($core_height + 2 * ($gap + $ring_depth)) / 3.0 - 1e-6))}]
-set die_width [expr {2.0 * $unit}]
-set die_height [expr {3.0 * $unit}]
-if {$die_width - 2 * $ring_depth < $core_width + 2 * $gap} {
-  error "a 3:2 die of $die_width x $die_height um does not hold the core across"
-}
 puts [format "\[stage\] die %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 
 # Lay the rows inside the core ring
@@ -54,18 +47,13 @@ proc fault {check message} {
 
 # Read the pad table
 set rows {}
-set table [open $::env(CHIP_PAD_TABLE)]
-while {[gets $table line] >= 0} {
-  if {[regexp {^\s*(#|$)} $line]} {
-    continue
+foreach row [read_pad_table $::env(CHIP_PAD_TABLE)] {
+  if {[lindex $row 0] eq "bad"} {
+    fault table "cannot read '[lindex $row 1]'"
+  } else {
+    lappend rows $row
   }
-  if {![regexp {^\s*(west|east|north|south)\s+(\S+)\s+(-?[0-9.]+)\s*$} $line -> side name offset]} {
-    fault table "cannot read '$line'"
-    continue
-  }
-  lappend rows [list $side $name $offset]
 }
-close $table
 
 # Check that the table holds every pad of the netlist once
 set pads {}
@@ -105,7 +93,6 @@ foreach side {west east north south} {
   } else {
     set row_end [expr {$die_width - $ring_depth}]
   }
-  set middle [expr {($row_start + $row_end) / 2.0}]
   set previous ""
   set previous_end $row_start
   set previous_offset -1e12
@@ -120,7 +107,7 @@ foreach side {west east north south} {
     set previous_offset $offset
     set inst [dict get $pads $name]
     set width [micron [[$inst getMaster] getWidth]]
-    set start [expr {$middle + $offset - $width / 2.0}]
+    set start [expr {[pad_centre $side $offset $die_width $die_height] - $width / 2.0}]
     set space [expr {$start - $previous_end}]
     if {$space < 0} {
       fault order "$name overlaps [expr {$previous eq {} ? {the corner} : $previous}] on the $side edge"
@@ -199,10 +186,7 @@ puts "\[stage\] moved $moved signal terminals to Metal5"
 # Place the core by query
 # It is centred in the ring with its origin on the cells' track grid, and in
 # R0, where its pins face their pads.
-set inner_width [expr {$die_width - 2 * $ring_depth}]
-set inner_height [expr {$die_height - 2 * $ring_depth}]
-set core_x [expr {0.48 * round(($ring_depth + ($inner_width - $core_width) / 2.0) / 0.48)}]
-set core_y [expr {0.42 * round(($ring_depth + ($inner_height - $core_height) / 2.0) / 0.42)}]
+lassign [chip_core_origin $die_width $die_height $core_width $core_height $pad_depth] core_x core_y
 place_inst -name u_core -location [list $core_x $core_y] -orientation R0 -status FIRM
 cut_rows -halo_width_x 10 -halo_width_y 3.78
 puts [format "\[stage\] core at (%.2f, %.2f), gaps to the pads %.2f um across and %.2f um up and down" \
@@ -224,8 +208,24 @@ proc pin_side {iterm} {
   }
   return $best
 }
+
+# Measure a core pin's offset along its edge from its pad's pin, and the
+# Manhattan distance between the two
+proc pin_reach {iterm pad_iterm} {
+  set pin [$iterm getBBox]
+  set pad [$pad_iterm getBBox]
+  set dx [micron [expr {abs([$pin xMin] + [$pin xMax] - [$pad xMin] - [$pad xMax]) / 2}]]
+  set dy [micron [expr {abs([$pin yMin] + [$pin yMax] - [$pad yMin] - [$pad yMax]) / 2}]]
+  set along [expr {[pin_side $iterm] in {west east} ? $dy : $dx}]
+  return [list $along [expr {$dx + $dy}]]
+}
 set facing 0
 set diode_pins {}
+set longest ""
+set farthest_along 0.0
+file mkdir [file join $::env(CHIP_DIR) reports]
+set reach_report [open [file join $::env(CHIP_DIR) reports pin_reach.rpt] w]
+puts $reach_report "pin                edge   along_um  distance_um"
 foreach iterm [$core getITerms] {
   set net [$iterm getNet]
   if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
@@ -247,16 +247,25 @@ foreach iterm [$core getITerms] {
   } else {
     incr facing
   }
+  lassign [pin_reach $iterm $pad_iterm] along distance
+  puts $reach_report [format "%-18s %-5s %9.1f %12.1f" [[$iterm getMTerm] getName] $side $along $distance]
+  if {$longest eq "" || $distance > [lindex $longest 2]} {
+    set longest [list [[$iterm getMTerm] getName] $along $distance]
+  }
+  set farthest_along [expr {max($farthest_along, $along)}]
   if {[$iterm isInputSignal]} {
     lappend diode_pins $iterm
   } else {
     lappend diode_pins $pad_iterm
   }
 }
+close $reach_report
 if {$faults > 0} {
   error "$faults core pins face away from their pads"
 }
 puts "\[stage\] all $facing core pins face their pads"
+puts [format "\[stage\] core pins stand up to %.1f um along their edges from their pads, the farthest %s at %.1f um from its pad's pin" \
+  $farthest_along [lindex $longest 0] [lindex $longest 2]]
 
 # Keep the rows only where the antenna diodes will stand
 # A diode goes beside each core input and beside each output pad's input.

@@ -185,47 +185,127 @@ if {abs($utilization - $::env(CORE_UTILIZATION)) > 0.5} {
 puts [format "\[stage\] core %.2f x %.2f um, free rows %.0f um2, utilization %.2f%%" \
   $core_width $core_height $free_area $utilization]
 
-# Place a row of pins along one edge, centred on a point
-proc place_edge_pins {names edge center} {
-  set die [[ord::get_db_block] getDieArea]
-  set pitch $::env(PIN_PITCH)
-  set start [expr {$center - ($pitch * ([llength $names] - 1)) / 2.0}]
+# Find where the chip puts the core and its pads
+# The chip floorplan sizes the die and places the core by the same procs,
+# from the core's die and the pads' depth in the kit's LEF.
+source [file join $::env(PROJECT_ROOT) flow chip geometry.tcl]
+set die [$block getDieArea]
+set die_width [micron [$die dx]]
+set die_height [micron [$die dy]]
+set pad_depth ""
+set lef [open $::env(CHIP_IO_LEF)]
+set macro ""
+while {[gets $lef line] >= 0} {
+  regexp {^\s*MACRO\s+(\S+)} $line -> macro
+  if {$macro eq "sg13g2_IOPadIn" && [regexp {^\s*SIZE\s+\S+\s+BY\s+([0-9.]+)} $line -> pad_depth]} {
+    break
+  }
+}
+close $lef
+if {$pad_depth eq ""} {
+  error "no size of sg13g2_IOPadIn in $::env(CHIP_IO_LEF)"
+}
+lassign [chip_die_size $die_width $die_height $pad_depth] chip_width chip_height
+lassign [chip_core_origin $chip_width $chip_height $die_width $die_height $pad_depth] core_x core_y
+puts [format "\[stage\] in a chip of %.0f x %.0f um the core stands at (%.2f, %.2f)" \
+  $chip_width $chip_height $core_x $core_y]
+set pad_places [dict create]
+foreach row [read_pad_table $::env(CHIP_PAD_TABLE)] {
+  if {[lindex $row 0] eq "bad"} {
+    error "cannot read '[lindex $row 1]' in the pad table"
+  }
+  lassign $row side name offset
+  set centre [pad_centre $side $offset $chip_width $chip_height]
+  set origin [expr {$side in {west east} ? $core_y : $core_x}]
+  dict set pad_places $name [list $side [expr {$centre - $origin}]]
+}
+
+# Place the pins of one edge opposite their pads
+# Each pin goes to its pad's centre on the edge, on the pin layer's tracks
+# and inside the given span. Pins closer than the pin pitch are pushed
+# apart, in the pads' order.
+proc place_facing_pins {names edge low high} {
+  upvar #0 pad_places pad_places
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set pitch [expr {round($::env(PIN_PITCH) * $dbu)}]
+  set grid [expr {round(($edge in {west east} ? 0.42 : 0.48) * $dbu)}]
+  set low [expr {int(ceil($low * $dbu / $grid - 1e-6)) * $grid}]
+  set high [expr {int(floor($high * $dbu / $grid + 1e-6)) * $grid}]
+  set targets {}
   foreach name $names {
+    set pad "u_pad_[string index $edge 0]_[regsub -all {[][]} $name {}]"
+    if {![dict exists $pad_places $pad]} {
+      error "port $name has no pad $pad in the pad table"
+    }
+    lassign [dict get $pad_places $pad] pad_edge along
+    if {$pad_edge ne $edge} {
+      error "port $name belongs on the $edge edge, but its pad stands on the $pad_edge edge"
+    }
+    lappend targets [list $name [expr {round($along * $dbu / $grid) * $grid}] $along]
+  }
+  set targets [lsort -integer -index 1 $targets]
+
+  # Push each pin up from the one below, then down from the one above
+  set places {}
+  set previous [expr {$low - $pitch}]
+  foreach target $targets {
+    set place [expr {max([lindex $target 1], $low, $previous + $pitch)}]
+    lappend places $place
+    set previous $place
+  }
+  set next [expr {$high + $pitch}]
+  for {set index [expr {[llength $places] - 1}]} {$index >= 0} {incr index -1} {
+    set place [expr {min([lindex $places $index], $high, $next - $pitch)}]
+    lset places $index $place
+    set next $place
+  }
+  if {[lindex $places 0] < $low} {
+    error "[llength $names] pins at a pitch of $::env(PIN_PITCH) um do not fit the $edge edge"
+  }
+
+  set farthest 0.0
+  foreach target $targets place $places {
+    lassign $target name snapped along
+    set place [expr {double($place) / $dbu}]
     switch $edge {
-      west  { set layer Metal3; set location [list [micron [$die xMin]] $start]; set size {1.2 0.4} }
-      east  { set layer Metal3; set location [list [micron [$die xMax]] $start]; set size {1.2 0.4} }
-      south { set layer Metal2; set location [list $start [micron [$die yMin]]]; set size {0.4 1.2} }
-      north { set layer Metal2; set location [list $start [micron [$die yMax]]]; set size {0.4 1.2} }
+      west  { set layer Metal3; set location [list [micron [$die xMin]] $place]; set size {1.2 0.4} }
+      east  { set layer Metal3; set location [list [micron [$die xMax]] $place]; set size {1.2 0.4} }
+      south { set layer Metal2; set location [list $place [micron [$die yMin]]]; set size {0.4 1.2} }
+      north { set layer Metal2; set location [list $place [micron [$die yMax]]]; set size {0.4 1.2} }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status \
       -force_to_die_boundary
-    set start [expr {$start + $pitch}]
+    set farthest [expr {max($farthest, abs($place - $along))}]
   }
+  puts [format "\[stage\] %d pins on the %s edge, at most %.2f um along it from their pads" \
+    [llength $names] $edge $farthest]
 }
 
 # Face the pins towards their pads
-set middle_y [expr {$margin_y + $core_height / 2.0}]
-set east_strip_x [expr {($bank_x + $bank_width + $margin_x + $core_width) / 2.0}]
+# A west or east pin stays level with a row, or its pad register finds no
+# row beside it. The ring, test_mode, core_clk and rst_n pins stay over the
+# east strip, where their logic and the clock trunk stand, even where their
+# pad stands over the bank column.
+set lowest_row [expr {$margin_y + $row_height / 2.0}]
+set highest_row [expr {$margin_y + $core_height - $row_height / 2.0}]
+set east_strip_x [expr {$bank_x + $bank_width + $halo_side}]
+set core_east [expr {$margin_x + $core_width}]
 set link_pins {}
 set out_pins {}
-for {set bit 0} {$bit < 8} {incr bit} {
+for {set bit 0} {$bit < 16} {incr bit} {
   lappend link_pins "link_data\[$bit\]"
 }
 lappend link_pins link_valid link_clk link_frame
-for {set bit 8} {$bit < 16} {incr bit} {
-  lappend link_pins "link_data\[$bit\]"
-}
-for {set bit 0} {$bit < 10} {incr bit} {
+for {set bit 0} {$bit < 20} {incr bit} {
   lappend out_pins "out_data\[$bit\]"
 }
 lappend out_pins out_valid out_clk out_frame
-for {set bit 10} {$bit < 20} {incr bit} {
-  lappend out_pins "out_data\[$bit\]"
-}
-place_edge_pins $link_pins west $middle_y
-place_edge_pins $out_pins east $middle_y
-place_edge_pins {ring_clk ring_cs_n ring_din ring_dout test_mode} north $east_strip_x
-place_edge_pins {rst_n core_clk} south $east_strip_x
+place_facing_pins $link_pins west $lowest_row $highest_row
+place_facing_pins $out_pins east $lowest_row $highest_row
+place_facing_pins {ring_clk ring_cs_n ring_din ring_dout test_mode} north $east_strip_x $core_east
+place_facing_pins {rst_n core_clk} south $east_strip_x $core_east
 
 # Check that every port has a place
 foreach bterm [$block getBTerms] {
