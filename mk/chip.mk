@@ -106,6 +106,9 @@ chip_pdn: $(CHIP_DIR)/2_pdn.odb
 chip_route: $(CHIP_DIR)/3_global_route.odb
 chip_detail_route: $(CHIP_DIR)/4_detail_route.odb
 
+# Split DRC markers at the core's outline in the routed chip
+CHIP_CORE_SPLIT = --def $(CHIP_DIR)/4_detail_route.def --core-lef $(CHIP_CORE_LEF)
+
 # The chip's own checks must fail on faulty inputs
 # The core's scan-stage database has no power grid, so its abstract has no
 # supply straps, and its clock drives the SRAMs with no tree between. It is
@@ -129,6 +132,12 @@ chip-checks-bad: $(CHIP_CORE_LEF) $(CHIP_NETLIST) $(CHIP_IR_DB) $(CHIP_DIR)/core
 	@if python3 flow/chip/drc_markers.py $(CHIP_FAULTS)/drc > $(CHIP_FAULTS)/drc.log 2>&1; then \
 	  echo "the marker count passed a report with a Metal1 spacing marker"; exit 1; fi
 	@grep -q "M1.b: 1 markers" $(CHIP_FAULTS)/drc.log || { echo "the marker count missed the Metal1 marker"; exit 1; }
+	@rm -rf $(CHIP_FAULTS)/drc_split && mkdir -p $(CHIP_FAULTS)/drc_split && cp tests/cases/drc_markers_split.lyrdb $(CHIP_FAULTS)/drc_split
+	@status=0; python3 flow/chip/drc_markers.py $(CHIP_FAULTS)/drc_split $(CHIP_CORE_SPLIT) > $(CHIP_FAULTS)/drc_split.log 2>&1 \
+	  || status=$$?; test $$status -eq 1 || { cat $(CHIP_FAULTS)/drc_split.log; echo "the marker split did not run"; exit 1; }
+	@for line in "M1.b: 1 markers, 1 inside the core and 0 outside it" "M2.a: 1 markers, 0 inside the core and 1 outside it" \
+	  "M3.b: 1 markers, 0 inside the core and 1 outside it"; do \
+	  grep -qF "$$line" $(CHIP_FAULTS)/drc_split.log || { echo "the marker split missed '$$line'"; exit 1; }; done
 	@if CHIP_CORE_ODB=$(BUILD_DIR)/2_2_scan.odb CHIP_CORE_LEF_SOURCE=$(CHIP_CORE_LEF) CHIP_CORE_LEF=$(CHIP_FAULTS)/no_sram.lef \
 	  CHIP_GATE_LEFS=$(firstword $(CHIP_GATE_LEFS)) $(OPENROAD) flow/chip/core_antenna.tcl > $(CHIP_FAULTS)/no_sram.log 2>&1; then \
 	  echo "the gate areas passed a core clock that reaches SRAMs without their LEFs"; exit 1; fi
@@ -138,7 +147,7 @@ chip-checks-bad: $(CHIP_CORE_LEF) $(CHIP_NETLIST) $(CHIP_IR_DB) $(CHIP_DIR)/core
 	  $(OPENROAD) flow/chip/ir.tcl > $(CHIP_FAULTS)/ir.log 2>&1; then \
 	  echo "the drop check passed a limit of 0.01%"; exit 1; fi
 	@grep "over the chip's share of 0.01%" $(CHIP_FAULTS)/ir.log || { echo "the drop check missed the limit"; exit 1; }
-	@echo "the chip's abstract, pad, gate area, marker and drop checks failed on every faulty input, as they must"
+	@echo "the chip's abstract, pad, gate area, marker and drop checks failed on every faulty input, as they must, and the marker split placed every marker"
 
 # Static drop of the chip's grid, fed at the supply pads
 # The core's power is its sign-off run's workload figure once that run
@@ -266,7 +275,18 @@ $(CHIP_STRICT_REPORT): $(CHIP_GDS) $(CHIP_STRICT_DECK)
 
 .PHONY: chip_antenna_strict
 chip_antenna_strict: $(CHIP_STRICT_REPORT)
-	python3 flow/chip/drc_markers.py $(dir $<)
+	python3 flow/chip/drc_markers.py $(dir $<) $(CHIP_CORE_SPLIT)
+
+# Markers of the chip's sign-off DRC, inside the core's outline and outside it
+# A marker wholly inside the outline comes from the core's own layout. The
+# count ends with status 1 on any marker and 2 where it cannot read a report
+# or place a marker.
+CHIP_SIGNOFF_DRC ?= build/signoff/fireworm_chip/drc
+.PHONY: chip_drc_split
+chip_drc_split:
+	@mkdir -p $(CHIP_REPORTS)
+	status=0; python3 flow/chip/drc_markers.py $(CHIP_SIGNOFF_DRC) $(CHIP_CORE_SPLIT) > $(CHIP_REPORTS)/drc_split.rpt \
+	  || status=$$?; cat $(CHIP_REPORTS)/drc_split.rpt; test $$status -le 1
 
 # The core's supply feed points, where the chip's TopMetal2 straps cross the
 # core's TopMetal1 pins, for the core's IR drop. The file is committed, since
