@@ -209,3 +209,13 @@ means the stage does not give the figure yet.
      - 892 router markers, 40 DRC, 1 LVS short
      - 643,319 routed
      - ``core_third_pass.rst``
+   * - core pins opposite their pads, chip on the clock-tree stand-in
+     - 04b1456
+     - trees and repair, chip detailed route
+     - -1.350 after the trees
+     - -16.1
+     - -0.440 (slow), -0.230 (fast)
+     - 
+     - 
+     - 
+     - ``chip_pins.rst``
