@@ -389,18 +389,18 @@ its pipeline took the tracks that the estimator and the pair sums need.
 Pins face their pads: the link bus on the west edge, the output bus on the
 east edge, the ring and ``test_mode`` on the north edge over the east strip,
 and ``core_clk`` and ``rst_n`` on the south edge under the east strip. Each
-pin stands opposite the centre of its own pad. The core floorplan reads the
-pad ring table and the chip's settings, sizes the chip's die and places the
-core in it exactly as the chip floorplan does, and puts each pin on the
-track nearest its pad's centre. Pins keep at least 10.08 um apart and stay
-level with the rows, and the north and south pins stay over the east strip.
-Only
-the power grid and Metal5 signal wires cross the banks, and the global router
-is given no Metal4 over them. No wire may cross a bank from north to south:
-the clock trees grow one subtree for each area (each strip, the north and
-each channel), enter a channel's subtree through a buffer at its mouth and
-put their repeaters on paths through the strips, and a repair buffer joins a
-channel only if all its loads belong to that pair.
+pin stands opposite the centre of its own pad where its edge allows. The
+core floorplan reads the pad ring table and the chip's settings, sizes the
+chip's die and places the core in it exactly as the chip floorplan does, and
+puts each pin on the track nearest its pad's centre. Pins keep at least
+10.08 um apart and stay level with the rows, and the north and south pins
+stay over the east strip. Only the power grid and Metal5 signal wires cross
+the banks, and the global router is given no Metal4 over them. No wire may
+cross a bank from north to south: the clock trees grow one subtree for each
+area (each strip, the north and each channel), enter a channel's subtree
+through a buffer at its mouth and put their repeaters on paths through the
+strips, and a repair buffer joins a channel only if all its loads belong to
+that pair.
 
 The core is 1051.68 x 2551.50 um. The pair pitch is 449.82 um, and the
 channels are 65.22 um wide (62.92 um at the region memories). The west strip
