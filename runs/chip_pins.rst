@@ -114,6 +114,10 @@ registers. Neither was analysed further.
 Checks
 ------
 
+``make chip-gds`` on the same stand-in views took 14 minutes at 4 threads.
+The kit's seal ring and pad tables and its density deck pass with no
+marker (Metal2 48.6%, Activ 41.7%).
+
 ``make check-floorplan`` passes all eight checks on the placed core, and
 ``make check-floorplan-bad`` still fails on its faulty floorplan. ``make
 chip-checks-bad`` passes, with the marker split on a report that holds a
