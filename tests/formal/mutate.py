@@ -64,6 +64,16 @@ MUTANTS = {
          "    end\n"
          "  end\n\n  assign fs_busy_code"),
     ]),
+    # Survivor 107: the prefetch condition stuck at 1, so every run reads ahead
+    "estimator_m107": ("estimator.sv", "estimator", [
+        ("assign prefetch = accept & (slot == 3'd1) & ((t_last & ~last_run) | (t_penult & last_run));",
+         "assign prefetch = accept & (slot == 3'd1) & 1'b1;"),
+    ]),
+    # Control: every run reads ahead at pixel 0, where the write of the run before can meet it
+    "estimator_c107": ("estimator.sv", "estimator", [
+        ("assign prefetch = accept & (slot == 3'd1) & ((t_last & ~last_run) | (t_penult & last_run));",
+         "assign prefetch = accept & (slot == 3'd0) & 1'b1;"),
+    ]),
     # Survivor 15: the second stage of a synchronizer never reset
     "sync_2ff_m15": ("sync_2ff.sv", "sync_2ff", [
         ("      q <= RESET_VALUE;\n", ""),

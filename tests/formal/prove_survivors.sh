@@ -10,10 +10,10 @@ mkdir -p "$out"
 # Write the mutant sources
 python3 tests/formal/mutate.py --out "$out/src"
 
-# Run every task, four at a time
+# Run every task, four at a time unless FORMAL_JOBS says otherwise
 echo "running $(sby --dumptasks tests/formal/survivors.sby | wc -l) proof tasks"
 status=0
-sby -f -j 4 --prefix "$out/survivors" tests/formal/survivors.sby > "$out/survivors.log" 2>&1 || status=$?
+sby -f -j "${FORMAL_JOBS:-4}" --prefix "$out/survivors" tests/formal/survivors.sby > "$out/survivors.log" 2>&1 || status=$?
 
 # Report each task, with the expected outcome from its name
 failed=0
