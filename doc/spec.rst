@@ -216,10 +216,15 @@ Region memories
 
 Raster order brings eight consecutive pixels of one region, and the region
 comes back 80 pixels later. The estimator adds a run's eight contributions in
-registers and makes one read-modify-write per run and memory, so each region
-memory sees at most one read and one write in eight cycles. In the last
-subframe the estimator reads both sums of the next run's region while the
-current run passes, so the share is ready before the run's first pixel.
+registers and makes one read-modify-write per run of each memory whose sum
+covers the subframe: the read at the run's pixel 3 and the write after its
+pixel 7. In the last subframe the estimator reads both sums of the next run's
+region at pixel 1 of the current run, so the share is ready before the run's
+first pixel. This read-ahead is made in every run of the last subframe except
+its last, and in the last run of the subframe before, and in no other run, to
+save power. A region memory therefore sees at most two reads and one write in
+a run (in the last run before the last subframe), and never a read and a
+write in one cycle.
 
 BIST path
 ~~~~~~~~~

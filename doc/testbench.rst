@@ -253,3 +253,7 @@ Known limits
   ``core_clk`` runs, and is not tested.
 - ``busy`` can only be held from the pins by stopping ``core_clk``, which the
   ``ring_errors`` run does with the link idle.
+- A change that costs only power is out of its reach. Mutant 107 of the
+  chip's draw, which reads the region memories ahead in every run instead of
+  only where the specification (section Region memories) allows, survives
+  for that reason and is proved harmless at the estimator instead.

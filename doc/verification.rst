@@ -34,6 +34,10 @@ simulations to ``build/gatesim``.
    * - ``make verif-checks``
      - the four targets above in turn
      - 31 s
+   * - ``make prove-survivors``
+     - that each mutant the testbench does not catch changes no output of
+       its unit, with a harmful mutant of the same logic that must fail
+     - 6 s
    * - ``signoff run signoff/fireworm_chip.toml --only coverage``
      - line and branch coverage of the twelve testbench runs
      - 104 s
@@ -170,10 +174,10 @@ together, and requires 90% of each. Run it on the chip's configuration::
 
     signoff run signoff/fireworm_chip.toml --only coverage --out build/verif3/cov -j 4
 
-The core's configuration cannot build the testbench yet, because the pad
-cells of ``fireworm_chip`` have Liberty only among the chip's corners. The
-file ``coverage/uncovered.txt`` in the run's folder lists what was not
-reached.
+The core's configuration builds the same testbench through the chip, since
+it lists the pad cells' Liberty among its corners. At f9fd045 it gave lines
+99.72% (712 of 714) and branches 99.61% (258 of 259). The file
+``coverage/uncovered.txt`` in the run's folder lists what was not reached.
 
 The ``resets`` run ends with a round in ``test_mode``, written from the
 interface description. With ``rst_n`` asserted, ``test_mode`` is set and
@@ -224,14 +228,25 @@ Results
    * - mutants, ``--only coverage,mutants``
      - 28 of 30 and 16 of 20 caught, unchanged by the new round
      - this commit
+   * - mutants, chip configuration, sign-off 1.6d
+     - 28 of 30 and 16 of 20 caught, the same six survivors
+     - f9fd045
+   * - mutants, core configuration, sign-off 1.6d
+     - 26 of 30 and 19 of 20 caught, five survivors of its own draw, none
+       answered yet
+     - f9fd045
+   * - ``make prove-survivors``
+     - all 17 tasks as expected, mutant 107 now proved at the estimator
+     - f9fd045
    * - gate level on the synthesized core, with the pad corners added to a
        copy of the core's configuration
      - every run passes from three random starts and from all ones, the
        ``test_mode`` round included. The final netlist was not run
      - this commit
 
-The records ``runs/reset_x.rst``, ``runs/latency.rst`` and
-``runs/coverage.rst`` hold the tool output of these runs.
+The records ``runs/reset_x.rst``, ``runs/latency.rst``,
+``runs/coverage.rst`` and ``runs/mutants.rst`` hold the tool output of these
+runs.
 
 Gate-level simulations
 ----------------------

@@ -10,7 +10,10 @@ modules at least 85% must be caught, and of 20 more in control logic at least
 
     signoff run signoff/fireworm_chip.toml --only lock,design,bench,mutants -j 8
 
-Every run below used the default seed, so all three drew the same mutants.
+Every run of one configuration used the default seed, so those runs drew
+the same mutants. The core's configuration (``signoff/fireworm_core.toml``)
+runs the same testbench through the chip but draws a set of its own, with
+numbers of its own, so its mutant 107 is not the chip's.
 ``mutants/mutants.csv`` in the run's folder gives each mutant's place and
 verdict, and ``mutants/runs/NUMBER.log.cmd`` repeats its last run.
 
@@ -45,6 +48,18 @@ Runs
      - 1
      - 6
      - 5 proved at their unit, 1 argued
+   * - f9fd045, chip, sign-off 1.6d
+     - 28 of 30 (93.3%)
+     - 16 of 20 (80%)
+     - 0 (1 proved equivalent)
+     - 6
+     - 6 proved at their unit
+   * - f9fd045, core, sign-off 1.6d
+     - 26 of 30 (86.7%)
+     - 19 of 20 (95%)
+     - 2 (2 proved equivalent)
+     - 5
+     - none
 
 The testbench of 50ece85 caught four of the first ten survivors (2, 20, 90
 and 108). The last run repeated the draw with the same testbench and gave the
@@ -57,10 +72,29 @@ same verdict for all 51 mutants in 3 min 5 s (bench 89 s, mutants 184 s)::
 Mutant 22 (the BIST clock gate left open after a run) is set aside by the
 check's own rule, because it only clocks the macros' idle BIST pins.
 
+The chip run of f9fd045 (``--only lock,design,bench,mutants -j 3``, bench
+206 s, mutants 461 s) kept the same six survivors, mutant 107 among them,
+with the estimator miter in place. The proofs are not part of the sign-off
+check, so its count is unchanged::
+
+    PASS  mutants      2 of 2 items passed, 461 s
+    93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+    survivor 107 (control): rtl/estimator.sv:165: '(t_last & ~last_run) | (t_penult & last_run)' stuck at 1 ...
+
+The core run of f9fd045 (``--only lock,design,bench,coverage,mutants -j 3``,
+bench 329 s, coverage 328 s, mutants 593 s) drew other mutants and left five
+survivors, listed in the section Survivors of the core draw below::
+
+    PASS  mutants      2 of 2 items passed, 593 s
+    86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+    95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+    SIGNOFF PARTIAL fireworm_core (not signed off): 5 passed
+
 No stimulus within the interface description can show any of the six
-survivors, so none of them was answered by a testbench run, and the
-testbench is unchanged. Each has an argument from the RTL below. Five also
-have a proof that compares the unit that holds the mutant with a copy that
+survivors of the chip draw, so none of them was answered by a testbench
+run, and the testbench is unchanged. Each has an argument from the RTL below
+and a proof that compares the unit that holds the mutant with a copy that
 carries it.
 
 Survivors
@@ -94,8 +128,9 @@ Survivors
      - proof ``m105`` under the input rate
    * - 107
      - ``rtl/estimator.sv:165``, prefetch at pixel 1 of every run
-     - region memory reads and the ambient share's internal registers
-     - argument only
+     - region memory reads, the capture registers and the ambient share's
+       internal registers
+     - proof ``m107``, argument for BIST
    * - 109
      - ``rtl/demod.sv:39``, ``a_frame_start`` never reset
      - nothing after the core reset is released
@@ -171,7 +206,9 @@ Mutant 107
 
 The mutant reads both region memories at pixel 1 of every run, in every
 subframe. The design does so only in the last subframe, except its last run,
-and in the last run of the subframe before it. No output or write changes:
+and in the last run of the subframe before it, as the specification (section
+Region memories) gives it. The extra reads cost power and change no output
+or write:
 
 - A run's write follows its pixel 7 by two edges, and the next pixel 1 comes
   at least two beats later, so an extra read never meets a write, and the
@@ -184,9 +221,52 @@ and in the last run of the subframe before it. No output or write changes:
   the last run of the last subframe is followed by pixel 0 of a new frame,
   whose first subframe is never the last.
 
-This was not proved. A miter of the estimator needs both region memories
-shared between the two copies and a model of the legal pixel order, and was
-not built.
+Proof ``m107`` shows this for the estimator. Its beat source follows the
+code generator: a frame starts at pixel 0 of subframe 0 and counts pixels in
+raster order, any number of subframes come before the last two, and a flush,
+a reset or a new frame start ends the frame. The residual window of every
+subframe after the first, the taps, stamps, tap sums and settings are free.
+The region memories are replaced by a model whose reads return a word that
+the proof chooses (``tests/formal/sram_256x32_model.sv``). A read that both
+copies make gets the same word, and a read of the mutant alone gets a word
+of its own. That is sound because the proof also shows that the writes
+match, so both memories hold the same words. The miter asserts that in
+every cycle:
+
+- all outputs of the unit except ``bist_cm_q`` and ``bist_res_q`` match;
+- the write enables match, and address and data match on every write;
+- every read of the design is also made by the mutant, at the same address;
+- neither copy reads and writes a memory in one cycle.
+
+Induction of depth 4 proves it with 47 invariants. Miter registers follow
+the slot of the last beat taken, the read at pixel 3 of the run and the
+design's prefetch with its age, and mark each word, stage by stage, that came
+from a read of the mutant alone. The products of the four weight lanes and
+the two share multipliers are assumed equal in both copies one cycle after
+their operands are. That holds for the RTL, which loads each product
+register from its operands in every cycle, but the solver could not show it
+for two multipliers bit by bit (the induction ran over 15 minutes without a
+result before the assumption).
+
+Task ``c107`` moves the prefetch to pixel 0 of every run, where it meets the
+write of the run before, and must fail. Task ``d107`` reaches a read of the
+mutant alone and a cycle in which ``bist_cm_q`` differs. These were also run
+by hand and are not in the script: with all invariants the proof fails on
+the ``c107`` mutant (base case, ``cm_extra_after_pixel_1`` at step 1) and on
+a design without the prefetch in the last run before the last subframe
+(induction, ``cm_read_kept``), and each of three
+false assertions added to the miter (no ``b_valid``, ``share_q`` always 0,
+no share load) gives an induction counterexample, so the assumptions do not
+empty the proof.
+
+The proof holds the BIST and functional-pin test inputs at 0 and feeds the
+estimator straight from the beat source, where the core puts the
+demodulator and tap accumulator between them. Both of those pass beats in
+order and drop every beat in flight at a flush, so the estimator sees the
+same kind of stream. The capture registers, which differ after an extra
+read, are also the unit's BIST outputs. The BIST controller compares them
+only at its strobes, each a fixed number of cycles after a read of its own,
+and a BIST run holds ``flush``, so no prefetch is made while it runs.
 
 Mutant 109
 ~~~~~~~~~~
@@ -265,17 +345,42 @@ mutant differs at the unit's ports, so that no proof is empty.
      - acknowledge synchronizer reset to 1, no invariants
      - ``abc pdr``
      - fails ``busy_same`` and ``shift_same`` at step 3
-   * - ``d14``, ``d101``, ``d105``, ``d109``
+   * - ``m107``
+     - estimator, beat source after the code generator, read words shared
+     - ``smtbmc yices``, induction of depth 4 with 47 invariants
+     - pass
+   * - ``c107``
+     - prefetch at pixel 0 of every run, no invariants
+     - ``smtbmc yices``, BMC of depth 12
+     - fails ``cm_word_same``, ``res_word_same`` and ``no_write_through``
+       at step 9
+   * - ``d14``, ``d101``, ``d105``, ``d109``, ``d107``
      - as the ``m`` tasks
      - ``smtbmc yices``, cover
-     - each reaches a differing cycle within 12 steps
+     - each reaches a differing cycle within 12 steps (``d107`` a read of
+       the mutant alone at step 2, a differing ``bist_cm_q`` at step 4)
 
-All 14 tasks take about 3 s. ``scripts/checks.sh`` runs them.
+All 17 tasks took 5.7 s at f9fd045 with ``FORMAL_JOBS=3``, which sets the
+number of tasks run at once (4 by default). ``scripts/checks.sh`` runs them.
+``make prove-survivors`` printed::
+
+    running 17 proof tasks
+    ...
+    ok    m107: PASS
+    ok    c107: FAIL
+    ok    d107: PASS
+    survivor proofs: all tasks as expected
 
 What stays open
 ---------------
 
-- Mutant 107 is argued, not proved.
+- Proof ``m107`` assumes the multiplier products as described above, holds
+  BIST off and connects the estimator straight to the beat source. Those
+  three parts are argued.
+- The read-ahead rule of the specification saves power only. No testbench
+  run can see it, because the testbench watches the pins alone and may not
+  look inside the chip, so the sign-off check still counts mutant 107 as a
+  survivor.
 - For mutants 14 and 101 only the demodulator is proved. That the units after
   it use ``a_frame_start`` and ``a_pixel`` only under ``a_valid`` is argued.
 - Proof ``m105`` assumes the input rate. The bound of 67 beats back to back
@@ -284,3 +389,31 @@ What stays open
   No scan test of the netlist exists yet.
 - The sign-off check still counts all six as survivors. It passes both bars
   with them.
+- The five survivors of the core draw are not yet answered.
+
+Survivors of the core draw
+--------------------------
+
+The core run of f9fd045 left these, numbered in its own draw. They were not
+studied further in this round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mutant
+     - Change
+   * - 2 (all)
+     - ``rtl/mbist.sv:303``, ``~pipe_q[TAP_MARCH_STAGE].ftest`` stuck at 0
+       in the logic of ``u_mbist.expect_one``
+   * - 7 (all)
+     - ``rtl/fireworm_core.sv:242``, ``fs_busy_code | fs_busy_demod`` stuck
+       at 0 in the logic of ``u_cfg_ring.copy_hold``
+   * - 15 (all)
+     - ``rtl/sram_512x64.sv:21``, ``u_mbist.bist_ren`` stuck at 1 at pin
+       ``A_BIST_REN`` of tap bank 1
+   * - 19 (all)
+     - ``rtl/clock_gate.sv:11``, the test enable of the BIST clock gate
+       stuck at 0
+   * - 105 (control)
+     - ``rtl/mbist.sv:100``, ``u_mbist.start_level_q`` never reset
