@@ -87,7 +87,7 @@ module tap_accum
   logic [STAGES:1] token_q;
   logic [15:0]     add_taps;
   logic            add_first;
-  logic [63:0]     pair_sum [5];
+  logic [63:0]     sum_bus [5];
 
   assign accept = a_valid & ~flush;
 
@@ -162,7 +162,9 @@ module tap_accum
     .read_address(beat_address),
     .add_taps    (add_taps),
     .add_first   (add_first),
-    .pair_sum    (pair_sum[0]),
+    .sum_select  (stage_q[STAGES].pair[0]),
+    .sum_in      ('0),
+    .sum_out     (sum_bus[0]),
     .sum_ones    (bist_pair_ones[0]),
     .sum_zeros   (bist_pair_zeros[0]),
     .bist_clk    (bist_clk),
@@ -190,7 +192,9 @@ module tap_accum
     .read_address(beat_address),
     .add_taps    (add_taps),
     .add_first   (add_first),
-    .pair_sum    (pair_sum[1]),
+    .sum_select  (stage_q[STAGES].pair[1]),
+    .sum_in      (sum_bus[0]),
+    .sum_out     (sum_bus[1]),
     .sum_ones    (bist_pair_ones[1]),
     .sum_zeros   (bist_pair_zeros[1]),
     .bist_clk    (bist_clk),
@@ -218,7 +222,9 @@ module tap_accum
     .read_address(beat_address),
     .add_taps    (add_taps),
     .add_first   (add_first),
-    .pair_sum    (pair_sum[2]),
+    .sum_select  (stage_q[STAGES].pair[2]),
+    .sum_in      (sum_bus[3]),
+    .sum_out     (sum_bus[2]),
     .sum_ones    (bist_pair_ones[2]),
     .sum_zeros   (bist_pair_zeros[2]),
     .bist_clk    (bist_clk),
@@ -246,7 +252,9 @@ module tap_accum
     .read_address(beat_address),
     .add_taps    (add_taps),
     .add_first   (add_first),
-    .pair_sum    (pair_sum[3]),
+    .sum_select  (stage_q[STAGES].pair[3]),
+    .sum_in      (sum_bus[4]),
+    .sum_out     (sum_bus[3]),
     .sum_ones    (bist_pair_ones[3]),
     .sum_zeros   (bist_pair_zeros[3]),
     .bist_clk    (bist_clk),
@@ -274,7 +282,9 @@ module tap_accum
     .read_address(beat_address),
     .add_taps    (add_taps),
     .add_first   (add_first),
-    .pair_sum    (pair_sum[4]),
+    .sum_select  (stage_q[STAGES].pair[4]),
+    .sum_in      ('0),
+    .sum_out     (sum_bus[4]),
     .sum_ones    (bist_pair_ones[4]),
     .sum_zeros   (bist_pair_zeros[4]),
     .bist_clk    (bist_clk),
@@ -293,14 +303,12 @@ module tap_accum
     .ftest_wdata (ftest_wdata)
   );
 
-  // Select the sum bus of the beat's pair. t_sum has no register after this mux,
-  // so the estimator registers it before any logic.
-  always_comb begin
-    t_sum = '0;
-    for (int pair = 0; pair < 5; pair++) begin
-      t_sum = t_sum | (pair_sum[pair] & {64{stage_q[STAGES].pair[pair]}});
-    end
-  end
+  // Join the two halves of the sum chain beside the estimator. Each pair ORs
+  // its sum into the bus on its own beats, from pair 0 north to pair 1 and from
+  // pair 4 south to pair 2, so one bus runs along the column at any height.
+  // t_sum has no register after this OR, so the estimator registers it before
+  // any logic.
+  assign t_sum = sum_bus[1] | sum_bus[2];
 
   assign t_valid = valid_q[STAGES];
   assign t_frame_start = token_q[STAGES];

@@ -10,7 +10,9 @@ module tap_pair (
   input  logic [8:0]  read_address,
   input  logic [15:0] add_taps,
   input  logic        add_first,
-  output logic [63:0] pair_sum,
+  input  logic        sum_select,
+  input  logic [63:0] sum_in,
+  output logic [63:0] sum_out,
   output logic        sum_ones,
   output logic        sum_zeros,
 
@@ -126,7 +128,8 @@ module tap_pair (
     end
   end
 
-  assign pair_sum = sum_q;
+  // OR the sum into the bus from the pair before on the pair's own beats
+  assign sum_out = sum_in | (sum_q & {64{sum_select}});
 
   // Reduce the registered word for the BIST compare here, beside its
   // register. A March or functional-pin read expects a word of all ones or
