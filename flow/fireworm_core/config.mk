@@ -38,6 +38,11 @@ export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighol
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
+# The tap pairs stay whole through ABC (flow/scripts/synth.tcl). The first
+# pair of each half of the sum chain has its bus input tied to 0, and this
+# carries the constant into those pairs, so they map a plain AND for each bit
+# and need no tie cells.
+export SYNTH_OPT_HIER = 1
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth.tcl
