@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Name the area of each cell that keeps its module in its name
-# Synthesis is flat, so only registers, clock gates and the tie cells
-# named after their loads carry a module.
+# Synthesis is flat, so only registers, clock gates, the tie cells named
+# after their loads and the gates of the pair sum chain carry a module.
 # The phase unit stands in the west strip: its pipeline's wires are local,
 # and in the east strip they took the north-to-south tracks that the
 # estimator and the pair sums need there.
@@ -91,8 +91,8 @@ foreach side {loads drivers} {
 }
 
 # Give what is left the area that most of its neighbours belong to
-# Logic between several pairs, such as the mux of their sum buses, goes to
-# the east strip, where the buses leave the channels.
+# Logic between several pairs, such as the OR that joins the two halves of
+# the sum chain, goes to the east strip, where the buses leave the channels.
 set changed 1
 while {$changed && [llength $open_cells] > 0} {
   set changed 0

@@ -31,7 +31,7 @@ set wanted [expr {int(ceil(0.025 * $logic_area / $group_area))}]
 
 # Collect the placement areas
 # The fences give the west strip and the pair channels. The open rows are
-# the east strip (where the fence of the pair sum multiplexer lies), the
+# the east strip (where the fence of the logic that reads the pairs lies), the
 # rows beside the region memories and the channel between them.
 set boxes {}
 foreach region [$block getRegions] {

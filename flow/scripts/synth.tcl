@@ -22,11 +22,15 @@ proc hierarchy {args} {
 }
 
 # Flatten the pairs once ABC has mapped them
-# Each gate of a pair takes a public name first, so that it keeps the
-# pair's instance path, as the pair's registers do.
+# The gates between the pair's registers and its bus output take public
+# names first, so that they keep the pair's instance path, as the registers
+# do. The rest of the pair's logic stays unnamed and is placed by its nets.
+# Named, the reduction for the BIST compare went into the channel, and its
+# last gate drove the wire to the controller from there, 0.96 ns late after
+# placement.
 proc abc {args} {
   yosys abc {*}$args
-  yosys rename -enumerate {tap_pair$*/c:$*}
+  yosys rename -enumerate {tap_pair$*/o:sum_out} %ci*:-sg13g2_dfrbpq_1 {tap_pair$*/c:$*} %i
   yosys setattr -mod -unset keep_hierarchy {tap_pair$*}
   yosys flatten
 }
