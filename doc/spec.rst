@@ -211,6 +211,17 @@ Banks 2k and 2k+1 form a pair with one adder and one write-data register in
 the channel between them. Their pixels arrive in different cycles, so the
 adder is never asked twice at once.
 
+The estimator registers the sum of each pixel at edge t+3, from ``t_sum``,
+which has no register in the tap accumulator. The pairs pass the sum along
+the column as a chain. Each pair ORs its sum register into a 64-bit bus from
+the pair before when the beat is its own, and passes the bus on. Pairs 0 and
+1 form the south half of the chain and pairs 4, 3 and 2 the north half, and
+one OR joins the halves beside the estimator's sum register, which the
+placer puts at the height of the channels of pairs 1 and 2. One bus
+therefore runs north or south along the column's east side at any height.
+The AND and OR of each pair stay in the pair's module through synthesis, so
+that they keep the pair's name and are placed in its channel.
+
 Region memories
 ~~~~~~~~~~~~~~~
 
@@ -399,9 +410,9 @@ channel only if all its loads belong to that pair.
 The core is 1051.68 x 2551.50 um. The pair pitch is 449.82 um, and the
 channels are 65.22 um wide (62.92 um at the region memories). The west strip
 and each channel are exclusive placement fences, so that no other unit's
-logic fills them. The east logic that reads the pairs' registers (the pair
-sum multiplexer and the reduction of each pair's word for the BIST compare)
-has a fence of its own, a strip 34 um wide along the banks' east side from
+logic fills them. The east logic that reads the pairs' registers (the OR
+that joins the two halves of the sum chain and the BIST compare) has a fence
+of its own, a strip 34 um wide along the banks' east side from
 the first channel to the last. The rest of the east strip has no fence. A signal net that reaches several channels is
 buffered at each channel's mouth, so that its tree never runs north to south
 through a channel. One sg13g2_decap_8 is fixed every 72 um of each row before
@@ -511,6 +522,11 @@ compare inside the pair (all ones, all zeros) in place of sending all 320
 bits to the controller, because the second routing pass's global route
 carried 29 of those bits over the banks from north to south (228 overflowed
 edges, ``5_1_congestion.rpt``). The compare gives the same fail bits. The
+third change passes the pair sums to the estimator through a chain of the
+pairs in place of one multiplexer of all five, because the third routing
+pass's global route overflowed 525 edges, 458 of them vertical over pair 3's
+upper bank and the region memories, with the pair sums among the nets there
+(``5_1_congestion.rpt``). ``t_sum`` and its cycle are unchanged. The
 second routing pass misses setup at the slow corner by 1.47 ns after the
 trees, on the BIST select into the pair adders and on the estimator's weight
 lanes and region write data. Whether those paths need an RTL change is

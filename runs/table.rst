@@ -209,3 +209,23 @@ means the stage does not give the figure yet.
      - 892 router markers, 40 DRC, 1 LVS short
      - 643,319 routed
      - ``core_third_pass.rst``
+   * - pair sum chain, every gate of the pairs named
+     - 94fd8f9
+     - detailed placement
+     - -0.959
+     - -4.468
+     - not repaired
+     - 
+     - 
+     - 
+     - ``pair_sum_chain.rst``
+   * - pair sum chain, only the chain's gates named
+     - 971b45e
+     - detailed placement
+     - -0.113
+     - -0.217
+     - not repaired
+     - 
+     - 
+     - 554,023 placed
+     - ``pair_sum_chain.rst``
