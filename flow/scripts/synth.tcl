@@ -15,9 +15,12 @@ proc dfflibmap {args} {
 # in each pair. Flattened first, ABC would rebalance the chain into a tree
 # and name its gates after no pair, so that no fence would hold them. The
 # stock script calls hierarchy once, just after it reads the design, and
-# the front end gives every pair a module of its own.
+# the front end gives every pair a module of its own. Synthesis stops if it
+# finds other than five, so that a change of the front end's names cannot
+# leave the chain to ABC unnoticed.
 proc hierarchy {args} {
   yosys hierarchy {*}$args
+  yosys select -assert-mod-count 5 {tap_pair$*}
   yosys setattr -mod -set keep_hierarchy 1 {tap_pair$*}
 }
 
