@@ -52,6 +52,62 @@ proc legalize {} {
   }
 }
 
+# Split the loads of a net over the fanout limit
+# repair_design counts a scan input under scan_en's case analysis as no
+# load, so a capture register with eight FIFO entries and its chain's next
+# register kept a fanout of 9. The loads other than the nearest move behind
+# one buffer at their mean place.
+set fanout_splits 0
+proc split_fanout {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set split 0
+  foreach {line pin} [regexp -all -inline -line {^(\S+)/\S+\s+\d+\s+\d+\s+\(VIOLATED\)$} $text] {
+    set name [lindex [split [string trim $line] " "] 0]
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\[ \\\[ \] \\\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance for the fanout violation at $name"
+    }
+    set driver [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    lassign [$driver getAvgXY] found dx dy
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {$iterm ne $driver} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+      }
+    }
+    set loads [lrange [lsort -real -index 0 $loads] 1 end]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set name fanout_split_[incr ::fanout_splits]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    $buffer setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    foreach load $loads {
+      set iterm [lindex $load 3]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect [$driver getNet]
+    [$buffer findITerm X] connect $net
+    incr split
+  }
+  puts "\[stage\] split the loads of $split nets over the fanout limit"
+}
+
 report_estimate "global route"
 report_checks -path_delay max -group_path_count 20 -format end > $reports/5_1_timing_before_repair.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_1_timing_before_repair.rpt
@@ -93,6 +149,7 @@ for {set round 1} {$round <= 4 && $violations != 0} {incr round} {
   unset_case_analysis [get_ports test_mode]
   repair_design
   set_case_analysis 0 [get_ports test_mode]
+  split_fanout
   global_route -start_incremental -allow_congestion
   global_connect
   join_groups
