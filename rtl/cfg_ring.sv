@@ -12,7 +12,7 @@ module cfg_ring
   input  logic              clk,
   input  logic              reset_n,
   input  logic              staging_reset_n,
-  input  logic              copy_hold,
+  input  logic              copy_busy,
   input  logic              link_stop,
   input  logic              bist_done,
   input  logic [MACROS-1:0] bist_fail,
@@ -72,6 +72,7 @@ module cfg_ring
   logic                              bist_done_seen;
 
   logic                              request_seen;
+  logic                              copy_hold;
   logic                              copied;
   logic                              copy;
   logic                              copy_done;
@@ -168,6 +169,18 @@ module cfg_ring
     .d      (request),
     .q      (request_seen)
   );
+
+  // Register the frame-start flags beside staging
+  // With each unit's own flag register the hold is two cycles late. The link
+  // receiver makes up for it by flagging a frame start two cycles before the
+  // code generator takes it.
+  always_ff @(posedge clk or negedge staging_reset_n) begin
+    if (!staging_reset_n) begin
+      copy_hold <= 1'b0;
+    end else begin
+      copy_hold <= copy_busy;
+    end
+  end
 
   // Copy the held settings into staging
   assign copy = (request_seen != copied) & ~copy_hold;

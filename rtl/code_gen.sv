@@ -141,6 +141,13 @@ module code_gen
     end
   end
 
-  assign fs_busy_code = a_frame_start;
+  // Register the frame-start flag beside the unit
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fs_busy_code <= 1'b0;
+    end else begin
+      fs_busy_code <= a_frame_start;
+    end
+  end
 
 endmodule

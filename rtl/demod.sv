@@ -62,6 +62,13 @@ module demod
     end
   end
 
-  assign fs_busy_demod = a_frame_start;
+  // Register the frame-start flag beside the unit
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fs_busy_demod <= 1'b0;
+    end else begin
+      fs_busy_demod <= a_frame_start;
+    end
+  end
 
 endmodule

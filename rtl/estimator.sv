@@ -400,6 +400,14 @@ module estimator
   assign b_frame_first = send_q[STAGES] & frame_first_q[STAGES];
   assign b_stamp = stamp_q[STAGES];
   assign b_load = token_q[STAGES];
-  assign fs_busy_est = |token_q;
+
+  // Register the frame-start flag beside the unit
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fs_busy_est <= 1'b0;
+    end else begin
+      fs_busy_est <= |token_q;
+    end
+  end
 
 endmodule

@@ -45,7 +45,7 @@ module fireworm_core
   logic link_stop;
   logic bist_start_previous;
   logic bist_start_rise;
-  logic copy_hold;
+  logic copy_busy;
 
   // Link receiver to code generator
   logic [STAMP_WIDTH-1:0] link_count;
@@ -114,6 +114,7 @@ module fireworm_core
   logic [7:0]             c_logamp;
 
   // Frame-start tokens
+  logic fs_busy_link;
   logic fs_busy_code;
   logic fs_busy_demod;
   logic fs_busy_accum;
@@ -239,7 +240,7 @@ module fireworm_core
   end
 
   // Hold the copy into staging while a frame start is in flight
-  assign copy_hold = fs_busy_code | fs_busy_demod | fs_busy_accum | fs_busy_est | fs_busy_phase | (in_valid & in_frame);
+  assign copy_busy = fs_busy_link | fs_busy_code | fs_busy_demod | fs_busy_accum | fs_busy_est | fs_busy_phase;
 
   link_rx u_link_rx (
     .test_mode   (test_mode),
@@ -256,7 +257,8 @@ module fireworm_core
     .in_valid    (in_valid),
     .in_frame    (in_frame),
     .in_data     (in_data),
-    .in_stamp    (in_stamp)
+    .in_stamp    (in_stamp),
+    .fs_busy_link(fs_busy_link)
   );
 
   code_gen u_code_gen (
@@ -458,7 +460,7 @@ module fireworm_core
     .clk            (core_clk),
     .reset_n        (core_reset_n),
     .staging_reset_n(staging_reset_n),
-    .copy_hold      (copy_hold),
+    .copy_busy      (copy_busy),
     .link_stop      (link_stop),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),

@@ -20,18 +20,24 @@ module link_rx
   output logic                   in_valid,
   output logic                   in_frame,
   output logic [15:0]            in_data,
-  output logic [STAMP_WIDTH-1:0] in_stamp
+  output logic [STAMP_WIDTH-1:0] in_stamp,
+  output logic                   fs_busy_link
 );
 
   localparam int BEAT_WIDTH = 1 + 16 + STAMP_WIDTH;
 
-  logic                  capture_valid;
-  logic                  capture_frame;
-  logic [15:0]           capture_data;
-  logic                  write_ready;
-  logic                  write_full;
-  logic                  read_valid;
-  logic [BEAT_WIDTH-1:0] read_beat;
+  logic                   capture_valid;
+  logic                   capture_frame;
+  logic [15:0]            capture_data;
+  logic                   write_ready;
+  logic                   write_full;
+  logic                   read_valid;
+  logic [BEAT_WIDTH-1:0]  read_beat;
+  logic                   fetch_valid;
+  logic                   fetch_frame;
+  logic [15:0]            fetch_data;
+  logic [STAMP_WIDTH-1:0] fetch_stamp;
+  logic                   frame_seen;
 
   // Capture beside the pads
   always_ff @(posedge link_clk or negedge link_reset_n) begin
@@ -81,15 +87,48 @@ module link_rx
   // Read one beat per core cycle
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      in_valid <= 1'b0;
+      fetch_valid <= 1'b0;
     end else begin
-      in_valid <= read_valid & ~flush;
+      fetch_valid <= read_valid & ~flush;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      {in_frame, in_data, in_stamp} <= read_beat;
+      {fetch_frame, fetch_data, fetch_stamp} <= read_beat;
+    end
+  end
+
+  // Hold each beat one more cycle before the code generator
+  // The copy into staging sees the frame-start flags two cycles late. A frame
+  // start is flagged from the cycle in which it is at the FIFO head and
+  // reaches the code generator two cycles later, so no copy can land after
+  // the code generator has loaded its fields and before the phase unit has.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= fetch_valid & ~flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      in_frame <= fetch_frame;
+      in_data <= fetch_data;
+      in_stamp <= fetch_stamp;
+    end
+  end
+
+  // Flag a frame start from the FIFO head to the code generator's input
+  // The head word is read only with read_valid, as the fetch register reads it.
+  assign frame_seen = (read_valid & read_beat[BEAT_WIDTH-1]) | (fetch_valid & fetch_frame) | (in_valid & in_frame);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fs_busy_link <= 1'b0;
+    end else begin
+      fs_busy_link <= frame_seen;
     end
   end
 

@@ -66,7 +66,14 @@ module phase_amp
     end
   end
 
-  assign fs_busy_phase = b_load || (|token_pipe);
+  // Register the frame-start flag beside the unit
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fs_busy_phase <= 1'b0;
+    end else begin
+      fs_busy_phase <= b_load || (|token_pipe);
+    end
+  end
 
   // Load the settings with the token
   // The offset is used in stage 0, so it changes as b_load arrives. The gain

@@ -315,6 +315,13 @@ module tap_accum
   assign t_taps = stage_q[STAGES].taps;
   assign t_stamp = stage_q[STAGES].stamp;
 
-  assign fs_busy_accum = |token_q;
+  // Register the frame-start flag beside the unit
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fs_busy_accum <= 1'b0;
+    end else begin
+      fs_busy_accum <= |token_q;
+    end
+  end
 
 endmodule

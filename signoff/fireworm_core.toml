@@ -164,8 +164,8 @@ reason = "output FIFO words, read only below the synchronised write pointer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_link_rx.u_input_fifo.memory"]
-to = ["u_link_rx.in_data", "u_link_rx.in_frame", "u_link_rx.in_stamp"]
-reason = "input FIFO words, read only below the synchronised write pointer"
+to = ["u_link_rx.fetch_data", "u_link_rx.fetch_frame", "u_link_rx.fetch_stamp", "u_link_rx.fs_busy_link"]
+reason = "input FIFO words, read only below the synchronised write pointer; the head word's frame bit is flagged only with read_valid"
 
 [[crossing]]
 scheme = "qualified"

@@ -10,7 +10,7 @@ module cfg_ring_miter
   input logic              ring_cs_n,
   input logic              ring_din,
   input logic              clk,
-  input logic              copy_hold,
+  input logic              copy_busy,
   input logic              link_stop,
   input logic              bist_done,
   input logic [MACROS-1:0] bist_fail
@@ -65,7 +65,7 @@ module cfg_ring_miter
     .clk            (clk),
     .reset_n        (reference_core_reset_n),
     .staging_reset_n(staging_reset_n),
-    .copy_hold      (copy_hold),
+    .copy_busy      (copy_busy),
     .link_stop      (link_stop),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
@@ -94,7 +94,7 @@ module cfg_ring_miter
     .clk            (clk),
     .reset_n        (mutant_core_reset_n),
     .staging_reset_n(staging_reset_n),
-    .copy_hold      (copy_hold),
+    .copy_busy      (copy_busy),
     .link_stop      (link_stop),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
@@ -133,6 +133,7 @@ module cfg_ring_miter
                                u_reference.u_bist_done_sync.stage1 == u_mutant.u_bist_done_sync.stage1);
       core_state_same: assert (u_reference.request_seen == u_mutant.request_seen &&
                                u_reference.u_request_sync.stage1 == u_mutant.u_request_sync.stage1 &&
+                               u_reference.copy_hold == u_mutant.copy_hold &&
                                u_reference.copied == u_mutant.copied &&
                                u_reference.copy_done == u_mutant.copy_done &&
                                u_reference.staging == u_mutant.staging &&

@@ -46,23 +46,23 @@ MUTANTS = {
     "code_gen_m105": ("code_gen.sv", "code_gen", [
         ("        a_penult <= 1'b0;\n", ""),
         ("        a_penult <= penult_subframe;\n", ""),
-        ("  assign fs_busy_code",
+        ("  // Register the frame-start flag beside the unit",
          "  always_ff @(posedge clk) begin\n"
          "    if (!accept) begin\n"
          "      a_penult <= start ? 1'b0 : penult_subframe;\n"
          "    end\n"
-         "  end\n\n  assign fs_busy_code"),
+         "  end\n\n  // Register the frame-start flag beside the unit"),
     ]),
     # Control: a_penult never loaded
     "code_gen_c105": ("code_gen.sv", "code_gen", [
         ("        a_penult <= 1'b0;\n", ""),
         ("        a_penult <= penult_subframe;\n", ""),
-        ("  assign fs_busy_code",
+        ("  // Register the frame-start flag beside the unit",
          "  always_ff @(posedge clk) begin\n"
          "    if (1'b0) begin\n"
          "      a_penult <= start ? 1'b0 : penult_subframe;\n"
          "    end\n"
-         "  end\n\n  assign fs_busy_code"),
+         "  end\n\n  // Register the frame-start flag beside the unit"),
     ]),
     # Survivor 15: the second stage of a synchronizer never reset
     "sync_2ff_m15": ("sync_2ff.sv", "sync_2ff", [
