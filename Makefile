@@ -219,7 +219,7 @@ prove-survivors:
 	tests/formal/prove_survivors.sh
 
 # Memory BIST with one broken macro pin in each run
-BIST_PINS_FILES = rtl/fireworm_pkg.sv rtl/sram_512x64.sv rtl/sram_256x32.sv rtl/clock_gate.sv \
+BIST_PINS_FILES = rtl/fireworm_pkg.sv rtl/reset_stage.sv rtl/sram_512x64.sv rtl/sram_256x32.sv rtl/clock_gate.sv \
   rtl/mbist.sv rtl/tap_pair.sv rtl/tap_accum.sv rtl/weight_lane.sv rtl/ambient_share.sv \
   rtl/estimator.sv $(KIT_CELL_MODELS) tests/units/sram_pin_faults.sv tests/units/bist_pins_tb.sv
 BIST_PINS_BENCH = $(SIM_DIR)/bist_pins/Vbist_pins_tb

@@ -3,6 +3,7 @@
  "files": [
   "rtl/fireworm_pkg.sv",
   "rtl/sync_2ff.sv",
+  "rtl/reset_stage.sv",
   "rtl/clock_mux.sv",
   "rtl/clock_gate.sv",
   "rtl/sram_512x64.sv",

@@ -3,6 +3,8 @@
 module cfg_ring
   import fireworm_pkg::*;
 (
+  input  logic              test_mode,
+
   input  logic              ring_clk,
   input  logic              ring_reset_n,
   input  logic              ring_cs_n,
@@ -71,6 +73,7 @@ module cfg_ring
   logic                              link_lost_seen;
   logic                              bist_done_seen;
 
+  logic                              local_reset_n;
   logic                              request_seen;
   logic                              copy_hold;
   logic                              copied;
@@ -210,9 +213,17 @@ module cfg_ring
     end
   end
 
+  // Release link_lost one edge after the core reset
+  reset_stage u_reset_stage (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .reset_n      (reset_n),
+    .stage_reset_n(local_reset_n)
+  );
+
   // Sticky link_lost
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       link_lost <= 1'b0;
     end else if (link_stop) begin
       link_lost <= 1'b1;

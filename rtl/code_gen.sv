@@ -3,6 +3,8 @@
 module code_gen
   import fireworm_pkg::*;
 (
+  input  logic                   test_mode,
+
   input  logic                   clk,
   input  logic                   reset_n,
   input  logic                   flush,
@@ -30,6 +32,7 @@ module code_gen
   output logic                   fs_busy_code
 );
 
+  logic                   local_reset_n;
   logic                   active;
   logic [PIXEL_WIDTH-1:0] pixel;
   logic [11:0]            subframes_left;
@@ -47,6 +50,14 @@ module code_gen
   logic [15:0]            seed;
   logic [15:0]            lfsr_next;
 
+  // Release one edge after the core reset
+  reset_stage u_reset_stage (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .reset_n      (reset_n),
+    .stage_reset_n(local_reset_n)
+  );
+
   // Decode the beat
   assign start = in_valid && in_frame;
   assign accept = in_valid && (in_frame || active);
@@ -62,8 +73,8 @@ module code_gen
   assign lfsr_next = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
 
   // Track pixel and subframe
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       active <= 1'b0;
       pixel <= '0;
       subframes_left <= '0;
@@ -103,8 +114,8 @@ module code_gen
   end
 
   // Register valid and frame start
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       a_valid <= 1'b0;
       a_frame_start <= 1'b0;
     end else begin
@@ -142,8 +153,8 @@ module code_gen
   end
 
   // Register the frame-start flag beside the unit
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       fs_busy_code <= 1'b0;
     end else begin
       fs_busy_code <= a_frame_start;

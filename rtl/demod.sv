@@ -3,6 +3,8 @@
 module demod
   import fireworm_pkg::*;
 (
+  input  logic                   test_mode,
+
   input  logic                   clk,
   input  logic                   reset_n,
   input  logic                   flush,
@@ -35,9 +37,19 @@ module demod
   output logic                   fs_busy_demod
 );
 
+  logic local_reset_n;
+
+  // Release one edge after the core reset
+  reset_stage u_reset_stage (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .reset_n      (reset_n),
+    .stage_reset_n(local_reset_n)
+  );
+
   // Register valid and frame start
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       a_valid <= 1'b0;
       a_frame_start <= 1'b0;
     end else begin
@@ -63,8 +75,8 @@ module demod
   end
 
   // Register the frame-start flag beside the unit
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       fs_busy_demod <= 1'b0;
     end else begin
       fs_busy_demod <= a_frame_start;

@@ -3,6 +3,8 @@
 module estimator
   import fireworm_pkg::*;
 (
+  input  logic                   test_mode,
+
   input  logic                   clk,
   input  logic                   reset_n,
   input  logic                   flush,
@@ -98,6 +100,8 @@ module estimator
     return result;
   endfunction
 
+  logic                   local_reset_n;
+  logic                   region_reset_n;
   logic                   accept;
   logic [2:0]             slot;
   logic                   pixel_zero;
@@ -150,6 +154,24 @@ module estimator
   logic [63:0]            sum_q;
   logic [11:0]            weight_setting [4];
 
+  // Release one edge after the core reset
+  // The region memories stand at the north end, away from the beat pipeline
+  // in the east strip, so their registers and the run logic have a stage of
+  // their own.
+  reset_stage u_region_reset_stage (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .reset_n      (reset_n),
+    .stage_reset_n(region_reset_n)
+  );
+
+  reset_stage u_reset_stage (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .reset_n      (reset_n),
+    .stage_reset_n(local_reset_n)
+  );
+
   // Classify the incoming beat
   assign accept = t_valid & ~flush;
   assign slot = t_pixel[2:0];
@@ -169,8 +191,8 @@ module estimator
   assign res_read = accept & (slot == 3'd3) & t_res & ~first_write;
 
   // Track the region of the current and the next run
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       current_row <= FIRST_RUN.row;
       current_region <= FIRST_RUN.region;
       upcoming_run <= SECOND_RUN;
@@ -205,8 +227,8 @@ module estimator
   end
 
   // Write the run back one edge after its last pixel
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       cm_write_q <= 1'b0;
       res_write_q <= 1'b0;
     end else begin
@@ -224,8 +246,8 @@ module estimator
   // Drive the region memory pins from registers, test values first
   assign ftest_write = ftest_en & ftest_wen;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       cm_men_q <= 1'b0;
       cm_ren_q <= 1'b0;
       cm_wen_q <= 1'b0;
@@ -327,8 +349,8 @@ module estimator
   end
 
   // Follow each prefetch until its words sit in the capture registers
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge region_reset_n) begin
+    if (!region_reset_n) begin
       fetch_q <= '0;
     end else if (flush) begin
       fetch_q <= '0;
@@ -339,7 +361,7 @@ module estimator
 
   ambient_share u_ambient_share (
     .clk          (clk),
-    .reset_n      (reset_n),
+    .reset_n      (region_reset_n),
     .flush        (flush),
     .words_valid  (fetch_q[2]),
     .cm_word      (cm_capture_q),
@@ -357,8 +379,8 @@ module estimator
   end
 
   // Step the beat's control bits
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       send_q <= '0;
       token_q <= '0;
     end else if (flush) begin
@@ -402,8 +424,8 @@ module estimator
   assign b_load = token_q[STAGES];
 
   // Register the frame-start flag beside the unit
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       fs_busy_est <= 1'b0;
     end else begin
       fs_busy_est <= |token_q;

@@ -33,6 +33,7 @@ module fireworm_core
   logic ring_released;
   logic staging_reset_n;
   logic core_reset_n;
+  logic control_reset_n;
   logic link_reset_n;
   logic ring_reset_n;
   logic scan_en;
@@ -219,6 +220,17 @@ module fireworm_core
   assign link_reset_n = test_mode ? rst_n : link_released;
   assign ring_reset_n = test_mode ? rst_n : ring_released;
 
+  // Release the control registers one edge after the core reset
+  // core_reset_n drives only a stage in each unit, which stands in the unit's
+  // own area and resets that unit alone, so no reset net crosses the die
+  // within one cycle. This stage serves the flush and bist_start registers.
+  reset_stage u_control_reset_stage (
+    .clk          (core_clk),
+    .test_mode    (test_mode),
+    .reset_n      (core_reset_n),
+    .stage_reset_n(control_reset_n)
+  );
+
   // Scan enable shares the link_valid pin
   assign scan_en = test_mode & link_valid;
 
@@ -229,8 +241,8 @@ module fireworm_core
   assign bist_start_rise = bist_start & ~bist_start_previous;
   assign flush_request = ~rx_ready | ~tx_ready | bist_start_rise | bist_active;
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge core_clk or negedge control_reset_n) begin
+    if (!control_reset_n) begin
       bist_start_previous <= 1'b1;
       flush <= 1'b1;
     end else begin
@@ -262,6 +274,7 @@ module fireworm_core
   );
 
   code_gen u_code_gen (
+    .test_mode    (test_mode),
     .clk          (core_clk),
     .reset_n      (core_reset_n),
     .flush        (flush),
@@ -287,6 +300,7 @@ module fireworm_core
   );
 
   demod u_demod (
+    .test_mode     (test_mode),
     .clk           (core_clk),
     .reset_n       (core_reset_n),
     .flush         (flush),
@@ -318,6 +332,7 @@ module fireworm_core
   );
 
   tap_accum u_tap_accum (
+    .test_mode    (test_mode),
     .clk          (core_clk),
     .reset_n      (core_reset_n),
     .flush        (flush),
@@ -366,6 +381,7 @@ module fireworm_core
   );
 
   estimator u_estimator (
+    .test_mode    (test_mode),
     .clk          (core_clk),
     .reset_n      (core_reset_n),
     .flush        (flush),
@@ -411,6 +427,7 @@ module fireworm_core
   );
 
   phase_amp u_phase_amp (
+    .test_mode    (test_mode),
     .clk          (core_clk),
     .reset_n      (core_reset_n),
     .flush        (flush),
@@ -452,6 +469,7 @@ module fireworm_core
   );
 
   cfg_ring u_cfg_ring (
+    .test_mode      (test_mode),
     .ring_clk       (ring_domain_clk),
     .ring_reset_n   (ring_reset_n),
     .ring_cs_n      (ring_cs_n),
@@ -481,6 +499,7 @@ module fireworm_core
   );
 
   mbist u_mbist (
+    .test_mode   (test_mode),
     .clk         (core_clk),
     .reset_n     (core_reset_n),
     .scan_en     (scan_en),

@@ -31,6 +31,7 @@ module link_rx
   logic [15:0]            capture_data;
   logic                   write_ready;
   logic                   write_full;
+  logic                   local_reset_n;
   logic                   read_valid;
   logic [BEAT_WIDTH-1:0]  read_beat;
   logic                   fetch_valid;
@@ -64,6 +65,14 @@ module link_rx
     end
   end
 
+  // Release the core side one edge after the core reset
+  reset_stage u_reset_stage (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .reset_n      (reset_n),
+    .stage_reset_n(local_reset_n)
+  );
+
   // Stamp and cross into the core
   async_fifo #(
     .WIDTH(BEAT_WIDTH),
@@ -77,7 +86,7 @@ module link_rx
     .write_ready  (write_ready),
     .write_full   (write_full),
     .read_clk     (clk),
-    .read_reset_n (reset_n),
+    .read_reset_n (local_reset_n),
     .read_enable  (1'b1),
     .read_valid   (read_valid),
     .read_data    (read_beat),
@@ -85,8 +94,8 @@ module link_rx
   );
 
   // Read one beat per core cycle
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       fetch_valid <= 1'b0;
     end else begin
       fetch_valid <= read_valid & ~flush;
@@ -104,8 +113,8 @@ module link_rx
   // start is flagged from the cycle in which it is at the FIFO head and
   // reaches the code generator two cycles later, so no copy can land after
   // the code generator has loaded its fields and before the phase unit has.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= fetch_valid & ~flush;
@@ -124,8 +133,8 @@ module link_rx
   // The head word is read only with read_valid, as the fetch register reads it.
   assign frame_seen = (read_valid & read_beat[BEAT_WIDTH-1]) | (fetch_valid & fetch_frame) | (in_valid & in_frame);
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       fs_busy_link <= 1'b0;
     end else begin
       fs_busy_link <= frame_seen;

@@ -3,6 +3,8 @@
 module mbist
   import fireworm_pkg::*;
 (
+  input  logic              test_mode,
+
   input  logic              clk,
   input  logic              reset_n,
   input  logic              scan_en,
@@ -64,6 +66,7 @@ module mbist
     logic [MACROS-1:0] men;
   } compare_t;
 
+  logic              local_reset_n;
   state_t            state_q;
   logic              start_level_q;
   logic              start;
@@ -94,11 +97,19 @@ module mbist
   logic [MACROS-1:0]     expect_one;
   logic [MACROS-1:0]     mismatch;
 
+  // Release one edge after the core reset
+  reset_stage u_reset_stage (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .reset_n      (reset_n),
+    .stage_reset_n(local_reset_n)
+  );
+
   // Start on a rising bist_start. The level resets high, so a 1 held through a reset starts nothing.
   assign start = bist_start & ~start_level_q;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       start_level_q <= 1'b1;
     end else begin
       start_level_q <= bist_start;
@@ -155,8 +166,8 @@ module mbist
   end
 
   // Step the sequence
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       state_q <= IDLE;
       pass_q <= 1'b0;
       element_q <= '0;
@@ -245,8 +256,8 @@ module mbist
   // Register the BIST port and the functional-pin test bus. bist_port_en changes only
   // while the BIST clock gate is open, so the clock select inside each macro never
   // makes an edge of its own.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       bist_port_en <= 1'b0;
       bist_men <= '0;
       bist_wen <= 1'b0;
@@ -277,8 +288,8 @@ module mbist
   end
 
   // Carry each read to the cycle its word can be compared
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       pipe_valid_q <= '0;
     end else if (start) begin
       pipe_valid_q <= '0;
@@ -319,8 +330,8 @@ module mbist
   end
 
   // Record fails, forcing the first compare of an injected macro to fail
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       fail_q <= '0;
       inject_q <= '0;
     end else if (start) begin

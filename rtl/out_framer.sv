@@ -30,6 +30,7 @@ module out_framer
 
   localparam int ENTRY_WIDTH = 1 + 20 + STAMP_WIDTH;
 
+  logic                   local_reset_n;
   logic                   write_request;
   logic                   write_full;
   logic                   empty_request;
@@ -46,11 +47,19 @@ module out_framer
   logic                   head_late;
   logic                   head_free;
 
+  // Release the core side one edge after the core reset
+  reset_stage u_reset_stage (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .reset_n      (reset_n),
+    .stage_reset_n(local_reset_n)
+  );
+
   // Write side and link stop
   assign write_request = c_valid & ~flush;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       link_stop <= 1'b0;
       empty_request <= 1'b0;
     end else begin
@@ -62,7 +71,7 @@ module out_framer
   // Empty the FIFO on a link stop or a drop
   // The one-cycle pulse resets both halves at once. In test_mode only the
   // domain reset reaches the FIFO, so that scan shifting cannot reset it.
-  assign fifo_write_reset_n = test_mode ? reset_n : reset_n & ~link_stop & ~empty_request;
+  assign fifo_write_reset_n = test_mode ? local_reset_n : local_reset_n & ~link_stop & ~empty_request;
 
   async_fifo #(
     .WIDTH(ENTRY_WIDTH),

@@ -5,6 +5,8 @@ module phase_amp
 #(
   parameter int ITERATIONS = CORDIC_ITERATIONS
 ) (
+  input  logic                   test_mode,
+
   input  logic                   clk,
   input  logic                   reset_n,
   input  logic                   flush,
@@ -31,6 +33,7 @@ module phase_amp
   localparam int CORDIC_STAGES = (ITERATIONS + 1) / 2;
   localparam int LATENCY = CORDIC_STAGES + 2;
 
+  logic                     local_reset_n;
   logic [LATENCY-1:0]       valid_pipe;
   logic [LATENCY-1:0]       frame_first_pipe;
   logic [STAMP_WIDTH-1:0]   stamp_pipe [LATENCY];
@@ -44,9 +47,17 @@ module phase_amp
   logic signed [21:0]       y_pipe [CORDIC_STAGES + 1];
   logic [19:0]              z_pipe [CORDIC_STAGES + 1];
 
+  // Release one edge after the core reset
+  reset_stage u_reset_stage (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .reset_n      (reset_n),
+    .stage_reset_n(local_reset_n)
+  );
+
   // Carry valid, frame marker and token down the pipeline
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       valid_pipe <= '0;
       token_pipe <= '0;
     end else if (flush) begin
@@ -67,8 +78,8 @@ module phase_amp
   end
 
   // Register the frame-start flag beside the unit
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       fs_busy_phase <= 1'b0;
     end else begin
       fs_busy_phase <= b_load || (|token_pipe);

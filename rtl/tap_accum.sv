@@ -3,6 +3,8 @@
 module tap_accum
   import fireworm_pkg::*;
 (
+  input  logic                   test_mode,
+
   input  logic                   clk,
   input  logic                   reset_n,
   input  logic                   flush,
@@ -74,6 +76,7 @@ module tap_accum
     logic [4:0]             pair;
   } beat_t;
 
+  logic            local_reset_n;
   logic [9:0]      next_bank;
   logic [8:0]      next_address;
   logic            pixel_zero;
@@ -89,6 +92,14 @@ module tap_accum
   logic            add_first;
   logic [63:0]     pair_sum [5];
 
+  // Release one edge after the core reset
+  reset_stage u_reset_stage (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .reset_n      (reset_n),
+    .stage_reset_n(local_reset_n)
+  );
+
   assign accept = a_valid & ~flush;
 
   // Count the bank and address of the next beat instead of dividing the pixel by ten,
@@ -98,8 +109,8 @@ module tap_accum
   assign beat_bank = pixel_zero ? 10'd1 : next_bank;
   assign beat_address = pixel_zero ? 9'd0 : next_address;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       next_bank <= 10'd1;
       next_address <= '0;
     end else if (accept) begin
@@ -128,8 +139,8 @@ module tap_accum
   end
 
   // Step the valid bits and the frame-start token
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       valid_q <= '0;
       token_q <= '0;
     end else if (flush) begin
@@ -154,6 +165,7 @@ module tap_accum
   assign add_first = valid_q[STAGES-1] & stage_q[STAGES-1].first;
 
   tap_pair u_pair0 (
+    .test_mode   (test_mode),
     .clk         (clk),
     .reset_n     (reset_n),
     .flush       (flush),
@@ -182,6 +194,7 @@ module tap_accum
   );
 
   tap_pair u_pair1 (
+    .test_mode   (test_mode),
     .clk         (clk),
     .reset_n     (reset_n),
     .flush       (flush),
@@ -210,6 +223,7 @@ module tap_accum
   );
 
   tap_pair u_pair2 (
+    .test_mode   (test_mode),
     .clk         (clk),
     .reset_n     (reset_n),
     .flush       (flush),
@@ -238,6 +252,7 @@ module tap_accum
   );
 
   tap_pair u_pair3 (
+    .test_mode   (test_mode),
     .clk         (clk),
     .reset_n     (reset_n),
     .flush       (flush),
@@ -266,6 +281,7 @@ module tap_accum
   );
 
   tap_pair u_pair4 (
+    .test_mode   (test_mode),
     .clk         (clk),
     .reset_n     (reset_n),
     .flush       (flush),
@@ -316,8 +332,8 @@ module tap_accum
   assign t_stamp = stage_q[STAGES].stamp;
 
   // Register the frame-start flag beside the unit
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       fs_busy_accum <= 1'b0;
     end else begin
       fs_busy_accum <= |token_q;

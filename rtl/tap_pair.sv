@@ -1,6 +1,8 @@
 // Tap bank pair
 
 module tap_pair (
+  input  logic        test_mode,
+
   input  logic        clk,
   input  logic        reset_n,
   input  logic        flush,
@@ -30,6 +32,8 @@ module tap_pair (
   input  logic        ftest_wdata
 );
 
+  logic            local_reset_n;
+
   // Index 0 is the even bank, index 1 the odd bank
   logic [1:0]      read_request;
   logic [1:0]      men_q;
@@ -47,11 +51,19 @@ module tap_pair (
   logic            select_odd;
   logic            ftest_write;
 
+  // Release one edge after the core reset
+  reset_stage u_reset_stage (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .reset_n      (reset_n),
+    .stage_reset_n(local_reset_n)
+  );
+
   assign read_request = {read_odd, read_even};
 
   // Follow each functional read to its write three edges later
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       issued_q <= '0;
       read_done_q <= '0;
       captured_q <= '0;
@@ -67,8 +79,8 @@ module tap_pair (
   end
 
   // Load the enables at the macro pins, test values first
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       men_q <= '0;
       ren_q <= '0;
       wen_q <= '0;

@@ -57,6 +57,7 @@ module cfg_ring_miter
   );
 
   cfg_ring u_reference (
+    .test_mode      (1'b0),
     .ring_clk       (ring_clk),
     .ring_reset_n   (ring_reset_n),
     .ring_cs_n      (ring_cs_n),
@@ -86,6 +87,7 @@ module cfg_ring_miter
   );
 
   `MUTANT u_mutant (
+    .test_mode      (1'b0),
     .ring_clk       (ring_clk),
     .ring_reset_n   (ring_reset_n),
     .ring_cs_n      (ring_cs_n),
@@ -139,6 +141,7 @@ module cfg_ring_miter
                                u_reference.staging == u_mutant.staging &&
                                u_reference.ack_pipe == u_mutant.ack_pipe &&
                                u_reference.link_lost == u_mutant.link_lost &&
+                               u_reference.u_reset_stage.released == u_mutant.u_reset_stage.released &&
                                reference_core_reset_n == mutant_core_reset_n &&
                                u_reference_core_reset_sync.stage1 == u_mutant_core_reset_sync.stage1);
       shift_rest_same: assert (u_reference.shift[RING_LENGTH-1:16] == u_mutant.shift[RING_LENGTH-1:16] &&

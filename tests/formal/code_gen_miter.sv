@@ -38,6 +38,7 @@ module code_gen_miter
   assign reference_pixel = reference_fields[FIELDS-1 -: PIXEL_WIDTH];
 
   code_gen u_reference (
+    .test_mode    (1'b0),
     .clk          (clk),
     .reset_n      (reset_n),
     .flush        (flush),
@@ -63,6 +64,7 @@ module code_gen_miter
   );
 
   `MUTANT u_mutant (
+    .test_mode    (1'b0),
     .clk          (clk),
     .reset_n      (reset_n),
     .flush        (flush),

@@ -30,6 +30,7 @@ module demod_miter
   logic              mutant_busy;
 
   demod u_reference (
+    .test_mode     (1'b0),
     .clk           (clk),
     .reset_n       (reset_n),
     .flush         (flush),
@@ -61,6 +62,7 @@ module demod_miter
   );
 
   `MUTANT u_mutant (
+    .test_mode     (1'b0),
     .clk           (clk),
     .reset_n       (reset_n),
     .flush         (flush),

@@ -73,6 +73,7 @@ module demod_reset_miter
   end
 
   code_gen u_code_gen (
+    .test_mode    (1'b0),
     .clk          (clk),
     .reset_n      (core_reset_n),
     .flush        (flush),
@@ -98,6 +99,7 @@ module demod_reset_miter
   );
 
   demod u_reference (
+    .test_mode     (1'b0),
     .clk           (clk),
     .reset_n       (core_reset_n),
     .flush         (flush),
@@ -129,6 +131,7 @@ module demod_reset_miter
   );
 
   `MUTANT u_mutant (
+    .test_mode     (1'b0),
     .clk           (clk),
     .reset_n       (core_reset_n),
     .flush         (flush),

@@ -78,6 +78,7 @@ module bist_pins_tb;
   end
 
   mbist u_mbist (
+    .test_mode   (1'b0),
     .clk         (clk),
     .reset_n     (reset_n),
     .scan_en     (1'b0),
@@ -107,6 +108,7 @@ module bist_pins_tb;
   );
 
   tap_accum u_tap_accum (
+    .test_mode    (1'b0),
     .clk          (clk),
     .reset_n      (reset_n),
     .flush        (flush),
@@ -155,6 +157,7 @@ module bist_pins_tb;
   );
 
   estimator u_estimator (
+    .test_mode    (1'b0),
     .clk          (clk),
     .reset_n      (reset_n),
     .flush        (flush),
