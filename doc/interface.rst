@@ -100,7 +100,7 @@ level each one passes through its own pad. The core has no other port.
      - in
      - static
      - 1 selects scan: every register is clocked from ``core_clk``,
-       reset synchronizers are bypassed
+       reset synchronizers and the core's reset stages are bypassed
 
 When ``out_valid`` is 0, ``out_frame`` and ``out_data`` are 0. Outside
 ``test_mode``, ``link_data`` bits are sampled only with ``link_valid`` at 1.
@@ -209,8 +209,9 @@ the ring loads nothing and an access that ends then sets
 ``access_error``. Poll ``busy`` by a read before the next write.
 
 The copy into staging waits while a frame-start beat is in the core pipeline,
-between the code generator and the phase unit (at most 30 core cycles), so
-that each frame runs on one set of settings. Settings in staging are used by
+from two core cycles after it reaches the head of the input FIFO until it
+has passed the phase unit (22 core cycles), so that each frame runs on one
+set of settings. Settings in staging are used by
 the next frame: each unit loads its shadowed fields when the first beat of a
 frame reaches it. Immediate fields act in the cycle after the copy.
 
@@ -390,7 +391,9 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. Every reset
 is asserted at once and released through a two-flop synchronizer in its own
-domain. A FIFO reset from one side reaches the other side through a
+domain. In the core domain each unit then leaves reset through a stage of
+its own, three ``core_clk`` edges after ``rst_n`` rises or after the copy
+that clears ``core_soft_reset``. A FIFO reset from one side reaches the other side through a
 synchronizer, and the writer accepts nothing until both sides are out of
 reset.
 
@@ -412,7 +415,7 @@ Link clock stop
 ``link_clk`` may stop and restart at any time. Latency counts link cycles,
 so a pause delays the depth beats in flight and loses none, as long as the
 output FIFO has room. The output FIFO holds 16 beats. At full link rate about
-six are free, so a pause of more than about six link cycles in a last
+seven are free, so a pause of more than about seven link cycles in a last
 subframe fills it. A write to a full output FIFO is taken as a stopped link:
 the core drops the frame, resets the output FIFO as a whole, sets
 ``link_lost`` and starts again at the next ``link_frame``. Depth beats

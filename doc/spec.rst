@@ -162,7 +162,8 @@ output registers and the ring's shift register.
        west pads, stamps each beat with an 8-bit free-running link cycle
        count, and writes {frame, data, stamp} into an 8-entry asynchronous
        FIFO with Gray pointers. The core reads one entry per cycle when
-       the FIFO is not empty
+       the FIFO is not empty, and holds it one more cycle in a look-ahead
+       register before the code generator
    * - ``code_gen``
      - tracks the frame (pixel, subframe, idle), loads ``subframes`` and
        ``lfsr_seed`` at frame start, steps the LFSR, and tags each beat with
@@ -197,8 +198,52 @@ generator ``subframes`` and ``lfsr_seed``, the estimator ``ambient_gain``,
 ``foreign_shift`` and the four weights, the phase unit ``phase_offset`` and
 ``depth_gain``. Each unit sends only what the next one needs, so beats of
 subframes before the last end at the estimator, but the frame-start bit goes
-on to the phase unit. While a frame-start bit is anywhere between the code
-generator and the phase unit, the copy into staging waits.
+on to the phase unit.
+
+The copy into staging must not land while a frame start is on its way
+through these units. Each unit registers a flag for the frame start that it
+holds, and the ring's logic registers the OR of the flags beside the staging
+register, so the copy sees a frame start two cycles after a unit holds it.
+The link receiver makes up for the two cycles: it flags a frame-start beat
+from the cycle in which the beat is at the head of the input FIFO, and the
+look-ahead register holds every beat one cycle longer before the code
+generator. Counted from cycle A, in which the frame-start beat is at the
+FIFO head, the frame start passes the units as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Cycles
+     - Unit
+     - Loads from staging
+   * - A, A+1, A+2
+     - ``link_rx``
+     - none (FIFO head, fetch register, look-ahead register)
+   * - A+3
+     - ``code_gen``
+     - ``subframes`` and ``lfsr_seed`` at edge A+3
+   * - A+4
+     - ``demod``
+     - none
+   * - A+5 to A+8
+     - ``tap_accum``
+     - none
+   * - A+9 to A+12
+     - ``estimator``
+     - ``ambient_gain`` and ``foreign_shift`` at edge A+9, the weights at
+       edge A+10
+   * - A+12 to A+21
+     - ``phase_amp``
+     - ``phase_offset`` and ``depth_gain`` at edge A+13
+
+Each unit's flag is 1 in the cycle after each cycle listed for it, and the
+ring's hold register one cycle later, so the hold lasts from cycle A+2 to
+A+23. A copy lands at the edge after the cycle that decides it, so no copy
+lands at edges A+3 to A+24, and every load of the frame, from edge A+3 to
+A+13, sees the same staging register. A copy that lands at edge A+2 or
+earlier is used by the whole frame. Frame starts less than 23 cycles apart
+hold the copy until the burst ends.
 
 Tap banks
 ~~~~~~~~~
@@ -293,8 +338,99 @@ from its own domain.
      - memory BIST at the core clock
 
 Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with
-the test enable on ``scan_en``. Test clock muxes are behind ``clock_mux`` and
-synchronizers behind ``sync_2ff``.
+the test enable on ``scan_en``. Test clock muxes are behind ``clock_mux``,
+synchronizers behind ``sync_2ff`` and the core's reset stages behind
+``reset_stage``.
+
+Reset release
+~~~~~~~~~~~~~
+
+``rst_n`` is released in each domain through a two-flop synchronizer, and
+``core_soft_reset`` and ``link_soft_reset`` assert at the input of their
+domain's synchronizer. In the core the synchronizer's output
+(``core_reset_n``) drives no unit directly. It clears a one-flop stage in
+each unit, placed in the unit's own area, and each stage resets only the
+flops of its unit. A stage asserts at once with ``core_reset_n`` and
+releases one ``core_clk`` edge after it, so its reset net is short and its
+release is a path of one cycle from one flop. Every stage takes
+``core_reset_n`` itself, so every core unit leaves reset at the same edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Stage
+     - Area
+     - Resets
+   * - ``u_link_rx.u_reset_stage``
+     - west strip
+     - the link receiver's core side and the input FIFO's read side
+   * - ``u_code_gen.u_reset_stage``
+     - west strip
+     - the code generator
+   * - ``u_demod.u_reset_stage``
+     - west strip
+     - the demodulator
+   * - ``u_tap_accum.u_reset_stage``
+     - west strip
+     - the bank count and the beat pipeline of the tap accumulator
+   * - ``u_tap_accum.u_pair0.u_reset_stage`` to ``u_pair4``
+     - channels 0 to 4
+     - each pair's read and write control
+   * - ``u_estimator.u_region_reset_stage``
+     - north end
+     - the region memories' pin registers, the run logic and the ambient
+       share
+   * - ``u_estimator.u_reset_stage``
+     - east strip
+     - the estimator's beat pipeline
+   * - ``u_phase_amp.u_reset_stage``
+     - west strip
+     - the phase unit
+   * - ``u_out_framer.u_reset_stage``
+     - east strip
+     - the framer's core side and the output FIFO's write side
+   * - ``u_cfg_ring.u_reset_stage``
+     - east strip
+     - ``link_lost``
+   * - ``u_mbist.u_reset_stage``
+     - east strip
+     - the BIST controller
+   * - ``u_control_reset_stage``
+     - east strip
+     - ``flush`` and the ``bist_start`` edge detector
+
+Edges are counted from the first ``core_clk`` edge after ``rst_n`` rises,
+or after the copy that clears ``core_soft_reset``, as edge 1. ``rst_n`` is
+timed against ``core_clk``, and the soft reset comes from a core register,
+so neither meets a synchronizer's first stage at an undecided time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Registers
+     - Released after edge, ``rst_n``
+     - Released after edge, ``core_soft_reset``
+   * - staging register and the core half of the handshake
+     - 2
+     - not reset
+   * - ``core_reset_n`` (stages only)
+     - 2
+     - 2
+   * - every core unit, through its stage
+     - 3
+     - 3
+   * - input FIFO read side, output FIFO write side, through their own
+       synchronizers after the unit's stage
+     - 5, or two edges after the link domain's release if that is later
+     - 5
+
+The link and ring domains leave reset two edges of their own clocks after
+``rst_n`` rises (the link domain also after ``link_soft_reset`` clears). In
+``test_mode`` every synchronizer and every stage passes ``rst_n`` straight
+through, and the soft resets are held off. The stage's multiplexer is a
+named cell so that placement keeps it in its unit's area.
 
 Latency
 -------
@@ -320,6 +456,9 @@ reach the framer's head register by edge k + 29 in its worst case.
    * - input FIFO: two-flop Gray synchronizer with one late edge, and read
      - 4
      - 3.4
+   * - look-ahead register
+     - 1
+     - 
    * - ``code_gen``
      - 1
      - 
@@ -339,8 +478,8 @@ reach the framer's head register by edge k + 29 in its worst case.
      - 1
      - 
    * - core pipeline in all (N = 16)
-     - 21
-     - 17.9
+     - 22
+     - 18.7
    * - output FIFO: two-flop Gray synchronizer with one late edge, and head
        register
      - 
@@ -350,11 +489,11 @@ reach the framer's head register by edge k + 29 in its worst case.
      - 1
    * - worst case to the output register
      - 
-     - 27.3
+     - 28.1
 
 The core pipeline may grow to 24 core cycles before a beat misses its
-release, so N = 17 or 18 (one more CORDIC stage) still fits. The testbench
-measures 30 link cycles for every beat, with no spread.
+release, so N = 17 or 18 (one more CORDIC stage, 23 core cycles) still fits.
+The testbench measures 30 link cycles for every beat, with no spread.
 
 Test
 ----
@@ -515,6 +654,20 @@ second routing pass misses setup at the slow corner by 1.47 ns after the
 trees, on the BIST select into the pair adders and on the estimator's weight
 lanes and region write data. Whether those paths need an RTL change is
 open.
+
+Two more changes come from the sign-off run on the third routing pass. The
+third change registers each unit's frame-start flag and the hold of the copy
+into staging, and lets the link receiver flag a frame start two cycles
+early (section Pipeline), because setup missed by 4.72 ns at the slow corner
+from ``u_estimator.token_q`` to ``u_cfg_ring.copy_done`` (734 endpoints) on
+the OR of the flags across the die. It adds one core cycle to the pipeline.
+The fourth change releases the core reset through a stage in each unit
+(section Reset release), because recovery missed by 2.44 ns from the core
+reset synchronizer to the estimator's registers on one reset net into every
+area. Every core unit now leaves reset one ``core_clk`` edge later. The
+removal miss of the same run, 0.63 ns on ``rst_n`` into the staging reset
+synchronizer, is on the path from the port and is not changed by the RTL.
+The layout has not been rebuilt since these changes.
 
 The bank-pair trial placed and globally routed pair 2 with its real logic at
 channel widths from 66.66 um down to 43.98 um. Every width down to 47.76 um

@@ -219,16 +219,16 @@ Results
      - all three cases fail with their expected message
      - this commit
    * - coverage, ``--only coverage``
-     - lines 99.72% (715 of 717), branches 99.61% (256 of 257)
+     - lines 99.74% (762 of 764), branches 99.64% (278 of 279)
      - this commit
    * - mutants, ``--only coverage,mutants``
-     - 28 of 30 and 16 of 20 caught, unchanged by the new round
+     - 26 of 30 and 17 of 20 caught (``runs/mutants.rst``)
      - this commit
    * - gate level on the synthesized core, with the pad corners added to a
        copy of the core's configuration
      - every run passes from three random starts and from all ones, the
        ``test_mode`` round included. The final netlist was not run
-     - this commit
+     - 75846b3, not run since the reset stages
 
 The records ``runs/reset_x.rst``, ``runs/latency.rst`` and
 ``runs/coverage.rst`` hold the tool output of these runs.

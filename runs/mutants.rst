@@ -45,6 +45,12 @@ Runs
      - 1
      - 6
      - 5 proved at their unit, 1 argued
+   * - ed9be8b, registered frame-start flags and reset stages
+     - 26 of 30 (86.7%)
+     - 17 of 20 (85%)
+     - 0
+     - 7
+     - 4 proved at their unit, 3 argued
 
 The testbench of 50ece85 caught four of the first ten survivors (2, 20, 90
 and 108). The last run repeated the draw with the same testbench and gave the
@@ -108,7 +114,8 @@ When ``flush`` rises in the cycle in which a frame-start beat leaves the code
 generator, the mutant registers the frame-start flag although the beat is
 dropped, so ``a_frame_start`` is 1 for one cycle with ``a_valid`` at 0. The
 tap accumulator takes the flag only together with ``a_valid``, so the one
-effect is ``fs_busy_demod``, which holds the copy into staging for that cycle.
+effect is ``fs_busy_demod``, which registers it, and through the ring's hold
+register holds the copy into staging for one cycle, two cycles later.
 Every flush lasts at least two cycles, so no other frame start reaches the
 code generator in the next cycle, and the copy is one core cycle later. That
 moves only the moment at which the immediate fields act and the acknowledge
@@ -191,17 +198,21 @@ not built.
 Mutant 109
 ~~~~~~~~~~
 
-The flag's input comes from code generator registers that the same core
-reset clears, and the core reset is released two ``core_clk`` edges after
-``rst_n`` or ``core_soft_reset`` falls, so the flag has loaded 0 by then.
-While the reset is asserted, the flag only holds the copy into staging. A
-reset from ``rst_n`` resets staging too, and ``core_soft_reset`` is set by a
-copy, which waits while a frame start is at the code generator, so the flag
-is already 0 when the soft reset rises. Proof ``m109`` shows that the
-demodulator's outputs match from the release and that the flag matches
-whenever staging is out of reset. A run of the same proof with the copy
-allowed in any cycle failed, so the result rests on the copy waiting for
-frame starts.
+The flag's input comes from code generator registers that a reset clears
+at the same time, since the code generator and the demodulator each leave
+reset through a stage of their own, both three ``core_clk`` edges after
+``rst_n`` rises or after the copy that clears ``core_soft_reset``. The flag
+has loaded 0 by then. While the reset is asserted, the flag feeds only the
+demodulator's frame-start flag register, which the same reset holds at 0,
+and the tap accumulator, which is in reset too. A reset from ``rst_n``
+resets staging as well, and ``core_soft_reset`` is set by a copy, which
+waits while a frame start is in flight, so ``a_frame_start`` is already 0
+when the soft reset rises. Proof ``m109`` shows that the demodulator's
+outputs match from the release and that ``a_frame_start`` and the flag
+register match whenever staging is out of reset. With the copy allowed in
+any cycle the proof fails on ``a_frame_start`` at step 10, in the cycle
+after a soft reset rises, while the flag register and the stream still
+match. That run was made on a scratch copy of the miter and is not kept.
 
 Proofs
 ------
@@ -231,7 +242,7 @@ mutant differs at the unit's ports, so that no proof is empty.
    * - ``c14``
      - ``!flush`` stuck at 1 in ``a_valid``
      - ``abc pdr``
-     - fails ``valid_same`` at step 2
+     - fails ``valid_same`` at step 3
    * - ``m101``
      - demodulator
      - ``abc pdr``
@@ -239,7 +250,7 @@ mutant differs at the unit's ports, so that no proof is empty.
    * - ``c101``
      - ``a_pixel`` never loaded
      - ``abc pdr``
-     - fails ``fields_same`` at step 2
+     - fails ``fields_same`` at step 3
    * - ``m105``
      - code generator, at most 100 beats back to back
      - ``smtbmc yices``, induction with five invariants
@@ -247,16 +258,17 @@ mutant differs at the unit's ports, so that no proof is empty.
    * - ``c105``
      - ``a_penult`` never loaded, no invariants
      - ``abc pdr``
-     - fails ``penult_same`` at step 105
+     - fails ``penult_same`` at step 129
    * - ``m109``
-     - reset synchronizers, code generator, demodulator, ``core_soft_reset``
-       changing only when no frame start is at the code generator
+     - reset synchronizers, code generator and demodulator with their reset
+       stages, ``core_soft_reset`` changing only when no frame start is at
+       the code generator
      - ``abc pdr``, ``core_clk`` and ``rst_n`` free
      - pass
    * - ``c109``
      - ``a_frame_start`` reset to 1
      - ``abc pdr``
-     - fails ``busy_same`` at step 4
+     - fails ``frame_start_same`` at step 4
    * - ``m15``
      - reset synchronizers and the whole ring, both clocks free
      - ``smtbmc yices``, induction with six invariants
@@ -272,6 +284,89 @@ mutant differs at the unit's ports, so that no proof is empty.
 
 All 14 tasks take about 3 s. ``scripts/checks.sh`` runs them.
 
+After the post-freeze changes
+-----------------------------
+
+The third and fourth changes after the freeze (registered frame-start flags,
+and a reset stage in each core unit) add logic to most units, and the draw
+moved with them. Both configurations were run on ed9be8b with four jobs::
+
+    signoff run signoff/fireworm_chip.toml --only lock,design,bench,coverage,mutants --out DIR -j 4
+    signoff run signoff/fireworm_core.toml --only lock,design,bench,coverage,mutants --out DIR -j 4
+
+The core's configuration was also run on 60d9bd4, before the changes, for a
+comparison. Its draw differs from the chip's, because the instance names
+differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - Configuration
+     - Figure
+     - Before
+     - After (ed9be8b)
+   * - chip
+     - all modules
+     - 28 of 30 (50ece85, above)
+     - 26 of 30, 1 proved equivalent
+   * - chip
+     - control
+     - 16 of 20
+     - 17 of 20
+   * - chip
+     - survivors
+     - 14, 15, 101, 105, 107, 109
+     - 8, 15, 16, 23, 101, 105, 107
+   * - core
+     - all modules
+     - 26 of 30 (60d9bd4), 2 proved equivalent
+     - 26 of 30, 1 proved equivalent
+   * - core
+     - control
+     - 19 of 20
+     - 20 of 20
+   * - core
+     - survivors
+     - 2, 7, 15, 19, 105
+     - 2, 9, 16, 20
+
+Both runs pass both bars, the "all" bar of 26 with no mutant to spare. In
+the chip's draw, 15, 16, 101, 105 and 107 are the former 14, 15, 101, 105
+and 107, and their answers above stand. Mutant 109 is no longer drawn. Mutant
+23 is the former 22, the BIST clock gate left open after a run. The check's
+analysis that set it aside is a PDR run limited to 11 s of CPU
+(``mutants/proofs/spread23.log``), which ran out this time, so it now counts
+as a survivor. The BIST controller changed only by its reset stage.
+
+In the core's draw, 7 was the copy hold with the code generator's and the
+demodulator's flags left out. It is not drawn after the change. Mutants 2,
+16 and 20 (16 and 20 were 15 and 19 before) are BIST mutants that the chip's
+draw does not hold: a term of the expected value in the BIST compare
+(``~pipe_q[TAP_MARCH_STAGE].ftest`` held at 0), ``A_BIST_REN`` of one tap
+bank held at 1, and the BIST clock gate's test enable held at 0. They were
+not answered and stay open.
+
+Mutants 8 (chip) and 9 (core) are new, and both sit in the multiplexer of a
+reset stage:
+
+- 8 inverts the select of the tap accumulator's stage. Outside
+  ``test_mode`` the accumulator then takes ``core_reset_n`` itself and leaves
+  reset one edge before the other units. After any core reset, ``flush``
+  holds every unit until the input FIFO's read side is released, two edges
+  after the link receiver's stage, and the accumulator changes its bank
+  count and pipeline only with a beat, so no output changes.
+- 9 inverts the ``test_mode`` input of the code generator's stage, which is
+  used only in ``test_mode``.
+
+In ``test_mode`` both hold a unit in reset while ``rst_n`` is high (9), or
+reset it whenever a 0 passes through the stage flop in a scan chain (8).
+The interface description defines ``test_mode`` only for scan, and the RTL
+has no chains, so no testbench run can show either. The scan shift
+simulation of the netlist (``make scan-sim``) would lose the chains through
+that unit, as it lost two chains to the soft resets before the first change
+after the freeze. It was not run on a netlist with the reset stages.
+
 What stays open
 ---------------
 
@@ -282,5 +377,10 @@ What stays open
   is derived above and not proved from the link receiver.
 - Mutant 15 shows in ``test_mode`` with a reset pulse between clock edges.
   No scan test of the netlist exists yet.
-- The sign-off check still counts all six as survivors. It passes both bars
-  with them.
+- The sign-off check counts seven survivors in the chip's draw and four in
+  the core's after the post-freeze changes. Both pass both bars, with no
+  mutant to spare on the "all" bar.
+- Mutants 8 and 9 are argued. The scan shift simulation that would show
+  them was not run on a netlist with the reset stages.
+- Mutant 23 was set aside before and is now undecided within the check's
+  time limit. The core draw's BIST survivors 2, 16 and 20 are not answered.
