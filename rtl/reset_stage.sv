@@ -10,6 +10,9 @@ module reset_stage (
   logic released;
 
   // Release one edge after the stage before
+  // The flop is kept, because synthesis would otherwise merge the stages of
+  // all units, which have the same inputs, into one flop far from most of them.
+  (* keep *)
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       released <= 1'b0;
