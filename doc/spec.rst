@@ -667,7 +667,9 @@ reset synchronizer to the estimator's registers on one reset net into every
 area. Every core unit now leaves reset one ``core_clk`` edge later. The
 removal miss of the same run, 0.63 ns on ``rst_n`` into the staging reset
 synchronizer, is on the path from the port and is not changed by the RTL.
-The layout has not been rebuilt since these changes.
+With both changes the cells at the scan stage take 508,908 um2, 52.28% of
+the rows. The layout has been rebuilt since these changes only as far as
+detailed placement.
 
 The bank-pair trial placed and globally routed pair 2 with its real logic at
 channel widths from 66.66 um down to 43.98 um. Every width down to 47.76 um

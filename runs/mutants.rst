@@ -45,7 +45,7 @@ Runs
      - 1
      - 6
      - 5 proved at their unit, 1 argued
-   * - ed9be8b, registered frame-start flags and reset stages
+   * - eb79651, registered frame-start flags and reset stages
      - 26 of 30 (86.7%)
      - 17 of 20 (85%)
      - 0
@@ -289,7 +289,9 @@ After the post-freeze changes
 
 The third and fourth changes after the freeze (registered frame-start flags,
 and a reset stage in each core unit) add logic to most units, and the draw
-moved with them. Both configurations were run on ed9be8b with four jobs::
+moved with them. Both configurations were run on ed9be8b, and again on
+eb79651, which only keeps the stage flops through synthesis, with four jobs.
+Both runs gave the same draw and the same verdicts::
 
     signoff run signoff/fireworm_chip.toml --only lock,design,bench,coverage,mutants --out DIR -j 4
     signoff run signoff/fireworm_core.toml --only lock,design,bench,coverage,mutants --out DIR -j 4
@@ -305,7 +307,7 @@ differ.
    * - Configuration
      - Figure
      - Before
-     - After (ed9be8b)
+     - After (eb79651)
    * - chip
      - all modules
      - 28 of 30 (50ece85, above)
@@ -320,8 +322,8 @@ differ.
      - 8, 15, 16, 23, 101, 105, 107
    * - core
      - all modules
-     - 26 of 30 (60d9bd4), 2 proved equivalent
-     - 26 of 30, 1 proved equivalent
+     - 26 of 30 (60d9bd4), 2 proved equivalent, 1 set aside
+     - 26 of 30, 1 proved equivalent, 1 set aside
    * - core
      - control
      - 19 of 20

@@ -209,3 +209,13 @@ means the stage does not give the figure yet.
      - 892 router markers, 40 DRC, 1 LVS short
      - 643,319 routed
      - ``core_third_pass.rst``
+   * - copy hold registered and reset stages, placement only
+     - eb79651
+     - detailed placement
+     - -0.022 placement estimate
+     - 
+     - 
+     - 
+     - 
+     - 508,908 at the scan stage
+     - ``core_copy_hold_reset.rst``
