@@ -152,8 +152,8 @@ reason = "the reset pin, asserted asynchronously and released through each domai
 
 [[crossing]]
 scheme = "reset"
-from = ["u_cfg_ring.staging[22]", "u_link_reset_sync.q", "u_link_rx.u_reset_stage.released", "u_out_framer.u_reset_stage.released", "u_link_rx.u_input_fifo.u_read_reset_sync.q", "u_out_framer.empty_request", "u_out_framer.link_stop", "u_out_framer.u_output_fifo.u_read_reset_sync.q"]
-reason = "soft resets and the other domains' resets, released through the receiving domain's reset synchroniser"
+from = ["u_cfg_ring.staging[22]", "u_core_reset_sync.q", "u_link_reset_sync.q", "u_link_rx.u_reset_stage.released", "u_out_framer.u_reset_stage.released", "u_link_rx.u_input_fifo.u_read_reset_sync.q", "u_out_framer.empty_request", "u_out_framer.link_stop", "u_out_framer.u_output_fifo.u_read_reset_sync.q"]
+reason = "soft resets and the other domains' resets, released through the receiving domain's reset synchroniser; the core reset reaches the FIFOs through the stages of the link receiver and the framer, and in test_mode past them"
 
 [[crossing]]
 scheme = "qualified"
