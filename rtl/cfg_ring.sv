@@ -3,6 +3,8 @@
 module cfg_ring
   import fireworm_pkg::*;
 (
+  input  logic              test_mode,
+
   input  logic              ring_clk,
   input  logic              ring_reset_n,
   input  logic              ring_cs_n,
@@ -12,7 +14,7 @@ module cfg_ring
   input  logic              clk,
   input  logic              reset_n,
   input  logic              staging_reset_n,
-  input  logic              copy_hold,
+  input  logic              copy_busy,
   input  logic              link_stop,
   input  logic              bist_done,
   input  logic [MACROS-1:0] bist_fail,
@@ -71,7 +73,9 @@ module cfg_ring
   logic                              link_lost_seen;
   logic                              bist_done_seen;
 
+  logic                              local_reset_n;
   logic                              request_seen;
+  logic                              copy_hold;
   logic                              copied;
   logic                              copy;
   logic                              copy_done;
@@ -169,6 +173,18 @@ module cfg_ring
     .q      (request_seen)
   );
 
+  // Register the frame-start flags beside staging
+  // With each unit's own flag register the hold is two cycles late. The link
+  // receiver makes up for it by flagging a frame start two cycles before the
+  // code generator takes it.
+  always_ff @(posedge clk or negedge staging_reset_n) begin
+    if (!staging_reset_n) begin
+      copy_hold <= 1'b0;
+    end else begin
+      copy_hold <= copy_busy;
+    end
+  end
+
   // Copy the held settings into staging
   assign copy = (request_seen != copied) & ~copy_hold;
 
@@ -197,9 +213,17 @@ module cfg_ring
     end
   end
 
+  // Release link_lost one edge after the core reset
+  reset_stage u_reset_stage (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .reset_n      (reset_n),
+    .stage_reset_n(local_reset_n)
+  );
+
   // Sticky link_lost
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge local_reset_n) begin
+    if (!local_reset_n) begin
       link_lost <= 1'b0;
     end else if (link_stop) begin
       link_lost <= 1'b1;

@@ -33,6 +33,7 @@ module fireworm_core
   logic ring_released;
   logic staging_reset_n;
   logic core_reset_n;
+  logic control_reset_n;
   logic link_reset_n;
   logic ring_reset_n;
   logic scan_en;
@@ -45,7 +46,7 @@ module fireworm_core
   logic link_stop;
   logic bist_start_previous;
   logic bist_start_rise;
-  logic copy_hold;
+  logic copy_busy;
 
   // Link receiver to code generator
   logic [STAMP_WIDTH-1:0] link_count;
@@ -114,6 +115,7 @@ module fireworm_core
   logic [7:0]             c_logamp;
 
   // Frame-start tokens
+  logic fs_busy_link;
   logic fs_busy_code;
   logic fs_busy_demod;
   logic fs_busy_accum;
@@ -218,6 +220,17 @@ module fireworm_core
   assign link_reset_n = test_mode ? rst_n : link_released;
   assign ring_reset_n = test_mode ? rst_n : ring_released;
 
+  // Release the control registers one edge after the core reset
+  // core_reset_n drives only a stage in each unit, which stands in the unit's
+  // own area and resets that unit alone, so no reset net crosses the die
+  // within one cycle. This stage serves the flush and bist_start registers.
+  reset_stage u_control_reset_stage (
+    .clk          (core_clk),
+    .test_mode    (test_mode),
+    .reset_n      (core_reset_n),
+    .stage_reset_n(control_reset_n)
+  );
+
   // Scan enable shares the link_valid pin
   assign scan_en = test_mode & link_valid;
 
@@ -228,8 +241,8 @@ module fireworm_core
   assign bist_start_rise = bist_start & ~bist_start_previous;
   assign flush_request = ~rx_ready | ~tx_ready | bist_start_rise | bist_active;
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge core_clk or negedge control_reset_n) begin
+    if (!control_reset_n) begin
       bist_start_previous <= 1'b1;
       flush <= 1'b1;
     end else begin
@@ -239,7 +252,7 @@ module fireworm_core
   end
 
   // Hold the copy into staging while a frame start is in flight
-  assign copy_hold = fs_busy_code | fs_busy_demod | fs_busy_accum | fs_busy_est | fs_busy_phase | (in_valid & in_frame);
+  assign copy_busy = fs_busy_link | fs_busy_code | fs_busy_demod | fs_busy_accum | fs_busy_est | fs_busy_phase;
 
   link_rx u_link_rx (
     .test_mode   (test_mode),
@@ -256,10 +269,12 @@ module fireworm_core
     .in_valid    (in_valid),
     .in_frame    (in_frame),
     .in_data     (in_data),
-    .in_stamp    (in_stamp)
+    .in_stamp    (in_stamp),
+    .fs_busy_link(fs_busy_link)
   );
 
   code_gen u_code_gen (
+    .test_mode    (test_mode),
     .clk          (core_clk),
     .reset_n      (core_reset_n),
     .flush        (flush),
@@ -285,6 +300,7 @@ module fireworm_core
   );
 
   demod u_demod (
+    .test_mode     (test_mode),
     .clk           (core_clk),
     .reset_n       (core_reset_n),
     .flush         (flush),
@@ -316,6 +332,7 @@ module fireworm_core
   );
 
   tap_accum u_tap_accum (
+    .test_mode    (test_mode),
     .clk          (core_clk),
     .reset_n      (core_reset_n),
     .flush        (flush),
@@ -364,6 +381,7 @@ module fireworm_core
   );
 
   estimator u_estimator (
+    .test_mode    (test_mode),
     .clk          (core_clk),
     .reset_n      (core_reset_n),
     .flush        (flush),
@@ -409,6 +427,7 @@ module fireworm_core
   );
 
   phase_amp u_phase_amp (
+    .test_mode    (test_mode),
     .clk          (core_clk),
     .reset_n      (core_reset_n),
     .flush        (flush),
@@ -450,6 +469,7 @@ module fireworm_core
   );
 
   cfg_ring u_cfg_ring (
+    .test_mode      (test_mode),
     .ring_clk       (ring_domain_clk),
     .ring_reset_n   (ring_reset_n),
     .ring_cs_n      (ring_cs_n),
@@ -458,7 +478,7 @@ module fireworm_core
     .clk            (core_clk),
     .reset_n        (core_reset_n),
     .staging_reset_n(staging_reset_n),
-    .copy_hold      (copy_hold),
+    .copy_busy      (copy_busy),
     .link_stop      (link_stop),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
@@ -479,6 +499,7 @@ module fireworm_core
   );
 
   mbist u_mbist (
+    .test_mode   (test_mode),
     .clk         (core_clk),
     .reset_n     (core_reset_n),
     .scan_en     (scan_en),

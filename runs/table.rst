@@ -239,3 +239,13 @@ means the stage does not give the figure yet.
      - 
      - 554,023 placed
      - ``pair_sum_chain.rst``
+   * - copy hold registered and reset stages, placement only
+     - eb79651
+     - detailed placement
+     - -0.022 placement estimate
+     - 
+     - 
+     - 
+     - 
+     - 508,908 at the scan stage
+     - ``core_copy_hold_reset.rst``

@@ -153,8 +153,8 @@ reason = "the reset pin, asserted asynchronously and released through each domai
 
 [[crossing]]
 scheme = "reset"
-from = ["u_cfg_ring.staging[22]", "u_core_reset_sync.q", "u_link_reset_sync.q", "u_link_rx.u_input_fifo.u_read_reset_sync.q", "u_out_framer.empty_request", "u_out_framer.link_stop", "u_out_framer.u_output_fifo.u_read_reset_sync.q"]
-reason = "soft resets and the other domains' resets, released through the receiving domain's reset synchroniser"
+from = ["u_cfg_ring.staging[22]", "u_core_reset_sync.q", "u_link_reset_sync.q", "u_link_rx.u_reset_stage.released", "u_out_framer.u_reset_stage.released", "u_link_rx.u_input_fifo.u_read_reset_sync.q", "u_out_framer.empty_request", "u_out_framer.link_stop", "u_out_framer.u_output_fifo.u_read_reset_sync.q"]
+reason = "soft resets and the other domains' resets, released through the receiving domain's reset synchroniser; the core reset reaches the FIFOs through the stages of the link receiver and the framer, and in test_mode past them"
 
 [[crossing]]
 scheme = "qualified"
@@ -165,8 +165,8 @@ reason = "output FIFO words, read only below the synchronised write pointer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_link_rx.u_input_fifo.memory"]
-to = ["u_link_rx.in_data", "u_link_rx.in_frame", "u_link_rx.in_stamp"]
-reason = "input FIFO words, read only below the synchronised write pointer"
+to = ["u_link_rx.fetch_data", "u_link_rx.fetch_frame", "u_link_rx.fetch_stamp", "u_link_rx.fs_busy_link"]
+reason = "input FIFO words, read only below the synchronised write pointer; the head word's frame bit is flagged only with read_valid"
 
 [[crossing]]
 scheme = "qualified"

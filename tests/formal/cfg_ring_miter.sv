@@ -10,7 +10,7 @@ module cfg_ring_miter
   input logic              ring_cs_n,
   input logic              ring_din,
   input logic              clk,
-  input logic              copy_hold,
+  input logic              copy_busy,
   input logic              link_stop,
   input logic              bist_done,
   input logic [MACROS-1:0] bist_fail
@@ -57,6 +57,7 @@ module cfg_ring_miter
   );
 
   cfg_ring u_reference (
+    .test_mode      (1'b0),
     .ring_clk       (ring_clk),
     .ring_reset_n   (ring_reset_n),
     .ring_cs_n      (ring_cs_n),
@@ -65,7 +66,7 @@ module cfg_ring_miter
     .clk            (clk),
     .reset_n        (reference_core_reset_n),
     .staging_reset_n(staging_reset_n),
-    .copy_hold      (copy_hold),
+    .copy_busy      (copy_busy),
     .link_stop      (link_stop),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
@@ -86,6 +87,7 @@ module cfg_ring_miter
   );
 
   `MUTANT u_mutant (
+    .test_mode      (1'b0),
     .ring_clk       (ring_clk),
     .ring_reset_n   (ring_reset_n),
     .ring_cs_n      (ring_cs_n),
@@ -94,7 +96,7 @@ module cfg_ring_miter
     .clk            (clk),
     .reset_n        (mutant_core_reset_n),
     .staging_reset_n(staging_reset_n),
-    .copy_hold      (copy_hold),
+    .copy_busy      (copy_busy),
     .link_stop      (link_stop),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
@@ -133,11 +135,13 @@ module cfg_ring_miter
                                u_reference.u_bist_done_sync.stage1 == u_mutant.u_bist_done_sync.stage1);
       core_state_same: assert (u_reference.request_seen == u_mutant.request_seen &&
                                u_reference.u_request_sync.stage1 == u_mutant.u_request_sync.stage1 &&
+                               u_reference.copy_hold == u_mutant.copy_hold &&
                                u_reference.copied == u_mutant.copied &&
                                u_reference.copy_done == u_mutant.copy_done &&
                                u_reference.staging == u_mutant.staging &&
                                u_reference.ack_pipe == u_mutant.ack_pipe &&
                                u_reference.link_lost == u_mutant.link_lost &&
+                               u_reference.u_reset_stage.released == u_mutant.u_reset_stage.released &&
                                reference_core_reset_n == mutant_core_reset_n &&
                                u_reference_core_reset_sync.stage1 == u_mutant_core_reset_sync.stage1);
       shift_rest_same: assert (u_reference.shift[RING_LENGTH-1:16] == u_mutant.shift[RING_LENGTH-1:16] &&
