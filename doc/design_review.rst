@@ -36,7 +36,7 @@ names are the testbench's runs (``+test=NAME``) and the model's checks.
      - serious
      - A frame-start bit travels with the first beat, and each unit loads its
        own fields from staging when the bit reaches it.
-     - ``ring_phase``
+     - ``settings_race``
    * - R3
      - The frame-start copy read the ring's held register with no
        synchronizer, so a write near a frame start could tear a field (an
@@ -47,7 +47,7 @@ names are the testbench's runs (``+test=NAME``) and the model's checks.
        core, copy into staging, acknowledge, and a busy bit that blocks
        further loads. Fail bits freeze before done and are captured only
        under synchronized done.
-     - sign-off crossings check; ``ring_phase``; ``bist_inject``
+     - sign-off crossings check; ``settings_race``; ``bist_inject``
    * - R4
      - A reset of the link or core domain alone cleared one side of each
        asynchronous FIFO, so the reader took stale entries and old stamps
@@ -132,7 +132,7 @@ names are the testbench's runs (``+test=NAME``) and the model's checks.
      - serious
      - The copy waits while a frame-start bit is between the code generator
        and the phase unit.
-     - ``ring_phase``
+     - ``settings_race``
    * - R14
      - A link clock pause of about 20 periods in a last subframe overflowed
        the output FIFO while the core went on writing. A watchdog of 64 core
@@ -152,3 +152,176 @@ names are the testbench's runs (``+test=NAME``) and the model's checks.
        functional pins, with both values on each data and address bit, and
        a miscompare sets that macro's fail bit.
      - ``bist_midframe``, ``bist_inject``; BIST run on the final netlist
+
+Changes after the RTL freeze
+----------------------------
+
+Three RTL changes were made after the freeze, each for a report named in
+the specification (section Outline and utilization). The pair sums pass to
+the estimator through a chain of the pairs (2152289). Each unit registers
+its own frame-start flag, the ring registers the copy hold, and the link
+receiver flags a frame start from the head of the input FIFO (7b11f92). The
+core reset is released through a one-flop stage in each unit (ed9be8b and
+eb79651). The changes were read at 17a856d against the specification
+(sections Pipeline, Tap banks, Reset release, Latency and FIFO depths), the
+interface description and the checks beside sign-off, cycle by cycle where
+a frame start or a reset release depends on it. No fault of the RTL was
+found. The findings are faults of the checks and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - ``make prove-survivors`` fails at 17a856d with three tasks wrong.
+       The proof of mutant 107 (f9fd045) and the reset stages (ed9be8b)
+       were made on different branches, and the merge left tasks m107,
+       c107 and d107 reading the estimator without ``reset_stage.sv`` and
+       ``kit_cells.sv``. Yosys stops on ``unknown module 'reset_stage'``,
+       and the estimator miter leaves the new ``test_mode`` input open. The
+       result in the checks beside sign-off (all 17 tasks as expected) is
+       from f9fd045, before the merge.
+     - minor
+     - Add both files to the three read lines of the survivor proofs and
+       tie ``test_mode`` to 0 in both estimator instances of the miter. With
+       that change made to a copy, m107 passes, c107 fails as it must and
+       d107 passes. Record the result again.
+     - ``make prove-survivors``
+   * - R17
+     - The testbench cannot see the start of the copy hold, the one place
+       where the registered hold has no cycle to spare. Without the FIFO-head
+       term in the link receiver's ``frame_seen``, the hold starts at cycle
+       A+3 instead of A+2. A copy decided in cycle A+2 then lands at edge
+       A+3, after the code generator has loaded ``subframes`` and
+       ``lfsr_seed`` and before the estimator and the phase unit load
+       theirs, which is the mixed frame of R13. ``settings_race`` passes
+       with that fault for seed 5 and for seeds 21 to 25, because it draws
+       the end of each write over 700 ns and hits the one cycle about once
+       in 80 frames. Mutant 7 of the core's draw at f9fd045, which left two
+       flags out of the hold, also survived the testbench.
+     - minor
+     - Add a proof of the hold to the project's formal checks, with the
+       mutant above as its failing control. The proof run for this section
+       (see below) is not in the repository.
+     - proof of the copy hold, run at 17a856d only
+   * - R18
+     - The documents disagree with each other or with the repository in
+       four places. The specification (section Outline and utilization)
+       calls both the pair sum chain and the registered copy hold the third
+       change after the freeze, where the history has the copy hold as the
+       fourth and the reset stages as the fifth. Findings R2, R3 and R13
+       named a testbench run ``ring_phase``, which has never existed. The
+       integration notes (section Resets) describe the core's release as
+       its two-flop synchronizer alone and do not mention the stages, which
+       release every unit one edge later. The checks beside sign-off give
+       the survivor proofs as passing (see R16).
+     - minor
+     - Number the changes third, fourth and fifth, add one sentence on the
+       stages to the integration notes, and correct the survivor proofs'
+       result. R2, R3 and R13 now name ``settings_race``, the run that checks
+       each frame against the old and the new settings.
+     - 
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+Every run below was made on 17a856d in a build folder of its own, with at
+most three threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Question
+     - Finding
+     - Run
+   * - Does the copy stay out of every frame start?
+     - Yes. The flags of the units are 1 in cycles A+1 to A+22 without a
+       gap, the hold register in A+2 to A+23, so no copy lands at edges A+3
+       to A+24 and all loads of a frame (edges A+3 to A+13) see one staging
+       register, as the specification's table gives. The proof takes the
+       link receiver, code generator, demodulator, tap accumulator,
+       estimator and phase unit from the RTL and restates only the OR of the
+       flags and the ring's hold register. The input FIFO's head, ``flush``
+       and the core reset are free in every cycle, so BIST starts and runs,
+       link stops, FIFO resets and soft resets are all included. It shows that
+       the hold register is 1 whenever a frame start is between the
+       look-ahead register and the phase unit's load. The same proof fails
+       at step 4 without the FIFO-head term, and a cover reaches the phase
+       unit's load under the hold.
+     - ``abc pdr`` proof, PASS; its control, FAIL as required
+   * - Does a copy ever land with a frame start in flight in the testbench?
+     - No. A probe bound to the testbench counted every copy in all twelve
+       sign-off runs. None landed while a frame start was between the
+       look-ahead register and the phase unit. Copies held to the end of
+       the window landed at edge A+25 in ``settings_race`` and
+       ``bist_inject``. Every run ended with ``BENCH PASS``.
+     - 12 runs of ``fireworm_tb`` with the probe
+   * - Is the settings round trip still within six ``ring_clk`` periods?
+     - Yes. With frame starts at least 40 core cycles apart the copy waits
+       at most 23 core cycles, and the acknowledge reaches the ring within
+       about 250 ns, so ``busy`` clears within six periods with one late
+       synchronizer edge on each side.
+     - derivation
+   * - Are the latency figures right?
+     - Yes. The table of the specification adds to 22 core cycles (18.7
+       link cycles) and 28.1 link cycles in the worst case, and the core
+       pipeline can still grow to 24 core cycles. In the workload run every
+       depth beat leaves 30 link cycles after its input beat, with no spread.
+     - ``make latency``, LATENCY PASS
+   * - Is the output FIFO occupancy as stated?
+     - Yes. Outside the stops of ``link_clk`` in ``bist_midframe`` and
+       ``link_stop``, at most 9 entries were in use as the writer sees them
+       (7 in fact), so 7 are free, as the interface description gives, and
+       fewer than 10 are used, as the specification gives.
+     - probe, 12 runs
+   * - Do all units leave reset at the same edge?
+     - Yes. All 16 stages take ``core_reset_n`` itself, in the RTL and in
+       the synthesized netlist (16 stage flops with ``RESET_B`` on
+       ``core_reset_n``, each driving its own ``sg13g2_mux2_2``), so every
+       unit leaves reset after edge 3, and the FIFO sides after edge 5, as
+       the specification's release table gives. With the extra edge a beat
+       is taken from the fifth link cycle after the link domain's release
+       at the latest, inside the interface description's eighth, and the
+       first two link cycles are still dropped.
+     - ``make synth``; derivation
+   * - Is ``test_mode`` still sound for scan and the four-state check?
+     - Yes, as far as was run. In ``test_mode`` each stage passes
+       ``core_reset_n``, which is ``rst_n`` there, and the stage flop is not
+       selected. The functional constraints set ``test_mode`` to 0, so the
+       bypass is not timed in ``func``. The four-state simulation passes,
+       and its faulty form fails on ``out_valid``.
+     - ``make reset-x``, BENCH PASS; ``make reset-x-bad``, fails as required
+   * - Is the sum chain the old multiplexer?
+     - Yes. Both are an AND-OR of the five sum registers with the same
+       select register, so the result does not depend on the select being
+       one-hot. The tap accumulator of 17a856d was proved equivalent to the
+       same code with 2152289 reverted, in all 5,627 compared bits, among them
+       ``t_sum``, ``bist_pair_ones``, ``bist_pair_zeros`` and every
+       register, so ``t_sum`` keeps its cycle and the BIST compare is
+       unchanged. A copy in which pair 2 reads pair 4's bus leaves the 64
+       bits of ``t_sum`` unproved. In the netlist the cone of each of the 64
+       bits of the estimator's sum register holds exactly the five pairs'
+       sum bits and their five select flops, through an ``sg13g2_a21o_1``
+       in pairs 1 to 3, a NAND and an inverter in pairs 0 and 4 and one
+       ``sg13g2_or2_1``, with no tie cell.
+     - Yosys ``equiv_simple``; ``make synth`` (27,422 cells)
+   * - Is the BIST path unchanged?
+     - Yes. Each broken macro pin gives its own fail bit, and a run whose
+       fail bits the bench does not expect fails.
+     - ``make test-bist-pins``, 5 runs pass
+
+``make prove-survivors`` was run as well and fails as R16 describes. The
+clock trees, routing and sign-off timing were not run for any of the three
+changes, so the copy enable into the 126 staging registers and the chain's
+paths are known only from placement. The sign-off crossings check was not
+run, although the frame bit of the input FIFO's head now reaches
+``fs_busy_link`` through an AND with ``read_valid``. The scan shift and BIST
+simulations were not run on a netlist with the reset stages, and only the
+scan shift could show mutants 8 and 9 of the chip's draw. Sign-off's
+coverage and mutants and ``make bench-long`` were not run either.
