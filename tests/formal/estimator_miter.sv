@@ -119,6 +119,7 @@ module estimator_miter
   logic [OUTPUTS-1:0] mutant_outputs;
 
   estimator u_reference (
+    .test_mode    (1'b0),
     .clk          (clk),
     .reset_n      (reset_n),
     .flush        (flush),
@@ -164,6 +165,7 @@ module estimator_miter
   );
 
   `MUTANT u_mutant (
+    .test_mode    (1'b0),
     .clk          (clk),
     .reset_n      (reset_n),
     .flush        (flush),

@@ -25,8 +25,13 @@ for task in $(sby --dumptasks tests/formal/survivors.sby); do
     c*) expected=FAIL ;;
     d*) expected=PASS ;;
   esac
-  if [ "$result" = "$expected" ]; then
+  # Count a warning of the elaboration as wrong, since slang only warns about an open input port
+  build=$(grep -o 'Build succeeded: .*' "$out/survivors_$task/model/design.log" 2>/dev/null || true)
+  if [ "$result" = "$expected" ] && [ "$build" = "Build succeeded: 0 errors, 0 warnings" ]; then
     echo "ok    $task: ${result}"
+  elif [ "$result" = "$expected" ]; then
+    echo "WRONG $task: ${result}, but elaboration gave '${build:-no result}' (see $out/survivors_$task/model/design.log)"
+    failed=$((failed + 1))
   else
     echo "WRONG $task: ${result:-no result}, expected $expected (see $log)"
     failed=$((failed + 1))
