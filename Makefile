@@ -235,6 +235,11 @@ bench_passed = [ "$$(grep -v '^- ' $(1) | grep -v '^$$' | tail -1)" = "BENCH PAS
 prove-survivors:
 	tests/formal/prove_survivors.sh
 
+# Proof that no copy into staging lands while a frame start is in flight
+.PHONY: prove-copy-hold
+prove-copy-hold:
+	tests/formal/prove_copy_hold.sh
+
 # Memory BIST with one broken macro pin in each run
 BIST_PINS_FILES = rtl/fireworm_pkg.sv rtl/reset_stage.sv rtl/sram_512x64.sv rtl/sram_256x32.sv rtl/clock_gate.sv \
   rtl/mbist.sv rtl/tap_pair.sv rtl/tap_accum.sv rtl/weight_lane.sv rtl/ambient_share.sv \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Mutant sources for the survivor proofs
+# Mutant sources for the formal proofs
 
 import argparse
 import pathlib
@@ -73,6 +73,11 @@ MUTANTS = {
     "estimator_c107": ("estimator.sv", "estimator", [
         ("assign prefetch = accept & (slot == 3'd1) & ((t_last & ~last_run) | (t_penult & last_run));",
          "assign prefetch = accept & (slot == 3'd0) & 1'b1;"),
+    ]),
+    # Control of the copy hold: no frame start flagged from the FIFO head
+    "link_rx_late_flag": ("link_rx.sv", "link_rx", [
+        ("assign frame_seen = (read_valid & read_beat[BEAT_WIDTH-1]) | (fetch_valid & fetch_frame) | (in_valid & in_frame);",
+         "assign frame_seen = (fetch_valid & fetch_frame) | (in_valid & in_frame);"),
     ]),
     # Survivor 15: the second stage of a synchronizer never reset
     "sync_2ff_m15": ("sync_2ff.sv", "sync_2ff", [
