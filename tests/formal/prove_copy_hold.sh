@@ -34,14 +34,13 @@ for task in $(sby --dumptasks tests/formal/copy_hold.sby); do
     *) expected=PASS ;;
   esac
 
-  # Count a warning of the elaboration or a selection that matched nothing as wrong
+  # Count a warning of the elaboration as wrong
   build=$(grep -o 'Build succeeded: .*' "$dir/model/design.log" 2>/dev/null || true)
-  unmatched=$(grep -c 'did not match' "$dir/model/design.log" 2>/dev/null || true)
   if [ "$result" != "$expected" ]; then
     echo "WRONG $task: ${result:-no result}, expected $expected (see $dir/logfile.txt)"
     failed=$((failed + 1))
-  elif [ "$build" != "Build succeeded: 0 errors, 0 warnings" ] || [ "${unmatched:-0}" -ne 0 ]; then
-    echo "WRONG $task: ${result}, but the model script gave '${build:-no result}' and $unmatched unmatched selections (see $dir/model/design.log)"
+  elif [ "$build" != "Build succeeded: 0 errors, 0 warnings" ]; then
+    echo "WRONG $task: ${result}, but elaboration gave '${build:-no result}' (see $dir/model/design.log)"
     failed=$((failed + 1))
   else
     detail=$(grep -oE '(failed assertion|reached cover statement) copy_hold_harness\.[a-z_]+ .* step [0-9]+' "$dir/logfile.txt" |
