@@ -26,6 +26,11 @@ step "survivor proofs"
 make prove-survivors
 done_step
 
+# Prove the copy hold, and fail it on its two controls
+step "copy hold proof"
+make prove-copy-hold
+done_step
+
 # Break one macro pin in each BIST run
 step "BIST functional-pin faults"
 make test-bist-pins
