@@ -356,12 +356,16 @@ the ``sync_2ff`` wrapper:
      - ``ring_clk``
      - ``rst_n`` alone
 
-Each asynchronous FIFO also releases each side from the other side's reset
+The core synchronizer's output drives no unit directly. It clears a
+one-flop stage (``reset_stage``) placed in each core unit's area, so every
+core unit leaves reset one ``core_clk`` edge after the synchronizer, as the
+specification's release table gives (section Reset release). Each
+asynchronous FIFO also releases each side from the other side's reset
 through a synchronizer of its own. What each reset clears and the first
 access after it are given in the interface description (Resets, and First
-access after a reset). In ``test_mode`` the synchronizers are bypassed,
-``rst_n`` drives every register's reset directly and the soft resets are
-held off.
+access after a reset). In ``test_mode`` the synchronizers and the stages are
+bypassed, ``rst_n`` drives every register's reset directly and the soft
+resets are held off.
 
 At the chip's pins ``rst_n`` is timed against ``core_clk`` with the budget
 of the interface description. Its assertion into the ``link_clk`` and

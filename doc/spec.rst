@@ -683,12 +683,12 @@ lanes and region write data. Whether those paths need an RTL change is
 open.
 
 Two more changes come from the sign-off run on the third routing pass. The
-third change registers each unit's frame-start flag and the hold of the copy
+fourth change registers each unit's frame-start flag and the hold of the copy
 into staging, and lets the link receiver flag a frame start two cycles
 early (section Pipeline), because setup missed by 4.72 ns at the slow corner
 from ``u_estimator.token_q`` to ``u_cfg_ring.copy_done`` (734 endpoints) on
 the OR of the flags across the die. It adds one core cycle to the pipeline.
-The fourth change releases the core reset through a stage in each unit
+The fifth change releases the core reset through a stage in each unit
 (section Reset release), because recovery missed by 2.44 ns from the core
 reset synchronizer to the estimator's registers on one reset net into every
 area. Every core unit now leaves reset one ``core_clk`` edge later. The

@@ -386,7 +386,7 @@ number of tasks run at once (4 by default). ``scripts/checks.sh`` runs them.
 After the post-freeze changes
 -----------------------------
 
-The third and fourth changes after the freeze (registered frame-start flags,
+The fourth and fifth changes after the freeze (registered frame-start flags,
 and a reset stage in each core unit) add logic to most units, and the draw
 moved with them. Both configurations were run on ed9be8b, and again on
 eb79651, which only keeps the stage flops through synthesis, with four jobs.
