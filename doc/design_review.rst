@@ -187,10 +187,11 @@ found. The findings are faults of the checks and the documents.
        result in the checks beside sign-off (all 17 tasks as expected) is
        from f9fd045, before the merge.
      - minor
-     - Add both files to the three read lines of the survivor proofs and
-       tie ``test_mode`` to 0 in both estimator instances of the miter. With
-       that change made to a copy, m107 passes, c107 fails as it must and
-       d107 passes. Record the result again.
+     - The three read lines take both files, and the miter ties
+       ``test_mode`` to 0 in both estimator instances. A task whose
+       elaboration gives a warning, as an open input port does, now counts
+       as wrong. All 17 tasks are as expected at 7c4bc1f (m107 passes, c107
+       fails as it must, d107 passes).
      - ``make prove-survivors``
    * - R17
      - The testbench cannot see the start of the copy hold, the one place
@@ -205,10 +206,12 @@ found. The findings are faults of the checks and the documents.
        in 80 frames. Mutant 7 of the core's draw at f9fd045, which left two
        flags out of the hold, also survived the testbench.
      - minor
-     - Add a proof of the hold to the project's formal checks, with the
-       mutant above as its failing control. The proof run for this section
-       (see below) is not in the repository.
-     - proof of the copy hold, run at 17a856d only
+     - A proof of the hold takes the six units and the ring from the RTL,
+       with the FIFO head, ``flush``, the core reset and the ring's request
+       free. It fails with the mutant above and with mutant 7's two flags
+       left out of the OR, and a cover reaches the phase unit's load under
+       the hold. CI runs it.
+     - ``make prove-copy-hold``
    * - R18
      - The documents disagree with each other or with the repository in
        four places. The specification (section Outline and utilization)
@@ -221,11 +224,13 @@ found. The findings are faults of the checks and the documents.
        release every unit one edge later. The checks beside sign-off give
        the survivor proofs as passing (see R16).
      - minor
-     - Number the changes third, fourth and fifth, add one sentence on the
-       stages to the integration notes, and correct the survivor proofs'
-       result. R2, R3 and R13 now name ``settings_race``, the run that checks
-       each frame against the old and the new settings.
-     - 
+     - The specification numbers the changes third, fourth and fifth, the
+       integration notes (section Resets) describe the stages, and the
+       checks beside sign-off give the survivor proofs' result of 7c4bc1f
+       with its command and date. R2, R3 and R13 now name
+       ``settings_race``, the run that checks each frame against the old and
+       the new settings.
+     - reading of the documents
 
 What was checked
 ~~~~~~~~~~~~~~~~
@@ -316,7 +321,8 @@ most three threads.
        fail bits the bench does not expect fails.
      - ``make test-bist-pins``, 5 runs pass
 
-``make prove-survivors`` was run as well and fails as R16 describes. The
+``make prove-survivors`` was run as well and fails as R16 describes. It
+passes from cd5f74f on. The
 clock trees, routing and sign-off timing were not run for any of the three
 changes, so the copy enable into the 126 staging registers and the chain's
 paths are known only from placement. The sign-off crossings check was not

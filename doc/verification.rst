@@ -6,10 +6,11 @@ The sign-off command runs the testbench, coverage and mutants on the RTL of
 figures that the testbench prints. The project's own scripts check what
 it does not: that no control output is unknown after reset, which a
 two-state simulator cannot show, the latency and throughput measured again
-from a trace of the pins, and the scan shift and memory BIST on the core's
-gate netlist. This page tells you how to run them, what they check and what
-they gave. The reset and latency scripts write to ``build/verif3``, the gate
-simulations to ``build/gatesim``.
+from a trace of the pins, proofs of the copy hold and of the mutants that
+the testbench leaves, and the scan shift and memory BIST on the core's gate
+netlist. This page tells you how to run them, what they check and what they
+gave. The reset and latency scripts write to ``build/verif3``, the proofs to
+``build/verif2/formal``, the gate simulations to ``build/gatesim``.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +39,10 @@ simulations to ``build/gatesim``.
      - that each mutant the testbench does not catch changes no output of
        its unit, with a harmful mutant of the same logic that must fail
      - 6 s
+   * - ``make prove-copy-hold``
+     - that no copy into staging lands while a frame start is in flight,
+       with two faulty forms that must fail
+     - 4 s
    * - ``signoff run signoff/fireworm_chip.toml --only coverage``
      - line and branch coverage of the twelve testbench runs
      - 104 s
@@ -166,6 +171,83 @@ fail with its own message.
      - trace cut at 140 us, in the last subframe
      - frame 0 short of input beats
 
+Copy hold proof
+---------------
+
+A copy into staging must not land while a frame start is between the link
+receiver's look-ahead register and the phase unit's load (specification,
+section Pipeline). The testbench can hardly show the first cycle of the
+hold, because a settings write meets it about once in 80 frames.
+``make prove-copy-hold`` proves the hold with SymbiYosys
+(``tests/formal/copy_hold.sby``) and ends with
+``copy hold proof: all tasks as expected``.
+
+The harness ``copy_hold_harness`` takes the link receiver, code generator,
+demodulator, tap accumulator, estimator, phase unit and ring from the RTL,
+each with its reset stage, on one clock. These are free in every cycle:
+
+- the head of the input FIFO, which a stand-in of the FIFO takes from the
+  link capture registers (``tests/formal/copy_hold_stubs.sv``), so any
+  sequence of beats and frame starts reaches the link receiver;
+- ``flush`` and the core reset, so BIST starts, link stops, FIFO resets and
+  soft resets are all included. Staging is reset only together with the
+  core, and the run starts in reset;
+- the ring's request into the core, whose synchronizer output the script
+  cuts, so a copy can be asked for in any cycle;
+- every setting, the BIST and functional-pin inputs of the tap accumulator
+  and the estimator, and the read data of the macros, which are left empty.
+
+The harness restates one line of the core, the OR of the six frame-start
+flags, and the script stops when that line differs from the one in
+``fireworm_core``. A frame start counts as in flight from the cycle in which
+it is at the code generator's input to the cycle of ``b_load``, so a copy
+made in those cycles would land at one of the edges A+3 to A+13 of the
+specification's table. In every such cycle the harness asserts that the
+ring's hold register is set (``hold_in_flight``) and that the ring makes no
+copy (``no_copy_in_flight``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Task
+     - Design
+     - Engine
+     - Must
+   * - ``hold``
+     - the RTL
+     - ``abc pdr``
+     - pass
+   * - ``hold_head``
+     - the FIFO-head term left out of the link receiver's ``frame_seen``,
+       written by ``tests/formal/mutate.py``
+     - ``abc pdr``
+     - fail
+   * - ``hold_flags``
+     - the code generator's and the demodulator's flags left out of the OR
+       (``FLAGS_LEFT_OUT``)
+     - ``abc pdr``
+     - fail
+   * - ``hold_cover``
+     - the RTL
+     - ``smtbmc yices``, cover of depth 40
+     - reach all three covers
+
+The covers are a copy made in cycle A+1, which lands before the code
+generator loads, the phase unit's load under the hold, and the first copy
+after a hold that held such a load, with no flush or reset between. In the
+last trace the frame start is at the FIFO head in step 2, the hold lasts
+from step 4 to step 25 (A+2 to A+23) and the copy is made in step 26, so it
+lands at edge A+25. A task counts as wrong when its elaboration gives a
+warning, and the model script stops when the cut selects other than one
+wire. ``scripts/checks.sh`` runs the proof after the survivor proofs.
+
+The proof runs the link and core sides on one clock and puts a free head in
+place of the FIFO's crossing. It holds ``test_mode`` at 0. That the OR in
+the core is the restated one is checked by its text alone. That each unit
+loads its fields from staging only with its frame start is read from the
+RTL and not proved.
+
 Coverage
 --------
 
@@ -235,9 +317,16 @@ Results
      - 26 of 30 and 19 of 20 caught, five survivors of its own draw, none
        answered yet
      - f9fd045
-   * - ``make prove-survivors``
-     - all 17 tasks as expected, mutant 107 now proved at the estimator
-     - f9fd045
+   * - ``FORMAL_JOBS=3 make prove-survivors``
+     - all 17 tasks as expected (m107 passes, c107 fails, d107 passes),
+       7.5 s. Before cd5f74f, m107, c107 and d107 stopped on
+       ``unknown module 'reset_stage'`` (Design review, finding R16)
+     - 7c4bc1f, 2026-12-23
+   * - ``FORMAL_JOBS=3 make prove-copy-hold``
+     - ``hold`` passes, ``hold_head`` and ``hold_flags`` fail
+       ``hold_in_flight`` at steps 4 and 7, ``hold_cover`` reaches its covers
+       at steps 3, 14 and 26, 3.7 s
+     - 7c4bc1f, 2026-12-23
    * - gate level on the synthesized core, with the pad corners added to a
        copy of the core's configuration
      - every run passes from three random starts and from all ones, the

@@ -305,7 +305,9 @@ change of the RTL stops the proofs instead of comparing the design with
 itself. Each miter holds the unit as designed and its mutant, fed by the
 same free inputs. A ``c`` task must fail on a mutant of the same logic that
 does change the outputs, and a ``d`` task must reach a cycle in which the
-mutant differs at the unit's ports, so that no proof is empty.
+mutant differs at the unit's ports, so that no proof is empty. A task whose
+elaboration gives a warning counts as wrong, because slang only warns about
+an input port left open.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +376,11 @@ mutant differs at the unit's ports, so that no proof is empty.
 
 All 17 tasks took 5.7 s at f9fd045 with ``FORMAL_JOBS=3``, which sets the
 number of tasks run at once (4 by default). ``scripts/checks.sh`` runs them.
-``make prove-survivors`` printed::
+The merge of the reset stages left the estimator's tasks without
+``reset_stage.sv`` and ``kit_cells.sv``, so m107, c107 and d107 stopped on
+``unknown module 'reset_stage'``. With both files read and ``test_mode``
+tied to 0 in both estimator copies (cd5f74f), ``FORMAL_JOBS=3 make
+prove-survivors`` at 7c4bc1f on 2026-12-23 took 7.5 s and printed::
 
     running 17 proof tasks
     ...
@@ -382,6 +388,9 @@ number of tasks run at once (4 by default). ``scripts/checks.sh`` runs them.
     ok    c107: FAIL
     ok    d107: PASS
     survivor proofs: all tasks as expected
+
+Every failing and covering task gave the step and the assertion of the
+table above.
 
 After the post-freeze changes
 -----------------------------
@@ -441,7 +450,9 @@ analysis that set it aside is a PDR run limited to 11 s of CPU
 as a survivor. The BIST controller changed only by its reset stage.
 
 In the core's draw, 7 was the copy hold with the code generator's and the
-demodulator's flags left out. It is not drawn after the change. Mutants 2,
+demodulator's flags left out. It is not drawn after the change. The copy
+hold proof (Checks beside sign-off, section Copy hold proof) fails with the
+same two flags left out of the OR. Mutants 2,
 16 and 20 (16 and 20 were 15 and 19 before) are BIST mutants that the chip's
 draw does not hold: a term of the expected value in the BIST compare
 (``~pipe_q[TAP_MARCH_STAGE].ftest`` held at 0), ``A_BIST_REN`` of one tap
@@ -491,6 +502,10 @@ What stays open
   them was not run on a netlist with the reset stages.
 - Mutant 23 was set aside before and is now undecided within the check's
   time limit. The core draw's BIST survivors 2, 16 and 20 are not answered.
+- Covers ``d14`` and ``d101`` are reached at step 0 while the core reset is
+  asserted, where the unreset beat fields of the two copies start apart, so
+  they do not show a difference that the mutant makes. No cover that waits
+  for the release and a beat has been written.
 
 Survivors of the core draw
 --------------------------
