@@ -765,17 +765,11 @@ proc hang_delay {kind iterm} {
   }
 }
 
-# Aim each tree at a share of its sinks' arrivals
-# The link tree is aimed at its latest sink. With the pins opposite their
-# pads, its capture registers spread over 2.2 mm of the west edge, and the
-# southern ones came 1.1 ns after the 90th percentile, past the 0.3 ns that
-# port registers may stray from the mean.
-set target_share [dict create core 0.9 link 1.0 ring 0.9]
 set_propagated_clock [all_clocks]
 foreach pass {guess measured} {
   retime
   foreach tree {core link ring} {
-    dict set targets $tree [percentile [arrivals [free_sinks [set ${tree}_root]]] [dict get $target_share $tree]]
+    dict set targets $tree [percentile [arrivals [free_sinks [set ${tree}_root]]] 0.9]
   }
   foreach hanging $hangings {
     lassign $hanging tree kind iterm
@@ -861,7 +855,7 @@ legalize_tree
 set pad_count 0
 retime
 foreach tree {core link ring} {
-  dict set targets $tree [percentile [arrivals [free_sinks [set ${tree}_root]]] [dict get $target_share $tree]]
+  dict set targets $tree [percentile [arrivals [free_sinks [set ${tree}_root]]] 0.9]
 }
 set tolerance 0.06
 foreach tree {core link ring} {
