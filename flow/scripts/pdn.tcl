@@ -28,7 +28,12 @@ add_pdn_stripe -grid core_grid -layer Metal5 -width $strap_width -pitch $strap_p
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::env(TOP_STRAP_WIDTH) \
   -pitch $::env(TOP_STRAP_PITCH) -offset [expr {$::env(TOP_STRAP_PITCH) / 4.0}] \
   -spacing [expr {$::env(TOP_STRAP_PITCH) / 2.0 - $::env(TOP_STRAP_WIDTH)}]
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Join the rails to TopMetal1 through two columns of vias
+# A full stack under each 5 um strap took every upright track of Metal2 and
+# Metal4 beneath it at each rail, a fifth of the strips' north-to-south
+# capacity, where all such wiring must run. Two columns keep 4 um of it
+# free under each strap, at a drop far below the core's 1% share.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # SRAM grid
