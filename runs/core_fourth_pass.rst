@@ -134,3 +134,78 @@ columns (4.8 um) wide under every 5 um strap and took every upright track
 of Metal2 and Metal4 beneath it; with two columns the router's Metal4
 capacity rose from 236,993 to 276,799 and the overflow fell from 4,435 to
 1,625 (B3 to B4, same netlist).
+
+Pass B4 by area
+---------------
+
+Overflowed edges by 30 um tile, every other row from the north end, as the
+router left them after the repair rounds (``5_1_congestion.rpt``, which the
+incremental routes rewrite; ``#`` is a macro, ``+`` one to four edges, a
+digit n at least 5n). The region memories are the two blocks at the top
+left, pair 4's upper bank the block below the blank row at 2,040 um::
+
+    2580 .....................................
+    2520 ...+56944432211111...................
+    2460 11+399653232++1431...................
+    2400 22152+.....++.+1+1...................
+    2340 666797644464433531...................
+    2280 79486432242524133+...................
+    2220 67454245344244436566331231#+#1.......
+    2160 87967675353573544454432141+1+1.......
+    2100 1112234131212312212121++3+###+.......
+    2040 +..+1+1++++++++++++++++++++++1+......
+    1980 11112121111+2111++++++###++++1+......
+    1920 ....#+#++1++1+++####+#########.......
+    1860 ....##########################.......
+    1800 ....##########################.......
+    1740 ....##########################.......
+    1680 ....##########################.......
+
+After the first route the same report held 1,625 edges, most in the rows
+from 2,100 to 2,250 um. The repair rounds put buffers and hold delay into
+the north end, and the last map shows the overflow spread over the region
+memories as well.
+
+Setup on the routed estimate went -4.383 ns before repair, -2.842 ns after
+the electrical repair, and -4.247 ns after the timing repair (sizing and
+hold) with 115 new electrical violations, so the hold delay lengthened
+setup paths on the congested route.
+
+Other checks on pass B4
+-----------------------
+
+- ``make check-utilization``: PASS, 52.47% at the scan stage.
+- ``make check-clock-tree`` on the clock-tree database: the region memories
+  lead by 0.644 to 0.764 ns (0.569 at the lowest before), the banks of
+  pairs 0 to 3 inside the window, pair 4's banks up to 1.026 ns (FAIL).
+  Link tree spread 0.939 ns, ring 0.250 ns at the slow corner.
+- ``signoff run --only lock,design,bench,coverage,mutants`` on the merged
+  RTL (cacd3ac): 5 passed; lines 99.74%, branches 99.64%, mutants 86.7%,
+  control 100%; survivors 2, 9, 16 and 20.
+- ``.ci/run`` on a clean clone of 29352c1: 13 checks passed in 11 minutes.
+
+Not run
+-------
+
+No fourth-pass database was routed in detail, so sign-off, DRC, LVS,
+antennas after the router, the chip around the new core, flat timing, the
+scan shift simulation and BIST on the netlist were not run on it. A trial
+that widened the west strip to 112 um stopped in global placement's timing
+repair (``RSZ-2008``, "wire step options empty" on a pair's stage
+register) and gave no figure. A detailed route of pass B1, started as a
+diagnosis, reached 6,098 markers after five of its seventeen passes
+(Metal4 shorts 2,639, Metal5 1,512, Metal2 1,390 at the fourth) and was
+stopped to free the machine for pass B4.
+
+Next
+----
+
+- Find why the copy hold and reset stages (B1 to B2, same flow) move the
+  overflow to pair 4's upper bank: compare the cells that the trees' and
+  the shift hold repairs add and move in the west strip's north end, which
+  stands at 76%.
+- Keep the ring's registers out of the north end's crossing: they spread
+  over both strips and the north end and carry 358 overflowed edges in B2.
+- Let the timing repair at global route keep hold delay off setup-critical
+  paths, or repair hold before the electrical rounds.
+- Balance the link tree's southern branch instead of padding every sink.

@@ -9,22 +9,26 @@ log amplitude for every pixel. It is built in IHP SG13G2 at a core clock of
 117.5 MHz, with about 31,000 standard cells and 12 SRAM macros, as a
 hardened core (`fireworm_core`) inside a ring of 67 pads (`fireworm_chip`).
 
-| `fireworm_core`, third routed pass | `fireworm_chip`, around the second core pass |
+| `fireworm_core`, third routed pass (007924e) | `fireworm_chip`, around the second core pass (74642cc) |
 |---|---|
 | ![Routed fireworm_core](runs/fireworm_core_layout.png) | ![fireworm_chip](runs/fireworm_chip_layout.png) |
 
 The design is not signed off. The RTL is frozen, and the outline that the
-52% rule gives is fixed: core 1,051.68 x 2,551.50 um (51.96%), set once more
-after the freeze when the banks had to stand 1.92 um apart for the kit's
-well rules. Both levels have a GDS, and the sign-off command has run on both
-in every mode on the second routing pass. The third pass of the core keeps
-every wire off the banks from north to south (area-aware clock trees and
-repair, a 100 um west strip holding the phase unit, the BIST compare reduced
-inside each pair): its global route overflows 525 edges against 4,249, and
-its detailed route leaves 892 markers against 9,261. The core still misses
-routing, DRC (40) and LVS (1 short) from those markers, antennas, timing,
-clock skew and slew; the chip was not rebuilt around the third pass. Every
-miss stands in `signoff/pending` with its figure.
+52% rule gives is fixed: core 1,051.68 x 2,551.50 um (51.96% at freeze),
+locked as a goal at both levels. Both levels have a GDS, and the sign-off
+command has run on both in every mode: the core on its third routing pass
+(007924e), the chip around the second. The fourth pass (runs
+`core_fourth_pass.rst`) changed the RTL after freeze three more times, each
+for a report line: the pair sums are selected by a chain through the pairs,
+the copy into staging waits on registered busy flags, and the core reset is
+released through a stage in each unit. The flow now repairs on the routed
+estimate and stops on any electrical violation, repairs hold in shift
+against the core_clk pin, hangs the test clock muxes on the core trunk,
+places diodes at global route and keeps spares in the channels, and the
+core's pins stand opposite their pads. The fourth pass stopped at global
+route (1,625 overflowed edges over pair 4's upper bank), so no part of it is
+routed in detail or signed off yet. Every miss stands in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
@@ -39,20 +43,20 @@ the routing is clean.
 | pad-to-pad latency | at most 32 link cycles | 30 | same; `make latency` measures the same from a pin trace (`runs/latency.rst`) | 74642cc |
 | latency spread | 0 | 0 | same | 74642cc |
 | testbench runs | all pass | every run on the RTL, the synthesized and the final netlist | `signoff run` (core): bench, gatesim | 74642cc |
-| coverage | 90% of lines and branches | lines 99.72%, branches 99.61% | `signoff run` (core), also in CI (`runs/coverage.rst`) | 74642cc |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 95.0% in control | `signoff run` (core) | 74642cc |
+| coverage | 90% of lines and branches | lines 99.74%, branches 99.64% | `signoff run --only lock,design,bench,coverage,mutants` (core), also in CI (`runs/coverage.rst`) | cacd3ac |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 100% in control; survivors 2, 9, 16, 20 (`runs/mutants.rst`) | same run | cacd3ac |
 | equivalence, final netlist to synthesis and RTL | proved | pass | `signoff run` (core): equiv, rtl | 74642cc |
 | clock-domain crossings | every crossing listed and structured | pass | `signoff run` (core): crossings | 74642cc |
-| standard cells | about 31,000 | 31,003 at 16 CORDIC iterations (30,991 as sign-off counts them) | `make synth`, `signoff run` (core): size | 007924e |
-| utilization of the free core area | 52% | 51.90% at the scan stage | `make check-utilization` | 007924e |
+| standard cells | about 31,000 | 27,422 at 16 CORDIC iterations; 31,003 before the pair sum chain, which no longer lets ABC buffer one net into all five pairs (`runs/pair_sum_chain.rst`) | `make synth` | b3e6685 |
+| utilization of the free core area | 52% | 52.47% at the scan stage (51.96% at freeze; the three changes after it add the rest) | `make check-utilization` on pass B4 | b3e6685 |
 | outline | fixed | core 1,051.68 x 2,551.50 um (partition 1,071.84 x 2,574.18 um, 2,759,109 um2), chip die 2,310 x 3,465 um (8,004,150 um2) | floorplan, `runs/core_second_pass.rst` | a50ed50 |
-| global route of the core | no overflow | 525 (458 on vertical edges over pair 3's upper bank and the region memories); 4,249 in the second pass | `make global_route` (`runs/core_third_pass.rst`) | 007924e |
+| global route of the core | no overflow | 1,625 over pair 4's upper bank (pass B4); 159 with the pair sum chain alone (pass B1); 525 on the third pass | `make global_route` (`runs/core_fourth_pass.rst`) | b3e6685 |
 | detailed route of the core | no marker | 892 after 17 passes (826 Metal4 and Metal5 shorts to the grid); 9,261 in the second pass | `signoff run` (core): routing | 007924e |
 | antennas of the core | none | 206 nets; jumpers only, a round of diodes broke the route (`runs/core_third_pass.rst`) | `signoff run` (core) | 007924e |
 | DRC and LVS of the core | clean | DRC 40 spacing faults of the unfinished route; LVS 1 short | `signoff run` (core) | 007924e |
-| setup, slow corner | met | -1.418 ns after the trees, -2.001 ns on the routed estimate, -4.719 ns routed | `make cts_repair`, `make global_route`, `signoff run` (core) | 007924e |
+| setup, slow corner | met | fourth pass (B4): -2.548 ns after the trees, -4.383 ns on the routed estimate before repair and -4.247 ns after the timing repair; third pass -4.719 ns routed | `make cts_repair`, `make global_route`; `signoff run` (core) on the third pass | b3e6685, 007924e |
 | hold, every corner | met | -1.519 ns routed, at the region memories' BIST address | `signoff run` (core) | 007924e |
-| SRAM clock lead | 0.6 to 1.0 ns | inside at the 10 tap banks; the region memories 0.569 to 0.850 ns | `make check-clock-tree` | 007924e |
+| SRAM clock lead | 0.6 to 1.0 ns | region memories 0.644 to 0.764 ns and eight tap banks inside; pair 4's banks up to 1.026 ns, on the clock-tree database as a stand-in | `make check-clock-tree` on pass B4 | b3e6685 |
 | decap | 4% in every 100 um window | 44 of 640 windows under 4%, 0% in windows that hold 30 um2 of cells beside the banks | `make check-decap-spares` | 007924e |
 | spare groups | 2% of cell area, every cell within 150 um | 2.67%; 6,009 of 37,627 logic cells, in the channels, farther than 150 um | `make check-decap-spares` | 007924e |
 | power of the core | from the workload | 63.99 mW | `signoff run` (core): power | 007924e |
@@ -64,37 +68,37 @@ the routing is clean.
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass (sdc among them now); routing, antenna, drc, lvs, slack, clocks and electrical are open, each on its pending row; figures in `runs/signoff.csv` (`--record`) | `signoff run signoff/fireworm_core.toml --record` on the third-pass layout | 007924e |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (routing, antenna, grid, IR drop 0.27%, power 99.59 mW, bench, coverage, mutants, goals among them); drc (12,084 markers), lvs, slack, clocks, electrical, constrained and levels are open | `signoff run signoff/fireworm_chip.toml` | 74642cc |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed in about 19 minutes at 4258009, run on this machine; the last CI landing before it passed in 606 s.
+The CI script (`.ci/run` on a clean clone with an empty HOME) passed in 11 minutes at 29352c1, run on this machine; the last CI landing before it passed in 853 s.
 
 ## What is closed and what is open
 
-Closed: the specification, interface description and design review
-(`doc/`), the reference model (`model/`), the RTL (`rtl/`, frozen), the
-top-level testbench (`tb/`) with coverage and mutants in CI, the constraints
-of every mode at both levels, the core flow from synthesis to GDS and
-abstract views (`flow/`, `Makefile`), the chip flow to a sealed, filled GDS
-(`flow/chip/`, `mk/chip.mk`), the project's own checks (reset, latency, scan
-shift, BIST on the netlist, decap and spares, utilization, SRAM clock lead,
-flat timing), and `make signoff`, which rebuilds and signs off both levels.
-The scan shift simulation, the clock-domain crossings and the core's IR drop
-fed at the chip's strap crossings pass since the second routing pass.
+Closed: the specification, interface description, integration notes and
+design review (`doc/`), the reference model (`model/`), the RTL (`rtl/`,
+frozen, with five changes after freeze, each named in the specification
+with its report line), the top-level testbench (`tb/`) with coverage and
+mutants in CI, proofs of the survivors and of the copy hold in CI, the
+constraints of every mode at both levels, the core flow from synthesis to
+GDS and abstract views (`flow/`, `Makefile`), the chip flow to a sealed,
+filled GDS (`flow/chip/`, `mk/chip.mk`), the hand-off views and their
+manifest (`make handoff`, not yet run on routed databases), the project's
+own checks (reset, latency, scan shift, BIST on the netlist, decap and
+spares, utilization, SRAM clock lead, flat timing), and `make signoff`,
+which rebuilds and signs off both levels.
 
 Open, each with its row in `signoff/pending`:
-- Routing of the core: 892 markers, most over pair 3's upper bank and the
-  region memories, where the global route still overflows 458 vertical
-  edges over the banks (repair nets, the pair sums to their multiplexer, a
-  few clock branches) (`runs/core_third_pass.rst`).
-- Antenna diodes: one round after the detailed route broke the route, so
-  they wait for fewer markers.
-- Timing: setup -4.72 ns (estimator to ring logic, east strip), recovery
-  -2.44 ns on the core reset tree, hold -1.52 ns at the region memories'
-  BIST inputs, the region memories' SRAM clock lead, scan-mode port skew.
-- Decap beside the banks and spare reach into the channels.
-- At the chip level: the chip is not yet rebuilt around the third pass,
-  so its rows are the second pass's. The chip constraints now bound rst_n's
-  crossings into the core's link and ring domains, untried. Shift mode reads
-  the core's functional timing view (tool row); flat timing stands in and
-  was not rerun on the third pass.
+- Routing of the core: the fourth pass's global route overflows 1,625 edges
+  over pair 4's upper bank, where the strips carry every wire between the
+  pairs and the north end; the detailed route, DRC, LVS and antennas stand
+  at the third pass's figures.
+- Timing: the third pass's misses (setup -4.72 ns, recovery -2.44 ns, BIST
+  hold -1.52 ns) are changed at their causes, but the fourth pass reads
+  -4.25 ns on its routed estimate after repair, on the congested route.
+- Clocks: the link tree spreads 0.94 ns with the pins opposite their pads,
+  and pair 4's banks lead by up to 1.026 ns.
+- At the chip level: the chip is not yet rebuilt around a fourth-pass core,
+  so its rows are the second pass's, with figures from a stand-in for the
+  pins opposite their pads. Shift mode reads the core's functional timing
+  view (tool row); flat timing stands in and was not rerun.
 
 ## Using the repository
 
