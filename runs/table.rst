@@ -249,3 +249,63 @@ means the stage does not give the figure yet.
      - 
      - 508,908 at the scan stage
      - ``core_copy_hold_reset.rst``
+   * - third pass's flow rebuilt, 8 threads, repair at global route tried
+     - 60d9bd4
+     - global route, stopped on 10 violations
+     - -2.127 routed estimate
+     - -186.3
+     - 
+     - 525
+     - 
+     - 
+     - ``core_fourth_pass.rst``
+   * - pass A, flow changes on the third pass's RTL
+     - 1622c14
+     - global route, stopped on 1 violation
+     - -3.375 routed estimate
+     - -259.8
+     - 
+     - 2,548
+     - 
+     - 
+     - ``core_fourth_pass.rst``
+   * - pass B1, pair sum chain and pins opposite their pads
+     - 22a3924
+     - global route
+     - -1.836 routed estimate
+     - -207.1
+     - -1.154 (both corners)
+     - 159
+     - 6,098 router markers after 5 passes, stopped
+     - 
+     - ``core_fourth_pass.rst``
+   * - pass B2, with the copy hold and reset stages, link tree padded to its latest sink
+     - 17a856d
+     - global route, stopped by hand
+     - -8.034 before repair
+     - -814.3
+     - 
+     - 4,039
+     - 
+     - 
+     - ``core_fourth_pass.rst``
+   * - pass B3, link tree padding reverted
+     - a0cf37a
+     - global route, stopped by hand
+     - -8.991 before repair
+     - -927.5
+     - 
+     - 4,435
+     - 
+     - 
+     - ``core_fourth_pass.rst``
+   * - pass B4, two via columns under the TopMetal1 straps
+     - b3e6685
+     - global route
+     - -4.247 after timing repair
+     - -464.8
+     - -0.957 (both corners)
+     - 1,625
+     - 
+     - 510,766 at the scan stage
+     - ``core_fourth_pass.rst``
