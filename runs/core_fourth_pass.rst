@@ -184,6 +184,21 @@ Other checks on pass B4
   control 100%; survivors 2, 9, 16 and 20.
 - ``.ci/run`` on a clean clone of 29352c1: 13 checks passed in 11 minutes.
 
+Where the shift hold repair goes
+-------------------------------
+
+Routing each stage's database of pass B4 alone gives 63 overflowed edges
+(sum of the report) after detailed placement, 114 after the trees, 335
+after their repair and 1,625 after the shift hold repair, which adds 528
+hold buffers. Before that repair the worst shift hold paths end on the
+reset pins of the link and ring reset synchronizers (-2.44 ns), on the
+first stages of the FIFO pointer synchronizers, and on the scan inputs of
+the link capture registers (-1.3 to -1.6 ns): crossings between the link
+and core trees, which are one clock in shift. A trial (pass B6) that put
+four delay cells on rst_n at its pin took the worst shift hold from -2.438
+to -1.636 ns before repair, but the repair still added 526 buffers and the
+route overflowed 1,674 edges, so it was dropped.
+
 Not run
 -------
 
