@@ -215,10 +215,11 @@ stopped to free the machine for pass B4.
 Next
 ----
 
-- Find why the copy hold and reset stages (B1 to B2, same flow) move the
-  overflow to pair 4's upper bank: compare the cells that the trees' and
-  the shift hold repairs add and move in the west strip's north end, which
-  stands at 76%.
+- Bring the link tree behind its test mux within reach of the core tree
+  at the crossings and scan hops in shift, so that the shift hold repair
+  does not put 528 buffers into the west strip's north end, which stands
+  at 76%; then find why the copy hold and reset stages (B1 to B2, same
+  flow) moved the overflow to pair 4's upper bank.
 - Keep the ring's registers out of the north end's crossing: they spread
   over both strips and the north end and carry 358 overflowed edges in B2.
 - Let the timing repair at global route keep hold delay off setup-critical
