@@ -310,7 +310,7 @@ means the stage does not give the figure yet.
      - 510,766 at the scan stage
      - ``core_fourth_pass.rst``
    * - pass B6, B4 with rst_n delayed at its pin in shift (dropped)
-     - 0fbf5a9 without the trial's edit
+     - b3e6685 with flow/scripts/shift_hold.tcl edited, not kept
      - global route, stopped by hand
      - -4.209 before repair
      - -442.8
