@@ -131,7 +131,7 @@ check:
 # Scan chains, clock trees and the repair after them
 $(eval $(call openroad_stage,4_1_scan,$(BUILD_DIR)/3_2_detail_place.odb,scan_stitch))
 $(eval $(call openroad_stage,4_2_cts,$(BUILD_DIR)/4_1_scan.odb,cts))
-$(eval $(call openroad_stage,4_3_cts_repair,$(BUILD_DIR)/4_2_cts.odb,cts_repair))
+$(eval $(call openroad_stage,4_3_cts_repair,$(BUILD_DIR)/4_2_cts.odb,cts_repair,flow/scripts/out_window.tcl))
 
 # Time each corner in a session of its own
 $(STAMPS)/4_3_timing_%: $(BUILD_DIR)/4_3_cts_repair.odb FORCE
@@ -151,7 +151,7 @@ shift_hold: $(BUILD_DIR)/4_4_shift_hold.odb
 
 # Routing and the final views
 $(eval $(call openroad_stage,4_4_shift_hold,$(BUILD_DIR)/4_3_cts_repair.odb,shift_hold))
-$(eval $(call openroad_stage,5_1_global_route,$(BUILD_DIR)/4_4_shift_hold.odb,global_route))
+$(eval $(call openroad_stage,5_1_global_route,$(BUILD_DIR)/4_4_shift_hold.odb,global_route,flow/scripts/out_window.tcl))
 $(eval $(call openroad_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,detail_route))
 $(eval $(call openroad_stage,6_final,$(BUILD_DIR)/5_2_detail_route.odb,final))
 

@@ -359,8 +359,15 @@ foreach inst $gates {
   }
   $gated setSigType CLOCK
   if {[llength [dict get $loads macros]] > 0} {
+    # The gate moves to its branch's top at the east mouth, beside the core
+    # tree's top. Where the placer had left it, its branch ran 1.2 mm to the
+    # top, and the macros' A_BIST_CLK came 1.4 ns after the registers that
+    # launch the BIST address, write and read enables (pass C1: hold -1.28
+    # ns at the region memories), where the functional A_CLK leads them.
     set top [grow_channels [dict get $loads macros] clkbuf_gate$gate_count]
-    lassign [pin_location [$inst findITerm GCLK]] x y
+    lassign [pin_location [$top findITerm A]] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
     set driver [make_buffer $::leaf_master clkbuf_gate${gate_count}_driver $x $y]
     [$driver findITerm A] connect $gated
     connect_branch $driver [$top findITerm A] clkbuf_gate${gate_count}_branch
@@ -453,7 +460,34 @@ proc hang_reset_syncs {iterms root} {
     [$iterm getInst] setLocation $x $y
     $iterm connect $net
   }
-  puts "\[stage\] hung [llength $iterms] rst_n synchronizer registers on the core root"
+  # The gates that drive only the synchronizers' RESET_B move with them
+  # They stayed where the registers had been placed, and in pass B4 one of
+  # them drove 0.5 pF back to the pin, with a slew of 4 ns at RESET_B and a
+  # recovery time of 2 ns.
+  set moved 0
+  foreach iterm $iterms {
+    set reset [[$iterm getInst] findITerm RESET_B]
+    set driver ""
+    foreach other [[$reset getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential]} {
+      continue
+    }
+    set only_syncs 1
+    foreach other [[$reset getNet] getITerms] {
+      if {![$other isOutputSignal] && ![regexp {^u_(staging|core)_reset_sync\.} [[$other getInst] getName]]} {
+        set only_syncs 0
+      }
+    }
+    if {$only_syncs} {
+      $driver setLocation $x $y
+      incr moved
+    }
+  }
+  puts "\[stage\] hung [llength $iterms] rst_n synchronizer registers on the core root, moved $moved reset gates with them"
 }
 
 # Build a register tree under a root net
@@ -495,7 +529,11 @@ proc build_root {root_net name {move_source 0}} {
 # the mux was reached from the core tree through 1,300 um of repeaters and
 # drove 800 um of trunk back to its tree, and the ring's registers came 2.7
 # ns after the core's. At its tree's top the core tree meets it early, and
-# the pad clock's wire gets the repeaters instead.
+# the pad clock's wire gets the repeaters instead. The link mux beside the
+# link_clk pin in the west strip drove seven repeaters (1.4 ns) to its top
+# at the east mouth and was itself reached through eleven from the core's
+# root, so the link's registers came 1.6 ns after the core's in shift and
+# the shift hold repair put 528 buffers into the north end; it moves too.
 proc move_mux {mux x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $mux setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -527,7 +565,7 @@ set link_net [[[$block findInst u_link_clock_mux.mux_cell] findITerm X] getNet]
 set ring_net [[[$block findInst u_ring_clock_mux.mux_cell] findITerm X] getNet]
 set reset_syncs [take_reset_syncs $core_net]
 lassign [build_root $core_net core] core_root core_top core_loads
-lassign [build_root $link_net link] link_root link_top link_loads
+lassign [build_root $link_net link 1] link_root link_top link_loads
 lassign [build_root $ring_net ring 1] ring_root ring_top ring_loads
 hang_reset_syncs $reset_syncs $core_root
 puts "\[stage\] built the core, link and ring register trees"
@@ -642,6 +680,7 @@ proc hang {iterm candidates delay target} {
   lassign [pin_location $iterm] x y
   set best ""
   set best_score Inf
+  set refused {}
   foreach buffer $candidates {
     set loads [lsearch -all -inline -not -exact [[output_net $buffer] getITerms] [$buffer findITerm X]]
     set branches 0
@@ -655,11 +694,13 @@ proc hang {iterm candidates delay target} {
       }
     }
     if {[llength $loads] >= $::fanout || $branches >= 2 || $drives_sinks} {
+      lappend refused "[$buffer getName]: [llength $loads] loads, $branches branches, sinks $drives_sinks"
       continue
     }
     lassign [pin_location [$buffer findITerm X]] bx by
     set buffer_area [area_of {*}[off_bank $bx $by]]
     if {[string match C* $buffer_area] && $buffer_area ne [area_of {*}[off_bank $x $y]]} {
+      lappend refused "[$buffer getName]: in $buffer_area"
       continue
     }
     set distance [path_length [area_path $bx $by $x $y]]
@@ -670,6 +711,9 @@ proc hang {iterm candidates delay target} {
       set best $buffer
       set best_score $score
     }
+  }
+  if {$best eq ""} {
+    error "no tree buffer of [llength $candidates] candidates can take [[$iterm getInst] getName]: [join $refused {; }]"
   }
   lassign [pin_location [$best findITerm X]] bx by
   set name clkbuf_hang_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]
@@ -727,9 +771,15 @@ foreach {tree loads} [list core $core_loads link $link_loads ring $ring_loads] {
   }
 }
 lappend hangings [list core sram [$sram_top findITerm A]]
-foreach {tree loads} [list core $core_loads link $link_loads ring $ring_loads] {
-  foreach gate [dict get $loads gates] {
-    lappend hangings [list $tree gate [lindex $gate 2]]
+# The gates of macro clocks come next, since they too take the trunk
+foreach macro_first {1 0} {
+  foreach {tree loads} [list core $core_loads link $link_loads ring $ring_loads] {
+    foreach gate [dict get $loads gates] {
+      set iterm [lindex $gate 2]
+      if {([llength [macro_pins [$iterm getInst]]] > 0) == $macro_first} {
+        lappend hangings [list $tree gate $iterm]
+      }
+    }
   }
 }
 
@@ -789,7 +839,8 @@ foreach pass {guess measured} {
     # under an early subtree's entry was delayed with it: the ring mux, hung
     # at 1.4 ns, came out at 2.4 ns behind the pads of its entry.
     set candidates [tree_candidates clkbuf_$tree]
-    if {$kind eq "sram" || ($kind eq "mux" && $tree eq "core")} {
+    if {$kind eq "sram" || ($kind eq "mux" && $tree eq "core") \
+      || ($kind eq "gate" && [llength [macro_pins [$iterm getInst]]] > 0)} {
       set candidates [concat [tree_candidates clkbuf_${tree}_trunk] [list [$block findInst clkbuf_$tree]]]
     }
     hang $iterm $candidates $delay $target

@@ -47,16 +47,45 @@ report_slack "setup repaired"
 
 # Delay the output bus against out_clk
 # out_clk leaves through its mux beside the output registers, so the bus
-# changes too soon after it at the fast corner. Three delay cells in front
-# of each output port move the bus by about 0.7 ns there and 1.6 ns at the
-# slow corner, which still meets setup. repair_timing can't do this, since
-# it times the forwarded clock with the corners mixed, so the cells and
-# their nets are fixed and kept from repair.
+# changes too soon after it at the fast corner. Delay cells in front of each
+# output port move it into the window, 0.66 to 3.55 ns after out_clk at the
+# port. With both corners loaded OpenSTA gives the forwarded clock one
+# latency for both, the fast one for the early edge and the slow one for
+# the late edge, so repair_timing sees setup at the slow corner 1.5 ns too
+# early and hold at the fast corner 1.5 ns too late; the sign-off times
+# each corner in a session of its own. Three cells on every port (pass C1)
+# left setup -0.62 ns at the slow corner on out_data[0] and hold 0.44 ns at
+# the fast corner on out_data[17]. So each port's own window is read here
+# at each corner, from the arrivals of its data and of link_clk at the
+# out_clk mux, and each port gets the count of cells that leaves the most
+# slack on both sides. The cells and their nets are kept from repair.
+source [file join $::env(PROJECT_ROOT) flow scripts out_window.tcl]
+
+sta::worst_slack_cmd max
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set delayed 0
+set counts [dict create]
 foreach bterm [$block getBTerms] {
-  if {![regexp {^out_(data\[\d+\]|valid|frame)$} [$bterm getName]]} {
+  set port [$bterm getName]
+  if {![regexp {^out_(data\[\d+\]|valid|frame)$} $port]} {
+    continue
+  }
+  set best -1
+  set best_score -Inf
+  for {set count 0} {$count <= 4} {incr count} {
+    lassign [port_slacks $port $count] setup hold
+    set score [expr {min($setup, $hold)}]
+    if {$score > $best_score} {
+      set best $count
+      set best_score $score
+    }
+  }
+  dict set counts $port $best
+  lassign [port_slacks $port $best] setup hold
+  puts [format "\[stage\] %s: %d delay cells, estimated setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
+    $port $best $setup $hold]
+  if {$best == 0} {
     continue
   }
   set port_net [$bterm getNet]
@@ -70,29 +99,36 @@ foreach bterm [$block getBTerms] {
   set net [odb::dbNet_create $block "out_delay_${delayed}_in"]
   $driver disconnect
   $driver connect $net
-  for {set step 0} {$step < 3} {incr step} {
+  set nets [list $net]
+  for {set step 0} {$step < $best} {incr step} {
     set cell [odb::dbInst_create $block $delay_master "out_delay_${delayed}_$step"]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
-    if {$step == 2} {
+    if {$step == $best - 1} {
       set net $port_net
     } else {
       set net [odb::dbNet_create $block "out_delay_${delayed}_${step}_net"]
     }
     [$cell findITerm X] connect $net
+    lappend nets $net
     set_dont_touch [get_cells [$cell getName]]
   }
-  foreach name [list out_delay_${delayed}_in out_delay_${delayed}_0_net out_delay_${delayed}_1_net] {
-    set_dont_touch [get_nets $name]
+  foreach net $nets {
+    set_dont_touch [get_nets [$net getName]]
   }
-  set_dont_touch [get_nets [$port_net getName]]
   incr delayed
 }
 global_connect
 detailed_placement
+balance_out_ports -placement
+global_connect
+detailed_placement
 estimate_parasitics -placement
-puts "\[stage\] delayed $delayed output ports"
+lassign [out_window_worst] worst_setup worst_hold
+puts [format "\[stage\] delayed $delayed output ports; each corner alone: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
+  $worst_setup $worst_hold]
+keep_repair_off_outputs
 
 # Repair hold at both corners, then legalize
 # A margin of 0.03 ns covers the difference to extracted parasitics.

@@ -21,6 +21,7 @@ foreach {layer adjustment} {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal
 }
 set reports [file join $::env(BUILD_DIR) reports]
 file mkdir $reports
+source [file join $::env(PROJECT_ROOT) flow scripts out_window.tcl]
 
 # Route on with overflow, which the congestion report places
 # The first pass is taken to a layout however congested, so that every
@@ -109,6 +110,10 @@ proc split_fanout {} {
 }
 
 report_estimate "global route"
+lassign [out_window_worst] out_setup out_hold
+puts [format "\[stage\] global route: output bus, each corner alone: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
+  $out_setup $out_hold]
+keep_repair_off_outputs
 report_checks -path_delay max -group_path_count 20 -format end > $reports/5_1_timing_before_repair.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_1_timing_before_repair.rpt
 
@@ -158,6 +163,9 @@ for {set round 1} {$round <= 4 && $violations != 0} {incr round} {
   set violations [report_estimate "design repaired again, round $round"]
 }
 
+lassign [out_window_worst] out_setup out_hold
+puts [format "\[stage\] repaired: output bus, each corner alone: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
+  $out_setup $out_hold]
 report_checks -path_delay max -group_path_count 20 -format end > $reports/5_1_timing.rpt
 report_checks -path_delay min -group_path_count 20 -format end >> $reports/5_1_timing.rpt
 report_checks -path_delay max -group_path_count 5 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 3 >> $reports/5_1_timing.rpt

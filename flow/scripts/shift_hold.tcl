@@ -24,9 +24,83 @@ proc report_hold {label} {
 report_hold "before repair"
 report_checks -path_delay min -group_path_count 20 -format end > [file join $::env(BUILD_DIR) reports 4_4_shift_hold.rpt]
 
+# Keep the hold delay off rst_n's way to the root's synchronizers
+# The staging and core rst_n synchronizers stand beside the pin on the
+# root, and in mode func rst_n meets their recovery check within the 3.4 ns
+# window that the chip's pins give. In shift the link and ring reset
+# synchronizers, on later trees, share rst_n's first nets with them, and
+# the repair put three delay cells there (pass B4: recovery -5.98 ns at
+# u_core_reset_sync in mode func). The nets that lead to the root's
+# synchronizers are held, so the delay goes on the branches that need it.
+set root_resets [get_pins {u_staging_reset_sync.*/RESET_B u_core_reset_sync.*/RESET_B}]
+if {[llength $root_resets] != 4} {
+  error "expected the four RESET_B pins of the root's synchronizers, found [llength $root_resets]"
+}
+set held_pins [get_fanin -to $root_resets -flat]
+set held_names [dict create]
+foreach pin $held_pins {
+  dict set held_names [get_full_name $pin] 1
+}
+set block [ord::get_db_block]
+set held_db_nets [dict create]
+foreach pin $held_pins {
+  set name [get_full_name $pin]
+  set term [$block findITerm $name]
+  if {$term eq "NULL"} {
+    set term [$block findBTerm $name]
+  }
+  if {$term eq "NULL"} {
+    error "no database terminal for $name"
+  }
+  set net [$term getNet]
+  if {$net ne "NULL"} {
+    dict set held_db_nets [$net getName] $net
+  }
+}
+
+# Loads on those nets that lead elsewhere move behind a buffer of their own
+set split 0
+dict for {net_name db_net} $held_db_nets {
+  set driver ""
+  set others {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {![dict exists $held_names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+      lappend others $iterm
+    }
+  }
+  if {[llength $others] == 0} {
+    continue
+  }
+  if {$driver eq ""} {
+    set box [[lindex [[lindex [$db_net getBTerms] 0] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [$driver getAvgXY] found x y
+  }
+  set name rst_n_branch_[incr split]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block ${name}_net]
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $db_net
+  [$buffer findITerm X] connect $branch
+}
+estimate_parasitics -placement
+set held_nets [get_nets [dict keys $held_db_nets]]
+set_dont_touch $held_nets
+puts "\[stage\] held [llength $held_nets] nets from rst_n to the root's synchronizers, $split branches split off"
+
 # Repair hold in shift, then legalize
 set before [llength [get_cells -quiet hold*]]
 repair_timing -hold -hold_margin 0.03
+unset_dont_touch $held_nets
 global_connect
 join_groups
 detailed_placement
