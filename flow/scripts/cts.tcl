@@ -32,9 +32,11 @@ set dbu [$block getDbUnitsPerMicron]
 # longer than the buffer distance gets repeaters. A pad buffer adds about
 # 0.13 ns at the slow corner once a chain of them is legalized (0.11 to
 # 0.21 ns on one chain of 16), a repeater on a branch about 0.18 ns. The
-# SRAM lead is aimed at 0.85 ns, above the middle of its 0.6 to 1.0 ns
-# window, because the two macros of a leaf and their registers spread from
-# 0.23 ns under the aim to 0.09 ns over it.
+# SRAM lead is aimed at 0.80 ns, the middle of its 0.6 to 1.0 ns window.
+# At 0.85 ns pair 2's banks led their capture registers by up to 1.000 ns
+# (pass C2), since the padding reads the registers beside the macros and
+# the check their capture registers; the region memories, which no pad
+# can bring earlier, lead by 0.64 ns at any aim.
 set fanout 8
 set buffer_distance 200
 set leaf_master [$db findMaster sg13g2_buf_8]
@@ -43,7 +45,7 @@ set pad_master [$db findMaster sg13g2_buf_2]
 set pad_unit 0.13
 set repeater_delay 0.18
 set gate_span 250
-set sram_lead 0.85
+set sram_lead 0.80
 
 proc micron {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]

@@ -54,6 +54,10 @@ proc legalize {} {
 }
 
 # Split the loads of a net over the fanout limit
+# It runs inside an incremental route, so that the router knows the new
+# net: called before, the legalization's moves made the router look up a
+# net it did not hold, and the stage crashed (pass C2, signal 11 in
+# GlobalRouter::addDirtyNet).
 # repair_design counts a scan input under scan_en's case analysis as no
 # load, so a capture register with eight FIFO entries and its chain's next
 # register kept a fanout of 9. The loads other than the nearest move behind
@@ -123,6 +127,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 # stands in, by the rules of the placement stage, and is legalized there.
 # The changed nets are routed again, and a second round repairs what the
 # moves left. test_mode is set free, as in the earlier repairs.
+# The rounds keep to Liberty's limit. Aimed at 40% of it, they took setup
+# from -1.42 to -4.14 ns through the moves into the areas (pass C3); aimed
+# so in the repair after the trees instead, the first route overflowed 133
+# edges against 24 and setup was -1.95 ns on it (pass C4).
 foreach round {1 2} {
   unset_case_analysis [get_ports test_mode]
   repair_design
@@ -154,8 +162,8 @@ for {set round 1} {$round <= 4 && $violations != 0} {incr round} {
   unset_case_analysis [get_ports test_mode]
   repair_design
   set_case_analysis 0 [get_ports test_mode]
-  split_fanout
   global_route -start_incremental -allow_congestion
+  split_fanout
   global_connect
   join_groups
   legalize
@@ -168,7 +176,7 @@ puts [format "\[stage\] repaired: output bus, each corner alone: setup %.3f ns a
   $out_setup $out_hold]
 report_checks -path_delay max -group_path_count 20 -format end > $reports/5_1_timing.rpt
 report_checks -path_delay min -group_path_count 20 -format end >> $reports/5_1_timing.rpt
-report_checks -path_delay max -group_path_count 5 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 3 >> $reports/5_1_timing.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $reports/5_1_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_1_timing.rpt
 
 # Repair the antennas on the routed estimate
