@@ -97,5 +97,58 @@ Passes
      - C3 with the 40% aim moved to the repair after the trees
      - 94
      - -0.328
-     -
-     -
+     - 133
+     - -1.947 before repair, -2.674 after the electrical rounds; stopped
+   * - C5
+     - C3's trees (SRAM lead 0.80 ns), the global route repair at the
+       slew limit, fixed stage (8118978, one comment older)
+     - 94
+     - -0.284
+     - 24
+     - -1.453 before repair and after the electrical rounds, -3.041 after
+       the timing repair, -2.434 at the end with no slew, capacitance or
+       fanout violation; output bus 0.014 ns (slow) and 0.127 ns (fast),
+       each corner alone
+
+Pass C3 reached no database: its repair had ended at 0 violations when the
+stage's last report stopped it (``-unique_paths_to_endpoint`` without an
+endpoint count, STA-0563); the report is fixed. Pass C4 was stopped once it
+overflowed 133 edges on its first route.
+
+What the repairs at global route do
+-----------------------------------
+
+A trial on pass C2's database repeated the stage's steps one at a time: on
+the first route with the electrical repair done, setup was -1.352 ns; the
+sizing repair took it to -1.083 ns and the hold repair (122 buffers) left
+it there; joining the new cells to their areas and legalizing them took it
+to -2.746 ns. The path is ``u_code_gen.pixel[1]`` to ``u_code_gen.active``,
+fourteen two-input gates of the pixel count's compare: after the
+legalization each gate drives 0.06 to 0.13 pF instead of 0.03 to 0.07 pF.
+
+Pass C5's global route stage added 19 wire buffers and 19 hold buffers at
+the west strip's north end (x under 300 um, y over 2,150 um) and moved 778
+cells there by more than 20 um, since the legalization had to reach up to
+2,000 sites and 300 rows for room. Its last congestion report holds an
+overflow of 2,256 in all, 1,635 vertical, nearly all in that corner (x 0 to
+300 um, y 2,200 to 2,600 um); its first route had held 24 edges.
+
+At detailed placement the west strip's region holds 76% of its rows
+(68 to 70% from y = 0 to 1,400 um, 82 to 83% from 1,800 to 2,400 um), the
+east strip 45%. The west strip holds the phase unit (47,731 um2 of named
+cells along its whole height) with the link receiver, the code generator,
+the demodulator and the tap accumulator's shared logic. Pass C5 was
+therefore not routed in detail: the overflow and -2.434 ns stand against
+the rule to start the detailed router only with no overflow and timing
+nearly met.
+
+Passes from global placement
+----------------------------
+
+Pass D1 put the phase unit back in the east strip (``regions.tcl``). The
+areas that follow a cell's nets then took 143,000 um2 of logic east with
+it: the west strip held 21% of its rows and the east strip and north end
+73.1%, detailed placement ended at -3.420 ns, and the tree stage's
+legalization failed (DPL-0036, among the output FIFO's and the ring's
+registers). Pass D2 keeps the phase unit in the west strip and moves the
+code generator alone to the east area.

@@ -8,9 +8,15 @@ set dbu [$block getDbUnitsPerMicron]
 # after their loads and the gates of the pair sum chain carry a module.
 # The phase unit stands in the west strip: its pipeline's wires are local,
 # and in the east strip they took the north-to-south tracks that the
-# estimator and the pair sums need there.
+# estimator and the pair sums need there. The code generator stands in the
+# east strip: in the west strip's north end, which held 82 to 83% of its
+# rows, the repairs at global route shoved 778 cells about and the routes
+# overflowed there, and its pixel compare missed setup by 2.4 ns (pass C5).
+# With the phase unit moved east instead, the net-based areas took 143,000
+# um2 of logic with it and left the west strip at 21% (pass D1).
 set name_areas {
-  {^u_(link_rx|code_gen|demod)\.}                                                 west
+  {^u_code_gen\.}                                                                 east
+  {^u_(link_rx|demod)\.}                                                          west
   {^u_tap_accum\.u_pair(\d)\.}                                                    pair
   {^u_tap_accum\.}                                                                west
   {^u_phase_amp\.}                                                                west
