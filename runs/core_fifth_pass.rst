@@ -152,3 +152,77 @@ it: the west strip held 21% of its rows and the east strip and north end
 legalization failed (DPL-0036, among the output FIFO's and the ring's
 registers). Pass D2 keeps the phase unit in the west strip and moves the
 code generator alone to the east area.
+
+Pass D2 (50a4716)
+-----------------
+
+Global placement put 159,466 um2 of cells in the west strip (61.5% of its
+rows, 64.7% before) and 231,699 um2 in the east area (50.3%); after the
+detailed placement's repairs the west strip holds 72.7%. Detailed
+placement ended at -0.321 ns, the trees' repair at -0.956 ns (229 hold
+buffers), the shift hold repair added 36 buffers.
+
+The global route overflowed 46 edges on its first route, with -1.653 ns and
+201 slew, capacitance and fanout violations; two electrical rounds cleared
+them, the timing repair took setup to -1.631 ns (TNS -198.2 to -65.8 ns)
+and hold to 0.000 ns, and the last congestion report holds an overflow of
+55 in all (40 vertical, 15 horizontal, none above 4 in one place). The
+output bus, each corner alone: setup 0.010 ns at the slow corner, hold
+0.106 ns at the fast corner.
+
+The worst paths (``reports/5_1_timing.rpt``)::
+
+    u_estimator.g_lane[0].u_weight_lane.scaled_q[15]$_DFF_P_/D  -1.63
+    u_estimator.g_lane[0].u_weight_lane.scaled_q[12]$_DFF_P_/D  -1.31
+    u_phase_amp.g_cordic[6].u_stage.x_out[21]$_DFF_P_/D         -1.31
+    u_phase_amp.g_cordic[6].u_stage.x_out[20]$_DFF_P_/D         -1.20
+
+The first runs from ``excess_q[2]`` through 40 gates of the weight
+multiply, launched at 3.308 ns and captured at 2.809 ns, so the tree's
+skew costs 0.5 ns of it; its last XNOR drives 0.094 pF (1.01 ns). The CORDIC
+stage's path is two adders in series (37 gates). Neither is a wire or
+congestion problem now.
+
+The placed picture ``fireworm_core_placed.png`` is now pass D2's.
+
+Other checks on pass D2
+-----------------------
+
+- ``make check-decap-spares`` on the global route database: decap total
+  39.24%, spare area 2.61%, spare groups complete, and every logic cell
+  within 150 um of a complete group (38,143 of 38,143) pass. Decap fails in
+  22 of 641 windows, all at x = 110 um, where a window holds 28 to 31 um2
+  of the west strip's edge cells beside the banks; spare inputs fail on 8
+  spare flops whose clock pins the tree put on a leaf that clocks no
+  register of the design (``clkbuf_core_a2_5_1_net``).
+- ``make check-clock-tree`` on the global route database (placement wires):
+  the region memories lead their capture registers by 0.566 to 0.692 ns and
+  pair 0's banks by 0.598 ns, under the 0.6 ns floor; the other eight pass.
+  On pass C5's trees all twelve passed (0.635 to 0.986 ns). Pass D3 pads
+  each leaf by its capture registers, as the check reads them: pairs 0 to 4
+  then lead by 0.601 to 0.877 ns, and the region memories stay at 0.566 ns,
+  since the branch reaches their leaf at 2.52 ns however early it is hung.
+- The link tree spreads 1.05 to 1.12 ns at the slow corner. The link pins
+  stand opposite their pads along the whole west edge (y = 272 to
+  2,339 um), so the capture registers and the five clones of their clock
+  gate spread over 2 mm of the west strip, while the link tree's top stands
+  at the east mouth; the southern clones hang 1 ns late on the east strip's
+  far branches. It is a floorplan matter (pad order) as much as a tree one.
+
+Not run
+-------
+
+No fifth-pass database was routed in detail, so sign-off, DRC, LVS,
+antennas after the router, the chip, flat timing, the scan shift
+simulation and BIST on the netlist were not run on it.
+
+Next
+----
+
+- Setup: the weight multiply and the CORDIC stages need the skew against
+  them taken out (the core tree's registers arrive from 2.8 to 3.4 ns) or
+  fewer levels; a trial lets the repair at global route buffer as well as
+  size.
+- The region memories' lead: their leaf is late by geometry; delaying their
+  capture registers' leaf, or a branch of their own from the trunk.
+- Decap at x = 110 um and the spare flops' clock leaf.

@@ -319,3 +319,73 @@ means the stage does not give the figure yet.
      - 
      - 
      - ``core_fourth_pass.rst``
+   * - pass C1, link mux at its tree's top, rst_n nets held in shift
+     - 697664a (before the commit)
+     - global route, stopped by hand
+     - -2.246 after timing repair (output bus with both corners)
+     - -122.2
+     - -1.038 (both corners)
+     - 35
+     - 
+     - 
+     - ``core_fifth_pass.rst``
+   * - pass C2, C1 with the BIST gate at its branch's top and the output bus per corner
+     - 697664a
+     - global route, crashed in its last repair round
+     - -2.652 after timing repair
+     - -198.8
+     - 0.000
+     - 23
+     - 
+     - 
+     - ``core_fifth_pass.rst``
+   * - pass C3, SRAM lead 0.80 ns, repair at 40% of the slew limit
+     - 8118978 (before the commit)
+     - global route, stopped by the stage's report
+     - -3.632 after repair
+     - -112.2
+     - 0.000
+     - 24
+     - 
+     - 
+     - ``core_fifth_pass.rst``
+   * - pass C4, the 40% aim moved to the repair after the trees
+     - 8118978 (before the commit)
+     - global route, stopped by hand
+     - -2.674 after the electrical rounds
+     - -178.4
+     - -0.246
+     - 133
+     - 
+     - 
+     - ``core_fifth_pass.rst``
+   * - pass C5, C3's trees with the repair at the slew limit
+     - 8118978
+     - global route (not routed in detail: 2,256 overflow after repair)
+     - -2.434 after repair
+     - -106.6
+     - -0.001
+     - 24
+     - 
+     - 
+     - ``core_fifth_pass.rst``
+   * - pass D1, phase unit in the east area
+     - 50a4716 (before the commit)
+     - clock trees, legalization failed
+     - -3.420 at detailed placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``core_fifth_pass.rst``
+   * - pass D2, code generator in the east area
+     - 50a4716
+     - global route
+     - -1.631 after repair
+     - -65.8
+     - 0.000
+     - 46 (55 after repair)
+     - 
+     - 
+     - ``core_fifth_pass.rst``

@@ -32,11 +32,12 @@ set dbu [$block getDbUnitsPerMicron]
 # longer than the buffer distance gets repeaters. A pad buffer adds about
 # 0.13 ns at the slow corner once a chain of them is legalized (0.11 to
 # 0.21 ns on one chain of 16), a repeater on a branch about 0.18 ns. The
-# SRAM lead is aimed at 0.80 ns, the middle of its 0.6 to 1.0 ns window.
-# At 0.85 ns pair 2's banks led their capture registers by up to 1.000 ns
-# (pass C2), since the padding reads the registers beside the macros and
-# the check their capture registers; the region memories, which no pad
-# can bring earlier, lead by 0.64 ns at any aim.
+# SRAM branch is hung for a lead of 0.90 ns, and each leaf is then padded
+# until its latest capture register leads by at most 0.92 ns, inside the
+# 0.6 to 1.0 ns window. No pad can bring the region memories earlier: the
+# branch reaches their leaf at 2.52 ns however early it is hung (0.80 or
+# 0.90 ns, passes D2 and D3), and their capture registers clock 0.57 to
+# 0.69 ns later.
 set fanout 8
 set buffer_distance 200
 set leaf_master [$db findMaster sg13g2_buf_8]
@@ -45,7 +46,8 @@ set pad_master [$db findMaster sg13g2_buf_2]
 set pad_unit 0.13
 set repeater_delay 0.18
 set gate_span 250
-set sram_lead 0.80
+set sram_lead 0.90
+set lead_high 0.92
 
 proc micron {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -984,15 +986,48 @@ proc channel_leaves {top} {
   }
   return $found
 }
+# The lead is read on each macro's capture registers, those whose D pin
+# takes its read data directly or through buffers, as check-clock-tree
+# reads it. Read on the registers beside the macros, the padding left pair
+# 2's banks at up to 1.000 ns on their capture registers (pass C2). A leaf
+# is padded until its latest capture register leads by no more than
+# lead_high.
+proc capture_clock_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found [$inst findITerm CLK]
+    } elseif {[string match sg13g2_buf_* [$master getName]]} {
+      lappend found {*}[capture_clock_pins [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
 set leads {}
 foreach leaf [channel_leaves $sram_top] {
   set macros [macro_pins $leaf]
-  set registers [channel_registers $macros $core_sinks]
-  if {[llength $registers] == 0} {
-    error "no channel registers found beside [$leaf getName]"
+  set registers {}
+  foreach pin $macros {
+    foreach iterm [[$pin getInst] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend registers {*}[capture_clock_pins [$iterm getNet]]
+      }
+    }
   }
-  set lead [expr {[mean [arrivals $registers]] - [mean [arrivals $macros]]}]
-  set count [expr {int(round(($lead - $sram_lead) / $pad_unit))}]
+  set registers [lsort -unique $registers]
+  if {[llength $registers] == 0} {
+    error "no capture registers found for [$leaf getName]"
+  }
+  set lead [expr {[tcl::mathfunc::max {*}[arrivals $registers]] - [tcl::mathfunc::min {*}[arrivals $macros]]}]
+  set count [expr {int(ceil(($lead - $lead_high) / $pad_unit))}]
   if {$count > 0} {
     insert_pads [$leaf findITerm A] $count
   }

@@ -26,9 +26,15 @@ estimate and stops on any electrical violation, repairs hold in shift
 against the core_clk pin, hangs the test clock muxes on the core trunk,
 places diodes at global route and keeps spares in the channels, and the
 core's pins stand opposite their pads. The fourth pass stopped at global
-route (1,625 overflowed edges over pair 4's upper bank), so no part of it is
-routed in detail or signed off yet. Every miss stands in `signoff/pending`
-with its figure.
+route (1,625 overflowed edges over pair 4's upper bank). The fifth pass
+(runs `core_fifth_pass.rst`) moved the link tree's test mux to its top, kept
+the shift hold delay off rst_n's way to the root synchronizers, built the
+BIST clock branch early, set the output bus's delay cells per port at each
+corner alone, and moved the code generator out of the crowded west strip:
+its global route (pass D2, 50a4716) overflows 46 edges on the first route
+and 55 after repair, with no electrical violation, but setup stands at
+-1.631 ns on the routed estimate, so it was not routed in detail. Every miss
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -50,15 +56,15 @@ the routing is clean.
 | standard cells | about 31,000 | 27,422 at 16 CORDIC iterations; 31,003 before the pair sum chain, which no longer lets ABC buffer one net into all five pairs (`runs/pair_sum_chain.rst`) | `make synth` | b3e6685 |
 | utilization of the free core area | 52% | 52.47% at the scan stage (51.96% at freeze; the three changes after it add the rest) | `make check-utilization` on pass B4 | b3e6685 |
 | outline | fixed | core 1,051.68 x 2,551.50 um (partition 1,071.84 x 2,574.18 um, 2,759,109 um2), chip die 2,310 x 3,465 um (8,004,150 um2) | floorplan, `runs/core_second_pass.rst` | a50ed50 |
-| global route of the core | no overflow | 1,625 over pair 4's upper bank (pass B4); 159 with the pair sum chain alone (pass B1); 525 on the third pass | `make global_route` (`runs/core_fourth_pass.rst`) | b3e6685 |
+| global route of the core | no overflow | 46 edges on the first route, 55 in the last report after repair (pass D2); 1,625 in pass B4 | `make global_route` (`runs/core_fifth_pass.rst`) | 50a4716 |
 | detailed route of the core | no marker | 892 after 17 passes (826 Metal4 and Metal5 shorts to the grid); 9,261 in the second pass | `signoff run` (core): routing | 007924e |
 | antennas of the core | none | 206 nets; jumpers only, a round of diodes broke the route (`runs/core_third_pass.rst`) | `signoff run` (core) | 007924e |
 | DRC and LVS of the core | clean | DRC 40 spacing faults of the unfinished route; LVS 1 short | `signoff run` (core) | 007924e |
-| setup, slow corner | met | fourth pass (B4): -2.548 ns after the trees, -4.383 ns on the routed estimate before repair and -4.247 ns after the timing repair; third pass -4.719 ns routed | `make cts_repair`, `make global_route`; `signoff run` (core) on the third pass | b3e6685, 007924e |
-| hold, every corner | met | -1.519 ns routed, at the region memories' BIST address | `signoff run` (core) | 007924e |
-| SRAM clock lead | 0.6 to 1.0 ns | region memories 0.644 to 0.764 ns and eight tap banks inside; pair 4's banks up to 1.026 ns, on the clock-tree database as a stand-in | `make check-clock-tree` on pass B4 | b3e6685 |
-| decap | 4% in every 100 um window | 44 of 640 windows under 4%, 0% in windows that hold 30 um2 of cells beside the banks | `make check-decap-spares` | 007924e |
-| spare groups | 2% of cell area, every cell within 150 um | 2.67%; 6,009 of 37,627 logic cells, in the channels, farther than 150 um | `make check-decap-spares` | 007924e |
+| setup, slow corner | met | fifth pass (D2): -0.956 ns after the trees, -1.631 ns (TNS -65.8 ns) on the routed estimate after repair, at the estimator's weight multiply and a CORDIC stage; output bus 0.010 ns, each corner alone; third pass -4.719 ns routed | `make cts_repair`, `make global_route`; `signoff run` (core) on the third pass | 50a4716, 007924e |
+| hold, every corner | met | met on the fifth pass's routed estimate (both corners in one session; output bus 0.106 ns at the fast corner alone); -1.519 ns routed on the third pass | `make global_route`; `signoff run` (core) on the third pass | 50a4716, 007924e |
+| SRAM clock lead | 0.6 to 1.0 ns | all 12 inside on pass C5's trees (0.635 to 0.986 ns); on pass D2's placement the region memories lead by 0.566 ns and pair 0's banks by 0.598 ns (stand-in databases, placement wires) | `make check-clock-tree` on passes C5 and D2 | 8118978, 50a4716 |
+| decap | 4% in every 100 um window | 22 of 641 windows under 4%, all at x = 110 um where a window holds 28 to 31 um2 of the west strip's edge cells | `make check-decap-spares` on pass D2's global route | 50a4716 |
+| spare groups | 2% of cell area, every cell within 150 um | 2.61%, every cell within 150 um; 8 spare flops clock on a leaf that clocks no register | `make check-decap-spares` on pass D2's global route | 50a4716 |
 | power of the core | from the workload | 63.99 mW | `signoff run` (core): power | 007924e |
 | IR drop | 1.0% in the core, 0.6% at the chip | core 0.17% (2.02 mV) on the third pass, fed where the chip's TopMetal2 straps cross its TopMetal1; chip 0.27% from the real pads | `signoff run` at each level: ir | 74642cc |
 | memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass after 14,195 core cycles | `make bist-netlist` (`runs/gate_sims.rst`) | 74642cc |
@@ -86,15 +92,18 @@ spares, utilization, SRAM clock lead, flat timing), and `make signoff`,
 which rebuilds and signs off both levels.
 
 Open, each with its row in `signoff/pending`:
-- Routing of the core: the fourth pass's global route overflows 1,625 edges
-  over pair 4's upper bank, where the strips carry every wire between the
-  pairs and the north end; the detailed route, DRC, LVS and antennas stand
-  at the third pass's figures.
-- Timing: the third pass's misses (setup -4.72 ns, recovery -2.44 ns, BIST
-  hold -1.52 ns) are changed at their causes, but the fourth pass reads
-  -4.25 ns on its routed estimate after repair, on the congested route.
-- Clocks: the link tree spreads 0.94 ns with the pins opposite their pads,
-  and pair 4's banks lead by up to 1.026 ns.
+- Routing of the core: the fifth pass's global route is nearly clear (55
+  overflow left after repair) but not routed in detail, since setup is not
+  yet met; the detailed route, DRC, LVS and antennas stand at the third
+  pass's figures.
+- Timing: the third pass's misses (recovery -2.44 ns, BIST hold -1.52 ns,
+  the copy hold and the shift hold crowding) are fixed at their causes on
+  the routed estimate; setup stands at -1.631 ns on the estimator's weight
+  multiply and a CORDIC stage, long two-input gate chains with 0.3 to
+  0.5 ns of clock skew against them.
+- Clocks: the link tree spreads 1.05 ns, since the link pins stand along
+  the whole west edge; the region memories lead by 0.566 ns on pass D2's
+  trees.
 - At the chip level: the chip is not yet rebuilt around a fourth-pass core,
   so its rows are the second pass's, with figures from a stand-in for the
   pins opposite their pads. Shift mode reads the core's functional timing
