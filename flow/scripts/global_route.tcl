@@ -144,8 +144,13 @@ foreach round {1 2} {
 }
 
 # Repair setup, then hold, on the routed estimate
-# Setup is repaired by sizing alone, for the reason given at the tree.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -skip_buffering
+# Setup is repaired with buffering too, its new buffers held to 2% of the
+# cells. At the tree the buffering strung chains of single-fanout buf_1
+# cells on the CORDIC stages; on the routed estimate of pass D2 it took
+# setup from -1.627 to -1.380 ns and TNS from -77.6 to -12.0 ns, and
+# -1.466 and -24.4 ns once the new cells were legalized in their areas,
+# where sizing alone had left -1.631 and -65.8 ns.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -max_buffer_percent 2
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental -allow_congestion
 global_connect
