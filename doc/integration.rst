@@ -485,6 +485,13 @@ counts from the mean clock arrival at the core's registers of that clock,
 so the core's own tree is left to the level above. In the hand-off SDC that
 mean is named as the clock pin of the register nearest it.
 
+Time the output bus one corner at a time. With several corners loaded in
+one OpenSTA session the generated clock ``out_clk`` takes one latency for
+all of them, the fast corner's for its early edge and the slow corner's for
+its late edge, so the bus then reads about 1.5 ns worse at both ends than
+either corner alone does. The core flow sets the bus's delay cells per port
+from each corner alone for that reason (``flow/scripts/out_window.tcl``).
+
 Open items
 ----------
 
