@@ -226,3 +226,13 @@ Next
 - The region memories' lead: their leaf is late by geometry; delaying their
   capture registers' leaf, or a branch of their own from the trunk.
 - Decap at x = 110 um and the spare flops' clock leaf.
+
+Decap at x = 110 um (trial, not kept)
+-------------------------------------
+
+The grid's row-end cells that run past the west strip's east edge are
+removed when the areas are made (30 cells). A trial that moved them back
+inside the edge instead (global and detailed placement on pass D2's floor
+plan) still left windows at x = 110 um at 0% (the lowest at (110, 511) um)
+and 43 windows under 4% at detailed placement, before the gap fill; the
+change was not kept.
