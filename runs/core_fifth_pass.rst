@@ -236,3 +236,16 @@ inside the edge instead (global and detailed placement on pass D2's floor
 plan) still left windows at x = 110 um at 0% (the lowest at (110, 511) um)
 and 43 windows under 4% at detailed placement, before the gap fill; the
 change was not kept.
+
+Booth multipliers (pass E1, not kept)
+-------------------------------------
+
+With ``SYNTH_ARGS = -booth`` synthesis gave 26,343 cells (27,422 before)
+and 51.92% of the frozen outline's rows, but the timing-driven global
+placement stopped in its repair at 22,500 of 25,436 nets::
+
+    [CRITICAL RSZ-2008] buffering pin u_tap_accum.stage_q\[0\]\[198\]$_DFF_P_/Q: wire step options empty
+
+as the widened west strip's trial of the fourth pass had. Other
+reweighting points of the timing-driven placement gave the same stop. The
+setting was taken out again; the weight multiply stays an array.
