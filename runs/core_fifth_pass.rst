@@ -219,13 +219,37 @@ simulation and BIST on the netlist were not run on it.
 Next
 ----
 
-- Setup: the weight multiply and the CORDIC stages need the skew against
-  them taken out (the core tree's registers arrive from 2.8 to 3.4 ns) or
-  fewer levels; a trial lets the repair at global route buffer as well as
-  size.
+- Setup: the weight lanes' 16 x 12 multiply in one stage (40 gates) and
+  the CORDIC stage's two adders in series stand at -1.6 and -1.3 ns. Both
+  are logic depth; the way on is an RTL change with its report line (the
+  multiply over two stages, with the lane's other signals delayed to
+  match), or a multiplier mapping that the timing-driven placement takes
+  (Booth stopped it, RSZ-2008).
 - The region memories' lead: their leaf is late by geometry; delaying their
   capture registers' leaf, or a branch of their own from the trunk.
 - Decap at x = 110 um and the spare flops' clock leaf.
+
+Pass D3 (d7b21b8 flow, d5e9fdf trees)
+--------------------------------------
+
+Pass D2's placement with the SRAM leaves padded by their capture registers
+and the setup repair at global route buffering as well as sizing (2% of the
+cells at most). The trees' repair ended at -0.956 ns as in D2. The global
+route overflowed 42 edges on its first route (64 in the last report after
+repair); the electrical rounds cleared 183 violations; the setup repair
+inserted 998 buffers and resized 590 cells (WNS -1.645 to -1.437 ns before
+legalization), and once legalized the stage ended at -1.619 ns, TNS
+-41.2 ns (D2: -65.8 ns), hold -0.139 ns (``u_estimator.bist_cm_q[20]``, a
+scan input), no slew, capacitance or fanout violation, output bus -0.015 ns
+setup (slow) and 0.107 ns hold (fast), each corner alone.
+``make check-clock-tree`` on its database: pairs 1 to 4 and pair 0's even
+bank pass (0.604 to 0.880 ns); the region memories (0.566 ns) and pair 0's
+odd bank (0.600 ns, on the floor) fail.
+
+The worst path is the same multiply, and it does not move: of its 1.6 ns,
+about 0.45 ns is the derates' skew (5% early on the capture branch and 5%
+late on the launch branch of a 3.2 ns tree, with the common path ending at
+1.46 ns), the rest its 40 gates.
 
 Decap at x = 110 um (trial, not kept)
 -------------------------------------

@@ -389,3 +389,23 @@ means the stage does not give the figure yet.
      - 
      - 
      - ``core_fifth_pass.rst``
+   * - pass D3, D2 with the SRAM leaves padded by their capture registers and the setup repair buffering
+     - d7b21b8
+     - global route
+     - -1.619 after repair
+     - -41.2
+     - -0.139
+     - 42 (64 after repair)
+     - 
+     - 
+     - ``core_fifth_pass.rst``
+   * - pass E1, Booth multipliers (not kept)
+     - d7b21b8 with SYNTH_ARGS = -booth
+     - global placement, stopped (RSZ-2008)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26,343 cells, 51.92%
+     - ``core_fifth_pass.rst``
