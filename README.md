@@ -60,7 +60,7 @@ the routing is clean.
 | detailed route of the core | no marker | 892 after 17 passes (826 Metal4 and Metal5 shorts to the grid); 9,261 in the second pass | `signoff run` (core): routing | 007924e |
 | antennas of the core | none | 206 nets; jumpers only, a round of diodes broke the route (`runs/core_third_pass.rst`) | `signoff run` (core) | 007924e |
 | DRC and LVS of the core | clean | DRC 40 spacing faults of the unfinished route; LVS 1 short | `signoff run` (core) | 007924e |
-| setup, slow corner | met | fifth pass (D2): -0.956 ns after the trees, -1.631 ns (TNS -65.8 ns) on the routed estimate after repair, at the estimator's weight multiply and a CORDIC stage; output bus 0.010 ns, each corner alone; third pass -4.719 ns routed | `make cts_repair`, `make global_route`; `signoff run` (core) on the third pass | 50a4716, 007924e |
+| setup, slow corner | met | fifth pass: -0.956 ns after the trees, -1.619 ns (TNS -41.2 ns) on the routed estimate after repair (pass D3; -1.631 ns, TNS -65.8 ns in pass D2), at the estimator's weight multiply and a CORDIC stage; output bus -0.015 ns, each corner alone; third pass -4.719 ns routed | `make cts_repair`, `make global_route`; `signoff run` (core) on the third pass | d7b21b8, 50a4716, 007924e |
 | hold, every corner | met | met on the fifth pass's routed estimate (both corners in one session; output bus 0.106 ns at the fast corner alone); -1.519 ns routed on the third pass | `make global_route`; `signoff run` (core) on the third pass | 50a4716, 007924e |
 | SRAM clock lead | 0.6 to 1.0 ns | all 12 inside on pass C5's trees (0.635 to 0.986 ns); on pass D2's placement the region memories lead by 0.566 ns and pair 0's banks by 0.598 ns (stand-in databases, placement wires) | `make check-clock-tree` on passes C5 and D2 | 8118978, 50a4716 |
 | decap | 4% in every 100 um window | 22 of 641 windows under 4%, all at x = 110 um where a window holds 28 to 31 um2 of the west strip's edge cells | `make check-decap-spares` on pass D2's global route | 50a4716 |
