@@ -577,8 +577,25 @@ puts "\[stage\] built the core, link and ring register trees"
 # Build the SRAM branch
 # It is hung on the core tree later, early enough for the macros to be
 # clocked ahead of their channel registers.
-set sram_top [grow_channels [dict get $core_loads macros] clkbuf_sram]
-puts "\[stage\] built the SRAM branch to [llength [dict get $core_loads macros]] macros"
+# The region memories at the north end get a branch of their own. On the
+# pairs' branch their leaf came at 2.52 ns however early the branch hung,
+# 0.57 ns before their capture registers (0.6 ns at least; pass D3).
+set bank_pins {}
+set region_pins {}
+foreach pin [dict get $core_loads macros] {
+  if {[string match u_estimator.* [[[lindex $pin 2] getInst] getName]]} {
+    lappend region_pins $pin
+  } else {
+    lappend bank_pins $pin
+  }
+}
+if {[llength $region_pins] == 0 || [llength $bank_pins] == 0} {
+  error "expected both region memories and tap banks among the core clock's macros"
+}
+set sram_top [grow_channels $bank_pins clkbuf_sram]
+set region_top [grow_channels $region_pins clkbuf_region]
+set sram_tops [list $sram_top $region_top]
+puts "\[stage\] built the SRAM branches to [llength $bank_pins] tap banks and [llength $region_pins] region memories"
 
 # Time the trees
 # Arrivals are read at the slow corner, the latest rising edge at a pin.
@@ -774,7 +791,9 @@ foreach {tree loads} [list core $core_loads link $link_loads ring $ring_loads] {
     lappend hangings [list $tree mux [lindex $mux 2]]
   }
 }
-lappend hangings [list core sram [$sram_top findITerm A]]
+foreach top $sram_tops {
+  lappend hangings [list core sram [$top findITerm A]]
+}
 # The gates of macro clocks come next, since they too take the trunk
 foreach macro_first {1 0} {
   foreach {tree loads} [list core $core_loads link $link_loads ring $ring_loads] {
@@ -1012,7 +1031,7 @@ proc capture_clock_pins {net} {
   return $found
 }
 set leads {}
-foreach leaf [channel_leaves $sram_top] {
+foreach leaf [concat [channel_leaves $sram_top] [channel_leaves $region_top]] {
   set macros [macro_pins $leaf]
   set registers {}
   foreach pin $macros {
@@ -1094,7 +1113,7 @@ foreach corner {slow fast} {
     puts $report $line
   }
   set leads {}
-  foreach leaf [channel_leaves $sram_top] {
+  foreach leaf [concat [channel_leaves $sram_top] [channel_leaves $region_top]] {
     set macros [macro_pins $leaf]
     set channel {}
     foreach sink [channel_registers $macros $core_sinks] {
