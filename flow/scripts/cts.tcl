@@ -494,6 +494,60 @@ proc hang_reset_syncs {iterms root} {
   puts "\[stage\] hung [llength $iterms] rst_n synchronizer registers on the core root, moved $moved reset gates with them"
 }
 
+# Take the spare flops off the core clock, then join them to leaves
+# As sinks of their own, eight spare flops made a leaf that clocked no
+# register of the design (pass D2, check-decap-spares). Each spare flop
+# joins the nearest leaf that clocks design registers and has room.
+proc take_spare_clocks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^spare_\d+_flop$} [[$iterm getInst] getName]]} {
+      lappend found $iterm
+      $iterm disconnect
+    }
+  }
+  return $found
+}
+
+proc attach_spare_clocks {iterms} {
+  set leaves {}
+  foreach inst $::tree_buffers {
+    if {[$inst getMaster] ne $::leaf_master || ![string match clkbuf_core_* [$inst getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    set registers 0
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if {![$load isOutputSignal] && [$master isSequential] && ![$master isBlock]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves [list {*}[pin_location [$inst findITerm X]] $inst]
+    }
+  }
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] x y
+    set best ""
+    set best_distance Inf
+    foreach leaf $leaves {
+      lassign $leaf lx ly inst
+      set loads [llength [[output_net $inst] getITerms]]
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$loads <= $::fanout && $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf has room for the spare flop [[$iterm getInst] getName]"
+    }
+    $iterm connect [output_net $best]
+  }
+  puts "\[stage\] joined [llength $iterms] spare flops to the nearest leaves with room"
+}
+
 # Build a register tree under a root net
 # The root drives a chain of repeaters to the tree's top, and the loads
 # that are not plain sinks are returned to be hung on the tree later.
@@ -568,7 +622,9 @@ set core_net [[$block findBTerm core_clk] getNet]
 set link_net [[[$block findInst u_link_clock_mux.mux_cell] findITerm X] getNet]
 set ring_net [[[$block findInst u_ring_clock_mux.mux_cell] findITerm X] getNet]
 set reset_syncs [take_reset_syncs $core_net]
+set spare_clocks [take_spare_clocks $core_net]
 lassign [build_root $core_net core] core_root core_top core_loads
+attach_spare_clocks $spare_clocks
 lassign [build_root $link_net link 1] link_root link_top link_loads
 lassign [build_root $ring_net ring 1] ring_root ring_top ring_loads
 hang_reset_syncs $reset_syncs $core_root
