@@ -251,15 +251,21 @@ about 0.45 ns is the derates' skew (5% early on the capture branch and 5%
 late on the launch branch of a 3.2 ns tree, with the common path ending at
 1.46 ns), the rest its 40 gates.
 
-Decap at x = 110 um (trial, not kept)
--------------------------------------
+Decap at x = 110 um
+-------------------
 
-The grid's row-end cells that run past the west strip's east edge are
-removed when the areas are made (30 cells). A trial that moved them back
-inside the edge instead (global and detailed placement on pass D2's floor
-plan) still left windows at x = 110 um at 0% (the lowest at (110, 511) um)
-and 43 windows under 4% at detailed placement, before the gap fill; the
-change was not kept.
+The grid's row-end cells that ran past the west strip's east edge were
+removed when the areas were made (30 cells). Moving them back inside the
+edge alone still left windows at x = 110 um at 0% at detailed placement
+(the lowest at (110, 511) um): the row-end cell was placed for every eighth
+row counted over all rows at one height, and only where its left edge lay
+in a later 50 um tile than the row's last cell. Counted for each column of
+rows, every fourth row, and read at the row's end, the grid gets 3,823
+cells instead of 3,575, and a placement trial on pass D2's floorplan leaves
+no window at 0%: the lowest is 3.49% in a channel window at detailed
+placement, before the gap fill of global route (``make
+check-decap-spares`` on the trial's detailed placement; the gap fill and
+the later stages were not run on it).
 
 Booth multipliers (pass E1, not kept)
 -------------------------------------
