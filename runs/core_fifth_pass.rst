@@ -251,6 +251,20 @@ about 0.45 ns is the derates' skew (5% early on the capture branch and 5%
 late on the launch branch of a 3.2 ns tree, with the common path ending at
 1.46 ns), the rest its 40 gates.
 
+Pass D4 (adb9343)
+-----------------
+
+Pass D3 with the region memories on an SRAM branch of their own, hung on
+the core trunk. The global route overflowed 47 edges on its first route
+(56 in the last report after repair); the stage ended at -1.668 ns, TNS
+-42.0 ns, hold 0.000 ns, no slew, capacitance or fanout violation, output
+bus 0.008 ns setup (slow) and 0.107 ns hold (fast), each corner alone.
+``make check-clock-tree`` on its global route database (placement wires)
+passes all 12 macros at the slow corner: region memories 0.884 to
+0.916 ns, tap banks 0.654 to 0.834 ns. The spare flops' leaves and the
+decap grid's row-end cells came after it and were tried only at the tree
+and placement stages (below).
+
 Decap at x = 110 um
 -------------------
 

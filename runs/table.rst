@@ -409,3 +409,13 @@ means the stage does not give the figure yet.
      - 
      - 26,343 cells, 51.92%
      - ``core_fifth_pass.rst``
+   * - pass D4, D3 with the region memories on a branch of their own
+     - adb9343
+     - global route
+     - -1.668 after repair
+     - -42.0
+     - 0.000
+     - 47 (56 after repair)
+     - 
+     - 
+     - ``core_fifth_pass.rst``

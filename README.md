@@ -62,9 +62,9 @@ the routing is clean.
 | DRC and LVS of the core | clean | DRC 40 spacing faults of the unfinished route; LVS 1 short | `signoff run` (core) | 007924e |
 | setup, slow corner | met | fifth pass: -0.956 ns after the trees, -1.619 ns (TNS -41.2 ns) on the routed estimate after repair (pass D3; -1.631 ns, TNS -65.8 ns in pass D2), at the estimator's weight multiply and a CORDIC stage; output bus -0.015 ns, each corner alone; third pass -4.719 ns routed | `make cts_repair`, `make global_route`; `signoff run` (core) on the third pass | d7b21b8, 50a4716, 007924e |
 | hold, every corner | met | met on the fifth pass's routed estimate (both corners in one session; output bus 0.106 ns at the fast corner alone); -1.519 ns routed on the third pass | `make global_route`; `signoff run` (core) on the third pass | 50a4716, 007924e |
-| SRAM clock lead | 0.6 to 1.0 ns | all 12 inside on pass C5's trees (0.635 to 0.986 ns); on pass D2's placement the region memories lead by 0.566 ns and pair 0's banks by 0.598 ns (stand-in databases, placement wires) | `make check-clock-tree` on passes C5 and D2 | 8118978, 50a4716 |
-| decap | 4% in every 100 um window | 22 of 641 windows under 4%, all at x = 110 um where a window holds 28 to 31 um2 of the west strip's edge cells | `make check-decap-spares` on pass D2's global route | 50a4716 |
-| spare groups | 2% of cell area, every cell within 150 um | 2.61%, every cell within 150 um; 8 spare flops clock on a leaf that clocks no register | `make check-decap-spares` on pass D2's global route | 50a4716 |
+| SRAM clock lead | 0.6 to 1.0 ns | all 12 inside on pass D4's global route database: region memories 0.884 to 0.916 ns on a branch of their own, tap banks 0.654 to 0.834 ns (stand-in database, placement wires) | `make check-clock-tree` on pass D4 | adb9343 |
+| decap | 4% in every 100 um window | 22 of 641 windows under 4%, all at x = 110 um where a window holds 28 to 31 um2 of the west strip's edge cells (pass D2); the grid's row-end cells are changed, and a placement trial leaves no window at 0% (3.49% lowest before the gap fill) | `make check-decap-spares` on pass D2's global route and on the trial's placement | 50a4716, e49bda1 |
+| spare groups | 2% of cell area, every cell within 150 um | 2.61%, every cell within 150 um; 8 spare flops clocked on a leaf that clocks no register (pass D2), joined to design leaves since (spare_inputs passes on a tree trial) | `make check-decap-spares` on pass D2's global route and on the trial's trees | 50a4716, 8f32675 |
 | power of the core | from the workload | 63.99 mW | `signoff run` (core): power | 007924e |
 | IR drop | 1.0% in the core, 0.6% at the chip | core 0.17% (2.02 mV) on the third pass, fed where the chip's TopMetal2 straps cross its TopMetal1; chip 0.27% from the real pads | `signoff run` at each level: ir | 74642cc |
 | memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass after 14,195 core cycles | `make bist-netlist` (`runs/gate_sims.rst`) | 74642cc |
@@ -101,9 +101,8 @@ Open, each with its row in `signoff/pending`:
   the routed estimate; setup stands at -1.631 ns on the estimator's weight
   multiply and a CORDIC stage, long two-input gate chains with 0.3 to
   0.5 ns of clock skew against them.
-- Clocks: the link tree spreads 1.05 ns, since the link pins stand along
-  the whole west edge; the region memories lead by 0.566 ns on pass D2's
-  trees.
+- Clocks: the link tree spreads 1.05 to 1.12 ns, since the link pins stand
+  along the whole west edge; the SRAM lead passes on pass D4's trees.
 - At the chip level: the chip is not yet rebuilt around a fourth-pass core,
   so its rows are the second pass's, with figures from a stand-in for the
   pins opposite their pads. Shift mode reads the core's functional timing
