@@ -31,9 +31,11 @@ route (1,625 overflowed edges over pair 4's upper bank). The fifth pass
 the shift hold delay off rst_n's way to the root synchronizers, built the
 BIST clock branch early, set the output bus's delay cells per port at each
 corner alone, and moved the code generator out of the crowded west strip:
-its global route (pass D2, 50a4716) overflows 46 edges on the first route
-and 55 after repair, with no electrical violation, but setup stands at
--1.631 ns on the routed estimate, so it was not routed in detail. Every miss
+its global route (passes D2 to D4, 50a4716 to adb9343) overflows 42 to 47
+edges on the first route and 55 to 64 after repair, with no electrical
+violation and the SRAM lead inside for every macro (D4), but setup stands
+at -1.62 to -1.67 ns on the routed estimate, on the weight lanes' multiply,
+so it was not routed in detail. Every miss
 stands in `signoff/pending` with its figure.
 
 ## Targets and results
