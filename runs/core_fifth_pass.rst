@@ -209,26 +209,6 @@ Other checks on pass D2
   at the east mouth; the southern clones hang 1 ns late on the east strip's
   far branches. It is a floorplan matter (pad order) as much as a tree one.
 
-Not run
--------
-
-No fifth-pass database was routed in detail, so sign-off, DRC, LVS,
-antennas after the router, the chip, flat timing, the scan shift
-simulation and BIST on the netlist were not run on it.
-
-Next
-----
-
-- Setup: the weight lanes' 16 x 12 multiply in one stage (40 gates) and
-  the CORDIC stage's two adders in series stand at -1.6 and -1.3 ns. Both
-  are logic depth; the way on is an RTL change with its report line (the
-  multiply over two stages, with the lane's other signals delayed to
-  match), or a multiplier mapping that the timing-driven placement takes
-  (Booth stopped it, RSZ-2008).
-- The region memories' lead: their leaf is late by geometry; delaying their
-  capture registers' leaf, or a branch of their own from the trunk.
-- Decap at x = 110 um and the spare flops' clock leaf.
-
 Pass D3 (d7b21b8 flow, d5e9fdf trees)
 --------------------------------------
 
@@ -293,3 +273,38 @@ placement stopped in its repair at 22,500 of 25,436 nets::
 as the widened west strip's trial of the fourth pass had. Other
 reweighting points of the timing-driven placement gave the same stop. The
 setting was taken out again; the weight multiply stays an array.
+
+Spare flops' clock leaves
+-------------------------
+
+A clock-tree trial from pass D3's scan database (8f32675) joined the 141
+spare flops to the nearest core leaves with room instead of giving them
+leaves of their own: ``make check-decap-spares`` then passes spare_inputs
+(1,833 of 1,833) on the trial's tree database, and ``make check-clock-tree``
+still passes all 12 macros. It was not taken through global route.
+
+Not run
+-------
+
+No fifth-pass database was routed in detail, so sign-off, DRC, LVS,
+antennas after the router, the chip, flat timing, the scan shift
+simulation and BIST on the netlist were not run on it. The last two flow
+changes (spare flops' leaves, decap row ends) have not been taken through
+global route together; a build of the whole flow at ab77e56's flow files
+was started to global route in ``build/``, and its figures are not in this
+record.
+
+Next
+----
+
+- Setup: the weight lanes' 16 x 12 multiply in one stage (40 gates) and
+  the CORDIC stage's two adders in series stand at -1.6 and -1.3 ns. Both
+  are logic depth; the way on is an RTL change with its report line (the
+  multiply over two stages, with the lane's other signals delayed to
+  match), or a multiplier mapping that the timing-driven placement takes
+  (Booth stopped it, RSZ-2008).
+- Once setup is within about 2% of the period at global route, the
+  detailed route, the ECO stage, the final views and the sign-off of both
+  levels.
+- The link tree's spread (1.05 to 1.12 ns) along the west edge's pins.
+
