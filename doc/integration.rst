@@ -502,6 +502,15 @@ was not rebuilt around the third pass, so its figures come from its
 sign-off around the second core pass. Each row stands in ``signoff/pending``
 under the key given, and the figures will change with the next pass.
 
+The fifth pass has reached global route only (runs ``core_fifth_pass.rst``,
+passes D2 to D4). On its routed estimate the recovery, removal and BIST
+hold misses below are gone, the estimate has no slew, capacitance or
+fanout violation, the output bus meets its window at each corner alone,
+the SRAM lead is inside for every macro, and the route overflows 42 to 47
+edges; setup stands at -1.62 to -1.67 ns on the weight lanes' multiply, so
+it was not routed in detail and the rows below keep the third pass's
+figures where they come from a routed layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 56 20
