@@ -30,7 +30,6 @@ proc place_decap {row x} {
 
 set placed 0
 set index 0
-set column_rows [dict create]
 set tile [expr {round(50.0 * $dbu)}]
 set core_x [[$block getCoreArea] xMin]
 foreach row $rows {
@@ -48,18 +47,12 @@ foreach row $rows {
   # Close the row's last 50 um tile
   # A row that runs a few um into a tile beside a bank, as the west strip's
   # do at its east edge, left windows there with logic and no decap. Every
-  # fourth row of each column of rows (rows that start at one x) gets a cell
-  # flush with its end where the tile of the row's end holds no part of its
-  # last cell. Every eighth row counted over all rows at a height, and the
-  # tile read at the cells' left edges, had left 22 windows at x = 110 um
-  # without decap (pass D2).
+  # eighth row gets a cell flush with its end where its last cell lies in
+  # an earlier tile.
   set end [expr {[$box xMax] - $width}]
   set end [expr {[$box xMin] + (($end - [$box xMin]) / $site) * $site}]
-  set column [$box xMin]
-  set count [expr {[dict exists $column_rows $column] ? [dict get $column_rows $column] : 0}]
-  dict set column_rows $column [expr {$count + 1}]
-  if {$count % 4 == 0 && $end >= [$box xMin] && ($last eq "" || \
-      ([$box xMax] - 1 - $core_x) / $tile != ($last + $width - 1 - $core_x) / $tile) && ($last eq "" || $end >= $last + $width)} {
+  if {$index % 8 == 0 && $end >= [$box xMin] && ($last eq "" || \
+      ($end - $core_x) / $tile != ($last - $core_x) / $tile) && ($last eq "" || $end >= $last + $width)} {
     place_decap $row $end
   }
   incr index

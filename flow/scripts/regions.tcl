@@ -265,7 +265,6 @@ dict for {name box} $boxes {
 }
 # A cell across an area's edge belongs to neither side, so it goes.
 set joined 0
-set moved_inside 0
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match decap_grid_* [$inst getName]]} {
@@ -280,34 +279,13 @@ foreach inst [$block getInsts] {
       break
     }
     if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
-      # A row's last cell that runs past the area's east edge moves back
-      # inside it; removed, it left the west strip's last 11 um in the
-      # windows at x = 110 um without decap (pass D2).
-      set width [expr {[$cell xMax] - [$cell xMin]}]
-      set inside [expr {$x1 - $width}]
-      foreach row [$block getRows] {
-        if {[[$row getBBox] yMin] == [$cell yMin] && [[$row getBBox] xMin] <= $inside && [[$row getBBox] xMax] >= $x1} {
-          set row_x [[$row getBBox] xMin]
-          set site [[$row getSite] getWidth]
-          set inside [expr {$row_x + (($inside - $row_x) / $site) * $site}]
-          break
-        }
-      }
-      if {[$cell yMin] >= $y0 && [$cell yMax] <= $y1 && [$cell xMin] >= $x0 && $inside >= $x0} {
-        $inst setPlacementStatus PLACED
-        $inst setLocation $inside [$cell yMin]
-        $inst setPlacementStatus FIRM
-        [$block findGroup $name] addInst $inst
-        incr moved_inside
-        break
-      }
       odb::dbInst_destroy $inst
       incr removed
       break
     }
   }
 }
-puts "\[stage\] $joined decap grid cells joined their areas, $moved_inside moved inside an area's east edge, $removed across an area's edge removed"
+puts "\[stage\] $joined decap grid cells joined their areas, $removed across an area's edge removed"
 
 # Hold each pad register in the row of its pin, at the core's edge
 # The global placer then settles the register's input gate and tie cell
