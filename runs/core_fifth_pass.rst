@@ -258,8 +258,10 @@ rows, every fourth row, and read at the row's end, the grid gets 3,823
 cells instead of 3,575, and a placement trial on pass D2's floorplan leaves
 no window at 0%: the lowest is 3.49% in a channel window at detailed
 placement, before the gap fill of global route (``make
-check-decap-spares`` on the trial's detailed placement; the gap fill and
-the later stages were not run on it).
+check-decap-spares`` on the trial's detailed placement). The whole flow
+built from that change (e7071e1) then stopped at the scan stage, whose
+legalization could not place one cell (DPL-0036 on ``wire21840``), so the
+change was reverted (7c30787) and the windows at x = 110 um stay open.
 
 Booth multipliers (pass E1, not kept)
 -------------------------------------
@@ -288,11 +290,10 @@ Not run
 
 No fifth-pass database was routed in detail, so sign-off, DRC, LVS,
 antennas after the router, the chip, flat timing, the scan shift
-simulation and BIST on the netlist were not run on it. The last two flow
-changes (spare flops' leaves, decap row ends) have not been taken through
-global route together; a build of the whole flow at ab77e56's flow files
-was started to global route in ``build/``, and its figures are not in this
-record.
+simulation and BIST on the netlist were not run on it. The spare flops'
+leaves have not been taken through global route; a build of the whole flow
+at 7c30787's flow files was started to global route in ``build/``, and its
+figures are not in this record.
 
 Next
 ----
@@ -307,4 +308,5 @@ Next
   detailed route, the ECO stage, the final views and the sign-off of both
   levels.
 - The link tree's spread (1.05 to 1.12 ns) along the west edge's pins.
-
+- Decap at x = 110 um: row-end cells that leave the scan stage room to
+  legalize, or a scan stage legalization that reaches further.

@@ -65,7 +65,7 @@ the routing is clean.
 | setup, slow corner | met | fifth pass: -0.956 ns after the trees, -1.619 ns (TNS -41.2 ns) on the routed estimate after repair (pass D3; -1.631 ns, TNS -65.8 ns in pass D2), at the estimator's weight multiply and a CORDIC stage; output bus -0.015 ns, each corner alone; third pass -4.719 ns routed | `make cts_repair`, `make global_route`; `signoff run` (core) on the third pass | d7b21b8, 50a4716, 007924e |
 | hold, every corner | met | met on the fifth pass's routed estimate (both corners in one session; output bus 0.106 ns at the fast corner alone); -1.519 ns routed on the third pass | `make global_route`; `signoff run` (core) on the third pass | 50a4716, 007924e |
 | SRAM clock lead | 0.6 to 1.0 ns | all 12 inside on pass D4's global route database: region memories 0.884 to 0.916 ns on a branch of their own, tap banks 0.654 to 0.834 ns (stand-in database, placement wires) | `make check-clock-tree` on pass D4 | adb9343 |
-| decap | 4% in every 100 um window | 22 of 641 windows under 4%, all at x = 110 um where a window holds 28 to 31 um2 of the west strip's edge cells (pass D2); the grid's row-end cells are changed, and a placement trial leaves no window at 0% (3.49% lowest before the gap fill) | `make check-decap-spares` on pass D2's global route and on the trial's placement | 50a4716, e49bda1 |
+| decap | 4% in every 100 um window | 22 of 641 windows under 4%, all at x = 110 um where a window holds 28 to 31 um2 of the west strip's edge cells (pass D2); a change of the grid's row-end cells fixed them on a placement trial but stopped the scan stage's legalization and was reverted | `make check-decap-spares` on pass D2's global route | 50a4716 |
 | spare groups | 2% of cell area, every cell within 150 um | 2.61%, every cell within 150 um; 8 spare flops clocked on a leaf that clocks no register (pass D2), joined to design leaves since (spare_inputs passes on a tree trial) | `make check-decap-spares` on pass D2's global route and on the trial's trees | 50a4716, 8f32675 |
 | power of the core | from the workload | 63.99 mW | `signoff run` (core): power | 007924e |
 | IR drop | 1.0% in the core, 0.6% at the chip | core 0.17% (2.02 mV) on the third pass, fed where the chip's TopMetal2 straps cross its TopMetal1; chip 0.27% from the real pads | `signoff run` at each level: ir | 74642cc |
@@ -76,7 +76,7 @@ the routing is clean.
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass (sdc among them now); routing, antenna, drc, lvs, slack, clocks and electrical are open, each on its pending row; figures in `runs/signoff.csv` (`--record`) | `signoff run signoff/fireworm_core.toml --record` on the third-pass layout | 007924e |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (routing, antenna, grid, IR drop 0.27%, power 99.59 mW, bench, coverage, mutants, goals among them); drc (12,084 markers), lvs, slack, clocks, electrical, constrained and levels are open | `signoff run signoff/fireworm_chip.toml` | 74642cc |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed in 10 minutes at e49bda1 (13 checks), run on this machine; the last CI landing before it passed in 738 s.
+The CI script (`.ci/run` on a clean clone with an empty HOME) passed in 10 minutes at e49bda1 (13 checks; the decap change it carried is reverted since), run on this machine; the last CI landing before it passed in 738 s.
 
 ## What is closed and what is open
 
