@@ -76,7 +76,7 @@ the routing is clean.
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass (sdc among them now); routing, antenna, drc, lvs, slack, clocks and electrical are open, each on its pending row; figures in `runs/signoff.csv` (`--record`) | `signoff run signoff/fireworm_core.toml --record` on the third-pass layout | 007924e |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (routing, antenna, grid, IR drop 0.27%, power 99.59 mW, bench, coverage, mutants, goals among them); drc (12,084 markers), lvs, slack, clocks, electrical, constrained and levels are open | `signoff run signoff/fireworm_chip.toml` | 74642cc |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed in 10 minutes at e49bda1 (13 checks; the decap change it carried is reverted since), run on this machine; the last CI landing before it passed in 738 s.
+The CI script (`.ci/run` on a clean clone with an empty HOME) passed in 12 minutes at de5f6cc (13 checks), run on this machine; the last CI landing before it passed in 738 s.
 
 ## What is closed and what is open
 
