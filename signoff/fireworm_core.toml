@@ -72,6 +72,12 @@ against = "pin"
 driver = "sg13g2_buf_8"
 load_ff = 100
 
+# The rst_n synchronizers hang on the core root, next to the pin, so that
+# rst_n meets its window at the chip without a chain of hold buffers
+[[timing.offset]]
+name = ["u_core_reset_sync.stage1", "u_core_reset_sync.q", "u_staging_reset_sync.stage1", "u_staging_reset_sync.q"]
+reason = "rst_n is timed against the core's clock pin, as the chip's pad sees it, so its synchronizers are clocked from the root buffer beside the pin, about 0.1 ns after it; their outputs are timed to the rest of the core like any register's, for recovery and removal"
+
 # Tester budgets in scan shift
 [[timing.port]]
 name = "out_clk"
@@ -153,8 +159,8 @@ reason = "the reset pin, asserted asynchronously and released through each domai
 
 [[crossing]]
 scheme = "reset"
-from = ["u_cfg_ring.staging[22]", "u_core_reset_sync.q", "u_link_reset_sync.q", "u_link_rx.u_reset_stage.released", "u_out_framer.u_reset_stage.released", "u_link_rx.u_input_fifo.u_read_reset_sync.q", "u_out_framer.empty_request", "u_out_framer.link_stop", "u_out_framer.u_output_fifo.u_read_reset_sync.q"]
-reason = "soft resets and the other domains' resets, released through the receiving domain's reset synchroniser; the core reset reaches the FIFOs through the stages of the link receiver and the framer, and in test_mode past them"
+from = ["u_cfg_ring.staging[22]", "u_link_reset_sync.q", "u_link_rx.u_reset_stage.released", "u_out_framer.u_reset_stage.released", "u_link_rx.u_input_fifo.u_read_reset_sync.q", "u_out_framer.empty_request", "u_out_framer.link_stop", "u_out_framer.u_output_fifo.u_read_reset_sync.q"]
+reason = "soft resets and the other domains' resets, released through the receiving domain's reset synchroniser; the core reset reaches the FIFOs through the stages of the link receiver and the framer"
 
 [[crossing]]
 scheme = "qualified"

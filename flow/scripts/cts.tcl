@@ -46,6 +46,7 @@ set pad_master [$db findMaster sg13g2_buf_2]
 set pad_unit 0.13
 set repeater_delay 0.18
 set gate_span 250
+set leaf_span 300
 set sram_lead 0.90
 set lead_high 0.92
 
@@ -150,7 +151,11 @@ proc plan_tree {sinks name level} {
   set count [llength $sinks]
   lassign [centroid $sinks] x y
   if {$count <= $::fanout} {
-    return [list $x $y $name $level $sinks]
+    set groups [split_by_span $sinks $::leaf_span]
+    if {[llength $groups] == 1} {
+      return [list $x $y $name $level $sinks]
+    }
+    return [plan_sparse $groups $name $level]
   }
   set depth [expr {int(ceil(log($count) / log($::fanout) - 1e-9))}]
   set parts [expr {int(ceil($count / pow($::fanout, $depth - 1)))}]
@@ -167,6 +172,26 @@ proc plan_tree {sinks name level} {
       dict set ::branch_lengths $level $length
     }
   }
+  return [list $x $y $name $level $children]
+}
+
+# Plan one node over leaves of a few sinks each
+# A leaf whose sinks lie far apart, as where a domain has a few registers at
+# both ends of the core, is split by span instead. Its branches are left out
+# of the level's longest branch, so that they add no repeaters to the rest
+# of the level; the padding below evens out the arrivals.
+proc plan_sparse {groups name level} {
+  set children {}
+  set index 0
+  foreach group $groups {
+    lassign [centroid $group] x y
+    lappend children [list $x $y ${name}_$index [expr {$level + 1}] $group]
+    incr index
+  }
+  if {![dict exists $::branch_lengths $level]} {
+    dict set ::branch_lengths $level 0.0
+  }
+  lassign [centroid $children] x y
   return [list $x $y $name $level $children]
 }
 
@@ -318,6 +343,8 @@ proc take_loads {net} {
 }
 
 # Split sinks into groups no wider than a span
+# Halving by count splits a small group at its middle sink, so a group of a
+# few registers at both ends of the core is split into its two ends.
 proc split_by_span {items span} {
   set xs {}
   set ys {}
@@ -326,7 +353,7 @@ proc split_by_span {items span} {
     lappend ys [lindex $item 1]
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width <= $span || [llength $items] <= $::fanout} {
+  if {$width <= $span || [llength $items] == 1} {
     return [list $items]
   }
   set groups {}

@@ -166,7 +166,19 @@ legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_timing.rpt
 report_estimate "timing repaired"
 
-# Repair the slew that the timing repair and the moves left
+# Repair the antennas on the routed estimate
+# Jumpers come first, and diodes then take the rest on legal sites, before
+# the filler cells, so that the diodes find room beside the gates. The
+# slew repair comes after them: on pass E5 the jumpers and diodes took
+# net19232, a reset net repaired beforehand, to 473 fF on the estimate and
+# 776 fF extracted, on a buf_1 (300 fF allowed).
+repair_antennas -iterations 1 -ratio_margin 10 -jumper_only -allow_congestion
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
+global_connect
+check_placement -verbose
+puts "\[stage\] antennas repaired on the global route"
+
+# Repair the slew that the timing repair, the antenna repair and the moves left
 # Each round's moves into the areas lengthen a few wires again, so the
 # rounds go on until none is left, four at most.
 set violations -1
@@ -190,15 +202,6 @@ report_checks -path_delay max -group_path_count 20 -format end > $reports/5_1_ti
 report_checks -path_delay min -group_path_count 20 -format end >> $reports/5_1_timing.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $reports/5_1_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_1_timing.rpt
-
-# Repair the antennas on the routed estimate
-# Jumpers come first, and diodes then take the rest on legal sites, before
-# the filler cells, so that the diodes find room beside the gates.
-repair_antennas -iterations 1 -ratio_margin 10 -jumper_only -allow_congestion
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
-global_connect
-check_placement -verbose
-puts "\[stage\] antennas repaired on the global route"
 
 # Fill the gaps with decap, then with filler cells
 # Decap takes every gap it fits, and filler cells take the rest, in one
