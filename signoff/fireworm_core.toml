@@ -75,7 +75,7 @@ load_ff = 100
 # The rst_n synchronizers hang on the core root, next to the pin, so that
 # rst_n meets its window at the chip without a chain of hold buffers
 [[timing.offset]]
-name = ["u_core_reset_sync.stage1", "u_core_reset_sync.q", "u_staging_reset_sync.stage1", "u_staging_reset_sync.q"]
+name = ["u_core_reset_sync.stage1$_DFF_PN0_", "u_core_reset_sync.q$_DFF_PN0_", "u_staging_reset_sync.stage1$_DFF_PN0_", "u_staging_reset_sync.q$_DFF_PN0_"]
 reason = "rst_n is timed against the core's clock pin, as the chip's pad sees it, so its synchronizers are clocked from the root buffer beside the pin, about 0.1 ns after it; their outputs are timed to the rest of the core like any register's, for recovery and removal"
 
 # Tester budgets in scan shift
