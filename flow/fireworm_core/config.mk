@@ -86,6 +86,8 @@ export PLACE_DENSITY = 0.60
 # rows, placed before the logic so that full rows keep their decap
 export DECAP_GRID_PITCH = 72
 export SETUP_SLACK_MARGIN = 0.0
+# Slew and capacitance repair margin at global route, in percent
+export GRT_REPAIR_MARGIN ?= 20
 
 # Runs
 export NUM_CORES ?= 8

@@ -892,12 +892,46 @@ foreach {tree loads} [list core $core_loads link $link_loads ring $ring_loads] {
 foreach top $sram_tops {
   lappend hangings [list core sram [$top findITerm A]]
 }
-# The gates of macro clocks come next, since they too take the trunk
-foreach macro_first {1 0} {
+# The gates of macro clocks come next, since they too take the trunk, then
+# the gates of port registers, which must clock near their tree's mean. Hung
+# among the rest, the link capture registers' gate found only a leaf's
+# branch free and clocked them 0.9 ns after the link's mean (pass F2).
+proc clocks_port_registers {inst} {
+  foreach clock_pin [node_sinks $inst] {
+    set data [[$clock_pin getInst] findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+      continue
+    }
+    set net [$data getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+foreach order {macro port other} {
   foreach {tree loads} [list core $core_loads link $link_loads ring $ring_loads] {
     foreach gate [dict get $loads gates] {
       set iterm [lindex $gate 2]
-      if {([llength [macro_pins [$iterm getInst]]] > 0) == $macro_first} {
+      set inst [$iterm getInst]
+      if {[llength [macro_pins $inst]] > 0} {
+        set kind macro
+      } elseif {[clocks_port_registers $inst]} {
+        set kind port
+      } else {
+        set kind other
+      }
+      if {$kind eq $order} {
         lappend hangings [list $tree gate $iterm]
       }
     }

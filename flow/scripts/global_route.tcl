@@ -131,9 +131,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 # from -1.42 to -4.14 ns through the moves into the areas (pass C3); aimed
 # so in the repair after the trees instead, the first route overflowed 133
 # edges against 24 and setup was -1.95 ns on it (pass C4).
+# The repairs aim inside the slew and capacitance limits by a margin in
+# percent. On pass E5 the extracted wire capacitance of nets above 50 fF was
+# 1.26 to 1.38 times the estimate at the slow corner (1.12 of it the
+# corner's own scaling), while nets under 20 fF read 0.66 to 0.91 times it.
+set repair_margins [list -slew_margin $::env(GRT_REPAIR_MARGIN) -cap_margin $::env(GRT_REPAIR_MARGIN)]
 foreach round {1 2} {
   unset_case_analysis [get_ports test_mode]
-  repair_design
+  repair_design {*}$repair_margins
   set_case_analysis 0 [get_ports test_mode]
   global_route -start_incremental -allow_congestion
   global_connect
@@ -141,6 +146,7 @@ foreach round {1 2} {
   legalize
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_repair$round.rpt
   report_estimate "design repaired, round $round"
+  report_checks -path_delay max -group_path_count 10 -format end > $reports/5_1_design_repaired$round.rpt
 }
 
 # Repair setup, then hold, on the routed estimate
@@ -165,26 +171,15 @@ join_groups
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_timing.rpt
 report_estimate "timing repaired"
+report_checks -path_delay max -group_path_count 10 -format end > $reports/5_1_timing_repaired.rpt
 
-# Repair the antennas on the routed estimate
-# Jumpers come first, and diodes then take the rest on legal sites, before
-# the filler cells, so that the diodes find room beside the gates. The
-# slew repair comes after them: on pass E5 the jumpers and diodes took
-# net19232, a reset net repaired beforehand, to 473 fF on the estimate and
-# 776 fF extracted, on a buf_1 (300 fF allowed).
-repair_antennas -iterations 1 -ratio_margin 10 -jumper_only -allow_congestion
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
-global_connect
-check_placement -verbose
-puts "\[stage\] antennas repaired on the global route"
-
-# Repair the slew that the timing repair, the antenna repair and the moves left
+# Repair the slew that the timing repair and the moves left
 # Each round's moves into the areas lengthen a few wires again, so the
 # rounds go on until none is left, four at most.
 set violations -1
 for {set round 1} {$round <= 4 && $violations != 0} {incr round} {
   unset_case_analysis [get_ports test_mode]
-  repair_design
+  repair_design {*}$repair_margins
   set_case_analysis 0 [get_ports test_mode]
   global_route -start_incremental -allow_congestion
   split_fanout
@@ -202,6 +197,15 @@ report_checks -path_delay max -group_path_count 20 -format end > $reports/5_1_ti
 report_checks -path_delay min -group_path_count 20 -format end >> $reports/5_1_timing.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $reports/5_1_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_1_timing.rpt
+
+# Antennas are repaired on the routed layout, not here
+# Jumpers and diodes placed at this point (passes E5 and F3) rerouted nets
+# after their slew repair: on pass F3 they took the estimate from setup
+# -2.57 ns and no slew, capacitance or fanout violation to -5.59 ns and
+# 172 violations, and a slew repair after them stops with EST-0104
+# (inconsistent parasitics state). On pass E5 sign-off found 202 pins over
+# the slew limit and 75 over the capacitance limit where the estimate had
+# shown none.
 
 # Fill the gaps with decap, then with filler cells
 # Decap takes every gap it fits, and filler cells take the rest, in one

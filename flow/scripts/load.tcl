@@ -36,27 +36,6 @@ proc read_constraints {{mode func}} {
     error "constraints of mode $mode gave warnings"
   }
   source [file join $::env(PLATFORM_DIR) setRC.tcl]
-  scale_wire_capacitance slow 1.3
-}
-
-# Scale the estimated wire capacitance of one corner
-# The platform's layer values were fitted at nominal. On pass E5 the
-# extracted wire capacitance of nets above 50 fF was 1.26 to 1.38 times
-# the global route's estimate at the slow corner, 1.12 of that being the
-# corner's own scaling, and the repairs on the estimate left 75 nets over
-# the capacitance limit and 202 pins over the slew limit. At the fast
-# corner the two roughly cancel (0.88 times 1.16).
-proc scale_wire_capacitance {corner factor} {
-  set file [open [file join $::env(PLATFORM_DIR) setRC.tcl]]
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {^(set_layer_rc -layer \S+|set_wire_rc -\S+) (.*)$} $line -> command values]} {
-      continue
-    }
-    set values [dict create {*}$values]
-    dict set values -capacitance [expr {[dict get $values -capacitance] * $factor}]
-    {*}$command {*}$values -corner $corner
-  }
-  close $file
 }
 
 # Stop on any endpoint, register or port that the mode leaves untimed
