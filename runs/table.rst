@@ -459,3 +459,53 @@ means the stage does not give the figure yet.
      - clean
      - 659,490
      - ``core_sixth_pass.rst``
+   * - pass F1, slow wire capacitance x1.3
+     - 5104bf5
+     - global route, stopped (EST-0104)
+     - -4.089 before repair
+     - -445.9
+     - 
+     - 
+     - 
+     - 
+     - ``core_seventh_pass.rst``
+   * - pass F2, x1.12 and x0.88, repair margin 20%
+     - 5104bf5 with the scaling changed
+     - global route, stopped (EST-0104)
+     - -2.302 before repair
+     - -239.3
+     - 
+     - 
+     - 
+     - 
+     - ``core_seventh_pass.rst``
+   * - pass F3b, no scaling, no margin, antenna repair reported
+     - ced9705's parent with margin 0
+     - global route
+     - -5.588 after the antenna repair (-2.566 before it)
+     - -206.7
+     - -0.010
+     - 
+     - 
+     - 
+     - ``core_seventh_pass.rst``
+   * - pass F4, no antenna repair at global route
+     - ced9705
+     - global route
+     - -1.668 after repair
+     - -84.0
+     - 0.000
+     - 138
+     - 
+     - 
+     - ``core_seventh_pass.rst``
+   * - pass F4, detailed route, partial sign-off
+     - ced9705
+     - final, ``signoff run --only`` (PARTIAL)
+     - -2.94 (sign-off), -2.602 (own, each corner alone)
+     - -194.6 (sign-off)
+     - met
+     - 158 router markers
+     - not run
+     - 
+     - ``core_seventh_pass.rst``

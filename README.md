@@ -9,7 +9,7 @@ log amplitude for every pixel. It is built in IHP SG13G2 at a core clock of
 117.5 MHz, with about 31,000 standard cells and 12 SRAM macros, as a
 hardened core (`fireworm_core`) inside a ring of 67 pads (`fireworm_chip`).
 
-| `fireworm_core`, sixth routed pass (pass E5, fc57ca4) | `fireworm_chip`, around the second core pass (74642cc) |
+| `fireworm_core`, seventh routed pass (pass F4, ced9705) | `fireworm_chip`, around the second core pass (74642cc) |
 |---|---|
 | ![Routed fireworm_core](runs/fireworm_core_layout.png) | ![fireworm_chip](runs/fireworm_chip_layout.png) |
 
@@ -26,7 +26,14 @@ with 21 checks passing: DRC is clean, and routing (34 Metal4 shorts at the
 banks' edges), LVS (2 shorts through them), antennas (74 nets), setup
 (-1.92 ns), hold (-0.088 ns in shift), clocks, electrical and the core
 reset's crossing entry stay open. The chip was last built around the
-second pass. Every miss stands in `signoff/pending` with its figure.
+second pass. The seventh pass (`runs/core_seventh_pass.rst`) traced pass
+E5's 202 slew and 75 capacitance misses to the antenna jumpers and diodes
+at global route, which rerouted nets after their last repair; without them
+pass F4 (ced9705) has 41 and 33, and its clock checks pass but for the link
+port skew (0.72 ns). It routed worse (158 markers from 138 overflowed
+edges), its antennas are not yet repaired (240 nets), and its setup is
+-2.94 ns on weight lane 1, so pass E5 stays the last full sign-off. Every
+miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -44,19 +51,19 @@ each row says. The routed core's figures come from pass E5's layout
 | coverage | 90% of lines and branches | lines 99.74%, branches 99.64% | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): coverage; also in CI (`runs/coverage.rst`) | fc57ca4 |
 | mutants | 85% of 30, 70% of 20 in control | pass; survivors 2, 9, 16 and others answered in `runs/mutants.rst` | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`); earlier figures `runs/mutants.rst` (cacd3ac) | fc57ca4 |
 | equivalence, final netlist to synthesis and RTL | proved | pass | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): equiv, rtl | fc57ca4 |
-| clock-domain crossings | every crossing listed and structured | fail: the reset crossing lists u_core_reset_sync.q, which matches no crossing in this run (13 of 14 items pass) | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): crossings | fc57ca4 |
+| clock-domain crossings | every crossing listed and structured | pass, all 15 items, once u_core_reset_sync.q left the reset crossing's sources (it matched no crossing in any mode) | `signoff run signoff/fireworm_core.toml --only clocks,crossings` on pass E5's layout (`runs/core_seventh_pass.rst`) | 5104bf5 |
 | standard cells | about 31,000 | 27,422 at 16 CORDIC iterations; 31,003 before the pair sum chain, which no longer lets ABC buffer one net into all five pairs (`runs/pair_sum_chain.rst`) | `make synth` | b3e6685 |
 | utilization of the free core area | 52% | 52.47% at the scan stage (51.96% at freeze; the three changes after it add the rest) | `make check-utilization` on pass B4 | b3e6685 |
 | outline | fixed | core 1,051.68 x 2,551.50 um (partition 1,071.84 x 2,574.18 um, 2,759,109 um2), chip die 2,310 x 3,465 um (8,004,150 um2) | floorplan, `runs/core_second_pass.rst` | a50ed50 |
-| global route of the core | no overflow | 43 edges on the first route, 59 in the last report after repair (pass E5); 1,625 in pass B4 | `make global_route` (`runs/core_sixth_pass.rst`) | fc57ca4 |
-| detailed route of the core | no marker | 29 router markers after 17 passes, all Metal4 shorts to the supplies at the banks' edges; sign-off counts 34 (14 shorts by net); 892 on the third pass | `make detail_route`; `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): routing | fc57ca4 |
-| antennas of the core | none | 74 nets (95 pins) after jumpers and diodes at global route; 206 on the third pass | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): antenna | fc57ca4 |
+| global route of the core | no overflow | 138 edges on the first route (pass F4); 43 on pass E5 (fc57ca4); 1,625 in pass B4 | `make global_route` (`runs/core_seventh_pass.rst`) | ced9705 |
+| detailed route of the core | no marker | pass F4 (ced9705): 158 markers after 17 passes; pass E5: 29 router markers after 17 passes, all Metal4 shorts to the supplies at the banks' edges; sign-off counts 34 (14 shorts by net); 892 on the third pass | `make detail_route`; `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): routing | fc57ca4 |
+| antennas of the core | none | 240 nets with no repair (pass F4, ced9705); 74 nets after jumpers and diodes at global route on pass E5 (fc57ca4), which broke the slew and capacitance limits | `signoff run --only routing,antenna,slack,clocks,electrical` on pass F4 (`runs/core_seventh_pass.rst`); `--record` on pass E5 | ced9705 |
 | DRC and LVS of the core | clean | DRC clean; LVS 2 shorts, supplies to signals through the Metal4 shorts | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): drc, lvs | fc57ca4 |
-| setup, slow corner | met | -1.92 ns (TNS -171 ns, BIST data to the banks) at sign-off; -1.128 ns in the flow's own timing of each corner alone; -1.023 ns on the routed estimate after repair, the CORDIC stages worst; third pass -4.72 ns | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`); `make core`, `make global_route` | fc57ca4 |
-| hold, every corner | met | -0.088 ns on link_data[15] in shift at the slow corner, met elsewhere; -0.059 ns worst in the flow's own timing; third pass -1.519 ns | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`); `make core` | fc57ca4 |
-| SRAM clock lead | 0.6 to 1.0 ns | all 12 inside: 0.704 to 0.914 ns at the slow corner (global route database of pass E5, placement wires) | `make check-clock-tree` on pass E5's global route | fc57ca4 |
-| decap | 4% in every 100 um window | 19 of 641 windows under 4%: those at x = 110 um (27 to 31 um2 of the west strip's last site column, 0%) and one channel window at 3.49% | `make check-decap-spares` on pass E5's global route | fc57ca4 |
-| spare groups | 2% of cell area, every cell within 150 um | 2.64%, every cell within 150 um, every spare input tied or on a design clock leaf | `make check-decap-spares` on pass E5's global route | fc57ca4 |
+| setup, slow corner | met | pass F4 (ced9705): -2.94 ns at sign-off (weight lane 1), -2.602 ns in the flow's own timing; pass E5: -1.92 ns (TNS -171 ns, BIST data to the banks) at sign-off; -1.128 ns in the flow's own timing of each corner alone; -1.023 ns on the routed estimate after repair, the CORDIC stages worst; third pass -4.72 ns | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`); `make core`, `make global_route` | fc57ca4 |
+| hold, every corner | met | pass F4 (ced9705): met at sign-off in every mode and corner; pass E5: -0.088 ns on link_data[15] in shift at the slow corner, met elsewhere; -0.059 ns worst in the flow's own timing; third pass -1.519 ns | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`); `make core` | fc57ca4 |
+| SRAM clock lead | 0.6 to 1.0 ns | 11 of 12 inside; pair 3's even bank leads by up to 1.005 ns at the slow corner (global route database of pass F4, placement wires); all 12 inside on pass E5 (fc57ca4) | `make check-clock-tree` on pass F4's global route | ced9705 |
+| decap | 4% in every 100 um window | 21 of 641 windows under 4%, those at x = 110 um (27 to 31 um2 of the west strip's last site column, 0%) | `make check-decap-spares` on pass F4's global route | ced9705 |
+| spare groups | 2% of cell area, every cell within 150 um | 2.49%, every cell within 150 um, every spare input tied or on a design clock leaf | `make check-decap-spares` on pass F4's global route | ced9705 |
 | power of the core | from the workload | 64.71 mW | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): power | fc57ca4 |
 | IR drop | 1.0% in the core, 0.6% at the chip | core VDD 0.48% (5.8 mV), VSS 0.32% on pass E5, fed where the chip's TopMetal2 straps cross its TopMetal1; chip 0.27% from the real pads (74642cc) | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): ir; `signoff run` (chip) | fc57ca4 |
 | memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass after 14,195 core cycles | `make bist-netlist` (`runs/gate_sims.rst`) | 74642cc |
@@ -64,6 +71,7 @@ each row says. The routed core's figures come from pass E5's layout
 | no unknown control output after reset | none | none | `make reset-x` (`runs/reset_x.rst`) | 75846b3 |
 | flat timing, every mode and corner | met | setup -7.68 ns inside the core; hold -3.29 ns (func), -5.01 ns on the ring inputs in shift | `make flat-timing` | 74642cc |
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (drc among them, which fails only on its stale pending row, now removed); crossings fails; routing, antenna, lvs, slack, clocks and electrical are open, each on its pending row; figures in `runs/signoff.csv` (`--record`) | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`) | fc57ca4 |
+| partial sign-off of `fireworm_core`, pass F4 | SIGNOFF PASS | SIGNOFF PARTIAL, not recorded: slew 41 and capacitance 33 pins at the slow corner (202 and 75 on pass E5), clock checks pass but for the link port skew (0.72 ns), setup -2.94 ns (weight lane 1), recovery -0.328 ns (rst_n synchronizer), hold met, 158 router markers (67 shorts by net), 240 antenna nets | `signoff run signoff/fireworm_core.toml --only routing,antenna,slack,clocks,electrical -j 10` on pass F4 (`runs/core_seventh_pass.rst`) | ced9705 |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (routing, antenna, grid, IR drop 0.27%, power 99.59 mW, bench, coverage, mutants, goals among them); drc (12,084 markers), lvs, slack, clocks, electrical, constrained and levels are open | `signoff run signoff/fireworm_chip.toml` | 74642cc |
 
 The CI script (`.ci/run` on a clean clone with an empty HOME) passed in about 15 minutes at fa7975e (13 checks), run on this machine; the last CI landing before it passed in 706 s.
@@ -84,21 +92,19 @@ spares, utilization, SRAM clock lead, flat timing), and `make signoff`,
 which rebuilds and signs off both levels.
 
 Open, each with its row in `signoff/pending`:
-- Routing of the core: pass E5 routes to 29 router markers, all Metal4
-  shorts to the supplies where signals cross the banks' edges, and LVS
-  finds 2 shorts through them; 74 nets break the antenna rule.
-- Timing: setup -1.92 ns at sign-off on the BIST data broadcast to the
-  banks, with the CORDIC stages' two adders in series behind it (-1.02 ns
-  on the routed estimate); the routed loads exceed the global route's
-  estimate, so 202 pins miss the slew limit and 75 the capacitance limit.
-  The ECO stage on the routed database (`make eco`, `flow/scripts/eco.tcl`)
-  is written but stops in its repair (RSZ-0074), so the final views are
-  built from the detailed route.
-- Clocks: the rst_n synchronizers clock on the core root, 2.85 ns before
-  the core's mean, against the port-register spread; the link port
-  registers spread 0.69 ns.
-- Crossings: the reset crossing's entry for the core reset synchronizer
-  matches no crossing in this run.
+- Routing of the core: pass F4 routes to 158 router markers (pass E5 to
+  29), mostly Metal4 shorts to the supplies where signals cross the banks'
+  edges; pass E5's LVS finds 2 shorts through them. No antenna repair runs
+  since it left the global route (240 nets on pass F4).
+- Timing: setup -2.94 ns at sign-off on pass F4 (weight lane 1, which the
+  setup and hold repair at global route made 1 ns worse), -1.92 ns on pass
+  E5 (BIST data to the banks); the CORDIC stages' two adders in series are
+  near the limit. Recovery from rst_n to the core reset synchronizer misses
+  by 0.328 ns through the test-mode reset distribution. Slew and
+  capacitance miss at 41 and 33 pins. The ECO stage on the routed database
+  (`make eco`, `flow/scripts/eco.tcl`) is written but not yet in the chain,
+  so the final views are built from the detailed route.
+- Clocks: the link port registers spread 0.72 ns behind their clock gate.
 - Decap: the windows at x = 110 um see only the west strip's last site
   column, which logic fills.
 - At the chip level: the chip is not yet rebuilt around a routed core
