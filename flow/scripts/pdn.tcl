@@ -36,15 +36,39 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::env(TOP_STRAP_WIDTH) \
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
-# SRAM grid
-# The SRAMs' supply pins stand upright on Metal4. Metal5 straps at the core
-# pitch cross them, at least one of each net over the 38.8 um of VDD! pins.
-define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
-  -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid sram_grid -layer Metal5 -width $strap_width -pitch $strap_pitch \
-  -offset $strap_offset -spacing $strap_spacing -starts_with POWER
-add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
-add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+# SRAM grids
+# The SRAMs' supply pins stand upright on Metal4 and reach the pin edge, and
+# the rest of their Metal4 is obstructed, so a signal from a channel can only
+# reach a Metal5 track over a bank by a Metal5 jog across the pin edge. Each
+# orientation of each SRAM therefore gets its own strap offset, which leaves
+# the first 9 um inside the pin edge free of straps and puts VDD nearest it,
+# and the core grid keeps 3 um clear outside every SRAM edge. With straps
+# 0.89 um inside the edge of every upright SRAM, pass E5 ended with 29 Metal4
+# shorts to VDD and VSS there.
+set pin_edge_clearance 9.0
+set sram_grids [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend sram_grids [list [$inst getMaster] [$inst getOrient]] [$inst getName]
+  }
+}
+dict for {key instances} $sram_grids {
+  lassign $key master orient
+  set height [expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set nearest [expr {$pin_edge_clearance + $strap_width / 2.0}]
+  switch $orient {
+    R0 { set offset $nearest }
+    MX { set offset [expr {fmod($height - $nearest, $strap_pitch)}] }
+    default { error "no SRAM grid for [$master getName] in orientation $orient" }
+  }
+  set grid sram_[$master getName]_$orient
+  define_pdn_grid -name $grid -macro -instances $instances -voltage_domains CORE \
+    -grid_over_boundary -halo {0 3 0 3}
+  add_pdn_stripe -grid $grid -layer Metal5 -width $strap_width -pitch $strap_pitch \
+    -offset $offset -spacing $strap_spacing -starts_with POWER
+  add_pdn_connect -grid $grid -layers {Metal4 Metal5}
+  add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
+}
 
 pdngen
 
