@@ -231,13 +231,45 @@ Other checks on pass F4
   33.60%, spare area 2.49%, every spare check passes; decap fails in 21 of
   641 windows, the west strip's last site column at x = 110 um as before.
 
+Pass E6: the SRAM grid and diodes after the route
+--------------------------------------------------
+
+Pass E5's 29 router markers stood where channel nets that the global route
+sends over a bank on Metal5 had to climb there across the SRAM's pin edge.
+The SRAMs obstruct all Metal4, and the macro grid put a VDD strap 0.89 um
+inside the pin edge of every upright SRAM (2.49 um inside the region
+memory's), with core straps 0.41 to 1.15 um outside some of them, so the
+only way up ran through the supply pins. Each SRAM orientation now has its
+own grid offset, which leaves 9 um inside the pin edge free of straps and
+puts VDD nearest it, and the core grid keeps 3 um clear outside every SRAM
+(52a6049). After the detailed route, diodes go to the gates of every net
+over the antenna ratio, with the gap fill taken out and put back, and the
+changed nets are routed again, up to three rounds (e7a7c1d).
+
+Pass E6 is pass E5's flow (bee48f6) with these two changes, from the power
+grid on, at 4 threads. Its detailed route::
+
+    route, 14 passes, 56 min     0 markers, 53 nets over the ratio
+    round 1, 141 diodes, 58 min  0 markers, 10 nets
+    round 2, 15 diodes, 28 min   0 markers, 0 nets
+
+``signoff run signoff/fireworm_core.toml --only`` on pass E6's final
+layout (three runs, PARTIAL, not recorded) passed routing (0 router
+violations, 2.93 m of wire), antenna, LVS, DRC (0 violations), grid,
+macros, power (64.48 mW) and IR drop (0.44%, 5.2 mV); each of routing,
+antenna and LVS failed only on its pending row, which had nothing left to
+cover on that layout. Slack, clocks and electrical were not run on pass
+E6, whose global route still ends with the antenna repair that pass F3
+showed to break the slew and capacitance limits.
+
+Pass F5 joins both changes to pass F4's flow (e7a7c1d); it had reached the
+detailed route when this record was written and is not reported here.
+
 What is next
 ------------
 
 An ECO stage on the routed layout that reads the extracted parasitics of
-each corner took pass E5's routed setup from -1.99 to -0.19 ns and its
-slew and capacitance misses from 308 to 35 in a run whose reroute then
-stopped on DRT-1231 (a pin without an access point); it is not yet in the
-flow. A grid whose Metal5 straps keep clear of the SRAMs' pin edge, and
-diodes after the detailed route, are the next changes for the Metal4
-shorts and the antennas.
+each corner is not yet in the flow. On pass E5's layout its repair took
+setup from -1.99 to -0.19 ns before the reroute, but the rerouted layout
+read -3.68 ns with 111 slew and capacitance misses, and a second round was
+still running when this record was written.

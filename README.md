@@ -32,8 +32,13 @@ at global route, which rerouted nets after their last repair; without them
 pass F4 (ced9705) has 41 and 33, and its clock checks pass but for the link
 port skew (0.72 ns). It routed worse (158 markers from 138 overflowed
 edges), its antennas are not yet repaired (240 nets), and its setup is
--2.94 ns on weight lane 1, so pass E5 stays the last full sign-off. Every
-miss stands in `signoff/pending` with its figure.
+-2.94 ns on weight lane 1, so pass E5 stays the last full sign-off. A
+macro grid that keeps its straps 9 um clear of the SRAMs' pin edge, and
+diodes after the detailed route, then routed pass E5's flow (pass E6) with
+no router marker and no antenna, and sign-off's routing, antenna, LVS and
+DRC checks pass on it; they are now in the flow (e7a7c1d) but not yet run
+together with pass F4's changes. Every miss stands in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
@@ -71,6 +76,7 @@ each row says. The routed core's figures come from pass E5's layout
 | no unknown control output after reset | none | none | `make reset-x` (`runs/reset_x.rst`) | 75846b3 |
 | flat timing, every mode and corner | met | setup -7.68 ns inside the core; hold -3.29 ns (func), -5.01 ns on the ring inputs in shift | `make flat-timing` | 74642cc |
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (drc among them, which fails only on its stale pending row, now removed); crossings fails; routing, antenna, lvs, slack, clocks and electrical are open, each on its pending row; figures in `runs/signoff.csv` (`--record`) | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`) | fc57ca4 |
+| partial sign-off of `fireworm_core`, pass E6 | SIGNOFF PASS | SIGNOFF PARTIAL, not recorded: routing (0 router violations), antenna, LVS, DRC (0), grid, macros, power (64.48 mW) and IR drop (0.44%) pass, each of routing, antenna and LVS failing only on its pending row; slack, clocks and electrical not run | `signoff run signoff/fireworm_core.toml --only ...` in three runs on pass E6 (`runs/core_seventh_pass.rst`) | bee48f6 with 52a6049 and e7a7c1d |
 | partial sign-off of `fireworm_core`, pass F4 | SIGNOFF PASS | SIGNOFF PARTIAL, not recorded: slew 41 and capacitance 33 pins at the slow corner (202 and 75 on pass E5), clock checks pass but for the link port skew (0.72 ns), setup -2.94 ns (weight lane 1), recovery -0.328 ns (rst_n synchronizer), hold met, 158 router markers (67 shorts by net), 240 antenna nets | `signoff run signoff/fireworm_core.toml --only routing,antenna,slack,clocks,electrical -j 10` on pass F4 (`runs/core_seventh_pass.rst`) | ced9705 |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (routing, antenna, grid, IR drop 0.27%, power 99.59 mW, bench, coverage, mutants, goals among them); drc (12,084 markers), lvs, slack, clocks, electrical, constrained and levels are open | `signoff run signoff/fireworm_chip.toml` | 74642cc |
 
@@ -94,8 +100,9 @@ which rebuilds and signs off both levels.
 Open, each with its row in `signoff/pending`:
 - Routing of the core: pass F4 routes to 158 router markers (pass E5 to
   29), mostly Metal4 shorts to the supplies where signals cross the banks'
-  edges; pass E5's LVS finds 2 shorts through them. No antenna repair runs
-  since it left the global route (240 nets on pass F4).
+  edges, and has 240 antenna nets. Pass E6, with the new SRAM grid and the
+  diodes after the route, passes routing, antenna, LVS and DRC, but the
+  present flow has not yet routed a layout.
 - Timing: setup -2.94 ns at sign-off on pass F4 (weight lane 1, which the
   setup and hold repair at global route made 1 ns worse), -1.92 ns on pass
   E5 (BIST data to the banks); the CORDIC stages' two adders in series are
