@@ -247,7 +247,8 @@ over the antenna ratio, with the gap fill taken out and put back, and the
 changed nets are routed again, up to three rounds (e7a7c1d).
 
 Pass E6 is pass E5's flow (bee48f6) with these two changes, from the power
-grid on, at 4 threads. Its detailed route::
+grid on, at 4 threads (``core_bank_edges.rst`` holds its record). Its
+detailed route::
 
     route, 14 passes, 56 min     0 markers, 53 nets over the ratio
     round 1, 141 diodes, 58 min  0 markers, 10 nets
