@@ -1,10 +1,4 @@
 # Fireworm core ECO on the routed layout
-# Timing is read on the extracted wires of the detailed route. Slew,
-# capacitance and fanout are repaired, setup by sizing and hold by delay
-# cells, in that order. The changed and moved cells are legalized among
-# the routed ones, the nets on their pins lose their wires, and the router
-# routes only those nets again, from new guides. The stage stops if the
-# repair leaves an electrical violation or if a net is left open.
 
 source [file join $::env(PROJECT_ROOT) flow scripts load.tcl]
 open_stage 5_2_detail_route
@@ -13,162 +7,319 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set reports [file join $::env(BUILD_DIR) reports]
-file mkdir $reports
+set logs [file join $::env(BUILD_DIR) logs]
+file mkdir $reports $logs
 source [file join $::env(PROJECT_ROOT) flow scripts out_window.tcl]
 set block [ord::get_db_block]
 
-proc legalize {} {
-  if {[catch {detailed_placement} message]} {
-    puts "\[stage\] legalization failed at the default reach ($message), trying 2,000 sites and 300 rows"
-    detailed_placement -max_displacement {2000 300}
+# Run flow scripts in sessions of their own, side by side
+# Each job is a log file and a list of environment settings.
+proc run_sessions {script threads jobs} {
+  set channels {}
+  foreach {log settings} $jobs {
+    set command [list env {*}$settings openroad -no_init -no_splash -exit -threads $threads \
+      [file join $::env(PROJECT_ROOT) flow scripts $script] >& $log]
+    lappend channels [open "|$command" w] $log
+  }
+  foreach {channel log} $channels {
+    if {[catch {close $channel} message]} {
+      error "$script stopped ($message), see $log"
+    }
+    set file [open $log]
+    foreach line [split [read $file] \n] {
+      if {[string match {\[stage\]*} $line]} {
+        puts $line
+      }
+    }
+    close $file
   }
 }
 
-# The kit has one set of extraction rules, read for every corner
-define_process_corner -ext_model_index 0 X
-proc extract_routed {} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Extract a saved database, with a copy of the parasitics for each corner
+proc extract {stage} {
+  run_sessions extract.tcl $::env(NUM_CORES) [list [file join $::logs 5_3_extract_$stage.log] \
+    [list EXTRACT_DB=[file join $::env(BUILD_DIR) $stage.odb] EXTRACT_SPEF=[file join $::env(BUILD_DIR) $stage]]]
 }
 
-proc report_routed {label} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  puts [format "\[stage\] %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns (worst of both corners)" $label \
-    [sta::time_sta_ui [expr {min(0.0, $setup)}]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [expr {min(0.0, $hold)}]]]
+# Time a saved database in each mode and corner alone, as sign-off does
+# Returns the slew, capacitance and fanout violations and the open nets
+# of mode func at both corners.
+proc time_corners {stage label} {
+  set jobs {}
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      lappend jobs [file join $::logs 5_3_timing_${stage}_${mode}_$corner.log] [list CORNERS=$corner MODE=$mode \
+        TIMING_DB=[file join $::env(BUILD_DIR) $stage.odb] TIMING_SPEF=[file join $::env(BUILD_DIR) $stage] \
+        TIMING_LABEL=$label TIMING_REPORT=5_3_timing_$stage]
+    }
+  }
+  run_sessions routed_timing.tcl 1 $jobs
+  set electrical 0
+  set open 0
+  foreach corner {slow fast} {
+    set file [open [file join $::logs 5_3_timing_${stage}_func_$corner.log]]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^\[result\] (\d+) (\d+) (\d+) (\d+)$} $text -> slew capacitance fanout corner_open]} {
+      error "no result in the timing of $stage at the $corner corner"
+    }
+    incr electrical [expr {$slew + $capacitance + $fanout}]
+    set open [expr {max($open, $corner_open)}]
+  }
+  return [list $electrical $open]
+}
+
+# Time the detailed route
+extract 5_2_detail_route
+time_corners 5_2_detail_route "detailed route"
+
+# Note each cell and the pins of each net, to find what the repair touches
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[cell_state $inst]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# Hold cells in place
+# With "unchanged", only the cells that the repair left as they were are
+# held, so that new and changed cells move in legalization. With "placed",
+# every cell is held, so that only new diodes move. The decap grid's cells
+# are held too, since remove_fillers takes any decap or filler cell that is
+# not locked, and the gap fill is never held.
+set held_status [dict create]
+proc hold_cells {which} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" && ![string match decap_grid_* $name]} {
+      continue
+    }
+    if {$which eq "unchanged" && !([dict exists $::cells_before $name] && [dict get $::cells_before $name] eq [cell_state $inst])} {
+      continue
+    }
+    set status [$inst getPlacementStatus]
+    if {$status in {NONE UNPLACED LOCKED}} {
+      continue
+    }
+    dict set ::held_status $name $status
+    $inst setPlacementStatus LOCKED
+  }
+  return [dict size $::held_status]
+}
+
+proc release_cells {} {
+  dict for {name status} $::held_status {
+    [$::block findInst $name] setPlacementStatus $status
+  }
+  set ::held_status [dict create]
+}
+
+# Take out the gap fill
+# This goes before the parasitics are read: removed later, the cells
+# stopped the repair with EST-0104.
+hold_cells placed
+remove_fillers
+release_cells
+
+# Read the extracted wires into the repair session
+# Both corners are loaded, so that setup and hold are repaired together.
+# Nets that the repair makes or changes fall back to the placement
+# estimate. Against the extraction, that estimate of pass E5's nets above
+# 50 fF was 1.3 times too light at the slow corner (median), so the slow
+# corner's estimate is raised by that much.
+set slow [sta::find_scene slow]
+set_wire_rc -signal -corner slow -resistance [expr {[est::wire_signal_resistance $slow] * 1.15e-9}] \
+  -capacitance [expr {[est::wire_signal_capacitance $slow] * 1.3e6}]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $::env(BUILD_DIR) 5_2_detail_route_$corner.spef]
+}
+
+proc report_session {label} {
+  set out "\[stage\] $label, both corners loaded:"
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    append out [format " %s setup %.3f ns (TNS %.3f ns), hold %.3f ns;" $corner \
+      [sta::time_sta_ui [expr {min(0.0, [sta::worst_slack_scene $scene max])}]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [expr {min(0.0, [sta::worst_slack_scene $scene min])}]]]
+  }
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set violators [sta::redirect_string_end]
-  set count [regexp -all -line {\(VIOLATED\)$} $violators]
-  puts "\[stage\] $label: $count slew, capacitance and fanout violations"
-  return $count
+  append out " [regexp -all -line {\(VIOLATED\)$} $violators] slew, capacitance and fanout violations"
+  puts $out
 }
 
-extract_routed
-report_routed "detailed route"
+report_session "detailed route"
 lassign [out_window_worst] out_setup out_hold
 puts [format "\[stage\] detailed route: output bus, each corner alone: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
   $out_setup $out_hold]
-report_checks -path_delay max -group_path_count 20 -format end > $reports/5_3_timing_before_eco.rpt
-report_checks -path_delay min -group_path_count 20 -format end >> $reports/5_3_timing_before_eco.rpt
 
-# Note each cell's master and place, to find what the repair touches
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-# Repair on the routed estimate
-# The repairs read no extracted parasitics: given only those, they fell
-# back to wire load models and saw 1,083 hold violations that the extracted
-# wires do not have (pass E5). So they run on a global route of the routed
-# layout, inside an incremental route, as at the global route stage. The
-# output bus's delay cells were set per port at each corner alone, and both
-# corners loaded would give out_clk one latency (out_window.tcl), so the
-# bus stays out of the repair. Setup is repaired by sizing alone, since new
-# buffers would cut routed nets that sizing leaves whole.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock $::env(MIN_ROUTING_LAYER)-TopMetal1
-foreach {layer adjustment} {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 1.0} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $reports/5_3_congestion.rpt -allow_congestion
-estimate_parasitics -global_routing
+# Repair on the extracted wires
+# The output bus stays out of the repair (out_window.tcl).
 keep_repair_off_outputs
-global_route -start_incremental -allow_congestion
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -skip_buffering
+report_session "design repaired"
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -max_buffer_percent 2
+report_session "setup repaired"
 repair_timing -hold -hold_margin 0.03
+report_session "hold repaired"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_repaired.rpt
+report_checks -path_delay max -group_path_count 20 -format end >> $reports/5_3_repaired.rpt
 
-# Legalize the changes among the routed cells
-# The gap fill goes first and comes back after, as at global route.
-remove_fillers
+# Legalize the new and changed cells among the held ones
 global_connect
 join_groups
-legalize
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
-filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-# Take the wires off every net on a changed, moved or new cell
-set touched [dict create]
-set changed_cells 0
+set held [hold_cells unchanged]
+if {[catch {detailed_placement} message]} {
+  puts "\[stage\] legalization failed at the default reach ($message), trying 2,000 sites and 300 rows"
+  detailed_placement -max_displacement {2000 300}
+}
+release_cells
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  if {[string match FILLER_* $name]} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
+  if {!([dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst])} {
+    incr changed
   }
 }
-# The router reads back its own wires to macro and port pins as
-# non-orthogonal (DRT-1010 on 60 such nets of pass E5, which stopped the
-# stage), so every net on a macro or port pin is routed again too.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  set pin_net [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set pin_net 1
-    }
-  }
-  if {$pin_net} {
-    dict set touched [$net getName] $net
-  }
-}
+puts "\[stage\] $changed new and changed cells legalized among $held held ones"
+
+# Take the wires off every net whose pins changed or moved
 set unrouted 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    odb::dbWire_destroy [$net getWire]
     incr unrouted
   }
 }
-puts "\[stage\] $changed_cells cells changed or moved; $unrouted nets on them or on macro and port pins unrouted"
+puts "\[stage\] $unrouted routed nets lost their wires"
 
-# Route the unrouted nets again
-# The detailed router keeps the routed nets and routes the others first,
-# along the guides of the incremental route.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $reports/5_3_route_drc.rpt -droute_end_iter 16 -verbose 1
-puts "\[stage\] ECO route done"
+# Route globally and mark no guide as congested
+# The incremental global route, begun in this session after the routed
+# database was read, routed none of the changed nets on pass E5. So the
+# whole layout is routed globally again, which gives every net guides that
+# fit the new placement, and the detailed router keeps the wires it finds.
+# Guides in an overflowing cell come marked as congested, which stops the
+# detailed router (DRT-0352). The overflow is the global route stage's own
+# (232 edges on pass E5, where the detailed route was made all the same),
+# so those guides are written again unmarked.
+proc route_globally {label} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock $::env(MIN_ROUTING_LAYER)-TopMetal1
+  foreach {layer adjustment} {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 1.0} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion -congestion_report_file $::reports/5_3_congestion_$label.rpt
+  set unmarked 0
+  foreach net [$::block getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} {
+        continue
+      }
+      set layer [$guide getLayer]
+      set via_layer [$guide getViaLayer]
+      set box [$guide getBox]
+      set jumper [$guide isJumper]
+      set connected [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $connected
+      incr unmarked
+    }
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  puts "\[stage\] $label: global route done, $unmarked congested guides unmarked"
+}
 
-set violations [check_antennas -report_file $reports/5_3_antenna.rpt]
-puts "\[stage\] $violations nets break the antenna rule"
-
-extract_routed
-set electrical [report_routed "ECO"]
-lassign [out_window_worst] out_setup out_hold
-puts [format "\[stage\] ECO: output bus, each corner alone: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
-  $out_setup $out_hold]
-report_checks -path_delay max -group_path_count 20 -format end > $reports/5_3_timing.rpt
-report_checks -path_delay min -group_path_count 20 -format end >> $reports/5_3_timing.rpt
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $reports/5_3_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_3_timing.rpt
-
-set markers 0
-if {[file exists $reports/5_3_route_drc.rpt]} {
-  set file [open $reports/5_3_route_drc.rpt]
+# Route the changed nets
+proc route_changed {label} {
+  route_globally $label
+  filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $::reports/5_3_route_drc_$label.rpt -droute_end_iter 16 -verbose 1
+  set markers 0
+  set file [open $::reports/5_3_route_drc_$label.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $file]]
   close $file
+  set antenna_nets [check_antennas -report_file $::reports/5_3_antenna_$label.rpt]
+  puts "\[stage\] $label: detailed route done, $markers router markers left, $antenna_nets nets break the antenna rule"
+  return $antenna_nets
 }
-puts "\[stage\] $markers router markers left"
 
+set antenna_nets [route_changed route]
 save_stage 5_3_eco
-if {$electrical > 0} {
-  error "$electrical slew, capacitance and fanout violations remain after the ECO (reports/5_3_timing.rpt)"
+set in_session 1
+
+# Repair antennas with diodes on the routed layout
+# Diodes go on the routed nets that break the rule, which then lose their
+# wires and are routed again. Put in before the first route, they made the
+# detailed router stop on pins of other changed nets that then had no
+# access point (DRT-1231), so they come in a round of their own. If that
+# round stops, the layout of the first route stands.
+if {$antenna_nets > 0} {
+  hold_cells placed
+  remove_fillers
+  set diodes [repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]
+  release_cells
+  puts "\[stage\] $diodes diodes on $antenna_nets nets"
+  if {[catch {route_changed antennas} message]} {
+    puts "\[stage\] the antenna round stopped ($message); the first route's layout stands"
+    set in_session 0
+  } else {
+    save_stage 5_3_eco
+  }
+}
+
+# Time the ECO's layout
+extract 5_3_eco
+lassign [time_corners 5_3_eco "ECO"] electrical open
+if {$in_session && [catch {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file join $::env(BUILD_DIR) 5_3_eco_$corner.spef]
+  }
+  report_session "ECO"
+  lassign [out_window_worst] out_setup out_hold
+  puts [format "\[stage\] ECO: output bus, each corner alone: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
+    $out_setup $out_hold]
+} message]} {
+  puts "\[stage\] ECO: no timing with both corners loaded ($message)"
+}
+
+# Stop on any electrical violation or open net
+# The rejected layout is kept for a look.
+if {$electrical > 0 || $open > 0} {
+  file copy -force [file join $::env(BUILD_DIR) 5_3_eco.odb] [file join $::env(BUILD_DIR) 5_3_eco_rejected.odb]
+  error "$electrical slew, capacitance and fanout violations and $open open nets remain after the ECO (reports/5_3_timing_5_3_eco_func_*.rpt)"
 }
