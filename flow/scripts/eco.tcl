@@ -43,7 +43,7 @@ proc extract {stage} {
 
 # Time a saved database in each mode and corner alone, as sign-off does
 # Returns the slew, capacitance and fanout violations and the open nets
-# of mode func at both corners.
+# of mode func at both corners, and its setup WNS at the slow corner.
 proc time_corners {stage label} {
   set jobs {}
   foreach mode {func shift} {
@@ -65,15 +65,31 @@ proc time_corners {stage label} {
     }
     incr electrical [expr {$slew + $capacitance + $fanout}]
     set open [expr {max($open, $corner_open)}]
+    if {$corner eq "slow" && ![regexp -line {func slow: setup WNS (\S+) ns} $text -> setup]} {
+      error "no setup WNS in the timing of $stage at the slow corner"
+    }
   }
-  return [list $electrical $open]
+  return [list $electrical $open $setup]
 }
 
-# Time the detailed route
-extract 5_2_detail_route
-time_corners 5_2_detail_route "detailed route"
+# Report the timing of this session, with both corners loaded
+proc report_session {label} {
+  set out "\[stage\] $label, both corners loaded:"
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    append out [format " %s setup %.3f ns (TNS %.3f ns), hold %.3f ns;" $corner \
+      [sta::time_sta_ui [expr {min(0.0, [sta::worst_slack_scene $scene max])}]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [expr {min(0.0, [sta::worst_slack_scene $scene min])}]]]
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set violators [sta::redirect_string_end]
+  append out " [regexp -all -line {\(VIOLATED\)$} $violators] slew, capacitance and fanout violations"
+  puts $out
+}
 
-# Note each cell and the pins of each net, to find what the repair touches
+# Note each cell and the pins of each net, to find what a repair touches
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
@@ -90,14 +106,16 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set nets_before [$net getName] [net_pins $net]
+proc note_layout {} {
+  set ::cells_before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::cells_before [$inst getName] [cell_state $inst]
+  }
+  set ::nets_before [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set ::nets_before [$net getName] [net_pins $net]
+    }
   }
 }
 
@@ -111,8 +129,7 @@ set held_status [dict create]
 proc hold_cells {which} {
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER" && ![string match decap_grid_* $name]} {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER" && ![string match decap_grid_* $name]} {
       continue
     }
     if {$which eq "unchanged" && !([dict exists $::cells_before $name] && [dict get $::cells_before $name] eq [cell_state $inst])} {
@@ -134,94 +151,6 @@ proc release_cells {} {
   }
   set ::held_status [dict create]
 }
-
-# Take out the gap fill
-# This goes before the parasitics are read: removed later, the cells
-# stopped the repair with EST-0104.
-hold_cells placed
-remove_fillers
-release_cells
-
-# Read the extracted wires into the repair session
-# Both corners are loaded, so that setup and hold are repaired together.
-# Nets that the repair makes or changes fall back to the placement
-# estimate. Against the extraction, that estimate of pass E5's nets above
-# 50 fF was 1.3 times too light at the slow corner (median), so the slow
-# corner's estimate is raised by that much.
-set slow [sta::find_scene slow]
-set_wire_rc -signal -corner slow -resistance [expr {[est::wire_signal_resistance $slow] * 1.15e-9}] \
-  -capacitance [expr {[est::wire_signal_capacitance $slow] * 1.3e6}]
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $::env(BUILD_DIR) 5_2_detail_route_$corner.spef]
-}
-
-proc report_session {label} {
-  set out "\[stage\] $label, both corners loaded:"
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    append out [format " %s setup %.3f ns (TNS %.3f ns), hold %.3f ns;" $corner \
-      [sta::time_sta_ui [expr {min(0.0, [sta::worst_slack_scene $scene max])}]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [expr {min(0.0, [sta::worst_slack_scene $scene min])}]]]
-  }
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set violators [sta::redirect_string_end]
-  append out " [regexp -all -line {\(VIOLATED\)$} $violators] slew, capacitance and fanout violations"
-  puts $out
-}
-
-report_session "detailed route"
-lassign [out_window_worst] out_setup out_hold
-puts [format "\[stage\] detailed route: output bus, each corner alone: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
-  $out_setup $out_hold]
-
-# Repair on the extracted wires
-# The output bus stays out of the repair (out_window.tcl).
-keep_repair_off_outputs
-unset_case_analysis [get_ports test_mode]
-repair_design
-set_case_analysis 0 [get_ports test_mode]
-report_session "design repaired"
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -max_buffer_percent 2
-report_session "setup repaired"
-repair_timing -hold -hold_margin 0.03
-report_session "hold repaired"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_repaired.rpt
-report_checks -path_delay max -group_path_count 20 -format end >> $reports/5_3_repaired.rpt
-
-# Legalize the new and changed cells among the held ones
-global_connect
-join_groups
-set held [hold_cells unchanged]
-if {[catch {detailed_placement} message]} {
-  puts "\[stage\] legalization failed at the default reach ($message), trying 2,000 sites and 300 rows"
-  detailed_placement -max_displacement {2000 300}
-}
-release_cells
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {!([dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst])} {
-    incr changed
-  }
-}
-puts "\[stage\] $changed new and changed cells legalized among $held held ones"
-
-# Take the wires off every net whose pins changed or moved
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-puts "\[stage\] $unrouted routed nets lost their wires"
 
 # Route globally and mark no guide as congested
 # The incremental global route, begun in this session after the routed
@@ -261,49 +190,161 @@ proc route_globally {label} {
   puts "\[stage\] $label: global route done, $unmarked congested guides unmarked"
 }
 
-# Route the changed nets
+# Route the nets without wires and put the gap fill back
+# The router stops after 17 passes (0 to 16), as at the detailed route
+# stage. Stopped after 9 on pass E5, it left 132 markers where 17 left 36.
 proc route_changed {label} {
   route_globally $label
   filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
   detailed_route -output_drc $::reports/5_3_route_drc_$label.rpt -droute_end_iter 16 -verbose 1
-  set markers 0
   set file [open $::reports/5_3_route_drc_$label.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $file]]
   close $file
   set antenna_nets [check_antennas -report_file $::reports/5_3_antenna_$label.rpt]
   puts "\[stage\] $label: detailed route done, $markers router markers left, $antenna_nets nets break the antenna rule"
-  return $antenna_nets
+  return [list $markers $antenna_nets]
 }
 
-set antenna_nets [route_changed route]
-save_stage 5_3_eco
-set in_session 1
+# Time the detailed route
+extract 5_2_detail_route
+lassign [time_corners 5_2_detail_route "detailed route"] electrical open setup
+
+# Estimate new nets as heavy as the extracted ones
+# Nets that a repair makes or changes fall back to the placement estimate.
+# Against the extraction, that estimate of pass E5's nets above 50 fF was
+# 1.3 times too light at the slow corner (median), so the slow corner's
+# estimate is raised by that much.
+set slow [sta::find_scene slow]
+set_wire_rc -signal -corner slow -resistance [expr {[est::wire_signal_resistance $slow] * 1.15e-9}] \
+  -capacitance [expr {[est::wire_signal_capacitance $slow] * 1.3e6}]
+keep_repair_off_outputs
+
+# Repair on the extracted wires, route the changed nets, extract again
+# Both corners are loaded, so that setup and hold are repaired together,
+# and the output bus stays out of the repair (out_window.tcl). The gap fill
+# is taken out before the parasitics are read, since cells removed later
+# stopped the repair with EST-0104. One round only: on pass E5 a second
+# round on the first one's extraction took setup from -2.79 to -6.70 ns
+# and the router markers from 132 to 247, since the rerouted nets detour
+# round the wires that stay.
+set spef_stage 5_2_detail_route
+foreach round {1} {
+  hold_cells placed
+  remove_fillers
+  release_cells
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file join $::env(BUILD_DIR) ${spef_stage}_$corner.spef]
+  }
+  report_session "round $round, routed"
+  if {$round == 1} {
+    lassign [out_window_worst] out_setup out_hold
+    puts [format "\[stage\] detailed route: output bus, each corner alone: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
+      $out_setup $out_hold]
+  }
+  note_layout
+
+  # Repair to 70% of each limit
+  # The repair's Steiner trees judge a net lighter than its extracted
+  # wires. On pass E5, repair_design left 43 of the extracted violations
+  # in this session at the limits themselves and 2 at 70% of them.
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 30 -cap_margin 30
+  set_case_analysis 0 [get_ports test_mode]
+  report_session "round $round, design repaired"
+  # Repair setup by sizing and pin swaps
+  # Buffering took setup to -0.17 ns in this session, but its 731 new
+  # buffers doubled the rerouted nets, and their detours left -2.79 ns on
+  # the extracted wires (pass E5).
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -sequence "sizeup,swap"
+  report_session "round $round, setup repaired"
+  repair_timing -hold -hold_margin 0.03
+  report_session "round $round, hold repaired"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_repaired_$round.rpt
+  report_checks -path_delay max -group_path_count 20 -format end >> $reports/5_3_repaired_$round.rpt
+
+  # Legalize the new and changed cells among the held ones
+  global_connect
+  join_groups
+  set held [hold_cells unchanged]
+  if {[catch {detailed_placement} message]} {
+    puts "\[stage\] legalization failed at the default reach ($message), trying 2,000 sites and 300 rows"
+    detailed_placement -max_displacement {2000 300}
+  }
+  release_cells
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {!([dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst])} {
+      incr changed
+    }
+  }
+  puts "\[stage\] round $round: $changed new and changed cells legalized among $held held ones"
+
+  # Take the wires off every net whose pins changed or moved
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "\[stage\] round $round: $unrouted routed nets lost their wires"
+
+  lassign [route_changed "round$round"] markers antenna_nets
+  save_stage 5_3_eco
+  extract 5_3_eco
+  lassign [time_corners 5_3_eco "round $round"] electrical open setup
+  set spef_stage 5_3_eco
+}
 
 # Repair antennas with diodes on the routed layout
 # Diodes go on the routed nets that break the rule, which then lose their
-# wires and are routed again. Put in before the first route, they made the
-# detailed router stop on pins of other changed nets that then had no
-# access point (DRT-1231), so they come in a round of their own. If that
-# round stops, the layout of the first route stands.
+# wires and are routed again. Put in before a repair round's route, they
+# made the detailed router stop on pins of other changed nets that then
+# had no access point (DRT-1231), so they come in a round of their own. On
+# pass E5 that round's route of the long nets across the banks added 94
+# Metal4 shorts at the banks' edges, and one rerouted net lost 3.5 ns, so
+# its layout is kept only if it adds no router marker, no electrical
+# violation and no more than 50 ps of setup slack.
+set in_session 1
 if {$antenna_nets > 0} {
   hold_cells placed
   remove_fillers
   set diodes [repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]
   release_cells
   puts "\[stage\] $diodes diodes on $antenna_nets nets"
+  set in_session 0
   if {[catch {route_changed antennas} message]} {
-    puts "\[stage\] the antenna round stopped ($message); the first route's layout stands"
-    set in_session 0
+    puts "\[stage\] the antenna round stopped ($message)"
   } else {
-    save_stage 5_3_eco
+    lassign $message antenna_markers antenna_left
+    save_stage 5_3_eco_antennas
+    extract 5_3_eco_antennas
+    lassign [time_corners 5_3_eco_antennas "antennas repaired"] antenna_electrical antenna_open antenna_setup
+    if {$antenna_markers <= $markers && $antenna_electrical <= $electrical && $antenna_open == 0 &&
+        $antenna_setup >= $setup - 0.05} {
+      foreach suffix {.odb .spef _slow.spef _typ.spef _fast.spef} {
+        file rename -force [file join $::env(BUILD_DIR) 5_3_eco_antennas$suffix] [file join $::env(BUILD_DIR) 5_3_eco$suffix]
+      }
+      lassign [list $antenna_markers $antenna_left $antenna_electrical $antenna_open $antenna_setup] \
+        markers antenna_nets electrical open setup
+      set in_session 1
+      puts "\[stage\] the antenna round's layout is kept"
+    }
+  }
+  if {!$in_session} {
+    puts "\[stage\] the layout before the antenna round stands: $markers router markers, $antenna_nets nets break the antenna rule"
   }
 }
 
-# Time the ECO's layout
-extract 5_3_eco
-lassign [time_corners 5_3_eco "ECO"] electrical open
+# Time the ECO's layout with both corners loaded
 if {$in_session && [catch {
   estimate_parasitics -placement
   foreach corner {slow fast} {
