@@ -269,8 +269,20 @@ detailed route when this record was written and is not reported here.
 What is next
 ------------
 
-An ECO stage on the routed layout that reads the extracted parasitics of
-each corner is not yet in the flow. On pass E5's layout its repair took
-setup from -1.99 to -0.19 ns before the reroute, but the rerouted layout
-read -3.68 ns with 111 slew and capacitance misses, and a second round was
-still running when this record was written.
+The ECO stage (``make eco``, 99313bc) now runs through on pass E5's routed
+layout but is not yet in the chain. It extracts and times each mode and
+corner in sessions of their own (``extract.tcl``, ``routed_timing.tcl``),
+repairs on the extracted parasitics, and reroutes the changed nets. At 4
+threads in 70 minutes, each corner timed alone::
+
+    [stage] round 1, func slow: setup WNS -0.858 ns, TNS -47.639 ns, hold WNS 0.000 ns, TNS 0.000 ns
+    [stage] round 1, func slow: 8 slew, 6 capacitance and 0 fanout violations (14 with the diodes), 0 open nets
+    [stage] round1: detailed route done, 65 router markers left, 103 nets break the antenna rule
+    Error: eco.tcl, 366 16 slew, capacitance and fanout violations and 0 open nets remain after the ECO
+
+Before it, pass E5's routed layout read setup -1.991 ns (TNS -233.4 ns)
+and 172 slew and 78 capacitance pins at the slow corner. The reroute adds
+router markers at the bank edges (29 to 65, before the SRAM grid of
+52a6049), the guarded antenna round was rejected (162 markers), the pair 1
+banks' ``A_BIST_EN`` slew (1.49 ns, 1.0 allowed) is not repaired, and shift
+hold at ``link_data[15]`` (-0.176 ns) is timed but not repaired.
