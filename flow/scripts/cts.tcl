@@ -33,7 +33,7 @@ set dbu [$block getDbUnitsPerMicron]
 # 0.13 ns at the slow corner once a chain of them is legalized (0.11 to
 # 0.21 ns on one chain of 16), a repeater on a branch about 0.18 ns. The
 # SRAM branch is hung for a lead of 0.90 ns, and each leaf is then padded
-# until its latest capture register leads by at most 0.92 ns, inside the
+# until its latest capture register leads by at most 0.90 ns, inside the
 # 0.6 to 1.0 ns window. No pad can bring the region memories earlier: the
 # branch reaches their leaf at 2.52 ns however early it is hung (0.80 or
 # 0.90 ns, passes D2 and D3), and their capture registers clock 0.57 to
@@ -48,7 +48,7 @@ set repeater_delay 0.18
 set gate_span 250
 set leaf_span 300
 set sram_lead 0.90
-set lead_high 0.92
+set lead_high 0.90
 
 proc micron {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -519,6 +519,103 @@ proc hang_reset_syncs {iterms root} {
     }
   }
   puts "\[stage\] hung [llength $iterms] rst_n synchronizer registers on the core root, moved $moved reset gates with them"
+  local_rst_n $iterms $x $y
+}
+
+# Count the inversions from the rst_n pin to a net through buffers and
+# inverters, or return -1 for a net that other logic drives
+proc rst_n_parity {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "rst_n"} {
+      return 0
+    }
+  }
+  if {$depth > 8} {
+    return -1
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return -1
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match sg13g2_inv_* $master]} {
+    set inversion 1
+  } elseif {[string match sg13g2_buf_* $master]} {
+    set inversion 0
+  } else {
+    return -1
+  }
+  set parity [rst_n_parity [[$driver findITerm A] getNet] [expr {$depth + 1}]]
+  if {$parity < 0} {
+    return -1
+  }
+  return [expr {($parity + $inversion) % 2}]
+}
+
+# Feed the synchronizers and their reset gates from rst_n at its pin
+# rst_n's buffers and its inverter stand where the rest of its loads are,
+# at the north end, so the moved gates took rst_n 2.4 mm north and back
+# (recovery -0.33 ns at sign-off on pass F4, 4.2 ns from the pin). Each
+# input that carries rst_n or its inverse gets a cell of its own beside
+# the pin instead.
+proc local_rst_n {iterms x y} {
+  set block [ord::get_db_block]
+  set pin_net [[$block findBTerm rst_n] getNet]
+  set inputs {}
+  foreach iterm $iterms {
+    set reset [[$iterm getInst] findITerm RESET_B]
+    set driver ""
+    foreach other [[$reset getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver ne "" && [lindex [$driver getLocation] 0] == $x && [lindex [$driver getLocation] 1] == $y} {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [lsearch -exact $inputs $input] < 0} {
+          lappend inputs $input
+        }
+      }
+    } else {
+      lappend inputs $reset
+    }
+  }
+  set local(0) ""
+  set local(1) ""
+  set count 0
+  foreach input $inputs {
+    set net [$input getNet]
+    if {$net eq $pin_net} {
+      continue
+    }
+    set parity [rst_n_parity $net 0]
+    if {$parity < 0} {
+      continue
+    }
+    if {$local($parity) eq ""} {
+      set master [expr {$parity ? "sg13g2_inv_2" : "sg13g2_buf_2"}]
+      set name [expr {$parity ? "rst_n_local_inverse" : "rst_n_local"}]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set local($parity) [odb::dbNet_create $block ${name}_net]
+      [$cell findITerm A] connect $pin_net
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal]} {
+          $output connect $local($parity)
+        }
+      }
+    }
+    $input disconnect
+    $input connect $local($parity)
+    incr count
+  }
+  puts "\[stage\] fed $count synchronizer reset inputs from rst_n at its pin"
 }
 
 # Give every leaf that clocks only spare flops a register of the design
@@ -974,11 +1071,22 @@ set_propagated_clock [all_clocks]
 foreach pass {guess measured} {
   retime
   foreach tree {core link ring} {
-    dict set targets $tree [percentile [arrivals [free_sinks [set ${tree}_root]]] 0.9]
+    set free [arrivals [free_sinks [set ${tree}_root]]]
+    dict set targets $tree [percentile $free 0.9]
+    dict set port_targets $tree [mean $free]
   }
   foreach hanging $hangings {
     lassign $hanging tree kind iterm
     set target [dict get $targets $tree]
+
+    # Hang the gates of port registers at the mean arrival instead
+    # Port skew is measured from the port registers' mean, and at the 90th
+    # percentile the link capture registers' gate came 0.72 ns after it
+    # (pass F4 sign-off, u_link_rx.capture_data[2]).
+    set port_gate [expr {$kind eq "gate" && [clocks_port_registers [$iterm getInst]]}]
+    if {$port_gate} {
+      set target [dict get $port_targets $tree]
+    }
     if {$pass eq "guess"} {
       set delay 0.5
     } else {
@@ -993,10 +1101,15 @@ foreach pass {guess measured} {
     # The padding below is sized by each node's own sinks, so a branch hung
     # under an early subtree's entry was delayed with it: the ring mux, hung
     # at 1.4 ns, came out at 2.4 ns behind the pads of its entry.
+    # A port register's gate may also hang on the trunk, since the link
+    # capture registers' gate found every node near it full and hung 1.0 ns
+    # after the mean on a chain of six repeaters (pass F5 tree)
     set candidates [tree_candidates clkbuf_$tree]
     if {$kind eq "sram" || ($kind eq "mux" && $tree eq "core") \
       || ($kind eq "gate" && [llength [macro_pins [$iterm getInst]]] > 0)} {
       set candidates [concat [tree_candidates clkbuf_${tree}_trunk] [list [$block findInst clkbuf_$tree]]]
+    } elseif {$port_gate} {
+      set candidates [concat [tree_candidates clkbuf_${tree}_trunk] [list [$block findInst clkbuf_$tree]] $candidates]
     }
     hang $iterm $candidates $delay $target
   }

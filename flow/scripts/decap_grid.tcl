@@ -47,12 +47,16 @@ foreach row $rows {
   # Close the row's last 50 um tile
   # A row that runs a few um into a tile beside a bank, as the west strip's
   # do at its east edge, left windows there with logic and no decap. Every
-  # eighth row gets a cell flush with its end where its last cell lies in
-  # an earlier tile.
+  # eighth row gets a cell flush with its end where its last cell ends in
+  # an earlier tile. Tiles are compared by where the cells end, since the
+  # flush cell itself starts in the tile before (pass F4 left 21 windows at
+  # x = 110 um with 0% when their starts were compared).
   set end [expr {[$box xMax] - $width}]
   set end [expr {[$box xMin] + (($end - [$box xMin]) / $site) * $site}]
-  if {$index % 8 == 0 && $end >= [$box xMin] && ($last eq "" || \
-      ($end - $core_x) / $tile != ($last - $core_x) / $tile) && ($last eq "" || $end >= $last + $width)} {
+  set end_tile [expr {([$box xMax] - 1 - $core_x) / $tile}]
+  set last_tile [expr {$last eq "" ? -1 : ($last + $width - 1 - $core_x) / $tile}]
+  if {$index % 8 == 0 && $end >= [$box xMin] && $end_tile != $last_tile \
+      && ($last eq "" || $end >= $last + $width)} {
     place_decap $row $end
   }
   incr index
