@@ -2,18 +2,52 @@
 HANDOFF_DIR = $(abspath build/handoff)
 HANDOFF_CORE = $(HANDOFF_DIR)/fireworm_core
 HANDOFF_CHIP = $(HANDOFF_DIR)/fireworm_chip
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(shell python3 scripts/handoff_manifest.py --list))
+HANDOFF_CORE_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(shell python3 scripts/handoff_manifest.py --list --level fireworm_core))
+HANDOFF_CHIP_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(shell python3 scripts/handoff_manifest.py --list --level fireworm_chip))
+HANDOFF_VIEWS := $(HANDOFF_CORE_VIEWS) $(HANDOFF_CHIP_VIEWS)
 HANDOFF_STAGE_LINES = awk '/^(\[stage\]|\[ERROR|Error)/ { print; fflush() }'
 
-# Build every view, then check them and write the manifest
-# The chip flow takes the core's own views only if all of them exist when
-# make reads its files, and a stand-in otherwise. The views are therefore
-# built by a second make that names the final views outright, so that a
-# stand-in core never reaches the hand-off.
-.PHONY: handoff handoff-views handoff-bad
+# Name of the run in the manifest, for example the routing pass
+HANDOFF_RUN ?= $(notdir $(BUILD_DIR)) and $(notdir $(CHIP_DIR)) as they stand
+
+# Routed databases
+# The hand-off never starts a flow stage. make takes the inputs of each
+# routed database as old, so that it neither reroutes nor rebuilds a level,
+# but it still rewrites every view that is older than its database.
+HANDOFF_CORE_DB = $(BUILD_DIR)/6_final.odb
+HANDOFF_CHIP_DB = $(CHIP_DIR)/4_detail_route.odb
+HANDOFF_KEEP_CORE = -o $(STAMPS)/6_final -o $(BUILD_DIR)/5_2_detail_route.odb
+HANDOFF_KEEP_CHIP = -o $(CHIP_STAMPS)/4_detail_route -o $(CHIP_DIR)/3_global_route.odb \
+  -o $(BUILD_DIR)/fireworm_core_slow.lib
+HANDOFF_MAKE = $(MAKE) --no-print-directory CHIP_CORE_VIEWS=final $(HANDOFF_KEEP_CORE)
+
+# Build and check both levels
+# The core's views are built even when the chip has no routed database, and
+# the manifest then lists what the chip lacks and is not written.
+.PHONY: handoff handoff-core handoff-core-views handoff-chip-views handoff-bad
 handoff:
-	$(MAKE) --no-print-directory CHIP_CORE_VIEWS=final handoff-views
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --target handoff
+	@rm -rf $(HANDOFF_DIR)
+	@failed=""; \
+	if [ -s $(HANDOFF_CORE_DB) ]; then \
+	  $(HANDOFF_MAKE) handoff-core-views || failed="$$failed fireworm_core"; \
+	else echo "fireworm_core: no routed database at $(HANDOFF_CORE_DB), run make core first"; failed="$$failed fireworm_core"; fi; \
+	if [ ! -s $(HANDOFF_CHIP_DB) ]; then \
+	  echo "fireworm_chip: no routed database at $(HANDOFF_CHIP_DB), run make chip-gds first"; failed="$$failed fireworm_chip"; \
+	elif [ $(HANDOFF_CHIP_DB) -ot $(HANDOFF_CORE_DB) ]; then \
+	  echo "fireworm_chip: $(HANDOFF_CHIP_DB) is older than $(HANDOFF_CORE_DB), so the chip was not built around this core"; \
+	  failed="$$failed fireworm_chip"; \
+	else $(HANDOFF_MAKE) $(HANDOFF_KEEP_CHIP) handoff-chip-views || failed="$$failed fireworm_chip"; fi; \
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --target handoff --run "$(HANDOFF_RUN)" \
+	  --source fireworm_core=$(HANDOFF_CORE_DB) --source fireworm_chip=$(HANDOFF_CHIP_DB) || failed="$$failed manifest"; \
+	if [ -n "$$failed" ]; then echo "handoff failed:$$failed"; exit 1; fi
+
+# Build and check the core alone
+handoff-core:
+	@rm -rf $(HANDOFF_DIR)
+	@test -s $(HANDOFF_CORE_DB) || { echo "fireworm_core: no routed database at $(HANDOFF_CORE_DB), run make core first"; exit 1; }
+	$(HANDOFF_MAKE) handoff-core-views
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --level fireworm_core --target handoff-core --run "$(HANDOFF_RUN)" \
+	  --source fireworm_core=$(HANDOFF_CORE_DB)
 
 $(HANDOFF_CORE) $(HANDOFF_CHIP):
 	mkdir -p $@
@@ -30,6 +64,8 @@ $(HANDOFF_CORE)/fireworm_core_%.sdc: $(BUILD_DIR)/6_final_%.sdc | $(HANDOFF_CORE
 
 # The final stage writes one SPEF for each corner beside its database.
 $(HANDOFF_CORE)/fireworm_core_%.spef: $(BUILD_DIR)/6_final.odb | $(HANDOFF_CORE)
+	@test -s $(BUILD_DIR)/6_final_$*.spef || { echo "no $(BUILD_DIR)/6_final_$*.spef beside the final database"; exit 1; }
+	@test ! $(BUILD_DIR)/6_final_$*.spef -ot $< || { echo "6_final_$*.spef is older than 6_final.odb"; exit 1; }
 	cp $(BUILD_DIR)/6_final_$*.spef $@
 
 # Core netlists from the final database
@@ -41,7 +77,8 @@ $(HANDOFF_CORE)/fireworm_core.v $(HANDOFF_CORE)/fireworm_core_pg.v &: $(BUILD_DI
 	@test -s $(HANDOFF_CORE)/fireworm_core.v && test -s $(HANDOFF_CORE)/fireworm_core_pg.v
 
 ifeq ($(CHIP_CORE_VIEWS),final)
-handoff-views: $(HANDOFF_VIEWS)
+handoff-core-views: $(HANDOFF_CORE_VIEWS)
+handoff-chip-views: $(HANDOFF_CHIP_VIEWS)
 
 # Core abstract with the gate area behind each input, as the chip reads it
 $(HANDOFF_CORE)/fireworm_core.lef: $(CHIP_CORE_LEF) | $(HANDOFF_CORE)
@@ -59,6 +96,7 @@ $(HANDOFF_CHIP)/fireworm_chip.v: $(CHIP_DIR)/4_detail_route.odb scripts/physical
 
 # The detailed route writes the SPEF beside its database.
 $(HANDOFF_CHIP)/fireworm_chip.spef: $(CHIP_DIR)/4_detail_route.odb | $(HANDOFF_CHIP)
+	@test ! $(CHIP_DIR)/4_detail_route.spef -ot $< || { echo "4_detail_route.spef is older than 4_detail_route.odb"; exit 1; }
 	cp $(CHIP_DIR)/4_detail_route.spef $@
 
 # Chip constraints, one mode a session
@@ -70,7 +108,7 @@ $(HANDOFF_CHIP)/fireworm_chip_%.sdc: $(CHIP_DIR)/4_detail_route.odb flow/chip/ha
 	@test -s $@
 else
 HANDOFF_REFUSE = @echo "$@ needs the core's final views, not the $(CHIP_CORE_VIEWS) views: run make handoff"; exit 1
-handoff-views:
+handoff-core-views handoff-chip-views:
 	$(HANDOFF_REFUSE)
 
 $(HANDOFF_CORE)/fireworm_core.lef:
