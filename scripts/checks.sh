@@ -51,6 +51,11 @@ step "hand-off manifest check"
 make handoff-bad
 done_step
 
+# Fail the final figures on a missing figure and a log cut short
+step "final figures check"
+make final-figures-bad
+done_step
+
 # Build the core through placement
 # Each stage stops on an SDC name that matches nothing, an untimed endpoint,
 # a grid in pieces or a supply pin left off it.
