@@ -135,3 +135,12 @@ handoff-bad:
 	  || { echo "the manifest missed the empty view"; exit 1; }
 	@test ! -e $(HANDOFF_BAD)/MANIFEST.txt || { echo "the manifest was written for a faulty folder"; exit 1; }
 	@echo "the manifest failed on a missing and an empty view, as it must"
+
+# Pin table of the integration notes, from the pad table, the chip's RTL,
+# the core's abstract and the die of a routed chip
+PIN_TABLE_LEF ?= $(BUILD_DIR)/fireworm_core.lef
+PIN_TABLE_DEF ?= $(CHIP_DIR)/4_detail_route.def
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py --pads flow/chip/pad_ring.tsv --chip rtl/fireworm_chip.sv \
+	  --core-lef $(PIN_TABLE_LEF) --def $(PIN_TABLE_DEF) --update doc/integration.rst
