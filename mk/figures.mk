@@ -14,6 +14,7 @@ FIGURES_CLOCK_TREE_FAST ?= $(PHYS_LOGS)/clock_tree_fast.log
 FIGURES_FLAT ?= $(FLAT_DIR)
 FIGURES_DENSITY ?= $(CHIP_REPORTS)/density.rpt
 FIGURES_COMMIT ?=
+FIGURES_PARTIAL ?=
 
 FIGURES_INPUTS = --input core=$(FIGURES_CORE) --input chip=$(FIGURES_CHIP) --input latency=$(FIGURES_LATENCY) \
   --input decap_spares=$(FIGURES_DECAP_SPARES) --input utilization=$(FIGURES_UTILIZATION) \
@@ -26,8 +27,10 @@ FIGURES_SCRIPT = python3 scripts/final_figures.py $(if $(FIGURES_COMMIT),--commi
 final-figures:
 	$(FIGURES_SCRIPT) $(FIGURES_INPUTS) --output $(FIGURES_PAGE)
 
+# The partial page keeps the filled rows and lists the others, and the
+# target still fails while any row is missing.
 final-figures-missing:
-	$(FIGURES_SCRIPT) $(FIGURES_INPUTS) --missing
+	$(FIGURES_SCRIPT) $(FIGURES_INPUTS) --missing $(if $(FIGURES_PARTIAL),--output $(FIGURES_PAGE))
 
 # The table must fail on a report without a figure and a log cut short
 # The test inputs pass as they stand, and then each fault must name its row.
