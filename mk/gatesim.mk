@@ -85,18 +85,22 @@ scan-sim-bad: $(SCAN_LENGTHS) $(GATE_DELAYS)/register_delays.vh
 
 # Memory BIST, once clean and with a forced miscompare in a tap bank and a region memory
 BIST_INJECTS = 0 6 12
+GATE_JOBS ?= 3
 bist-netlist: $(GATE_DELAYS)/register_delays.vh
 	@mkdir -p $(GATESIM_DIR)
 	@echo "bist-netlist: bist_netlist_tb on $(GATE_NETLIST)"
 	@start=$$(date +%s); \
 	$(GATE_IVERILOG) -o $(GATESIM_DIR)/bist.vvp -s bist_netlist_tb $(GATE_MODELS) $(GATE_NETLIST) tests/gates/bist_netlist_tb.sv \
 	  > $(GATESIM_DIR)/bist_build.log 2>&1 || { grep -v -e 'sorry: ifnone' -e 'Timing checks are not supported' $(GATESIM_DIR)/bist_build.log | tail -20; exit 1; }; \
+	running=0; \
 	for inject in $(BIST_INJECTS); do \
 	  { $(GATE_TIMEOUT) vvp -n $(GATESIM_DIR)/bist.vvp +inject=$$inject > $(GATESIM_DIR)/bist_inject$$inject.log 2>&1 \
 	    || echo "vvp ended with status $$?" >> $(GATESIM_DIR)/bist_inject$$inject.log; } & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(GATE_JOBS) ]; then wait -n; running=$$((running - 1)); fi; \
 	done; \
 	wait; \
-	echo "bist-netlist: $$(( $$(date +%s) - start )) s for $(words $(BIST_INJECTS)) runs side by side" | tee $(GATESIM_DIR)/bist.time
+	echo "bist-netlist: $$(( $$(date +%s) - start )) s for $(words $(BIST_INJECTS)) runs, $(GATE_JOBS) at a time" | tee $(GATESIM_DIR)/bist.time
 	@for inject in $(BIST_INJECTS); do \
 	  grep -E '^(RUN|ERROR|BENCH|vvp)|bist_done|: (FAIL|fail)' $(GATESIM_DIR)/bist_inject$$inject.log; \
 	  $(call gate_bench_passed,$(GATESIM_DIR)/bist_inject$$inject.log) || { echo "bist-netlist failed with bist_inject $$inject"; exit 1; }; \

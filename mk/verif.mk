@@ -55,6 +55,48 @@ reset-x-bad: $(RESET_X_NETLIST)
 	  || { echo "the reset check failed, but not on out_valid"; exit 1; }
 	@echo "the reset check failed on the faulty reset, as it must"
 
+# Four-state reset simulation of the core's gate netlist
+# The chip netlist of chip_synth holds the core's netlist of GATE_STAGE, run
+# on the kit's own cell, pad and SRAM models. As in the gate simulations,
+# every register gets 100 ps from clock to output, so that the zero-delay
+# clock tree races nothing.
+RESET_X_GATE_DIR = $(RESET_X_DIR)/$(GATE_STAGE)
+RESET_X_GATE_DELAYS = $(RESET_X_GATE_DIR)/delays
+RESET_X_GATE_MODELS = $(GATE_MODELS) $(KIT_DIR)/sg13g2_io/verilog/sg13g2_io.v
+RESET_X_GATE_IVERILOG = iverilog -g2012 -gspecify -DFUNCTIONAL -DCORE_NETLIST -DREGISTER_DELAYS -I$(RESET_X_GATE_DELAYS)
+
+$(RESET_X_GATE_DELAYS)/register_delays.vh: $(GATE_TRACE) tests/gates/register_delays.py
+	python3 tests/gates/register_delays.py $(GATE_NETLIST) dut.u_core $(RESET_X_GATE_DELAYS)
+
+# Run the reset bench on the netlist, with FAULT=1 for the faulty reset
+define reset_x_gate_run
+	@command -v iverilog > /dev/null || { echo "iverilog is missing, the reset check cannot run"; exit 1; }
+	@echo "$(1): reset_x_tb on $(CHIP_NETLIST) around $(GATE_NETLIST)"
+	$(RESET_X_GATE_IVERILOG) $(2) -o $(RESET_X_GATE_DIR)/$(1).vvp -s reset_x_tb $(RESET_X_GATE_MODELS) \
+	  $(CHIP_NETLIST) $(GATE_NETLIST) tests/sim/reset_x_tb.sv > $(RESET_X_GATE_DIR)/$(1)_build.log 2>&1 \
+	  || { grep -v -e 'sorry: ifnone' -e 'Timing checks are not supported' $(RESET_X_GATE_DIR)/$(1)_build.log | tail -20; exit 1; }
+	@start=$$(date +%s); \
+	$(GATE_TIMEOUT) vvp -n $(RESET_X_GATE_DIR)/$(1).vvp > $(RESET_X_GATE_DIR)/$(1).log 2>&1 \
+	  || echo "vvp ended with status $$?" >> $(RESET_X_GATE_DIR)/$(1).log; \
+	grep -E '^(RUN|\[|BENCH|vvp)' $(RESET_X_GATE_DIR)/$(1).log | sed -n 1,20p; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(RESET_X_GATE_DIR)/$(1).time
+endef
+
+.PHONY: reset-x-netlist reset-x-netlist-bad
+reset-x-netlist: $(CHIP_NETLIST) $(RESET_X_GATE_DELAYS)/register_delays.vh
+	$(call reset_x_gate_run,reset_x,)
+	@$(call reset_x_passed,$(RESET_X_GATE_DIR)/reset_x.log) \
+	  || { sed -n '/checks start/,$$p' $(RESET_X_GATE_DIR)/reset_x.log | grep -m 10 '^ERROR'; echo "reset-x-netlist failed on $(GATE_STAGE)"; exit 1; }
+	@echo "reset-x-netlist: every control output known after reset on $(GATE_STAGE)"
+
+reset-x-netlist-bad: $(CHIP_NETLIST) $(RESET_X_GATE_DELAYS)/register_delays.vh
+	$(call reset_x_gate_run,reset_x_bad,-DRESET_X_FAULT)
+	@if $(call reset_x_passed,$(RESET_X_GATE_DIR)/reset_x_bad.log); then \
+	  echo "the reset check passed $(GATE_STAGE) with the output FIFO's read side out of reset"; exit 1; fi
+	@grep -m 1 'out_valid is X or Z' $(RESET_X_GATE_DIR)/reset_x_bad.log \
+	  || { echo "the reset check failed on $(GATE_STAGE), but not on out_valid"; exit 1; }
+	@echo "the reset check failed on the faulty reset of $(GATE_STAGE), as it must"
+
 # Latency and throughput of the workload from a trace of the pins
 LATENCY_DIR = $(VERIF_DIR)/latency
 LATENCY_BENCH = $(LATENCY_DIR)/obj/Vlatency_trace
@@ -79,7 +121,7 @@ $(LATENCY_DIR)/pins.vcd: $(LATENCY_BENCH)
 
 .PHONY: latency latency-bad
 latency: $(LATENCY_TRACE)
-	python3 scripts/latency.py $(LATENCY_TRACE) --bench-log $(LATENCY_DIR)/workload.log
+	python3 scripts/latency.py $(LATENCY_TRACE) --bench-log $(LATENCY_DIR)/workload.log | tee $(LATENCY_DIR)/latency.log
 
 # Each faulty trace must fail, with the message that its fault calls for
 latency_expect_late_beats = FAIL  goal latency_link_cycles

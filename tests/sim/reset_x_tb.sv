@@ -58,7 +58,18 @@ module reset_x_tb;
   // The head register of the output FIFO then never sees its reset, so
   // out_valid must turn X.
 `ifdef RESET_X_FAULT
+`ifdef CORE_NETLIST
+  initial force dut.u_core.\u_out_framer.read_active  = 1'b1;
+`else
   initial force dut.\u_core.u_out_framer.read_active = 1'b1;
+`endif
+`endif
+
+  // Register output delays of the core's gate netlist
+`ifdef REGISTER_DELAYS
+  initial begin
+    `include "register_delays.vh"
+  end
 `endif
 
   // Clocks at unrelated phases
