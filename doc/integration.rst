@@ -522,7 +522,9 @@ a row leaves that file, remove it here, and when a later run measures it,
 change the figure and the run. The core's latest layout is pass F4, whose
 sign-off ran in part: routing, antennas, timing, clocks and electrical
 checks ran, while DRC, LVS, power and IR drop did not. The chip was last
-rebuilt and signed off, in part and without DRC, around pass E5.
+rebuilt and signed off, in part and without DRC, around pass E5. The final
+figures page gives each level's figures with the run that made them, and
+lists the figures that no run has given yet.
 
 .. list-table::
    :header-rows: 1

@@ -26,7 +26,7 @@ HANDOFF_MAKE = $(MAKE) --no-print-directory CHIP_CORE_VIEWS=final $(HANDOFF_KEEP
 # the manifest then lists what the chip lacks and is not written.
 .PHONY: handoff handoff-core handoff-core-views handoff-chip-views handoff-bad
 handoff:
-	@rm -rf $(HANDOFF_DIR)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) $(LOGS) $(CHIP_LOGS)
 	@failed=""; \
 	if [ -s $(HANDOFF_CORE_DB) ]; then \
 	  $(HANDOFF_MAKE) handoff-core-views || failed="$$failed fireworm_core"; \
@@ -43,7 +43,7 @@ handoff:
 
 # Build and check the core alone
 handoff-core:
-	@rm -rf $(HANDOFF_DIR)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) $(LOGS)
 	@test -s $(HANDOFF_CORE_DB) || { echo "fireworm_core: no routed database at $(HANDOFF_CORE_DB), run make core first"; exit 1; }
 	$(HANDOFF_MAKE) handoff-core-views
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --level fireworm_core --target handoff-core --run "$(HANDOFF_RUN)" \
