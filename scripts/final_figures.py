@@ -58,7 +58,6 @@ class Source:
         self.path = path
         self.commit = commit
         self.folder = shown(path if os.path.isdir(path) else os.path.dirname(path))
-        self._text = None
         self._report = None
 
     def text(self, name=None):
