@@ -117,11 +117,28 @@ by name and wrote no manifest::
 
 ``make handoff-core`` then wrote the manifest of the core's 13 views.
 
+To run the chip's part as well, ``make handoff`` ran once more on copies of
+pass E5's final files (fc57ca4) and of the chip that was routed around
+them, with ``BUILD_DIR``, ``CHIP_DIR``, ``CHIP_CORE_BUILD`` and
+``HANDOFF_DIR`` pointing at the copies. It wrote all 19 views and the
+manifest in 1,524 s with one thread. The core's GDS was streamed again, so
+the chip's GDS was rebuilt around it: the seal ring, the kit deck's seal
+ring and pad tables (0 markers, about 17 minutes) and fill (436 s) took
+nearly all of the time. No flow stage of either level ran::
+
+    fireworm_chip/fireworm_chip.gds: 212794036 bytes
+    fireworm_chip/fireworm_chip_shift.sdc: 15021 bytes
+    handoff_manifest: wrote .../e5/handoff/MANIFEST.txt, 19 views, commit 689ed9b, tree clean
+
+A first try of that run stopped at the core's GDS, because the copy had no
+``logs`` folder for the stream's log. ``make handoff`` now creates the log
+folders of both levels before it starts.
+
 Not run
 -------
 
 - The chip was not built around pass F4, so flat timing, the chip's views
-  and its sign-off were not run.
+  on pass F4 and its sign-off were not run.
 - ``make latency`` and ``make check-utilization`` were not run on pass F4.
   Latency is a figure of the RTL, and the utilization check needs the
   floorplan database of the same pass, which was not kept.
