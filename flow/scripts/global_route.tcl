@@ -113,6 +113,43 @@ proc split_fanout {} {
   puts "\[stage\] split the loads of $split nets over the fanout limit"
 }
 
+# Buffer the one-size gates that drive long nets on failing paths
+# The kit makes xor2, xnor2, nand3, o21ai and a few others in one size
+# only, and the timing repair no longer rebuffers, so such a gate keeps a
+# long net however late its path. On pass F4, two xnor2_1 and an xor2_1 in
+# weight lane 1's multiplier drove 45 to 82 fF with slews up to 1.13 ns,
+# 3.0 ns of the path's -2.94 ns at sign-off. Each gets a buf_4 beside it
+# that takes all of its loads, and the timing repair may size the buffer.
+set weak_buffers 0
+proc buffer_weak_drivers {slew_limit} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(xor2|xnor2|nand3|nand3b|nand4|o21ai|a22oi|a221oi|mux4)_1$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} [$inst getName]]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack eq "INF" || $slack >= 0.0 || [get_property $pin slew_max] < $slew_limit} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set name weak_drive_[incr ::weak_buffers]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+      incr count
+    }
+  }
+  puts "\[stage\] buffered $count one-size gates with slews over $slew_limit ns on failing paths"
+}
+
 report_estimate "global route"
 lassign [out_window_worst] out_setup out_hold
 puts [format "\[stage\] global route: output bus, each corner alone: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
@@ -135,7 +172,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 # percent. On pass E5 the extracted wire capacitance of nets above 50 fF was
 # 1.26 to 1.38 times the estimate at the slow corner (1.12 of it the
 # corner's own scaling), while nets under 20 fF read 0.66 to 0.91 times it.
-set repair_margins [list -slew_margin $::env(GRT_REPAIR_MARGIN) -cap_margin $::env(GRT_REPAIR_MARGIN)]
+if {![info exists ::env(GRT_SLEW_MARGIN)]} {
+  set ::env(GRT_SLEW_MARGIN) $::env(GRT_REPAIR_MARGIN)
+}
+set repair_margins [list -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_REPAIR_MARGIN)]
 foreach round {1 2} {
   unset_case_analysis [get_ports test_mode]
   repair_design {*}$repair_margins
@@ -162,6 +202,18 @@ foreach round {1 2} {
 # incremental route (signal 11 in GlobalRouter::removeNet, passes E3 and
 # E5). So the repair's moves leave rebuffering out: buffers come only from
 # splitting the loads of a net.
+global_route -start_incremental -allow_congestion
+if {![info exists ::env(WEAK_DRIVE_SLEW)]} {
+  set ::env(WEAK_DRIVE_SLEW) 0.5
+}
+if {$::env(WEAK_DRIVE_SLEW) > 0} {
+  buffer_weak_drivers $::env(WEAK_DRIVE_SLEW)
+}
+global_connect
+join_groups
+legalize
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_weak.rpt
+report_estimate "weak drivers buffered"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -max_buffer_percent 2 \
   -sequence "unbuffer,sizeup,swap,split"
 repair_timing -hold -hold_margin 0.03
