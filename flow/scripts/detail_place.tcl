@@ -33,6 +33,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set existing [lsort $existing]
 buffer_ports -inputs
+
+# Buffer the two outputs that logic drives directly
+# out_clk leaves its clock mux and ring_dout its shift register's last
+# stage, which feeds the held copy too, and sign-off wants a buffer or pad
+# at every port (pass F4: port_buffers failed on both).
+foreach port {out_clk ring_dout} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $port] -load_pins [get_ports $port] \
+    -location [list $x $y] -buffer_name output_$port
+}
 set core [[ord::get_db_block] getCoreArea]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[lsearch -exact -sorted $existing [$inst getName]] >= 0} {

@@ -135,13 +135,17 @@ and is not part of this repository.
 | `make core` | global and detailed routing, the final database, netlist and parasitics, GDS, abstract views (LEF and a Liberty file for each corner) and timing of every mode and corner |
 | `make eco` | the ECO stage on the routed core: repair, legalization among the routed cells and a route of the touched nets (not yet in the chain to the final views; it stops in its repair) |
 | `make chip-gds` | the chip from its pad ring to a sealed, filled GDS around the core's views |
-| `make handoff` | the hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty and SPEF at each corner, netlists, SDC of each mode) and their manifest, built from the RTL when nothing is built yet |
+| `make handoff` | the hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty and SPEF at each corner, netlists, SDC of each mode) and their manifest, from each level's routed database; it fails by name where the chip's database is missing or older than the core's |
+| `make handoff-core` | the core's views and their manifest alone |
+| `make final-figures`, `final-figures-missing` | the final figures page (`doc/final_figures.rst`) from both levels' sign-off reports and the own checks' logs, and the list of rows that lack an input |
+| `make pin-table` | the pin table of the integration notes, from the pad ring's table |
 | `make chip_ir` | static IR drop of the chip from the real supply pads |
 | `make chip_drc_split` | the markers of the chip's sign-off DRC, rule by rule, inside the core's outline and outside it |
 | `make core-sources` | the core's supply feed points where the chip's TopMetal2 straps cross its TopMetal1 (`signoff/fireworm_core.sources.toml`, generated and committed) |
 | `make core_placed_picture`, `core_layout_picture` | the pictures of the placed core by area and of the routed core's GDS under `runs/` |
 | `make scan-sim`, `make bist-netlist` | scan shift through every chain, and memory BIST, on the core's final netlist |
 | `make verif-checks` | the four-state reset check and the latency check from a trace of the pins, each with its faulty input |
+| `make reset-x-netlist` | the four-state reset check on the chip's netlist around the core's final netlist, with the kit's cell, pad and SRAM models |
 | `make check-decap-spares`, `check-utilization`, `check-clock-tree`, `flat-timing` | decap and spare coverage, the 52% rule, SRAM clock lead and skew, and flat timing across the hierarchy |
 | `make bench-long` | the full 4,095-subframe frame, outside the sign-off bench |
 | `python3 model/check_model.py` | the reference model's checks |
