@@ -13,6 +13,21 @@ CHIP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(CHIP_KLAYOUT_PATH) klayout -n sg13g
 CHIP_STAGE_LINES = awk '/^(\[stage\]|\[ERROR|Error)/ { print; fflush() }'
 CHIP_IR_DB = $(CHIP_DIR)/4_detail_route.odb
 
+# Copy of a core's final views from another build folder
+ifneq ($(CHIP_CORE_FROM),)
+$(addprefix $(CHIP_CORE_BUILD)/,$(CHIP_CORE_VIEW_NAMES)): $(CHIP_CORE_BUILD)/%: FORCE
+	@mkdir -p $(dir $@)
+	@test -f $(CHIP_CORE_FROM)/$* || { echo "no core view $(CHIP_CORE_FROM)/$*"; exit 1; }
+	@if ! cmp -s $(CHIP_CORE_FROM)/$* $@; then cp $(CHIP_CORE_FROM)/$* $@.new && mv $@.new $@; \
+	  echo "copied $(CHIP_CORE_FROM)/$*"; fi
+
+# Copy every view before the first stage reads one, so that a core that
+# lands during the run cannot mix into it
+.PHONY: chip_core_copy
+chip_core_copy: $(addprefix $(CHIP_CORE_BUILD)/,$(CHIP_CORE_VIEW_NAMES))
+$(CHIP_STAMPS)/core_antenna: chip_core_copy
+endif
+
 # Stand-in views of the core, from its database
 ifeq ($(CHIP_CORE_VIEWS),standin)
 $(CHIP_CORE_ODB): FORCE

@@ -14,7 +14,19 @@ export CHIP_NETLIST_FILE = $(PROJECT_ROOT)/build/fireworm_core/fireworm_chip.v
 # leaves the chip's views as they are.
 # In both cases the chip reads a copy of the abstract that gives each input
 # pin the gate area behind it, which the core's own abstract leaves out.
+# CHIP_CORE_FROM names a core build folder elsewhere, such as another
+# checkout's, whose final views the chip then reads from a copy in
+# $(CHIP_DIR)/core_views. The copy is renewed only where a view's content
+# changed, and the core's own make rules never see it.
+CHIP_CORE_VIEW_NAMES = 6_final.odb 6_final.gds 6_final.v fireworm_core.lef \
+  fireworm_core_slow.lib fireworm_core_typ.lib fireworm_core_fast.lib \
+  6_final_slow.spef 6_final_typ.spef 6_final_fast.spef
+ifneq ($(CHIP_CORE_FROM),)
+CHIP_CORE_BUILD = $(CHIP_DIR)/core_views
+CHIP_CORE_VIEWS = final
+else
 CHIP_CORE_BUILD = $(PROJECT_ROOT)/build/fireworm_core
+endif
 CHIP_CORE_FINAL_VIEWS = $(addprefix $(CHIP_CORE_BUILD)/,6_final.odb 6_final.gds fireworm_core.lef \
   fireworm_core_slow.lib fireworm_core_typ.lib fireworm_core_fast.lib)
 CHIP_CORE_VIEWS ?= $(if $(filter-out $(wildcard $(CHIP_CORE_FINAL_VIEWS)),$(CHIP_CORE_FINAL_VIEWS)),standin,final)
