@@ -27,6 +27,17 @@ sdc = ["constraints/fireworm_chip/shift.sdc"]
 name = "bist"
 sdc = ["constraints/fireworm_chip/bist.sdc"]
 
+# Reset into the core
+# rst_n is bounded, not timed, into the core's link and ring domains. Its
+# synchronizers lie inside the core, whose own run checks them as scheme
+# reset, while the chip sees only the core's pin, so the entry here is other.
+[[crossing]]
+scheme = "other"
+modes = ["func", "bist"]
+from = ["rst_n"]
+to = ["u_core.rst_n"]
+reason = "the reset pin, asserted asynchronously and released inside the core through each domain's reset synchroniser, which the core's own run checks as scheme reset"
+
 # Tester budgets in scan shift
 [[timing.port]]
 name = ["rst_n", "link_*", "ring_clk", "ring_cs_n", "ring_din"]
