@@ -97,3 +97,7 @@ export CHIP_IR_DROP_PCT = 0.6
 export CHIP_MIN_ROUTING_LAYER = Metal2
 export CHIP_MAX_ROUTING_LAYER = Metal5
 export CHIP_DIODE_CELL = sg13g2_antennanp
+
+# Hold delays at the core's inputs
+export CHIP_HOLD_DELAY_PINS = ring_cs_n
+export CHIP_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1

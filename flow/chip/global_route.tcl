@@ -11,6 +11,23 @@ set core [$block findInst u_core]
 set reports [file join $::env(CHIP_DIR) reports]
 file mkdir $reports
 
+# Delay the listed core inputs at the core's pin
+# Flat timing at the fast corner held ring_cs_n 9 ps short into the core's
+# ring register, where the core's timing model showed margin. The ring runs
+# at 100 ns, so the delay costs no setup margin worth counting.
+set delayed_nets {}
+foreach pin $::env(CHIP_HOLD_DELAY_PINS) {
+  set iterm [$core findITerm $pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    error "the core has no input $pin to delay"
+  }
+  lappend delayed_nets [$iterm getNet]
+  lassign [diode_spot $iterm] x y
+  insert_buffer -buffer_cell $::env(CHIP_HOLD_DELAY_CELL) -load_pins [get_pins u_core/$pin] \
+    -location [list [micron $x] [micron $y]] -buffer_name hold_$pin -net_name ${pin}_delayed
+}
+puts "\[stage\] delayed [llength $delayed_nets] core inputs by $::env(CHIP_HOLD_DELAY_CELL)"
+
 # Put an antenna diode beside each core input and each output pad's input
 # The core's abstract carries no antenna figures, so check_antennas cannot
 # see a long chip wire on a gate inside the core or on an output pad's gate.
@@ -86,7 +103,8 @@ puts "\[stage\] global route of $routed nets, overflow $overflow (most $horizont
 # The core has no timing view yet, so its pins count as no load and only
 # the pads' side of each net is checked.
 set lengths [file join $reports wire_length.csv]
-report_wire_length -net [get_nets [lmap net $pad_nets {$net getName}]] -global_route -verbose -file $lengths
+report_wire_length -net [get_nets [lmap net [concat $pad_nets $delayed_nets] {$net getName}]] \
+  -global_route -verbose -file $lengths
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
 estimate_parasitics -global_routing
 set file [open $lengths]
