@@ -151,7 +151,7 @@ chip-checks-bad: $(CHIP_CORE_LEF) $(CHIP_NETLIST) $(CHIP_IR_DB) $(CHIP_DIR)/core
 	@status=0; python3 flow/chip/drc_markers.py $(CHIP_FAULTS)/drc_split $(CHIP_CORE_SPLIT) > $(CHIP_FAULTS)/drc_split.log 2>&1 \
 	  || status=$$?; test $$status -eq 1 || { cat $(CHIP_FAULTS)/drc_split.log; echo "the marker split did not run"; exit 1; }
 	@for line in "M1.b: 1 markers, 1 inside the core and 0 outside it" "M2.a: 1 markers, 0 inside the core and 1 outside it" \
-	  "M3.b: 1 markers, 0 inside the core and 1 outside it"; do \
+	  "M3.b: 1 markers, 0 inside the core and 1 outside it" "M4.b: 1 markers, 1 inside the core and 0 outside it"; do \
 	  grep -qF "$$line" $(CHIP_FAULTS)/drc_split.log || { echo "the marker split missed '$$line'"; exit 1; }; done
 	@if CHIP_CORE_ODB=$(BUILD_DIR)/2_2_scan.odb CHIP_CORE_LEF_SOURCE=$(CHIP_CORE_LEF) CHIP_CORE_LEF=$(CHIP_FAULTS)/no_sram.lef \
 	  CHIP_GATE_LEFS=$(firstword $(CHIP_GATE_LEFS)) $(OPENROAD) flow/chip/core_antenna.tcl > $(CHIP_FAULTS)/no_sram.log 2>&1; then \

@@ -64,6 +64,45 @@ def marker_points(item):
     return points
 
 
+# Find where each cell of a report stands in the top cell
+# A deep run reports a marker in the frame of the cell that holds it, such
+# as the core's. Only a cell placed once, unrotated and unscaled, can be
+# placed, and a marker in any other cell stops the split.
+TRANS = re.compile(rf"^r0 \*1 ({NUMBER}),({NUMBER})$")
+
+
+def cell_offsets(root):
+    parents = {}
+    for cell in root.iter("cell"):
+        name = cell.findtext("name")
+        if name is None:
+            continue
+        parents[name] = [(ref.findtext("parent"), (ref.findtext("trans") or "").strip())
+                         for ref in cell.iter("ref")]
+    offsets = {}
+
+    def offset(name, depth=0):
+        if name in offsets:
+            return offsets[name]
+        references = parents.get(name)
+        if references is None or depth > 32:
+            return None
+        if not references:
+            offsets[name] = (0.0, 0.0)
+            return offsets[name]
+        if len(references) != 1:
+            return None
+        parent, trans = references[0]
+        match = TRANS.match(trans)
+        base = offset(parent, depth + 1)
+        if not match or base is None:
+            return None
+        offsets[name] = (base[0] + float(match.group(1)), base[1] + float(match.group(2)))
+        return offsets[name]
+
+    return {name: offset(name) for name in parents}
+
+
 outline = core_outline(args.def_file, args.core_lef) if args.def_file else None
 
 # Read every report of the run
@@ -74,15 +113,20 @@ counts = {}
 places = {}
 for report in reports:
     try:
-        items = list(ElementTree.parse(report).getroot().iter("item"))
+        root = ElementTree.parse(report).getroot()
     except ElementTree.ParseError as error:
         fail(f"cannot read {report}: {error}")
-    for item in items:
+    offsets = cell_offsets(root)
+    for item in root.iter("item"):
         rule = item.find("category").text.strip("'")
         counts[rule] = counts.get(rule, 0) + 1
         if outline is None:
             continue
-        points = marker_points(item)
+        cell = item.findtext("cell")
+        shift = offsets.get(cell) if cell is not None else (0.0, 0.0)
+        if shift is None:
+            fail(f"cannot place cell {cell} of {report} in the top cell")
+        points = [(x + shift[0], y + shift[1]) for x, y in marker_points(item)]
         x0, y0, x1, y1 = outline
         if not points:
             place = "unplaced"
