@@ -36,7 +36,10 @@ stand-in views from the core's latest database in ``build/chip/core``: an
 abstract, a netlist, a timing model a corner and a GDS streamed from its
 DEF, from a copy of the database that is renewed only when the core writes
 a new one. The earlier runs below used the stand-in from the clock-tree
-database ``4_3_cts_repair.odb``, which is placed but not routed.
+database ``4_3_cts_repair.odb``, which is placed but not routed. A core
+built in another folder is named by ``CHIP_CORE_FROM``, and the chip then
+reads a copy of its final views in ``build/chip/core_views``
+(``chip_second_build.rst``).
 
 OpenROAD's abstract of a hardened block has no antenna figures, so nothing
 that reads it can see a long chip wire on a gate inside the core. The flow

@@ -509,3 +509,13 @@ means the stage does not give the figure yet.
      - not run
      - 
      - ``core_seventh_pass.rst``
+   * - chip around pass F4, sign-off without DRC
+     - 3751c50
+     - chip GDS, ``signoff run --only`` all but drc
+     - +0.229 chip, by the core's model; -2.602 flat, inside the core
+     - 
+     - +0.328 by the model; -0.014 flat, inside the core
+     - 0
+     - not finished
+     - 283 (chip cells)
+     - ``chip_second_build.rst``
