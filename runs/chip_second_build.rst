@@ -7,8 +7,8 @@ pass (ced9705), whose final views were written by the flow of main at
 the three Liberty views (each corner in a session of its own) and the
 SPEF. The chip had last been built around the second pass (74642cc), and
 its sign-off then missed setup, hold, the output pads' slew, the shift
-clocks, DRC and LVS. The chip flow ran at 3 threads with commits c1f3b63,
-0646947 and 0a8ec73 of this record. Pass F4 does not pass its own sign-off
+clocks, DRC and LVS. The chip flow ran at 3 threads with the commits from
+c1f3b63 to 3751c50. Pass F4 does not pass its own sign-off
 (setup -2.94 ns, 158 router markers, 240 antenna nets), so every figure
 here that reads inside the core is provisional.
 
@@ -20,9 +20,9 @@ Rebuilding around a new core
 ----------------------------
 
 The chip reads the core only through its final views. They used to be
-read from ``build/fireworm_core``, where the core's own make rules also
-own them, so that a chip target in a checkout without the core's stamps
-started the core's flow again from synthesis. ``CHIP_CORE_FROM`` now
+read from ``build/fireworm_core``, where the core's own make rules build
+them, so a chip target in a checkout without the core's stamps started the
+core's flow again from synthesis. ``CHIP_CORE_FROM`` now
 names any core build folder. The chip flow copies the ten views into
 ``build/chip/core_views`` before its first stage, renews only a view whose
 content changed, and reads nothing else of the core. The stages' content
@@ -53,7 +53,7 @@ build of this record:
      - die, pad ring, core, rows, grid
      - 25
    * - ``chip_route``, ``chip_detail_route``
-     - diodes, hold delay, global and detailed route, extraction
+     - diodes, global and detailed route, extraction
      - 57
    * - ``chip_ir``
      - vectorless core power, drop of both nets
@@ -86,16 +86,17 @@ The worst ``c2p`` slew is 0.82 ns (``u_pad_e_out_data19/c2p``, slow
 corner), so the chip needs no drivers of its own. The output setup and the
 rst_n checks against the core's model now pass in every mode and corner,
 and the ``slack`` and ``electrical`` checks fail only on their stale
-pending rows::
+pending rows. Three items of the run's ``report.json``::
 
     PASS  setup/func/slow_1p08V_125C: 0.91004 ns (at least 0), rst_n to u_core/rst_n
     PASS  output_setup/func/slow_1p08V_125C: 0.22904 ns (at least 0), u_core/out_data[7] to out_data[7]
     PASS  output_hold/func/fast_1p32V_m40C: 0.32833 ns (at least 0), u_core/out_data[18] to out_data[18]
 
-The rst_n figures moved with the model. Against pass F4's slow view the
-core's rst_n pin needs 3.92 ns of setup to ``core_clk`` and allows 1.64 ns
-of hold, and the chip's pad and wire add about 0.5 ns to both the data and
-the clock, so the 3.4 ns budget leaves 0.91 ns.
+The rst_n figures moved with the core's view, since the chip's rst_n path
+is only its pad and a short wire. Pass F4's slow view gives the core's
+rst_n pin a setup time of 3.92 ns and a hold time of -1.64 ns to
+``core_clk``. The pads and wires add 0.28 ns to the data and 0.25 ns to the
+clock, so the 3.4 ns budget leaves 0.91 ns.
 
 Flat timing found one miss at the chip's boundary that the model did not
 show. At the fast corner ``ring_cs_n`` reached the core's
