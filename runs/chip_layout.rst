@@ -288,7 +288,8 @@ so the chip's diodes hold and the core's own nets need repair.
 Sign-off trial
 --------------
 
-SIGNOFF_TRIAL
+The chip's sign-off around the core's routed pass F4 is recorded in
+``chip_second_build.rst``.
 
 Run times
 ---------
