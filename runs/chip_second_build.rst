@@ -152,10 +152,30 @@ DRC
 ---
 
 Sign-off's DRC (``--only drc``, out folder ``so1_drc``) ran on the first
-build of this record, before the ``ring_cs_n`` delay, and had not finished
-after 75 minutes at 3 threads when this record was written. ``make
-chip_drc_split CHIP_SIGNOFF_DRC=DIR/drc`` splits its markers at the core's
-outline once it ends.
+build of this record, before the ``ring_cs_n`` delay. It ran the kit's 863
+rules and the density deck in 2 hours 28 minutes at 3 threads, with up to
+17 GB in one part, and found 11,268 markers::
+
+    fail rule/M2.b: 2 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1542.40, 1577.33) in fireworm_chip, (1509.76, 1581.91) in fireworm_chip
+    fail rule/metal1_pin_Offgrid: 11264 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' ...
+
+``make chip_drc_split`` puts every one of them inside the core's outline::
+
+    [drc] M2.b: 2 markers, 2 inside the core and 0 outside it
+    [drc] M3.b: 1 markers, 1 inside the core and 0 outside it
+    [drc] M4.b: 1 markers, 1 inside the core and 0 outside it
+    [drc] metal1_pin_Offgrid: 11264 markers, 11264 inside the core and 0 outside it
+    [drc] core outline (619.20, 445.62) to (1691.04, 3019.80) um: 11268 markers inside it, 0 outside it
+
+The deck ran flat, so it names the top cell for every marker. Every shape
+within 0.4 um of the four spacing markers belongs to ``fireworm_core`` or
+its via cells, and none to the chip's fill, so they are pass F4's own
+routing faults. The off-grid Metal1 pins are those of the kit's SRAM
+layouts (795 in each 512 x 64 and 385 in each 256 x 32), as on the earlier
+builds. The chip's own shapes (pad ring, grid, pad wires, diodes, seal
+ring, bond pads and fill) gave no marker. The second pass's run had
+12,084 markers, 414 of M4.b and 27 of M2.b among them at the core's
+places.
 
 Antennas at the core's edge
 ---------------------------
@@ -233,9 +253,9 @@ threads::
     PASS  shift slow setup: WNS 0.000 ns, TNS 0.000 ns
 
 The setup miss is the core's own (``weight_q[1]`` to ``scaled_q[15]`` in
-weight lane 1, -2.602 ns in the core's flow as well). The hold misses of 13 and 14 ps lie inside the core, on an
-SRAM input of pair 1 at the slow corner and between two words of the
-output FIFO at the fast corner. The core's sign-off, which extracts
+weight lane 1, -2.602 ns in the core's flow as well). The hold misses of
+13 and 14 ps lie inside the core, on an SRAM input of pair 1 at the slow
+corner and between two words of the output FIFO at the fast corner. The core's sign-off, which extracts
 afresh, met hold on the same layout.
 
 Before and after
@@ -286,7 +306,7 @@ build (0a8ec73 with 3751c50; out folder ``so2``)::
      - 23.89 mW, the pads alone
    * - drc
      - 12,084 markers
-     - not finished
+     - 11,268 markers, all inside the core (11,264 off-grid SRAM pins, 4 spacing faults of the core's route), on the build before the delay
 
 ``slack`` and ``electrical`` fail only because nothing fails under their
 pending rows any more, and ``record`` because the figures differ from the
@@ -308,8 +328,9 @@ Not checked and open
   extraction under three corners' names.
 - The ``ring_cs_n`` delay rests on flat timing at one core pass. It was
   not tried on the next pass.
-- ``make chip_antenna_strict`` and the density deck ran on the final GDS.
-  Sign-off's DRC did not finish in time for this record, and it ran
-  on the build before the ``ring_cs_n`` delay.
+- Sign-off's DRC ran on the build before the ``ring_cs_n`` delay, so the
+  delay cell and its wires were checked by the router, ``check_antennas``,
+  the strict antenna deck and the density deck, but not by the full DRC
+  deck. DRC stays open on the core's markers and the SRAMs' off-grid pins.
 - ESD, simultaneous switching of the 24 outputs and the grid's current
   density were not analysed.

@@ -516,6 +516,6 @@ means the stage does not give the figure yet.
      - 
      - +0.328 by the model; -0.014 flat, inside the core
      - 0
-     - not finished
+     - 11,268, all inside the core (before the ``ring_cs_n`` delay)
      - 283 (chip cells)
      - ``chip_second_build.rst``
