@@ -13,6 +13,21 @@ CHIP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(CHIP_KLAYOUT_PATH) klayout -n sg13g
 CHIP_STAGE_LINES = awk '/^(\[stage\]|\[ERROR|Error)/ { print; fflush() }'
 CHIP_IR_DB = $(CHIP_DIR)/4_detail_route.odb
 
+# Copy of a core's final views from another build folder
+ifneq ($(CHIP_CORE_FROM),)
+$(addprefix $(CHIP_CORE_BUILD)/,$(CHIP_CORE_VIEW_NAMES)): $(CHIP_CORE_BUILD)/%: FORCE
+	@mkdir -p $(dir $@)
+	@test -f $(CHIP_CORE_FROM)/$* || { echo "no core view $(CHIP_CORE_FROM)/$*"; exit 1; }
+	@if ! cmp -s $(CHIP_CORE_FROM)/$* $@; then cp $(CHIP_CORE_FROM)/$* $@.new && mv $@.new $@; \
+	  echo "copied $(CHIP_CORE_FROM)/$*"; fi
+
+# Copy every view before the first stage reads one, so that a core that
+# lands during the run cannot mix into it
+.PHONY: chip_core_copy
+chip_core_copy: $(addprefix $(CHIP_CORE_BUILD)/,$(CHIP_CORE_VIEW_NAMES))
+$(CHIP_STAMPS)/core_antenna: chip_core_copy
+endif
+
 # Stand-in views of the core, from its database
 ifeq ($(CHIP_CORE_VIEWS),standin)
 $(CHIP_CORE_ODB): FORCE
@@ -136,7 +151,7 @@ chip-checks-bad: $(CHIP_CORE_LEF) $(CHIP_NETLIST) $(CHIP_IR_DB) $(CHIP_DIR)/core
 	@status=0; python3 flow/chip/drc_markers.py $(CHIP_FAULTS)/drc_split $(CHIP_CORE_SPLIT) > $(CHIP_FAULTS)/drc_split.log 2>&1 \
 	  || status=$$?; test $$status -eq 1 || { cat $(CHIP_FAULTS)/drc_split.log; echo "the marker split did not run"; exit 1; }
 	@for line in "M1.b: 1 markers, 1 inside the core and 0 outside it" "M2.a: 1 markers, 0 inside the core and 1 outside it" \
-	  "M3.b: 1 markers, 0 inside the core and 1 outside it"; do \
+	  "M3.b: 1 markers, 0 inside the core and 1 outside it" "M4.b: 1 markers, 1 inside the core and 0 outside it"; do \
 	  grep -qF "$$line" $(CHIP_FAULTS)/drc_split.log || { echo "the marker split missed '$$line'"; exit 1; }; done
 	@if CHIP_CORE_ODB=$(BUILD_DIR)/2_2_scan.odb CHIP_CORE_LEF_SOURCE=$(CHIP_CORE_LEF) CHIP_CORE_LEF=$(CHIP_FAULTS)/no_sram.lef \
 	  CHIP_GATE_LEFS=$(firstword $(CHIP_GATE_LEFS)) $(OPENROAD) flow/chip/core_antenna.tcl > $(CHIP_FAULTS)/no_sram.log 2>&1; then \
