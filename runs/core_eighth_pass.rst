@@ -1,0 +1,132 @@
+Eighth routing pass of the core
+===============================
+
+This pass starts from the seventh pass's netlist and floorplan and takes
+on what pass F4's partial sign-off and the global route of pass F5 left:
+the recovery of the rst_n synchronizers, the weight lanes' and CORDIC
+stages' setup, the link port registers' spread, the decap windows at the
+west strip's edge and the SRAM lead of pair 3. Every stage ran in OpenROAD
+26Q2. Timing is at the slow corner with 5% derates and 255 ps of setup
+uncertainty, worst of both corners for hold, except where a figure says
+"each corner alone".
+
+Pass F5: the seventh pass's flow with the new grid
+--------------------------------------------------
+
+Pass F5 ran the flow of e7a7c1d (pass F4's flow, the SRAM grid of 52a6049
+and the diode rounds after the route) at 8 threads. The session ended in
+its first diode round, so it has no final database.
+
+- First global route: 74 overflowed edges (138 on pass F4).
+- After the repairs at global route: setup -2.022 ns, TNS -89.2 ns, hold
+  met, no slew, capacitance or fanout violation.
+- Detailed route: 107 markers after 17 passes (78 shorts, 29 spacing),
+  67 of them in one spot at x = 800 to 1,000 um, y = 1,100 to 1,200 um.
+  That is the east mouth of pair 2's channel, which holds 40 clock pad
+  buffers, the mouth buffers, the pair's BIST reductions and part of the
+  output FIFO.
+- 255 nets broke the antenna rule after the route; the first diode round
+  placed 520 diodes.
+
+Where the setup goes
+--------------------
+
+Pass F4's worst path at sign-off (-2.94 ns) ran through weight lane 1's
+multiplier, a 16 by 12 product in one stage. Four cells took 3.8 ns of
+it::
+
+     2   44.6360    0.6037    0.6410    5.5207 ^ _31749_/Y (sg13g2_xnor2_1)
+     2   78.7296    1.0491    1.1053    6.6260 ^ _31757_/Y (sg13g2_xnor2_1)
+     3   82.1085    1.1335    1.2881    7.9141 ^ _31766_/X (sg13g2_xor2_1)
+     1   47.2920    0.4874    0.7424    8.6565 v _31767_/Y (sg13g2_nor2_1)
+
+The kit makes xor2, xnor2, nand3, nand3b, nand4, o21ai, a22oi, a221oi and
+mux4 in one size only, and the timing repair at global route no longer
+rebuffers (it strung chains of buf_1 cells), so nothing could speed such a
+gate on a long net. Each lane's multiplier fills about 120 by 240 um of the
+east strip, and its partial-product nets cross it.
+
+The same path on pass F5 read -0.26 ns on the placement estimate after the
+trees and -1.33 ns on the global route estimate. After the timing repair at
+global route it read -2.02 ns: the repair had upsized 638 cells, and the
+moves that legalized them and the route that followed lengthened the lane's
+nets again.
+
+The global route now buffers every one-size gate on a failing path whose
+output slew is over 0.5 ns, with a buf_4 beside it that takes all of its
+loads. A wider slew margin for the design repair was tried instead on pass
+F5's trees, aiming at 45% below the limit: weight lane 1 went from -1.33 to
+-1.55 ns after it, and the rst_n recovery to -1.87 ns, so the margin stays
+at 20%.
+
+The deepest logic left is in the CORDIC stages, two dependent 22-bit
+additions a stage, about 40 gates deep. On pass F6 they read -1.12 ns on
+the placement estimate after the trees and -1.61 ns on the global route
+estimate (stage 7, ``x_out[20]``). Each stage spreads about 200 um along
+the 100 um west strip.
+
+rst_n recovery
+--------------
+
+Pass F4 missed recovery at ``u_core_reset_sync.stage1`` by 0.328 ns, 4.2 ns
+from the rst_n pin. The trees move the rst_n synchronizers and their reset
+gate beside the pin at the south edge, but rst_n reached that gate through
+its buffers and inverter at the north end, where the rest of its loads are,
+2.4 mm away and back. The trees now feed each synchronizer input that
+carries rst_n or its inverse from a cell of its own beside the pin
+(``rst_n_local``, ``rst_n_local_inverse``). On pass F6's global route the
+recovery at the core's synchronizer reads +2.98 ns (-0.18 ns on pass F5).
+
+Clock trees
+-----------
+
+- The link capture registers' clock gate was hung at the 90th percentile
+  of the link tree's arrivals. Gates of port registers now aim at the mean,
+  and may hang on the trunk. On pass F6's trees the capture registers still
+  clock at 4.23 ns against the link mean of about 3.1 ns: the gate hangs on
+  ``clkbuf_link_a1_0`` (3.01 ns) with six repeaters to the west edge, and
+  the earlier nodes are refused or scored worse. This stays open.
+- Each channel's leaf is now padded until its latest capture register leads
+  the SRAM by at most 0.90 ns (0.92 before), since pair 3's even bank led by
+  up to 1.005 ns on pass F4's estimate and 1.063 ns on its extracted final
+  database.
+
+Decap at the west strip's edge
+------------------------------
+
+The west strip's rows end 0.40 um into the 50 um tile at x = 110 um, and
+every eighth row was meant to get a decap cell flush with its end there.
+The grid compared the tiles where the cells start, and the flush cell starts
+in the tile before, so most rows got none: 57 cells crossed x = 110 um, and
+21 windows there held logic and no decap on pass F4. The tiles are now
+compared where the cells end, and 145 cells cross that line.
+
+Pass F6
+-------
+
+Pass F6 ran the flow of c598158 at 6 threads from global placement on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Pass F5
+     - Pass F6
+   * - Setup after the trees' repair (placement estimate)
+     - -0.583 ns
+     - -1.116 ns (CORDIC stage 7)
+   * - First global route
+     - 74 overflowed edges, -1.383 ns, TNS -210.0 ns
+     - 18 overflowed edges, -1.624 ns, TNS -197.2 ns
+   * - After the design repair
+     - -1.333 ns, TNS -170.9 ns
+     - -1.651 ns, TNS -177.8 ns
+   * - One-size gates buffered
+     - none
+     - 59, TNS -155.0 ns
+   * - After the timing repair
+     - -2.022 ns, TNS -89.2 ns, hold met
+     - -1.611 ns, TNS -72.5 ns, hold met
+   * - rst_n recovery, core synchronizer
+     - -0.18 ns
+     - +2.98 ns
