@@ -80,7 +80,7 @@ each row says. The routed core's figures come from pass E5's layout
 | partial sign-off of `fireworm_core`, pass F4 | SIGNOFF PASS | SIGNOFF PARTIAL, not recorded: slew 41 and capacitance 33 pins at the slow corner (202 and 75 on pass E5), clock checks pass but for the link port skew (0.72 ns), setup -2.94 ns (weight lane 1), recovery -0.328 ns (rst_n synchronizer), hold met, 158 router markers (67 shorts by net), 240 antenna nets | `signoff run signoff/fireworm_core.toml --only routing,antenna,slack,clocks,electrical -j 10` on pass F4 (`runs/core_seventh_pass.rst`) | ced9705 |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (routing, antenna, grid, IR drop 0.27%, power 99.59 mW, bench, coverage, mutants, goals among them); drc (12,084 markers), lvs, slack, clocks, electrical, constrained and levels are open | `signoff run signoff/fireworm_chip.toml` | 74642cc |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 13 checks of 13, in about 20 minutes at 98ac23b, run on this machine.
+The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 14 checks of 14, in about 15 minutes at 30d4ce2, run on this machine.
 
 ## What is closed and what is open
 
