@@ -2,9 +2,14 @@ include = ["signoff/fireworm_core.limits.toml", "signoff/fireworm_core.sources.t
 design = "designs/fireworm_core.json"
 patience = 4
 
+# The routed database to judge. The ECO stage reads the parasitics of its
+# own input and output layouts with -D layout_odb.
+[vars]
+layout_odb = "build/fireworm_core/6_final.odb"
+
 [files]
 synth = "build/fireworm_core/1_synth.v"
-odb = "build/fireworm_core/6_final.odb"
+odb = "$layout_odb"
 gds = "build/fireworm_core/6_final.gds"
 
 [[macro]]

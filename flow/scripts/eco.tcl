@@ -12,41 +12,68 @@ file mkdir $reports $logs
 source [file join $::env(PROJECT_ROOT) flow scripts out_window.tcl]
 set block [ord::get_db_block]
 
-# Run flow scripts in sessions of their own, side by side
+# Run flow scripts in sessions of their own, a few side by side
 # Each job is a log file and a list of environment settings.
 proc run_sessions {script threads jobs} {
-  set channels {}
-  foreach {log settings} $jobs {
-    set command [list env {*}$settings openroad -no_init -no_splash -exit -threads $threads \
-      [file join $::env(PROJECT_ROOT) flow scripts $script] >& $log]
-    lappend channels [open "|$command" w] $log
-  }
-  foreach {channel log} $channels {
-    if {[catch {close $channel} message]} {
-      error "$script stopped ($message), see $log"
+  set batch [expr {max(1, $::env(NUM_CORES) / $threads)}]
+  for {set first 0} {$first < [llength $jobs]} {incr first $batch} {
+    set channels {}
+    foreach {log settings} [lrange $jobs $first [expr {$first + $batch - 1}]] {
+      set command [list env {*}$settings openroad -no_init -no_splash -exit -threads $threads \
+        [file join $::env(PROJECT_ROOT) flow scripts $script] >& $log]
+      lappend channels [open "|$command" w] $log
     }
-    set file [open $log]
-    foreach line [split [read $file] \n] {
-      if {[string match {\[stage\]*} $line]} {
-        puts $line
+    foreach {channel log} $channels {
+      if {[catch {close $channel} message]} {
+        error "$script stopped ($message), see $log"
       }
+      set file [open $log]
+      foreach line [split [read $file] \n] {
+        if {[string match {\[stage\]*} $line]} {
+          puts $line
+        }
+      }
+      close $file
     }
-    close $file
   }
 }
 
-# Extract a saved database, with a copy of the parasitics for each corner
+# Extract a saved layout as sign-off does
+# Sign-off's own extraction of the layout is read, so that the repair and
+# the timing below see the parasitics that sign-off judges. Its run ends
+# PARTIAL, or FAIL where a net is open, and writes the parasitics in both
+# cases. A copy of each corner's file goes beside the database.
 proc extract {stage} {
-  run_sessions extract.tcl $::env(NUM_CORES) [list [file join $::logs 5_3_extract_$stage.log] \
-    [list EXTRACT_DB=[file join $::env(BUILD_DIR) $stage.odb] EXTRACT_SPEF=[file join $::env(BUILD_DIR) $stage]]]
+  set out [file join $::env(BUILD_DIR) signoff_$stage]
+  set log [file join $::logs 5_3_signoff_$stage.log]
+  set failed [catch {
+    exec -ignorestderr signoff run [file join $::env(PROJECT_ROOT) signoff fireworm_core.toml] \
+      -D layout_odb=[file join $::env(BUILD_DIR) $stage.odb] --only parasitics --out $out \
+      -j $::env(NUM_CORES) >& $log
+  } message]
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^SIGNOFF \S+} $text verdict]} {
+    error "sign-off gave no verdict on the parasitics of $stage ($message), see $log"
+  }
+  foreach corner {slow typ fast} {
+    set found [glob -nocomplain [file join $out parasitics ${corner}_*.spef]]
+    if {[llength $found] != 1} {
+      error "sign-off wrote no $corner parasitics of $stage ($verdict), see $log"
+    }
+    file copy -force [lindex $found 0] [file join $::env(BUILD_DIR) ${stage}_$corner.spef]
+  }
+  puts "\[stage\] $stage: sign-off's parasitics, $verdict"
 }
 
-# Time a saved database in each mode and corner alone, as sign-off does
-# Returns the slew, capacitance and fanout violations and the open nets
-# of mode func at both corners, and its setup WNS at the slow corner.
+# Time a saved layout in each mode and corner alone, as sign-off does
+# Returns a dictionary of the slew, capacitance and fanout violations and
+# the open nets summed over modes and corners, the setup WNS of mode func
+# at the slow corner, the worst hold WNS, and the hold misses of mode shift.
 proc time_corners {stage label} {
   set jobs {}
-  foreach mode {func shift} {
+  foreach mode {func shift bist} {
     foreach corner {slow fast} {
       lappend jobs [file join $::logs 5_3_timing_${stage}_${mode}_$corner.log] [list CORNERS=$corner MODE=$mode \
         TIMING_DB=[file join $::env(BUILD_DIR) $stage.odb] TIMING_SPEF=[file join $::env(BUILD_DIR) $stage] \
@@ -54,22 +81,29 @@ proc time_corners {stage label} {
     }
   }
   run_sessions routed_timing.tcl 1 $jobs
-  set electrical 0
-  set open 0
-  foreach corner {slow fast} {
-    set file [open [file join $::logs 5_3_timing_${stage}_func_$corner.log]]
-    set text [read $file]
-    close $file
-    if {![regexp -line {^\[result\] (\d+) (\d+) (\d+) (\d+)$} $text -> slew capacitance fanout corner_open]} {
-      error "no result in the timing of $stage at the $corner corner"
-    }
-    incr electrical [expr {$slew + $capacitance + $fanout}]
-    set open [expr {max($open, $corner_open)}]
-    if {$corner eq "slow" && ![regexp -line {func slow: setup WNS (\S+) ns} $text -> setup]} {
-      error "no setup WNS in the timing of $stage at the slow corner"
+  set result [dict create electrical 0 open 0 hold 0.0 shift_hold {}]
+  foreach mode {func shift bist} {
+    foreach corner {slow fast} {
+      set file [open [file join $::logs 5_3_timing_${stage}_${mode}_$corner.log]]
+      set text [read $file]
+      close $file
+      if {![regexp -line {^\[result\] (\d+) (\d+) (\d+) (\d+) (\S+) (\S+)$} $text -> slew capacitance fanout open setup hold]} {
+        error "no result in the timing of $stage in mode $mode at the $corner corner"
+      }
+      dict incr result electrical [expr {$slew + $capacitance + $fanout}]
+      dict incr result open $open
+      dict set result hold [expr {min([dict get $result hold], $hold)}]
+      if {$mode eq "func" && $corner eq "slow"} {
+        dict set result setup $setup
+      }
+      if {$mode eq "shift"} {
+        foreach {-> pin slack} [regexp -all -line -inline {^\[hold\] (\S+) (\S+)$} $text] {
+          dict lappend result shift_hold $pin $slack
+        }
+      }
     }
   }
-  return [list $electrical $open $setup]
+  return $result
 }
 
 # Report the timing of this session, with both corners loaded
@@ -152,200 +186,213 @@ proc release_cells {} {
   set ::held_status [dict create]
 }
 
-# Route globally and mark no guide as congested
-# The incremental global route, begun in this session after the routed
-# database was read, routed none of the changed nets on pass E5. So the
-# whole layout is routed globally again, which gives every net guides that
-# fit the new placement, and the detailed router keeps the wires it finds.
-# Guides in an overflowing cell come marked as congested, which stops the
-# detailed router (DRT-0352). The overflow is the global route stage's own
-# (232 edges on pass E5, where the detailed route was made all the same),
-# so those guides are written again unmarked.
-proc route_globally {label} {
+proc remove_gap_fill {} {
+  hold_cells placed
+  remove_fillers
+  release_cells
+}
+
+# Set the global route's layers, as at the global route stage
+# TopMetal1 is open but empty in the guides, so that Metal5 over the banks
+# stays usable. The detailed router keeps to Metal2 to Metal5.
+proc set_global_layers {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock $::env(MIN_ROUTING_LAYER)-TopMetal1
   foreach {layer adjustment} {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 1.0} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -allow_congestion -congestion_report_file $::reports/5_3_congestion_$label.rpt
-  set unmarked 0
-  foreach net [$::block getNets] {
-    foreach guide [$net getGuides] {
-      if {![$guide isCongested]} {
-        continue
-      }
-      set layer [$guide getLayer]
-      set via_layer [$guide getViaLayer]
-      set box [$guide getBox]
-      set jumper [$guide isJumper]
-      set connected [$guide isConnectedToTerm]
-      odb::dbGuide_destroy $guide
-      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $connected
-      incr unmarked
-    }
-  }
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  puts "\[stage\] $label: global route done, $unmarked congested guides unmarked"
 }
 
-# Route the nets without wires and put the gap fill back
+proc set_detail_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Fill the gaps and route the nets without wires
 # The router stops after 17 passes (0 to 16), as at the detailed route
-# stage. Stopped after 9 on pass E5, it left 132 markers where 17 left 36.
-proc route_changed {label} {
-  route_globally $label
+# stage. Returns the router markers and the nets over the antenna ratio.
+proc route_detailed {label} {
   filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $::reports/5_3_route_drc_$label.rpt -droute_end_iter 16 -verbose 1
-  set file [open $::reports/5_3_route_drc_$label.rpt]
+  set_detail_layers
+  set drc_report $::reports/5_3_route_drc_$label.rpt
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
+  set markers [count_markers $drc_report]
+  set antenna_nets [check_antennas -report_file $::reports/5_3_antenna_$label.rpt]
+  puts "\[stage\] $label: detailed route done, $markers router markers left, $antenna_nets nets over the antenna ratio"
+  return [list $markers $antenna_nets]
+}
+
+# Count the markers of a router report
+# A route that writes no report has none.
+proc count_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
   set markers [regexp -all -line {^\s*violation type} [read $file]]
   close $file
-  set antenna_nets [check_antennas -report_file $::reports/5_3_antenna_$label.rpt]
-  puts "\[stage\] $label: detailed route done, $markers router markers left, $antenna_nets nets break the antenna rule"
-  return [list $markers $antenna_nets]
+  return $markers
 }
 
 # Time the detailed route
 extract 5_2_detail_route
-lassign [time_corners 5_2_detail_route "detailed route"] electrical open setup
+set before [time_corners 5_2_detail_route "detailed route"]
+dict set before markers [count_markers $reports/5_2_route_drc.rpt]
+set_detail_layers
+dict set before antennas [check_antennas -report_file $reports/5_3_antenna_before.rpt]
+puts "\[stage\] detailed route: [dict get $before markers] router markers, [dict get $before antennas] nets over the antenna ratio"
 
-# Estimate new nets as heavy as the extracted ones
-# Nets that a repair makes or changes fall back to the placement estimate.
-# Against the extraction, that estimate of pass E5's nets above 50 fF was
-# 1.3 times too light at the slow corner (median), so the slow corner's
-# estimate is raised by that much.
+# Keep the routed nets' guides in an incremental global route
+# It starts before the repair and the parasitics, so that it sees every
+# net that the repair makes or changes, and at its end routes only those,
+# around the usage of the guides that the routed nets keep. A full global
+# route instead gave the changed nets guides through space that the kept
+# wires hold, and their detours broke the slew and capacitance limits
+# (pass E5). The gap fill comes out first, since cells removed after the
+# parasitics are read stopped the repair with EST-0104.
+remove_gap_fill
+set_global_layers
+global_route -start_incremental -allow_congestion
+note_layout
+
+# Read the extracted wires into the repair session
+# Both corners are loaded, so that setup and hold are repaired together.
+# Nets that the repair makes or changes fall back to the placement
+# estimate. Against the extraction, that estimate of pass E5's nets above
+# 50 fF was 1.3 times too light at the slow corner (median), so the slow
+# corner's estimate is raised by that much.
 set slow [sta::find_scene slow]
 set_wire_rc -signal -corner slow -resistance [expr {[est::wire_signal_resistance $slow] * 1.15e-9}] \
   -capacitance [expr {[est::wire_signal_capacitance $slow] * 1.3e6}]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $::env(BUILD_DIR) 5_2_detail_route_$corner.spef]
+}
+report_session "detailed route"
+lassign [out_window_worst] out_setup out_hold
+puts [format "\[stage\] detailed route: output bus, each corner alone: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
+  $out_setup $out_hold]
 keep_repair_off_outputs
 
-# Repair on the extracted wires, route the changed nets, extract again
-# Both corners are loaded, so that setup and hold are repaired together,
-# and the output bus stays out of the repair (out_window.tcl). The gap fill
-# is taken out before the parasitics are read, since cells removed later
-# stopped the repair with EST-0104. One round only: on pass E5 a second
-# round on the first one's extraction took setup from -2.79 to -6.70 ns
-# and the router markers from 132 to 247, since the rerouted nets detour
-# round the wires that stay.
-set spef_stage 5_2_detail_route
-foreach round {1} {
-  hold_cells placed
-  remove_fillers
-  release_cells
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner [file join $::env(BUILD_DIR) ${spef_stage}_$corner.spef]
-  }
-  report_session "round $round, routed"
-  if {$round == 1} {
-    lassign [out_window_worst] out_setup out_hold
-    puts [format "\[stage\] detailed route: output bus, each corner alone: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
-      $out_setup $out_hold]
-  }
-  note_layout
+# Repair to 70% of each limit
+# The repair's Steiner trees judge a net lighter than its extracted
+# wires. On pass E5, repair_design left 43 of the extracted violations in
+# this session at the limits themselves and 2 at 70% of them.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 30 -cap_margin 30
+set_case_analysis 0 [get_ports test_mode]
+report_session "design repaired"
 
-  # Repair to 70% of each limit
-  # The repair's Steiner trees judge a net lighter than its extracted
-  # wires. On pass E5, repair_design left 43 of the extracted violations
-  # in this session at the limits themselves and 2 at 70% of them.
-  unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 30 -cap_margin 30
-  set_case_analysis 0 [get_ports test_mode]
-  report_session "round $round, design repaired"
-  # Repair setup by sizing and pin swaps
-  # Buffering took setup to -0.17 ns in this session, but its 731 new
-  # buffers doubled the rerouted nets, and their detours left -2.79 ns on
-  # the extracted wires (pass E5).
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -sequence "sizeup,swap"
-  report_session "round $round, setup repaired"
-  repair_timing -hold -hold_margin 0.03
-  report_session "round $round, hold repaired"
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_repaired_$round.rpt
-  report_checks -path_delay max -group_path_count 20 -format end >> $reports/5_3_repaired_$round.rpt
+# Repair setup by sizing and pin swaps
+# Buffering took setup to -0.17 ns in this session, but its 731 new
+# buffers doubled the rerouted nets, and their detours left -2.79 ns on
+# the extracted wires (pass E5).
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -sequence "sizeup,swap"
+report_session "setup repaired"
+repair_timing -hold -hold_margin 0.03
+report_session "hold repaired"
 
-  # Legalize the new and changed cells among the held ones
-  global_connect
-  join_groups
-  set held [hold_cells unchanged]
-  if {[catch {detailed_placement} message]} {
-    puts "\[stage\] legalization failed at the default reach ($message), trying 2,000 sites and 300 rows"
-    detailed_placement -max_displacement {2000 300}
+# Delay the shift hold misses
+# This session times mode func only. Reading mode shift beside it with
+# read_sdc -mode stopped at the port delays that both modes set, so each
+# register input that misses hold in shift alone gets a delay cell of
+# about 0.4 ns at the slow corner, where its setup in mode func can give
+# that much.
+set delayed 0
+foreach {name slack} [dict get $before shift_hold] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_property $pin is_register_clock] || ![regexp {/D$} $name]} {
+    puts "\[stage\] shift hold miss at $name ($slack ns) is not at a register's data input, left to the timing below"
+    continue
   }
-  release_cells
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {!([dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst])} {
-      incr changed
-    }
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack < 1.0} {
+    puts "\[stage\] shift hold miss at $name ($slack ns) left, its setup slack in mode func is $setup_slack ns"
+    continue
   }
-  puts "\[stage\] round $round: $changed new and changed cells legalized among $held held ones"
+  incr delayed
+  insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins $pin -buffer_name eco_shift_hold_$delayed \
+    -net_name eco_shift_hold_net_$delayed
+  puts "\[stage\] shift hold miss at $name ($slack ns): delay cell eco_shift_hold_$delayed"
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_3_repaired.rpt
+report_checks -path_delay max -group_path_count 20 -format end >> $reports/5_3_repaired.rpt
 
-  # Take the wires off every net whose pins changed or moved
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+# Legalize the new and changed cells among the held ones
+global_connect
+join_groups
+set held [hold_cells unchanged]
+if {[catch {detailed_placement} message]} {
+  puts "\[stage\] legalization failed at the default reach ($message), trying 2,000 sites and 300 rows"
+  detailed_placement -max_displacement {2000 300}
+}
+release_cells
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {!([dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst])} {
+    incr changed
+  }
+}
+puts "\[stage\] $changed new and changed cells legalized among $held held ones"
+
+# Take the wires off every net whose pins changed or moved
+set unrouted 0
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    lappend rerouted $net
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr unrouted
     }
   }
-  puts "\[stage\] round $round: $unrouted routed nets lost their wires"
-
-  lassign [route_changed "round$round"] markers antenna_nets
-  save_stage 5_3_eco
-  extract 5_3_eco
-  lassign [time_corners 5_3_eco "round $round"] electrical open setup
-  set spef_stage 5_3_eco
 }
 
-# Repair antennas with diodes on the routed layout
-# Diodes go on the routed nets that break the rule, which then lose their
-# wires and are routed again. Put in before a repair round's route, they
-# made the detailed router stop on pins of other changed nets that then
-# had no access point (DRT-1231), so they come in a round of their own. On
-# pass E5 that round's route of the long nets across the banks added 94
-# Metal4 shorts at the banks' edges, and one rerouted net lost 3.5 ns, so
-# its layout is kept only if it adds no router marker, no electrical
-# violation and no more than 50 ps of setup slack.
-set in_session 1
-if {$antenna_nets > 0} {
+# Route the changed nets globally
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
+set unguided 0
+foreach net $rerouted {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  error "$unguided changed nets have no guides after the incremental global route"
+}
+puts "\[stage\] [llength $rerouted] changed nets routed globally, $unrouted of them lost their wires"
+lassign [route_detailed repair] markers antenna_nets
+
+# Repair antennas by diodes, up to three rounds
+# Every cell but the gap fill is held, so that only the diodes move, and
+# repair_antennas routes the nets that get diodes globally, with the global
+# route's layers. A round with jumpers as well sent the long nets across
+# the banks again, which added 94 Metal4 shorts at the banks' edges on
+# pass E5, so diodes alone are used, as at the detailed route stage.
+set round 0
+while {$antenna_nets > 0 && $round < 3} {
+  incr round
+  remove_gap_fill
   hold_cells placed
-  remove_fillers
-  set diodes [repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]
+  set_global_layers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
   release_cells
-  puts "\[stage\] $diodes diodes on $antenna_nets nets"
-  set in_session 0
-  if {[catch {route_changed antennas} message]} {
-    puts "\[stage\] the antenna round stopped ($message)"
-  } else {
-    lassign $message antenna_markers antenna_left
-    save_stage 5_3_eco_antennas
-    extract 5_3_eco_antennas
-    lassign [time_corners 5_3_eco_antennas "antennas repaired"] antenna_electrical antenna_open antenna_setup
-    if {$antenna_markers <= $markers && $antenna_electrical <= $electrical && $antenna_open == 0 &&
-        $antenna_setup >= $setup - 0.05} {
-      foreach suffix {.odb .spef _slow.spef _typ.spef _fast.spef} {
-        file rename -force [file join $::env(BUILD_DIR) 5_3_eco_antennas$suffix] [file join $::env(BUILD_DIR) 5_3_eco$suffix]
-      }
-      lassign [list $antenna_markers $antenna_left $antenna_electrical $antenna_open $antenna_setup] \
-        markers antenna_nets electrical open setup
-      set in_session 1
-      puts "\[stage\] the antenna round's layout is kept"
-    }
-  }
-  if {!$in_session} {
-    puts "\[stage\] the layout before the antenna round stands: $markers router markers, $antenna_nets nets break the antenna rule"
-  }
+  lassign [route_detailed antennas$round] markers antenna_nets
 }
+save_stage 5_3_eco
 
-# Time the ECO's layout with both corners loaded
-if {$in_session && [catch {
+# Time the ECO's layout
+extract 5_3_eco
+set after [time_corners 5_3_eco "ECO"]
+dict set after markers $markers
+dict set after antennas $antenna_nets
+if {[dict get $after open] == 0 && [catch {
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner [file join $::env(BUILD_DIR) 5_3_eco_$corner.spef]
@@ -358,9 +405,44 @@ if {$in_session && [catch {
   puts "\[stage\] ECO: no timing with both corners loaded ($message)"
 }
 
-# Stop on any electrical violation or open net
-# The rejected layout is kept for a look.
-if {$electrical > 0 || $open > 0} {
-  file copy -force [file join $::env(BUILD_DIR) 5_3_eco.odb] [file join $::env(BUILD_DIR) 5_3_eco_rejected.odb]
-  error "$electrical slew, capacitance and fanout violations and $open open nets remain after the ECO (reports/5_3_timing_5_3_eco_func_*.rpt)"
+# Keep the ECO's layout where it is no worse than the detailed route's
+# Otherwise the detailed route's layout and parasitics go on as 5_3_eco.
+set worse {}
+foreach {key sense text} {open less "open nets" markers less "router markers" antennas less "nets over the antenna ratio"
+    electrical less "slew, capacitance and fanout violations" setup more "setup WNS" hold more "hold WNS"} {
+  set old [dict get $before $key]
+  set new [dict get $after $key]
+  if {($sense eq "less" && $new > $old) || ($sense eq "more" && $new < $old)} {
+    lappend worse "$text $old to $new"
+  }
+}
+set kept after
+if {[llength $worse] > 0} {
+  set kept before
+  puts "\[stage\] the ECO's layout is not kept: [join $worse {, }]"
+  file rename -force [file join $::env(BUILD_DIR) 5_3_eco.odb] [file join $::env(BUILD_DIR) 5_3_eco_rejected.odb]
+  file copy -force [file join $::env(BUILD_DIR) 5_2_detail_route.odb] [file join $::env(BUILD_DIR) 5_3_eco.odb]
+  foreach corner {slow typ fast} {
+    file copy -force [file join $::env(BUILD_DIR) 5_2_detail_route_$corner.spef] [file join $::env(BUILD_DIR) 5_3_eco_$corner.spef]
+  }
+}
+
+# Report what is left
+set result [set $kept]
+set left {}
+foreach {key text} {open "open nets" electrical "slew, capacitance and fanout violations" markers "router markers"
+    antennas "nets over the antenna ratio"} {
+  if {[dict get $result $key] > 0} {
+    lappend left "[dict get $result $key] $text"
+  }
+}
+foreach {key text} {setup "setup WNS" hold "hold WNS"} {
+  if {[dict get $result $key] < 0.0} {
+    lappend left "$text [dict get $result $key] ns"
+  }
+}
+if {[llength $left] > 0} {
+  puts "\[stage\] 5_3_eco is not clean: [join $left {, }] (reports/5_3_timing_*)"
+} else {
+  puts "\[stage\] 5_3_eco is clean"
 }

@@ -96,7 +96,13 @@ foreach pin [regexp -all -inline {\S+} $unannotated_list] {
 }
 puts [format "\[stage\] %s, %s %s: %d slew, %d capacitance and %d fanout violations (%d with the diodes), %d open nets" \
   $label $mode $corner [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout] $with_diodes $open]
-puts "\[result\] [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout] $open"
+puts [format "\[result\] %d %d %d %d %.3f %.3f" [dict get $counts slew] [dict get $counts capacitance] \
+  [dict get $counts fanout] $open [sta::time_sta_ui [expr {min(0.0, $setup)}]] [sta::time_sta_ui [expr {min(0.0, $hold)}]]]
+
+# List the hold misses
+foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+  puts [format "\[hold\] %s %.3f" [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+}
 
 # Report the worst paths
 set report [file join $::env(BUILD_DIR) reports $::env(TIMING_REPORT)_${mode}_$corner.rpt]
