@@ -155,7 +155,7 @@ $(eval $(call openroad_stage,5_1_global_route,$(BUILD_DIR)/4_4_shift_hold.odb,gl
 $(eval $(call openroad_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,detail_route))
 $(eval $(call openroad_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,eco,\
   flow/scripts/out_window.tcl flow/scripts/routed_timing.tcl signoff/fireworm_core.toml))
-$(eval $(call openroad_stage,6_final,$(BUILD_DIR)/5_2_detail_route.odb,final))
+$(eval $(call openroad_stage,6_final,$(BUILD_DIR)/5_3_eco.odb,final))
 
 # Time each mode and corner of the routed layout in a session of its own
 FINAL_TIMING = $(foreach mode,$(SDC_MODES),$(foreach corner,slow typ fast,$(BUILD_DIR)/reports/6_timing_$(mode)_$(corner).rpt))

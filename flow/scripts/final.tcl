@@ -1,7 +1,7 @@
 # Fireworm core final views
 
 source [file join $::env(PROJECT_ROOT) flow scripts load.tcl]
-open_stage 5_2_detail_route
+open_stage 5_3_eco
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -24,21 +24,17 @@ foreach inst $kept {
 }
 
 # Write the layout and the netlist
-# The DEF and database come before extraction, which drops the router's
-# patches.
 save_stage 6_final
 write_def [file join $::env(BUILD_DIR) 6_final.def]
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp} [file join $::env(BUILD_DIR) 6_final.v]
 puts "\[stage\] wrote 6_final.def and 6_final.v"
 
-# Extract the parasitics
-# The kit has one set of extraction rules, so every corner reads the same
-# parasitics. A copy for each corner keeps the corner in the file name.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file join $::env(BUILD_DIR) 6_final.spef]
-write_spef $spef
+# Take the parasitics that the ECO timed
+# They are sign-off's extraction of the same wires, with its capacitance
+# scaled for each corner, so the final timing and the abstract views read
+# what the ECO repaired on and sign-off judges.
 foreach corner {slow typ fast} {
-  file copy -force $spef [file join $::env(BUILD_DIR) 6_final_$corner.spef]
+  file copy -force [file join $::env(BUILD_DIR) 5_3_eco_$corner.spef] [file join $::env(BUILD_DIR) 6_final_$corner.spef]
 }
-puts "\[stage\] wrote 6_final.spef and its copies for slow, typ and fast"
+file copy -force [file join $::env(BUILD_DIR) 5_3_eco_typ.spef] [file join $::env(BUILD_DIR) 6_final.spef]
+puts "\[stage\] wrote 6_final.spef and the copies for slow, typ and fast from 5_3_eco's"
