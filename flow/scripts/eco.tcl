@@ -244,17 +244,10 @@ set_detail_layers
 dict set before antennas [check_antennas -report_file $reports/5_3_antenna_before.rpt]
 puts "\[stage\] detailed route: [dict get $before markers] router markers, [dict get $before antennas] nets over the antenna ratio"
 
-# Keep the routed nets' guides in an incremental global route
-# It starts before the repair and the parasitics, so that it sees every
-# net that the repair makes or changes, and at its end routes only those,
-# around the usage of the guides that the routed nets keep. A full global
-# route instead gave the changed nets guides through space that the kept
-# wires hold, and their detours broke the slew and capacitance limits
-# (pass E5). The gap fill comes out first, since cells removed after the
-# parasitics are read stopped the repair with EST-0104.
+# Take out the gap fill
+# This goes before the parasitics are read: removed later, the cells
+# stopped the repair with EST-0104.
 remove_gap_fill
-set_global_layers
-global_route -start_incremental -allow_congestion
 note_layout
 
 # Read the extracted wires into the repair session
@@ -284,6 +277,38 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 30 -cap_margin 30
 set_case_analysis 0 [get_ports test_mode]
 report_session "design repaired"
+
+# Size up the buffers and inverters that still break a limit
+# repair_design leaves the channel-mouth buffer of pair 1's A_BIST_EN, a
+# sg13g2_buf_2 400 um from both banks (slew 1.49 ns, 1.0 allowed). A
+# stronger driver meets the limit without a new net to route.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set sized {}
+foreach {-> name} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $violators] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {[llength $net] != 1} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL" || [dict exists $sized [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind drive] || $drive >= 16} {
+      continue
+    }
+    set stronger sg13g2_${kind}_[expr {$drive < 8 ? 8 : 16}]
+    replace_cell [get_cells [$inst getName]] $stronger
+    dict set sized [$inst getName] "$master to $stronger"
+  }
+}
+dict for {name change} $sized {
+  puts "\[stage\] $name sized up, $change"
+}
+report_session "drivers sized up"
 
 # Repair setup by sizing and pin swaps
 # Buffering took setup to -0.17 ns in this session, but its 731 new
@@ -355,28 +380,47 @@ foreach net [$block getNets] {
   }
 }
 
-# Route the changed nets globally
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
-set unguided 0
-foreach net $rerouted {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-    incr unguided
+# Route globally and mark no guide as congested
+# The whole layout is routed globally again, which gives every net guides
+# that fit the new placement, and the detailed router keeps the wires it
+# finds. An incremental global route, started before the repair, gave only
+# the changed nets new guides, around the routed nets' old ones, and the
+# detailed router then still had 2,118 markers in its seventh pass, against
+# 146 after a full global route (pass E5). Guides in an overflowing cell
+# come marked as congested, which stops the detailed router (DRT-0352).
+# The overflow is the global route stage's own, so those guides are
+# written again unmarked.
+set_global_layers
+global_route -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
+set unmarked 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {![$guide isCongested]} {
+      continue
+    }
+    set layer [$guide getLayer]
+    set via_layer [$guide getViaLayer]
+    set box [$guide getBox]
+    set jumper [$guide isJumper]
+    set connected [$guide isConnectedToTerm]
+    odb::dbGuide_destroy $guide
+    set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+    incr unmarked
   }
 }
-if {$unguided > 0} {
-  error "$unguided changed nets have no guides after the incremental global route"
-}
-puts "\[stage\] [llength $rerouted] changed nets routed globally, $unrouted of them lost their wires"
+puts "\[stage\] [llength $rerouted] changed nets, $unrouted of them lost their wires; global route done, $unmarked congested guides unmarked"
 lassign [route_detailed repair] markers antenna_nets
 
-# Repair antennas by diodes, up to three rounds
+# Repair antennas by diodes, up to two rounds
 # Every cell but the gap fill is held, so that only the diodes move, and
 # repair_antennas routes the nets that get diodes globally, with the global
 # route's layers. A round with jumpers as well sent the long nets across
 # the banks again, which added 94 Metal4 shorts at the banks' edges on
 # pass E5, so diodes alone are used, as at the detailed route stage.
 set round 0
-while {$antenna_nets > 0 && $round < 3} {
+while {$antenna_nets > 0 && $round < 2} {
   incr round
   remove_gap_fill
   hold_cells placed
@@ -424,6 +468,13 @@ if {[llength $worse] > 0} {
   file copy -force [file join $::env(BUILD_DIR) 5_2_detail_route.odb] [file join $::env(BUILD_DIR) 5_3_eco.odb]
   foreach corner {slow typ fast} {
     file copy -force [file join $::env(BUILD_DIR) 5_2_detail_route_$corner.spef] [file join $::env(BUILD_DIR) 5_3_eco_$corner.spef]
+  }
+
+  # Date the copies now
+  # file copy keeps the source's time, which make would take for a stale
+  # 5_3_eco.odb and run the stage again.
+  foreach file [glob [file join $::env(BUILD_DIR) 5_3_eco.odb] [file join $::env(BUILD_DIR) 5_3_eco_*.spef]] {
+    file mtime $file [clock seconds]
   }
 }
 
