@@ -9,36 +9,39 @@ log amplitude for every pixel. It is built in IHP SG13G2 at a core clock of
 117.5 MHz, with about 31,000 standard cells and 12 SRAM macros, as a
 hardened core (`fireworm_core`) inside a ring of 67 pads (`fireworm_chip`).
 
-| `fireworm_core`, seventh routed pass (pass F4, ced9705) | `fireworm_chip`, around the second core pass (74642cc) |
+| `fireworm_core`, seventh routed pass (pass F4, ced9705) | `fireworm_chip`, around pass F4 (9431f51) |
 |---|---|
 | ![Routed fireworm_core](runs/fireworm_core_layout.png) | ![fireworm_chip](runs/fireworm_chip_layout.png) |
 
 The design is not signed off. The RTL is frozen, and the outline that the
 52% rule gives is fixed: core 1,051.68 x 2,551.50 um (51.96% at freeze),
-locked as a goal at both levels. The sixth pass (runs
-`core_sixth_pass.rst`) found that the weight lanes' miss was a wire, not
-logic depth: the product registers stood 1.15 mm from their multiply.
-Global placement now sets them beside it, the setup repair at global route
-no longer rebuffers (it strung chains of buf_1 cells), and the spare flops
-stay sinks of the clock tree. Its pass E5 (fc57ca4) is routed in detail to
-29 router markers (892 on the third pass) and signed off as SIGNOFF FAIL
-with 21 checks passing: DRC is clean, and routing (34 Metal4 shorts at the
-banks' edges), LVS (2 shorts through them), antennas (74 nets), setup
-(-1.92 ns), hold (-0.088 ns in shift), clocks, electrical and the core
-reset's crossing entry stay open. The chip was last built around the
-second pass. The seventh pass (`runs/core_seventh_pass.rst`) traced pass
-E5's 202 slew and 75 capacitance misses to the antenna jumpers and diodes
-at global route, which rerouted nets after their last repair; without them
-pass F4 (ced9705) has 41 and 33, and its clock checks pass but for the link
-port skew (0.72 ns). It routed worse (158 markers from 138 overflowed
-edges), its antennas are not yet repaired (240 nets), and its setup is
--2.94 ns on weight lane 1, so pass E5 stays the last full sign-off. A
-macro grid that keeps its straps 9 um clear of the SRAMs' pin edge, and
-diodes after the detailed route, then routed pass E5's flow (pass E6) with
-no router marker and no antenna, and sign-off's routing, antenna, LVS and
-DRC checks pass on it; they are now in the flow (e7a7c1d) but not yet run
-together with pass F4's changes. Every miss stands in `signoff/pending`
-with its figure.
+locked as a goal at both levels. Pass E5 (fc57ca4) is the last full
+sign-off of the core (SIGNOFF FAIL, 21 checks passing, setup -1.92 ns).
+Pass E6 showed that the SRAM macro grid and diodes after the route give a
+layout with no router marker and no antenna, and pass F4 (ced9705) that
+the electrical misses came from the antenna repair at global route.
+
+The eighth pass (`runs/core_eighth_pass.rst`) feeds the rst_n
+synchronizers from the pin (recovery from -0.18 to +2.98 ns on the routed
+estimate), buffers the kit's one-size gates where they drive long nets on
+failing paths, pads the SRAM leaves to 0.90 ns (all 12 macros inside 0.6 to
+1.0 ns on the global route of pass F6), and mends the decap grid at the west
+strip's edge. Pass F6 (c598158) first routed globally with 18 overflowed
+edges (74 on pass F5) and ends its global route at -1.611 ns (TNS -72.5 ns,
+CORDIC stage 7), with hold met and no slew, capacitance or fanout
+violation; its detailed route left 6 router markers and 232 antenna nets
+before the diode rounds. The deepest paths are logic: two dependent 22-bit
+additions in each CORDIC stage and the weight lanes' 16 by 12 product in
+one stage, each spread along a strip 100 to 120 um wide.
+
+The chip was rebuilt around pass F4 (`runs/chip_second_build.rst`): its
+output setup (+0.229 ns), rst_n window, pad slews and crossings pass, and
+its DRC markers (11,268) all lie inside the core. The ECO stage on the
+routed database (`runs/core_eco_stage.rst`) repairs on sign-off's own
+parasitics and keeps its layout only where it is no worse than the
+detailed route's; on pass E5 each reroute added router markers, so it kept
+the detailed route. Every miss stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
@@ -60,25 +63,25 @@ each row says. The routed core's figures come from pass E5's layout
 | standard cells | about 31,000 | 27,422 at 16 CORDIC iterations; 31,003 before the pair sum chain, which no longer lets ABC buffer one net into all five pairs (`runs/pair_sum_chain.rst`) | `make synth` | b3e6685 |
 | utilization of the free core area | 52% | 52.47% at the scan stage (51.96% at freeze; the three changes after it add the rest) | `make check-utilization` on pass B4 | b3e6685 |
 | outline | fixed | core 1,051.68 x 2,551.50 um (partition 1,071.84 x 2,574.18 um, 2,759,109 um2), chip die 2,310 x 3,465 um (8,004,150 um2) | floorplan, `runs/core_second_pass.rst` | a50ed50 |
-| global route of the core | no overflow | 138 edges on the first route (pass F4); 43 on pass E5 (fc57ca4); 1,625 in pass B4 | `make global_route` (`runs/core_seventh_pass.rst`) | ced9705 |
+| global route of the core | no overflow | 18 edges on the first route (pass F6); 74 on pass F5, 138 on pass F4, 1,625 in pass B4 | `make core` (`runs/core_eighth_pass.rst`) | c598158 |
 | detailed route of the core | no marker | pass F4 (ced9705): 158 markers after 17 passes; pass E5: 29 router markers after 17 passes, all Metal4 shorts to the supplies at the banks' edges; sign-off counts 34 (14 shorts by net); 892 on the third pass | `make detail_route`; `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): routing | fc57ca4 |
 | antennas of the core | none | 240 nets with no repair (pass F4, ced9705); 74 nets after jumpers and diodes at global route on pass E5 (fc57ca4), which broke the slew and capacitance limits | `signoff run --only routing,antenna,slack,clocks,electrical` on pass F4 (`runs/core_seventh_pass.rst`); `--record` on pass E5 | ced9705 |
 | DRC and LVS of the core | clean | DRC clean; LVS 2 shorts, supplies to signals through the Metal4 shorts | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): drc, lvs | fc57ca4 |
 | setup, slow corner | met | pass F4 (ced9705): -2.94 ns at sign-off (weight lane 1), -2.602 ns in the flow's own timing; pass E5: -1.92 ns (TNS -171 ns, BIST data to the banks) at sign-off; -1.128 ns in the flow's own timing of each corner alone; -1.023 ns on the routed estimate after repair, the CORDIC stages worst; third pass -4.72 ns | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`); `make core`, `make global_route` | fc57ca4 |
 | hold, every corner | met | pass F4 (ced9705): met at sign-off in every mode and corner; pass E5: -0.088 ns on link_data[15] in shift at the slow corner, met elsewhere; -0.059 ns worst in the flow's own timing; third pass -1.519 ns | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`); `make core` | fc57ca4 |
-| SRAM clock lead | 0.6 to 1.0 ns | 11 of 12 inside; pair 3's even bank leads by up to 1.005 ns at the slow corner (global route database of pass F4, placement wires); all 12 inside on pass E5 (fc57ca4) | `make check-clock-tree` on pass F4's global route | ced9705 |
-| decap | 4% in every 100 um window | 21 of 641 windows under 4%, those at x = 110 um (27 to 31 um2 of the west strip's last site column, 0%) | `make check-decap-spares` on pass F4's global route | ced9705 |
-| spare groups | 2% of cell area, every cell within 150 um | 2.49%, every cell within 150 um, every spare input tied or on a design clock leaf | `make check-decap-spares` on pass F4's global route | ced9705 |
+| SRAM clock lead | 0.6 to 1.0 ns | all 12 inside, 0.704 to 0.993 ns at the slow corner (global route database of pass F6, placement wires); pair 3's even bank led by up to 1.063 ns on pass F4's final database with its extraction | `make check-clock-tree` on pass F6's global route (`runs/core_eighth_pass.rst`); on pass F4's final (`runs/release_tests.rst`) | c598158 |
+| decap | 4% in every 100 um window | 19 of 641 windows under 4%, at 3.50 to 3.72% (each holding 340 to 380 um2 of cells); the 21 windows at x = 110 um of pass F4 now pass; total 35.23% | `make check-decap-spares` on pass F6's global route (`runs/core_eighth_pass.rst`) | c598158 |
+| spare groups | 2% of cell area, every cell within 150 um | 2.53%, every cell within 150 um (farthest 116 um), every spare input tied or on a design clock leaf | `make check-decap-spares` on pass F6's global route | c598158 |
 | power of the core | from the workload | 64.71 mW | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): power | fc57ca4 |
 | IR drop | 1.0% in the core, 0.6% at the chip | core VDD 0.48% (5.8 mV), VSS 0.32% on pass E5, fed where the chip's TopMetal2 straps cross its TopMetal1; chip 0.27% from the real pads (74642cc) | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): ir; `signoff run` (chip) | fc57ca4 |
 | memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass after 14,195 core cycles | `make bist-netlist` (`runs/gate_sims.rst`) | 74642cc |
 | scan shift through every chain | every chain exact | all 8 chains | `make scan-sim` (`runs/gate_sims.rst`) | 74642cc |
 | no unknown control output after reset | none | none | `make reset-x` (`runs/reset_x.rst`) | 75846b3 |
-| flat timing, every mode and corner | met | setup -7.68 ns inside the core; hold -3.29 ns (func), -5.01 ns on the ring inputs in shift | `make flat-timing` | 74642cc |
+| flat timing, every mode and corner | met | chip around pass F4: setup -2.602 ns inside the core (func and bist, slow; weight lane 1), hold -0.014 ns inside the core; every path through the core's pins meets, worst hold +0.138 ns (shift, slow) | `make flat-timing` (`runs/chip_second_build.rst`) | 9431f51 |
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (drc among them, which fails only on its stale pending row, now removed); crossings fails; routing, antenna, lvs, slack, clocks and electrical are open, each on its pending row; figures in `runs/signoff.csv` (`--record`) | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`) | fc57ca4 |
 | partial sign-off of `fireworm_core`, pass E6 | SIGNOFF PASS | SIGNOFF PARTIAL, not recorded: routing (0 router violations), antenna, LVS, DRC (0), grid, macros, power (64.48 mW) and IR drop (0.44%) pass, each of routing, antenna and LVS failing only on its pending row; slack, clocks and electrical not run | `signoff run signoff/fireworm_core.toml --only ...` in three runs on pass E6 (`runs/core_seventh_pass.rst`) | bee48f6 with 52a6049 and e7a7c1d |
 | partial sign-off of `fireworm_core`, pass F4 | SIGNOFF PASS | SIGNOFF PARTIAL, not recorded: slew 41 and capacitance 33 pins at the slow corner (202 and 75 on pass E5), clock checks pass but for the link port skew (0.72 ns), setup -2.94 ns (weight lane 1), recovery -0.328 ns (rst_n synchronizer), hold met, 158 router markers (67 shorts by net), 240 antenna nets | `signoff run signoff/fireworm_core.toml --only routing,antenna,slack,clocks,electrical -j 10` on pass F4 (`runs/core_seventh_pass.rst`) | ced9705 |
-| sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass (routing, antenna, grid, IR drop 0.27%, power 99.59 mW, bench, coverage, mutants, goals among them); drc (12,084 markers), lvs, slack, clocks, electrical, constrained and levels are open | `signoff run signoff/fireworm_chip.toml` | 74642cc |
+| sign-off of `fireworm_chip` | SIGNOFF PASS | around pass F4: SIGNOFF FAIL with 22 checks passing; slack (output setup +0.229 ns, rst_n setup +0.910 ns, hold met) and electrical (worst c2p slew 0.82 ns) pass and failed only on their stale pending rows, now removed; record was not rewritten; lvs, clocks, constrained and levels open; drc 11,268 markers, all inside the core | `signoff run signoff/fireworm_chip.toml -j 3` (`runs/chip_second_build.rst`) | 9431f51 |
 
 The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 14 checks of 14, in about 15 minutes at 30d4ce2, run on this machine.
 
@@ -98,26 +101,22 @@ spares, utilization, SRAM clock lead, flat timing), and `make signoff`,
 which rebuilds and signs off both levels.
 
 Open, each with its row in `signoff/pending`:
-- Routing of the core: pass F4 routes to 158 router markers (pass E5 to
-  29), mostly Metal4 shorts to the supplies where signals cross the banks'
-  edges, and has 240 antenna nets. Pass E6, with the new SRAM grid and the
-  diodes after the route, passes routing, antenna, LVS and DRC, but the
-  present flow has not yet routed a layout.
-- Timing: setup -2.94 ns at sign-off on pass F4 (weight lane 1, which the
-  setup and hold repair at global route made 1 ns worse), -1.92 ns on pass
-  E5 (BIST data to the banks); the CORDIC stages' two adders in series are
-  near the limit. Recovery from rst_n to the core reset synchronizer misses
-  by 0.328 ns through the test-mode reset distribution. Slew and
-  capacitance miss at 41 and 33 pins. The ECO stage on the routed database
-  (`make eco`, `flow/scripts/eco.tcl`) is written but not yet in the chain,
-  so the final views are built from the detailed route.
-- Clocks: the link port registers spread 0.72 ns behind their clock gate.
-- Decap: the windows at x = 110 um see only the west strip's last site
-  column, which logic fills.
-- At the chip level: the chip is not yet rebuilt around a routed core
-  after the second pass, so its rows are the second pass's. Shift mode
-  reads the core's functional timing view (tool row); flat timing stands in
-  and was not rerun.
+- Timing of the core: setup -2.94 ns at sign-off on pass F4 (weight lane
+  1), -1.611 ns on pass F6's routed estimate (CORDIC stage 7). The
+  CORDIC stages and the weight lanes' product are deep logic in a strip
+  100 to 120 um wide, and the flow's repairs have not closed them.
+- Routing, antennas and LVS of the core: pass F6's detailed route with its
+  diode rounds is the first of the present flow; pass E6 passed all three
+  with an earlier flow.
+- Electrical: 41 slew and 33 capacitance pins at sign-off on pass F4;
+  out_clk and ring_dout had no port buffer (buffered in the flow from
+  f9433b8, after pass F6 was placed).
+- Clocks: the link capture registers clock about 1.1 ns after the link
+  mean, behind their gate's chain of repeaters.
+- Decap: pass F6 fills the windows at x = 110 um, but 19 windows over the
+  banks read 3.50 to 3.72% (4% required).
+- At the chip level: DRC and LVS stay open on the core, and shift mode
+  reads the core's functional timing view (tool rows).
 
 ## Using the repository
 
@@ -133,7 +132,7 @@ and is not part of this repository.
 | `make place` | synthesis, floorplan, scan flops, power grid and placement of `fireworm_core` into `build/fireworm_core/` |
 | `make cts_repair` | scan chains, clock trees and post-tree repair of the core |
 | `make core` | global and detailed routing, the final database, netlist and parasitics, GDS, abstract views (LEF and a Liberty file for each corner) and timing of every mode and corner |
-| `make eco` | the ECO stage on the routed core: repair, legalization among the routed cells and a route of the touched nets (not yet in the chain to the final views; it stops in its repair) |
+| `make eco` | the ECO stage on the routed core: repair on sign-off's own parasitics, legalization among the routed cells, a route of the touched nets and diode rounds; it keeps its layout only where it is no worse than the detailed route's, and the final views are built from its result |
 | `make chip-gds` | the chip from its pad ring to a sealed, filled GDS around the core's views |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty and SPEF at each corner, netlists, SDC of each mode) and their manifest, from each level's routed database; it fails by name where the chip's database is missing or older than the core's |
 | `make handoff-core` | the core's views and their manifest alone |
