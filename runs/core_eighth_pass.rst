@@ -130,3 +130,24 @@ Pass F6 ran the flow of c598158 at 6 threads from global placement on.
    * - rst_n recovery, core synchronizer
      - -0.18 ns
      - +2.98 ns
+
+Pass F6's detailed route
+------------------------
+
+The detailed route (6 threads, 17 passes) ended with 6 router markers, all
+Metal4 shorts to VDD or VSS just inside pair 2's odd bank (x = 573 and
+645 um, y = 1,176 to 1,179 um, ``u_tap_accum.sum_bus[103]`` and a clock
+repeater's net), and 232 nets over the antenna ratio. Each diode round
+reroutes the changed nets from a fresh global route, and the router
+started its first pass at 18,708, 7,401 and 2,637 violations::
+
+    [stage] detailed route done, 6 router markers
+    [stage] 232 nets break the antenna rule after the route
+    [INFO GRT-0015] Inserted 498 diodes.
+    [stage] antenna round 1: 34 router markers, 37 nets break the antenna rule
+    [INFO GRT-0015] Inserted 101 diodes.
+    [stage] antenna round 2: 38 router markers, 11 nets break the antenna rule
+    [INFO GRT-0015] Inserted 14 diodes.
+
+The diode rounds trade antennas for router markers, as the ECO's reroutes
+did on pass E5 (``runs/core_eco_stage.rst``).
