@@ -83,7 +83,7 @@ each row says. The routed core's figures come from pass E5's layout
 | partial sign-off of `fireworm_core`, pass F4 | SIGNOFF PASS | SIGNOFF PARTIAL, not recorded: slew 41 and capacitance 33 pins at the slow corner (202 and 75 on pass E5), clock checks pass but for the link port skew (0.72 ns), setup -2.94 ns (weight lane 1), recovery -0.328 ns (rst_n synchronizer), hold met, 158 router markers (67 shorts by net), 240 antenna nets | `signoff run signoff/fireworm_core.toml --only routing,antenna,slack,clocks,electrical -j 10` on pass F4 (`runs/core_seventh_pass.rst`) | ced9705 |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | around pass F4: SIGNOFF FAIL with 22 checks passing; slack (output setup +0.229 ns, rst_n setup +0.910 ns, hold met) and electrical (worst c2p slew 0.82 ns) pass and failed only on their stale pending rows, now removed; record was not rewritten; lvs, clocks, constrained and levels open; drc 11,268 markers, all inside the core | `signoff run signoff/fireworm_chip.toml -j 3` (`runs/chip_second_build.rst`) | 9431f51 |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 14 checks of 14, in about 15 minutes at 30d4ce2, run on this machine.
+The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 14 checks of 14, in about 15 minutes at 52bd35c, run on this machine.
 
 ## What is closed and what is open
 
