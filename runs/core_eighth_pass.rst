@@ -151,3 +151,77 @@ started its first pass at 18,708, 7,401 and 2,637 violations::
 
 The diode rounds trade antennas for router markers, as the ECO's reroutes
 did on pass E5 (``runs/core_eco_stage.rst``).
+
+Pass F6's final database and sign-off
+-------------------------------------
+
+The third diode round ended the detailed route with 101 router markers
+and 7 antenna nets (38 and 11 after the second). The flow's own timing of
+each corner alone reads setup -1.924 ns (func and bist, slow, CORDIC stage
+7) and hold -0.048 ns, with a removal miss of -0.598 ns in shift at the slow
+corner at ``u_ring_reset_sync`` and ``u_link_reset_sync``, whose reset
+comes straight from rst_n while their clock comes through the test clock
+muxes.
+
+``signoff run signoff/fireworm_core.toml -j 9 --record`` on pass F6 (about 20
+minutes)::
+
+    SIGNOFF FAIL fireworm_core (not signed off): 20 passed; failed: rtl, drc,
+    parasitics; open: routing, antenna, lvs, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Pass F4 (partial)
+     - Pass F6
+   * - setup, slow
+     - -2.94 ns (weight lane 1)
+     - -2.096 ns (CORDIC stage 7), TNS -249.6 ns
+   * - recovery and removal
+     - recovery -0.328 ns (rst_n)
+     - recovery met; removal -0.463 ns in shift at u_ring_reset_sync
+   * - hold
+     - met
+     - met in func and bist
+   * - slew and capacitance, slow
+     - 41 and 33 pins
+     - 38 and 39 pins
+   * - link port skew
+     - 0.72 ns
+     - 0.849 ns
+   * - routing
+     - 67 shorts by net
+     - 25 shorts by net, 60 rule hits
+   * - antennas
+     - 240 nets (no repair)
+     - 7 nets
+   * - DRC
+     - not run
+     - 6 spacing markers
+   * - LVS
+     - not run
+     - 10 shorts
+
+Every routing, DRC and LVS fault and every antenna left lies at the east
+mouth of pair 2's channel or just inside pair 2's odd bank, where the sum
+chain crosses into the east strip: the diode rounds reroute the changed
+nets there from a fresh global route, and each round left more markers.
+The power (5 items), IR drop, grid, macros, crossings, equivalence,
+bench, gatesim, coverage and mutants pass.
+
+Two checks fail that passed before:
+
+- ``parasitics``: the net ``spare_35_lo_1``, a spare group's tie output,
+  has no parasitics.
+- ``rtl``: 1,405 of 4,343 registers and 721 of 3,148 macro inputs are not
+  proved equal to the RTL, and 115 RTL registers (``ftest_men[1]``,
+  ``u_mbist.inject_q[7]`` and more) match none in the netlist. Run alone
+  (``--only rtl``) it fails the same way on pass F6, and passes in full on
+  pass E5's final netlist, which comes from the same synthesized netlist
+  with the same register names. ``equiv`` (final netlist to synthesized)
+  passes on pass F6, and the bench passes on its final netlist. The cause
+  has not been found.
+
+Not checked on pass F6: flat timing, the scan, BIST and reset benches on
+its final netlist, and the ECO stage.
