@@ -9,7 +9,7 @@ log amplitude for every pixel. It is built in IHP SG13G2 at a core clock of
 117.5 MHz, with about 31,000 standard cells and 12 SRAM macros, as a
 hardened core (`fireworm_core`) inside a ring of 67 pads (`fireworm_chip`).
 
-| `fireworm_core`, seventh routed pass (pass F4, ced9705) | `fireworm_chip`, around pass F4 (9431f51) |
+| `fireworm_core`, eighth routed pass (pass F6, c598158) | `fireworm_chip`, around pass F4 (9431f51) |
 |---|---|
 | ![Routed fireworm_core](runs/fireworm_core_layout.png) | ![fireworm_chip](runs/fireworm_chip_layout.png) |
 
@@ -26,13 +26,17 @@ synchronizers from the pin (recovery from -0.18 to +2.98 ns on the routed
 estimate), buffers the kit's one-size gates where they drive long nets on
 failing paths, pads the SRAM leaves to 0.90 ns (all 12 macros inside 0.6 to
 1.0 ns on the global route of pass F6), and mends the decap grid at the west
-strip's edge. Pass F6 (c598158) first routed globally with 18 overflowed
-edges (74 on pass F5) and ends its global route at -1.611 ns (TNS -72.5 ns,
-CORDIC stage 7), with hold met and no slew, capacitance or fanout
-violation; its detailed route left 6 router markers and 232 antenna nets
-before the diode rounds. The deepest paths are logic: two dependent 22-bit
-additions in each CORDIC stage and the weight lanes' 16 by 12 product in
-one stage, each spread along a strip 100 to 120 um wide.
+strip's edge. Pass F6 (c598158) first routed globally with 18 overflowed edges (74 on
+pass F5) and was signed off as SIGNOFF FAIL with 20 checks passing: the
+rst_n recovery now passes, setup is -2.096 ns (CORDIC stage 7), and the
+route's remaining faults (25 shorts by net, 6 DRC markers, 10 LVS shorts,
+7 antenna nets) all lie at the east mouth of pair 2's channel, where the
+three diode rounds after the route rerouted nets into the sum chain. The
+deepest paths are logic: two dependent 22-bit additions in each CORDIC
+stage and the weight lanes' 16 by 12 product in one stage, each spread
+along a strip 100 to 120 um wide. The RTL check fails on pass F6's final
+netlist and passes on pass E5's from the same synthesis, for a cause not
+yet found.
 
 The chip was rebuilt around pass F4 (`runs/chip_second_build.rst`): its
 output setup (+0.229 ns), rst_n window, pad slews and crossings pass, and
@@ -64,21 +68,21 @@ each row says. The routed core's figures come from pass E5's layout
 | utilization of the free core area | 52% | 52.47% at the scan stage (51.96% at freeze; the three changes after it add the rest) | `make check-utilization` on pass B4 | b3e6685 |
 | outline | fixed | core 1,051.68 x 2,551.50 um (partition 1,071.84 x 2,574.18 um, 2,759,109 um2), chip die 2,310 x 3,465 um (8,004,150 um2) | floorplan, `runs/core_second_pass.rst` | a50ed50 |
 | global route of the core | no overflow | 18 edges on the first route (pass F6); 74 on pass F5, 138 on pass F4, 1,625 in pass B4 | `make core` (`runs/core_eighth_pass.rst`) | c598158 |
-| detailed route of the core | no marker | pass F4 (ced9705): 158 markers after 17 passes; pass E5: 29 router markers after 17 passes, all Metal4 shorts to the supplies at the banks' edges; sign-off counts 34 (14 shorts by net); 892 on the third pass | `make detail_route`; `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): routing | fc57ca4 |
-| antennas of the core | none | 240 nets with no repair (pass F4, ced9705); 74 nets after jumpers and diodes at global route on pass E5 (fc57ca4), which broke the slew and capacitance limits | `signoff run --only routing,antenna,slack,clocks,electrical` on pass F4 (`runs/core_seventh_pass.rst`); `--record` on pass E5 | ced9705 |
-| DRC and LVS of the core | clean | DRC clean; LVS 2 shorts, supplies to signals through the Metal4 shorts | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): drc, lvs | fc57ca4 |
-| setup, slow corner | met | pass F4 (ced9705): -2.94 ns at sign-off (weight lane 1), -2.602 ns in the flow's own timing; pass E5: -1.92 ns (TNS -171 ns, BIST data to the banks) at sign-off; -1.128 ns in the flow's own timing of each corner alone; -1.023 ns on the routed estimate after repair, the CORDIC stages worst; third pass -4.72 ns | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`); `make core`, `make global_route` | fc57ca4 |
-| hold, every corner | met | pass F4 (ced9705): met at sign-off in every mode and corner; pass E5: -0.088 ns on link_data[15] in shift at the slow corner, met elsewhere; -0.059 ns worst in the flow's own timing; third pass -1.519 ns | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`); `make core` | fc57ca4 |
+| detailed route of the core | no marker | pass F6: 6 router markers after 17 passes, 101 after three diode rounds; sign-off counts 25 shorts by net and 60 rule hits, at pair 2's east mouth; pass E6: none | `make core`; `signoff run signoff/fireworm_core.toml --record` on pass F6 (`runs/core_eighth_pass.rst`): routing | c598158 |
+| antennas of the core | none | 7 nets after three diode rounds (613 diodes) on pass F6, 232 before them; pass E6: none | `signoff run signoff/fireworm_core.toml --record` on pass F6 (`runs/core_eighth_pass.rst`): antenna | c598158 |
+| DRC and LVS of the core | clean | pass F6: 6 spacing markers and 10 LVS shorts, all at pair 2's east mouth; passes E5 (DRC) and E6 (both) were clean | `signoff run signoff/fireworm_core.toml --record` on pass F6 (`runs/core_eighth_pass.rst`): drc, lvs | c598158 |
+| setup, slow corner | met | pass F6: -2.096 ns at sign-off (CORDIC stage 7, TNS -249.6 ns), -1.924 ns in the flow's own timing of each corner alone, -1.611 ns on the routed estimate after repair; pass F4 -2.94 ns (weight lane 1); pass E5 -1.92 ns | `signoff run signoff/fireworm_core.toml --record` on pass F6 (`runs/core_eighth_pass.rst`); `make core` | c598158 |
+| hold, every corner | met | pass F6: hold met at sign-off in every mode and corner; removal -0.463 ns in shift at the slow corner (rst_n to u_ring_reset_sync); recovery from rst_n met (-0.328 ns on pass F4) | `signoff run signoff/fireworm_core.toml --record` on pass F6 (`runs/core_eighth_pass.rst`) | c598158 |
 | SRAM clock lead | 0.6 to 1.0 ns | all 12 inside, 0.704 to 0.993 ns at the slow corner (global route database of pass F6, placement wires); pair 3's even bank led by up to 1.063 ns on pass F4's final database with its extraction | `make check-clock-tree` on pass F6's global route (`runs/core_eighth_pass.rst`); on pass F4's final (`runs/release_tests.rst`) | c598158 |
 | decap | 4% in every 100 um window | 19 of 641 windows under 4%, at 3.50 to 3.72% (each holding 340 to 380 um2 of cells); the 21 windows at x = 110 um of pass F4 now pass; total 35.23% | `make check-decap-spares` on pass F6's global route (`runs/core_eighth_pass.rst`) | c598158 |
 | spare groups | 2% of cell area, every cell within 150 um | 2.53%, every cell within 150 um (farthest 116 um), every spare input tied or on a design clock leaf | `make check-decap-spares` on pass F6's global route | c598158 |
-| power of the core | from the workload | 64.71 mW | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): power | fc57ca4 |
-| IR drop | 1.0% in the core, 0.6% at the chip | core VDD 0.48% (5.8 mV), VSS 0.32% on pass E5, fed where the chip's TopMetal2 straps cross its TopMetal1; chip 0.27% from the real pads (74642cc) | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): ir; `signoff run` (chip) | fc57ca4 |
+| power of the core | from the workload | 74.95 mW on pass F6 (64.71 mW on pass E5) | `signoff run signoff/fireworm_core.toml --record` on pass F6: power (`runs/signoff.csv`) | c598158 |
+| IR drop | 1.0% in the core, 0.6% at the chip | core VDD 0.34% (4.05 mV), VSS 0.37% (4.49 mV) on pass F6, fed where the chip's TopMetal2 straps cross its TopMetal1; chip VDD 0.50%, VSS 0.55% from the real pads around pass F4 (`make chip_ir`, vectorless 195.1 mW) | `signoff run signoff/fireworm_core.toml --record` on pass F6: ir; `make chip_ir` (`runs/chip_second_build.rst`) | c598158 |
 | memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass after 14,195 core cycles | `make bist-netlist` (`runs/gate_sims.rst`) | 74642cc |
 | scan shift through every chain | every chain exact | all 8 chains | `make scan-sim` (`runs/gate_sims.rst`) | 74642cc |
 | no unknown control output after reset | none | none | `make reset-x` (`runs/reset_x.rst`) | 75846b3 |
 | flat timing, every mode and corner | met | chip around pass F4: setup -2.602 ns inside the core (func and bist, slow; weight lane 1), hold -0.014 ns inside the core; every path through the core's pins meets, worst hold +0.138 ns (shift, slow) | `make flat-timing` (`runs/chip_second_build.rst`) | 9431f51 |
-| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (drc among them, which fails only on its stale pending row, now removed); crossings fails; routing, antenna, lvs, slack, clocks and electrical are open, each on its pending row; figures in `runs/signoff.csv` (`--record`) | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`) | fc57ca4 |
+| sign-off of `fireworm_core` | SIGNOFF PASS | pass F6: SIGNOFF FAIL, 20 checks pass (power, ir, grid, macros, crossings, equiv, bench, gatesim, coverage and mutants among them); rtl, drc and parasitics fail; routing, antenna, lvs, slack, clocks and electrical are open, each on its pending row; figures in `runs/signoff.csv` (`--record`) | `signoff run signoff/fireworm_core.toml -j 9 --record` on pass F6 (`runs/core_eighth_pass.rst`) | c598158 |
 | partial sign-off of `fireworm_core`, pass E6 | SIGNOFF PASS | SIGNOFF PARTIAL, not recorded: routing (0 router violations), antenna, LVS, DRC (0), grid, macros, power (64.48 mW) and IR drop (0.44%) pass, each of routing, antenna and LVS failing only on its pending row; slack, clocks and electrical not run | `signoff run signoff/fireworm_core.toml --only ...` in three runs on pass E6 (`runs/core_seventh_pass.rst`) | bee48f6 with 52a6049 and e7a7c1d |
 | partial sign-off of `fireworm_core`, pass F4 | SIGNOFF PASS | SIGNOFF PARTIAL, not recorded: slew 41 and capacitance 33 pins at the slow corner (202 and 75 on pass E5), clock checks pass but for the link port skew (0.72 ns), setup -2.94 ns (weight lane 1), recovery -0.328 ns (rst_n synchronizer), hold met, 158 router markers (67 shorts by net), 240 antenna nets | `signoff run signoff/fireworm_core.toml --only routing,antenna,slack,clocks,electrical -j 10` on pass F4 (`runs/core_seventh_pass.rst`) | ced9705 |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | around pass F4: SIGNOFF FAIL with 22 checks passing; slack (output setup +0.229 ns, rst_n setup +0.910 ns, hold met) and electrical (worst c2p slew 0.82 ns) pass and failed only on their stale pending rows, now removed; record was not rewritten; lvs, clocks, constrained and levels open; drc 11,268 markers, all inside the core | `signoff run signoff/fireworm_chip.toml -j 3` (`runs/chip_second_build.rst`) | 9431f51 |
