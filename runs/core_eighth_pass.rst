@@ -225,3 +225,60 @@ Two checks fail that passed before:
 
 Not checked on pass F6: flat timing, the scan, BIST and reset benches on
 its final netlist, and the ECO stage.
+
+The chip around pass F6
+-----------------------
+
+``make chip-gds CHIP_CORE_FROM=build/fireworm_core NUM_CORES=3`` rebuilt the
+chip around pass F6's views in about 25 minutes. Its sign-off ran every
+check but bench, coverage, mutants, gatesim and drc (the deck takes 2.5
+hours at the top)::
+
+    SIGNOFF FAIL fireworm_chip (not signed off): 20 passed; failed: goals,
+    record; open: lvs, clocks, constrained, levels
+
+Slack passes (setup +0.210 ns, hold +0.215 ns), and so do electrical,
+crossings, routing, antenna, power (98.84 mW) and IR drop (VDD 0.23%, VSS
+0.26%, 0.6% allowed). goals fails only because the bench that measures
+its figures was left out, and record because the run was not recorded.
+
+``make flat-timing`` on the chip around pass F6, each mode and corner in
+a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func, bist
+     - slow
+     - -1.924 ns (inside the core)
+     - -0.048 ns (inside the core)
+   * - func, bist
+     - typ, fast
+     - met
+     - -0.016 and -0.014 ns (inside the core)
+   * - shift
+     - slow
+     - met
+     - -0.684 ns, rst_n to u_ring_reset_sync.q
+   * - shift
+     - typ
+     - met
+     - -0.064 ns, the same path
+   * - shift
+     - fast
+     - met
+     - -0.014 ns (inside the core)
+
+Every other path through the core's pins meets: the worst boundary setup
+is +0.412 ns (out_frame, slow) and the worst boundary hold +0.085 ns
+(ring_cs_n, fast). The parasitics item fails in every session on the
+core's tie net ``spare_35_lo_1``.
+
+``make scan-sim`` on pass F6's final netlist: BENCH PASS, all 8 chains
+(536 and 537 flops, one lockup latch each) traced and shifted.
+``make check-utilization``: 70.73% of the free rows after global route
+and in the final database (+18.26 points over the floorplan).
