@@ -9,7 +9,7 @@ log amplitude for every pixel. It is built in IHP SG13G2 at a core clock of
 117.5 MHz, with about 31,000 standard cells and 12 SRAM macros, as a
 hardened core (`fireworm_core`) inside a ring of 67 pads (`fireworm_chip`).
 
-| `fireworm_core`, eighth routed pass (pass F6, c598158) | `fireworm_chip`, around pass F4 (9431f51) |
+| `fireworm_core`, eighth routed pass (pass F6, c598158) | `fireworm_chip`, around pass F6 (9d853d5) |
 |---|---|
 | ![Routed fireworm_core](runs/fireworm_core_layout.png) | ![fireworm_chip](runs/fireworm_chip_layout.png) |
 
@@ -38,9 +38,11 @@ along a strip 100 to 120 um wide. The RTL check fails on pass F6's final
 netlist and passes on pass E5's from the same synthesis, for a cause not
 yet found.
 
-The chip was rebuilt around pass F4 (`runs/chip_second_build.rst`): its
-output setup (+0.229 ns), rst_n window, pad slews and crossings pass, and
-its DRC markers (11,268) all lie inside the core. The ECO stage on the
+The chip was rebuilt around pass F6: its slack (setup +0.210 ns, hold
++0.215 ns), electrical, crossings, routing, antenna and IR drop pass, and
+around pass F4 its DRC markers (11,268) all lay inside the core
+(`runs/chip_second_build.rst`). The final figures of both levels are on
+one page (`doc/final_figures.rst`, 55 of 56 rows, the chip's DRC missing). The ECO stage on the
 routed database (`runs/core_eco_stage.rst`) repairs on sign-off's own
 parasitics and keeps its layout only where it is no worse than the
 detailed route's; on pass E5 each reroute added router markers, so it kept
@@ -78,14 +80,14 @@ each row says. The routed core's figures come from pass E5's layout
 | spare groups | 2% of cell area, every cell within 150 um | 2.53%, every cell within 150 um (farthest 116 um), every spare input tied or on a design clock leaf | `make check-decap-spares` on pass F6's global route | c598158 |
 | power of the core | from the workload | 74.95 mW on pass F6 (64.71 mW on pass E5) | `signoff run signoff/fireworm_core.toml --record` on pass F6: power (`runs/signoff.csv`) | c598158 |
 | IR drop | 1.0% in the core, 0.6% at the chip | core VDD 0.34% (4.05 mV), VSS 0.37% (4.49 mV) on pass F6, fed where the chip's TopMetal2 straps cross its TopMetal1; chip VDD 0.50%, VSS 0.55% from the real pads around pass F4 (`make chip_ir`, vectorless 195.1 mW) | `signoff run signoff/fireworm_core.toml --record` on pass F6: ir; `make chip_ir` (`runs/chip_second_build.rst`) | c598158 |
-| memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass after 14,195 core cycles | `make bist-netlist` (`runs/gate_sims.rst`) | 74642cc |
-| scan shift through every chain | every chain exact | all 8 chains | `make scan-sim` (`runs/gate_sims.rst`) | 74642cc |
-| no unknown control output after reset | none | none | `make reset-x` (`runs/reset_x.rst`) | 75846b3 |
-| flat timing, every mode and corner | met | chip around pass F4: setup -2.602 ns inside the core (func and bist, slow; weight lane 1), hold -0.014 ns inside the core; every path through the core's pins meets, worst hold +0.138 ns (shift, slow) | `make flat-timing` (`runs/chip_second_build.rst`) | 9431f51 |
+| memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass after 14,195 core cycles on pass F6's final netlist, and the two injected faults report 020 and 800 | `make bist-netlist` (`runs/core_eighth_pass.rst`) | c598158 |
+| scan shift through every chain | every chain exact | all 8 chains (536 and 537 flops) on pass F6's final netlist | `make scan-sim` (`runs/core_eighth_pass.rst`) | c598158 |
+| no unknown control output after reset | none | none on the RTL and on the chip's netlist around pass F6's final netlist (5,120 depth beats, the ring read back) | `make reset-x`, `make reset-x-netlist` (`runs/core_eighth_pass.rst`) | c598158 |
+| flat timing, every mode and corner | met | chip around pass F6: setup -1.924 ns and hold -0.048 ns inside the core (func and bist, slow), hold -0.684 ns in shift at the slow corner from rst_n to u_ring_reset_sync.q; every other path through the core's pins meets (boundary setup +0.412 ns, hold +0.085 ns) | `make flat-timing` (`runs/core_eighth_pass.rst`) | c598158 |
 | sign-off of `fireworm_core` | SIGNOFF PASS | pass F6: SIGNOFF FAIL, 20 checks pass (power, ir, grid, macros, crossings, equiv, bench, gatesim, coverage and mutants among them); rtl, drc and parasitics fail; routing, antenna, lvs, slack, clocks and electrical are open, each on its pending row; figures in `runs/signoff.csv` (`--record`) | `signoff run signoff/fireworm_core.toml -j 9 --record` on pass F6 (`runs/core_eighth_pass.rst`) | c598158 |
 | partial sign-off of `fireworm_core`, pass E6 | SIGNOFF PASS | SIGNOFF PARTIAL, not recorded: routing (0 router violations), antenna, LVS, DRC (0), grid, macros, power (64.48 mW) and IR drop (0.44%) pass, each of routing, antenna and LVS failing only on its pending row; slack, clocks and electrical not run | `signoff run signoff/fireworm_core.toml --only ...` in three runs on pass E6 (`runs/core_seventh_pass.rst`) | bee48f6 with 52a6049 and e7a7c1d |
 | partial sign-off of `fireworm_core`, pass F4 | SIGNOFF PASS | SIGNOFF PARTIAL, not recorded: slew 41 and capacitance 33 pins at the slow corner (202 and 75 on pass E5), clock checks pass but for the link port skew (0.72 ns), setup -2.94 ns (weight lane 1), recovery -0.328 ns (rst_n synchronizer), hold met, 158 router markers (67 shorts by net), 240 antenna nets | `signoff run signoff/fireworm_core.toml --only routing,antenna,slack,clocks,electrical -j 10` on pass F4 (`runs/core_seventh_pass.rst`) | ced9705 |
-| sign-off of `fireworm_chip` | SIGNOFF PASS | around pass F4: SIGNOFF FAIL with 22 checks passing; slack (output setup +0.229 ns, rst_n setup +0.910 ns, hold met) and electrical (worst c2p slew 0.82 ns) pass and failed only on their stale pending rows, now removed; record was not rewritten; lvs, clocks, constrained and levels open; drc 11,268 markers, all inside the core | `signoff run signoff/fireworm_chip.toml -j 3` (`runs/chip_second_build.rst`) | 9431f51 |
+| sign-off of `fireworm_chip` | SIGNOFF PASS | around pass F6, every check but bench, coverage, mutants, gatesim and drc: 20 pass, slack (setup +0.210 ns, hold +0.215 ns), electrical, crossings, routing, antenna, power (98.84 mW) and IR drop (VDD 0.23%, VSS 0.26%) among them; lvs, clocks, constrained and levels open; goals fails only on the bench figures left out; drc around pass F4: 11,268 markers, all inside the core | `signoff run signoff/fireworm_chip.toml --only ...` (`runs/core_eighth_pass.rst`); `runs/chip_second_build.rst` | 9d853d5 |
 
 The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 14 checks of 14, in about 15 minutes at 52bd35c, run on this machine.
 
