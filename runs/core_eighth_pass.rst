@@ -282,3 +282,8 @@ core's tie net ``spare_35_lo_1``.
 (536 and 537 flops, one lockup latch each) traced and shifted.
 ``make check-utilization``: 70.73% of the free rows after global route
 and in the final database (+18.26 points over the floorplan).
+``make bist-netlist`` on the same netlist: all 12 SRAMs pass after 14,195
+core cycles (fail bits 000), and the injected faults report 020 and 800.
+``make reset-x-netlist`` on the chip's netlist around it: BENCH PASS, 5,120
+depth beats and the ring read back. ``make latency``: 30 link cycles, no
+spread.

@@ -79,7 +79,7 @@ each row says. The routed core's figures come from pass E5's layout
 | decap | 4% in every 100 um window | 19 of 641 windows under 4%, at 3.50 to 3.72% (each holding 340 to 380 um2 of cells); the 21 windows at x = 110 um of pass F4 now pass; total 35.23% | `make check-decap-spares` on pass F6's global route (`runs/core_eighth_pass.rst`) | c598158 |
 | spare groups | 2% of cell area, every cell within 150 um | 2.53%, every cell within 150 um (farthest 116 um), every spare input tied or on a design clock leaf | `make check-decap-spares` on pass F6's global route | c598158 |
 | power of the core | from the workload | 74.95 mW on pass F6 (64.71 mW on pass E5) | `signoff run signoff/fireworm_core.toml --record` on pass F6: power (`runs/signoff.csv`) | c598158 |
-| IR drop | 1.0% in the core, 0.6% at the chip | core VDD 0.34% (4.05 mV), VSS 0.37% (4.49 mV) on pass F6, fed where the chip's TopMetal2 straps cross its TopMetal1; chip VDD 0.50%, VSS 0.55% from the real pads around pass F4 (`make chip_ir`, vectorless 195.1 mW) | `signoff run signoff/fireworm_core.toml --record` on pass F6: ir; `make chip_ir` (`runs/chip_second_build.rst`) | c598158 |
+| IR drop | 1.0% in the core, 0.6% at the chip | core VDD 0.34% (4.05 mV), VSS 0.37% (4.49 mV) on pass F6, fed where the chip's TopMetal2 straps cross its TopMetal1; chip VDD 0.23%, VSS 0.26% from the real pads around pass F6 at sign-off's workload power (98.84 mW) | `signoff run signoff/fireworm_core.toml --record` on pass F6: ir; `signoff run signoff/fireworm_chip.toml --only ...` around pass F6 | c598158 |
 | memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass after 14,195 core cycles on pass F6's final netlist, and the two injected faults report 020 and 800 | `make bist-netlist` (`runs/core_eighth_pass.rst`) | c598158 |
 | scan shift through every chain | every chain exact | all 8 chains (536 and 537 flops) on pass F6's final netlist | `make scan-sim` (`runs/core_eighth_pass.rst`) | c598158 |
 | no unknown control output after reset | none | none on the RTL and on the chip's netlist around pass F6's final netlist (5,120 depth beats, the ring read back) | `make reset-x`, `make reset-x-netlist` (`runs/core_eighth_pass.rst`) | c598158 |
