@@ -220,8 +220,13 @@ Two checks fail that passed before:
   (``--only rtl``) it fails the same way on pass F6, and passes in full on
   pass E5's final netlist, which comes from the same synthesized netlist
   with the same register names. ``equiv`` (final netlist to synthesized)
-  passes on pass F6, and the bench passes on its final netlist. The cause
-  has not been found.
+  passes on pass F6, and the bench passes on its final netlist. Run on the
+  synthesized netlist itself (``--only rtl -D
+  layout_odb=build/fireworm_core/1_synth.odb``), the check proves all of it
+  equal to the RTL. The final netlist is therefore equal to the RTL through
+  the synthesized one, and the failure lies in how the check pairs the
+  final netlist's registers with the RTL's; the pending row is a tool row
+  until that is traced.
 
 Not checked on pass F6: flat timing, the scan, BIST and reset benches on
 its final netlist, and the ECO stage.

@@ -35,8 +35,9 @@ three diode rounds after the route rerouted nets into the sum chain. The
 deepest paths are logic: two dependent 22-bit additions in each CORDIC
 stage and the weight lanes' 16 by 12 product in one stage, each spread
 along a strip 100 to 120 um wide. The RTL check fails on pass F6's final
-netlist and passes on pass E5's from the same synthesis, for a cause not
-yet found.
+netlist, where it pairs 115 RTL registers with none, while it proves the
+synthesized netlist equal to the RTL and equiv proves the final netlist
+equal to the synthesized one (a tool row in `signoff/pending`).
 
 The chip was rebuilt around pass F6: its slack (setup +0.210 ns, hold
 +0.215 ns), electrical, crossings, routing, antenna and IR drop pass, and
