@@ -292,3 +292,15 @@ core cycles (fail bits 000), and the injected faults report 020 and 800.
 ``make reset-x-netlist`` on the chip's netlist around it: BENCH PASS, 5,120
 depth beats and the ring read back. ``make latency``: 30 link cycles, no
 spread.
+
+Hand-off views
+--------------
+
+``make handoff`` on copies of pass F6's final database and its chip wrote
+all 19 views of both levels and their manifest in about 7 minutes (the
+chip's sealed, filled GDS was already built), at commit 508ed09 with a
+clean tree. The core's Liberty and SPEF files rest on one typical-wire
+extraction and the core's abstract, as the manifest says for each view.
+Run in the checkout's own build folder, the target's make calls would have
+rebuilt the ECO stage that the final views now come from, so it was given
+copies and told to leave 5_3_eco as it stands.
