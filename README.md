@@ -102,28 +102,32 @@ mutants in CI, proofs of the survivors and of the copy hold in CI, the
 constraints of every mode at both levels, the core flow from synthesis to
 GDS and abstract views (`flow/`, `Makefile`), the chip flow to a sealed,
 filled GDS (`flow/chip/`, `mk/chip.mk`), the hand-off views and their
-manifest (`make handoff`, not yet run on routed databases), the project's
+manifest (`make handoff`, run on pass F6 and its chip), the project's
 own checks (reset, latency, scan shift, BIST on the netlist, decap and
 spares, utilization, SRAM clock lead, flat timing), and `make signoff`,
 which rebuilds and signs off both levels.
 
 Open, each with its row in `signoff/pending`:
-- Timing of the core: setup -2.94 ns at sign-off on pass F4 (weight lane
-  1), -1.611 ns on pass F6's routed estimate (CORDIC stage 7). The
-  CORDIC stages and the weight lanes' product are deep logic in a strip
-  100 to 120 um wide, and the flow's repairs have not closed them.
-- Routing, antennas and LVS of the core: pass F6's detailed route with its
-  diode rounds is the first of the present flow; pass E6 passed all three
-  with an earlier flow.
-- Electrical: 41 slew and 33 capacitance pins at sign-off on pass F4;
-  out_clk and ring_dout had no port buffer (buffered in the flow from
-  f9433b8, after pass F6 was placed).
-- Clocks: the link capture registers clock about 1.1 ns after the link
-  mean, behind their gate's chain of repeaters.
-- Decap: pass F6 fills the windows at x = 110 um, but 19 windows over the
-  banks read 3.50 to 3.72% (4% required).
-- At the chip level: DRC and LVS stay open on the core, and shift mode
-  reads the core's functional timing view (tool rows).
+- Timing of the core: setup -2.096 ns at sign-off on pass F6 (CORDIC stage
+  7; weight lane 1 on pass F4). The CORDIC stages and the weight lanes'
+  product are deep logic in strips 100 to 120 um wide, and the flow's
+  repairs have not closed them. Removal misses by 0.463 ns in shift at the
+  link and ring reset synchronizers.
+- Routing, DRC, LVS and antennas of the core: pass F6's faults all lie at
+  the east mouth of pair 2's channel, left by the diode rounds after the
+  route; pass E6 passed all four with an earlier flow.
+- Electrical: 38 slew and 39 capacitance pins at the slow corner on pass
+  F6; out_clk and ring_dout get port buffers from f9433b8 on, after pass F6
+  was placed.
+- Clocks: the link capture registers clock 0.85 ns after the link mean,
+  behind their gate's chain of repeaters.
+- Decap: 20 windows over the banks read 3.50 to 3.72% (4% required); the
+  windows at x = 110 um now pass.
+- Parasitics: one spare tie net has no wire in the extraction.
+- Tool rows: the RTL check's pairing on pass F6's final netlist, and at the
+  chip the core's single functional timing view in shift.
+- At the chip level: DRC (not run around pass F6) and LVS stay open on the
+  core.
 
 ## Using the repository
 
