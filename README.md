@@ -90,7 +90,7 @@ each row says. The routed core's figures come from pass E5's layout
 | partial sign-off of `fireworm_core`, pass F4 | SIGNOFF PASS | SIGNOFF PARTIAL, not recorded: slew 41 and capacitance 33 pins at the slow corner (202 and 75 on pass E5), clock checks pass but for the link port skew (0.72 ns), setup -2.94 ns (weight lane 1), recovery -0.328 ns (rst_n synchronizer), hold met, 158 router markers (67 shorts by net), 240 antenna nets | `signoff run signoff/fireworm_core.toml --only routing,antenna,slack,clocks,electrical -j 10` on pass F4 (`runs/core_seventh_pass.rst`) | ced9705 |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | around pass F6, every check but bench, coverage, mutants, gatesim and drc: 20 pass, slack (setup +0.210 ns, hold +0.215 ns), electrical, crossings, routing, antenna, power (98.84 mW) and IR drop (VDD 0.23%, VSS 0.26%) among them; lvs, clocks, constrained and levels open; goals fails only on the bench figures left out; drc around pass F4: 11,268 markers, all inside the core | `signoff run signoff/fireworm_chip.toml --only ...` (`runs/core_eighth_pass.rst`); `runs/chip_second_build.rst` | 9d853d5 |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 14 checks of 14, in about 15 minutes at 8a98288, run on this machine. `make handoff` wrote all 19 views of both levels and their manifest from pass F6 and its chip at 508ed09 (`runs/core_eighth_pass.rst`).
+The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 14 checks of 14, in about 15 minutes at 496277e, run on this machine. `make handoff` wrote all 19 views of both levels and their manifest from pass F6 and its chip at 508ed09 (`runs/core_eighth_pass.rst`).
 
 ## What is closed and what is open
 
