@@ -152,7 +152,10 @@ shift_hold: $(BUILD_DIR)/4_4_shift_hold.odb
 # Routing and the final views
 $(eval $(call openroad_stage,4_4_shift_hold,$(BUILD_DIR)/4_3_cts_repair.odb,shift_hold))
 $(eval $(call openroad_stage,5_1_global_route,$(BUILD_DIR)/4_4_shift_hold.odb,global_route,flow/scripts/out_window.tcl))
-$(eval $(call openroad_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,detail_route))
+# The route and its antenna repair are stages of their own, so that the
+# repair can run again on the same route
+$(eval $(call openroad_stage,5_2_route_before_diodes,$(BUILD_DIR)/5_1_global_route.odb,detail_route))
+$(eval $(call openroad_stage,5_2_detail_route,$(BUILD_DIR)/5_2_route_before_diodes.odb,diodes))
 $(eval $(call openroad_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,eco,\
   flow/scripts/out_window.tcl flow/scripts/routed_timing.tcl signoff/fireworm_core.toml))
 $(eval $(call openroad_stage,6_final,$(BUILD_DIR)/5_3_eco.odb,final))

@@ -34,7 +34,7 @@ proc set_detail_layers {} {
 }
 set_detail_layers
 set route_args [list -output_drc $drc_report -droute_end_iter 16 -verbose 1]
-file delete $drc_report
+file delete $drc_report $reports/5_2_route_drc_before_diodes.rpt
 detailed_route {*}$route_args
 set markers [count_markers $drc_report]
 puts "\[stage\] detailed route done, $markers router markers"
@@ -44,40 +44,3 @@ if {[file exists $drc_report]} {
   file copy -force $drc_report $reports/5_2_route_drc_before_diodes.rpt
 }
 save_stage 5_2_route_before_diodes
-
-# Repair the antennas by diodes, up to three rounds
-# Each round takes out the gap fill (FILLER_ cells, never the fixed decap
-# grid) so that the diodes find sites beside their gates, fills the gaps
-# again and routes the changed nets. repair_antennas routes those nets
-# globally first, so it gets the global route's layers, with TopMetal1
-# open but empty so that Metal5 over the banks stays usable.
-set round 0
-while {$violations > 0 && $round < 3} {
-  incr round
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock $::env(MIN_ROUTING_LAYER)-TopMetal1
-  foreach {layer adjustment} {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 1.0} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
-  filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement -verbose
-
-  set_detail_layers
-  file delete $drc_report
-  detailed_route {*}$route_args
-  set markers [count_markers $drc_report]
-  set violations [check_antennas]
-  puts "\[stage\] antenna round $round: $markers router markers, $violations nets break the antenna rule"
-}
-
-# Report the antennas and markers left
-set violations [check_antennas -report_file $reports/5_2_antenna.rpt]
-puts "\[stage\] $violations nets break the antenna rule"
-save_stage 5_2_detail_route
-puts "\[stage\] $markers router markers left"

@@ -110,4 +110,52 @@ report_hold "hold repaired"
 puts "\[stage\] [expr {[llength [get_cells -quiet hold*]] - $before}] hold buffers in shift"
 report_checks -path_delay min -group_path_count 20 -format end >> [file join $::env(BUILD_DIR) reports 4_4_shift_hold.rpt]
 
+# Give the later trees' reset synchronizers room for removal
+# In shift the ring and link synchronizers take core_clk through their
+# test muxes and trees, about 3.5 ns after the pin, and rst_n reaches
+# them over two long nets. On pass F6 the placement estimate put the
+# ring synchronizer's removal at +0.20 ns after this repair, and sign-off's
+# extraction at -0.463 ns (slow corner): the estimate took those two nets
+# (330 to 370 fF) 0.53 ns slower than their wires. Each synchronizer whose
+# removal slack in shift is under that gap and a margin gets one delay
+# cell on its reset pins. Their recovery in func and bist is timed against
+# link_clk and ring_clk, 1.7 ns or more to spare on pass F6.
+set removal_margin 0.70
+set delayed 0
+foreach sync {u_ring_reset_sync u_link_reset_sync} {
+  set pins [get_pins $sync.*/RESET_B]
+  if {[llength $pins] != 2} {
+    error "expected the two RESET_B pins of $sync, found [llength $pins]"
+  }
+  set slack [expr {min([get_property [lindex $pins 0] slack_min], [get_property [lindex $pins 1] slack_min])}]
+  if {$slack >= $removal_margin} {
+    puts [format "\[stage\] %s: removal slack in shift %.3f ns, no delay" $sync $slack]
+    continue
+  }
+  set net [get_nets -of_objects [lindex $pins 0]]
+  if {[get_full_name $net] ne [get_full_name [get_nets -of_objects [lindex $pins 1]]]} {
+    error "the reset pins of $sync are on two nets"
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects [lindex $pins 0]]]]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pins \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name ${sync}_removal_delay -net_name ${sync}_removal_delay_net
+  incr delayed
+  puts [format "\[stage\] %s: removal slack in shift %.3f ns, one delay cell on its reset pins" $sync $slack]
+}
+if {$delayed > 0} {
+  global_connect
+  join_groups
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  foreach sync {u_ring_reset_sync u_link_reset_sync} {
+    set pins [get_pins $sync.*/RESET_B]
+    puts [format "\[stage\] %s: removal slack in shift now %.3f ns" $sync \
+      [expr {min([get_property [lindex $pins 0] slack_min], [get_property [lindex $pins 1] slack_min])}]]
+  }
+  report_hold "removal delay added"
+}
+
 save_stage 4_4_shift_hold
