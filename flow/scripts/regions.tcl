@@ -176,6 +176,55 @@ foreach inst $readers {
 }
 puts "\[stage\] [llength $readers] east cells read the pairs' registers"
 
+# Put the gates of the pair sum chain in the same strip
+# Each pair's chain gates for a bit join the pair's sum, gated by its
+# select, to the bus from the pair before and drive the bus to the next
+# pair. In the pair's
+# channel, every bus bit entered and left the channel at its east mouth,
+# beside the pair's own 64 sums and the mouth buffers. On pass F7 the
+# global router then sent sum chain nets over the banks and down into the
+# channels through the SRAMs' pin bands, where nothing fits on Metal4: all
+# 24 overflowed edges of its first route, and half of the detailed route's
+# 6 markers. In the strip, the bus runs from pair to pair outside the
+# channels, and only the pair's own sums leave each mouth.
+set chain_gates {}
+dict for {inst area} $area_of {
+  if {![string match pair* $area] || [[$inst getMaster] isSequential]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [string match {u_tap_accum.sum_bus*} [$net getName]]} {
+      lappend chain_gates $inst
+      break
+    }
+  }
+}
+if {[llength $chain_gates] == 0} {
+  error "found no gate that drives the pair sum chain's bus"
+}
+# The gates behind them in the pair, up to the pair's registers, go too
+set cone $chain_gates
+for {set index 0} {$index < [llength $cone]} {incr index} {
+  foreach iterm [[lindex $cone $index] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || ![local_net $net]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && [dict exists $area_of $driver] && [string match pair* [dict get $area_of $driver]]
+          && ![[$driver getMaster] isSequential] && [lsearch -exact $cone $driver] < 0} {
+        lappend cone $driver
+      }
+    }
+  }
+}
+foreach inst $cone {
+  dict set area_of $inst sums
+}
+puts "\[stage\] [llength $cone] gates of the pair sum chain go to the sums strip, [llength $chain_gates] of them on the bus"
+
 # Put cells with no local net beside the clock and reset pins
 foreach inst $open_cells {
   dict set area_of $inst east
