@@ -1,0 +1,173 @@
+Ninth routing pass of the core
+==============================
+
+This pass takes on what pass F6's sign-off left: the CORDIC stage's
+setup, the removal miss at the later reset synchronizers in shift, and
+the router markers, shorts and antennas that pass F6's diode rounds left.
+It starts from the same synthesized netlist (27,422 cells) and the same
+outline. Pass F7 ran the flow of 57338a7 to its detailed route, and pass
+F8 the flow of bb3d84e, which puts the pair sum chain's gates in the sums
+strip, from synthesis. Every stage ran in OpenROAD 26Q2 at a pinned
+thread count: 10 to global route, then 12 (F7) or 14 (F8) for the
+detailed route. Timing is at the slow corner
+with 5% derates and 255 ps of setup uncertainty, worst of both corners
+for hold, except where a figure says "each corner alone".
+
+Synthesis: what the mapper can give the CORDIC stage
+----------------------------------------------------
+
+Sign-off put pass F6's worst path in CORDIC stage 7
+(``g_cordic[6].y_out[21]`` to ``g_cordic[7].x_out[20]``, -2.096 ns). The
+flow's own timing of pass F6's final database (each corner alone, the
+slow corner's extraction) shows that the other stages are much closer::
+
+    stage (g_cordic[n] endpoints)   failing endpoints   worst slack
+    0                               15                  -0.39 ns
+    3                                4                  -0.36 ns
+    4                                1                  -0.18 ns
+    6                                8                  -0.42 ns
+    7                               17                  -1.92 ns
+
+Stage 7's path has 45 cells, nearly all nand2 and nand3 in two carry
+chains, and its cells spread over about 70 by 200 um of the west strip
+(x = 31 to 104 um, y = 1,345 to 1,546 um), where stage 5's path keeps to
+about 70 by 60 um. The same stage synthesized alone (iterations 12 and
+13, the flow's Kogge-Stone carry map and ABC area script, no wires) has
+40 levels and 5.0 ns from input to register.
+
+Three synthesis settings were tried in build folders of their own
+(``make .../1_synth.odb BUILD_DIR=...``):
+
+- ``ABC_CLOCK_PERIOD_IN_PS`` at 6,000 and 5,000: the netlist came out
+  identical to the cell (27,422 cells, 2,025,320 um2). The area script
+  that ``ABC_AREA = 1`` picks has no delay target in it, so the period
+  that yosys hands to ABC does nothing.
+- ABC's speed script for the whole design (``ABC_AREA = 0``): 35,069
+  cells (7,649 more, 6,412 of them buffers), and the floorplan stops at
+  56.37% of the frozen outline's rows, against the 52% rule.
+- The speed script for the eight ``cordic_stage`` modules alone, kept as
+  hierarchy until ABC has mapped them: 32,950 cells, 57.63% of the rows.
+  Alone, stage 6 maps to 19 levels with the speed script against 40 with
+  the area script, for 0.6 ns less delay without wires and 40% more area.
+
+Each breaks the utilization that fixed the outline at RTL freeze, so the
+synthesis stays as it was. Rewriting the addition with its carry-in as a
+23-bit sum (``{x, 1} + {y ^ n, n}``) gave 0.16 ns without wires; it is an
+RTL change after freeze and was not made.
+
+Removal at the later reset synchronizers
+----------------------------------------
+
+Pass F6's sign-off found removal -0.463 ns in shift (slow corner) from
+rst_n to ``u_ring_reset_sync``, where the placement estimate after the
+shift hold repair had +0.20 ns. rst_n reaches the synchronizer over two
+long nets (345 and 327 fF), and the estimate took them 0.53 ns slower
+than sign-off's extraction (``wire20989`` 1.109 ns against 0.739 ns, and
+its wire 0.445 ns against 0.171 ns), while the clock reaches the
+synchronizer 3.47 ns after the pin through the ring's test mux and tree.
+
+``shift_hold.tcl`` now gives ``u_ring_reset_sync`` and
+``u_link_reset_sync`` one ``sg13g2_dlygate4sd3_1`` on their reset pins
+when their removal slack in shift is under 0.70 ns. On pass F7 the
+estimate read 0.204 and 0.270 ns before, 0.781 and 0.761 ns after. Their
+recovery in func and bist is timed against link_clk and ring_clk, with
+1.7 ns or more to spare on pass F6.
+
+Global route and the markers in the SRAM pin bands
+--------------------------------------------------
+
+Pass F7's first global route overflowed 24 Metal4 edges (18 on pass F6)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal4          276996        102309           36.94%             0 /  1 / 24
+
+After the repairs: setup -1.620 ns (TNS -73.4 ns), hold met, no slew,
+capacitance or fanout violation.
+
+The overflowed edges lie where sum chain nets (``sum_bus``) and a clock
+net enter a bank's outline on Metal4, at the edge that holds the bank's
+pins: pair 2's odd bank (y = 1,166 to 1,181 um), pair 2's even bank
+(y = 1,087 to 1,102 um) and pair 3 (y = 1,613 to 1,620 um). The guide of
+``sum_bus[115]`` shows why: from pair 3's OR at the east mouth it runs
+down the east strip to y = 1,181 um, then on Metal5 400 um west over pair
+2's odd bank, down on Metal4 at x = 490 um into the channel and back east
+on Metal2 and Metal3 to its sink at x = 887 um, beside the mouth it
+started from. Along the edge with its signal pins, each SRAM has its VDD!
+and VSS! pins and its Metal4 obstructions side by side across its whole
+width, 0.26 um apart, for 38.8 um, so no Metal4 wire fits there.
+
+The detailed route's markers are those edges: on pass F6 all 6 markers
+after 17 passes were Metal4 shorts of ``sum_bus[103]`` and
+``clkbuf_gate0_2_b_r1_net`` to the bank's power pins at y = 1,176 to
+1,179 um, and on pass F7 three of its 6 markers are the same kind
+(``sum_bus[115]`` at x = 504 um); the other three are Metal5 shorts
+between signal nets. Neither a region adjustment of 1.0 on Metal4 over
+the twelve pin bands nor Metal4 routing obstructions there (created before
+the router's first call) changed the router's Metal4 resource, so the
+router already counts those bands as blocked and routes through them only
+as overflow. A route without overflow needs fewer sum chain nets through
+the east mouths.
+
+Of the 101 markers that pass F6's three diode rounds left, 18 lie in the
+pin bands and 83 at the east mouths of pairs 1 and 2 (x = 897 to 920 um):
+shorts among the pairs' ``sum_q`` and ``sum_bus`` nets and the mouth
+buffers' nets, which the rounds rerouted. A plain detailed route run
+again on that layout read 67 markers after each of its first four passes
+and was stopped there: it does not clear them.
+
+Pass F8: the sum chain's gates in the sums strip
+------------------------------------------------
+
+The pair's chain gates for a bit (its sum, gated by the pair's select,
+ORed into the bus from the pair before) stood in the pair's channel, so
+every bus bit entered and left the channel at its east mouth, beside the
+pair's 64 sums and the mouth buffers. ``regions.tcl`` now puts them in the
+sums strip, the 34 um fence along the banks' east edge that already held
+the logic that reads the pairs: 448 gates, 320 of them driving the bus.
+The bus then runs from pair to pair outside the channels, and only the
+pair's own sums and its select leave each mouth.
+
+With only the chain's bus gates moved, the placer's timing-driven
+buffering stopped the process (``[CRITICAL RSZ-2008] buffering pin
+u_tap_accum.stage_q[0][200]$_DFF_P_/Q: wire step options empty``) at 8 and
+at 10 threads: that register is pair 4's select, whose 64 loads (the
+chain's AND gates) had stayed in the channel. With the whole cone up to
+the pair's registers moved, placement ran through.
+
+Pass F7 against pass F8, each stage's own report (worst of both corners
+for hold)::
+
+    stage                                  F7 setup / TNS          F8 setup / TNS
+    detailed placement (estimate)          -0.218 / -0.706 ns      -0.100 / -0.149 ns
+    after the tree's repair                -1.116 / -10.559 ns     -0.207 / -1.217 ns
+    first global route                     -1.608 / -193.8 ns      -1.396 / -139.4 ns
+    overflowed edges, first global route   24 (Metal4)             0
+    after the repairs at global route      -1.620 / -73.4 ns       -0.967 / -54.5 ns
+    hold, slew, capacitance, fanout        met, none               met, none
+    output bus, each corner alone          +0.010 / +0.124 ns      -0.071 / +0.109 ns
+
+Pass F8's worst paths at global route are weight lane 0's product
+(``scaled_q[15]``, -0.97 ns), CORDIC stages 3, 0 and 7 (-0.85, -0.82 and
+-0.78 ns) and the ambient share's product (-0.65 ns). Pass F7 was stopped
+in its first diode round once pass F8 had routed globally without
+overflow.
+
+Pass F8's detailed route and diode rounds
+-----------------------------------------
+
+``make detail_route`` at 14 threads (flow of bb3d84e), from the global
+route without overflow::
+
+    [stage] detailed route done, 0 router markers
+    [stage] 205 nets break the antenna rule after the route
+    [INFO GRT-0015] Inserted 409 diodes.
+    [stage] antenna round 1: 0 router markers, 27 nets break the antenna rule
+    [INFO GRT-0015] Inserted 33 diodes.
+    [stage] antenna round 2: 0 router markers, 7 nets break the antenna rule
+    [INFO GRT-0015] Inserted 15 diodes.
+    [stage] antenna round 3: 0 router markers, 0 nets break the antenna rule
+
+The route took 29 minutes and the three rounds 14. On pass F6 the same
+rounds took the route from 6 markers to 101, 83 of them at the east
+mouths that the sum chain then crossed; with the chain in the sums strip
+no round left a marker.
