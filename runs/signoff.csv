@@ -21,16 +21,16 @@ fireworm_core,bench_latency_link_cycles,30
 fireworm_core,bench_latency_spread_link_cycles,0
 fireworm_core,bench_workload_end_ns,169406
 fireworm_core,bench_workload_start_ns,118206
-fireworm_core,cell_area_um2,691849
+fireworm_core,cell_area_um2,693661
 fireworm_core,core_area_um2,2.68336e+06
 fireworm_core,die_area_um2,2.75911e+06
 fireworm_core,excepted_endpoints,916
 fireworm_core,exceptions,22
-fireworm_core,hold_slack_ns,-0.463104
+fireworm_core,hold_slack_ns,0.042141
 fireworm_core,max_delays_ns,8.51
 fireworm_core,period_ns,8.51
-fireworm_core,power_mw,74.9453
-fireworm_core,setup_slack_ns,-2.09546
+fireworm_core,power_mw,76.3891
+fireworm_core,setup_slack_ns,-1.36342
 fireworm_core,synth_cells,27410
-fireworm_core,timed_endpoints,38610
-fireworm_core,wire_length_um,3.08003e+06
+fireworm_core,timed_endpoints,38526
+fireworm_core,wire_length_um,2.99956e+06
