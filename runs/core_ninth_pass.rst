@@ -171,3 +171,99 @@ The route took 29 minutes and the three rounds 14. On pass F6 the same
 rounds took the route from 6 markers to 101, 83 of them at the east
 mouths that the sum chain then crossed; with the chain in the sums strip
 no round left a marker.
+
+The ECO stage on pass F8
+------------------------
+
+``make core`` at 14 threads ran the ECO stage on sign-off's extraction of
+the detailed route::
+
+    [stage] detailed route, func slow: setup WNS -1.550 ns, TNS -189.598 ns, hold WNS 0.000 ns, TNS 0.000 ns
+    [stage] detailed route, func slow: 73 slew, 29 capacitance and 0 fanout violations (142 with the diodes), 0 open nets
+    [stage] setup repaired, both corners loaded: slow setup -0.963 ns (TNS -26.248 ns), hold -0.132 ns; ...
+    [stage] 555 new and changed cells legalized among 44649 held ones
+    [stage] repair: detailed route done, 24 router markers left, 34 nets over the antenna ratio
+    [stage] antennas1: detailed route done, 30 router markers left, 3 nets over the antenna ratio
+    [stage] antennas2: detailed route done, 36 router markers left, 0 nets over the antenna ratio
+    [stage] ECO, func slow: setup WNS -1.046 ns, TNS -70.875 ns, hold WNS 0.000 ns, TNS 0.000 ns
+    [stage] ECO, func slow: 6 slew, 5 capacitance and 0 fanout violations (12 with the diodes), 0 open nets
+    [stage] the ECO's layout is not kept: router markers 0 to 36
+
+The ECO's global route of the repaired layout overflowed again (63
+entries in ``5_3_congestion.rpt``), at pair 2's east mouth (x = 900 to
+914 um, y = 1,094 to 1,166 um), where its new buffers joined the mouth
+buffers and ``c_depth``; its markers lie in pair 2's pin bands (y = 1,079
+to 1,093 and 1,171 to 1,190 um). Two plain detailed routes run again on
+the rejected layout took its markers from 36 to 12 with no antenna net,
+not to none. The final views therefore come from the detailed route.
+
+Sign-off of pass F8
+-------------------
+
+``signoff run signoff/fireworm_core.toml -j 12 --record`` (run at
+fb4c991, recorded in fad6fd1): SIGNOFF OPEN, 26 checks pass. A first run
+without ``--record`` had failed routing, antenna, drc, lvs, parasitics
+and rtl only on their pending rows ("nothing fails under the pending row:
+remove the row"), so those rows were removed; the RTL check's tool row
+goes with them, since the check now pairs and proves pass F8's final
+netlist.
+
+- Open on their rows: setup -1.363 ns at the slow corner in func and bist
+  (link_clk, ``u_link_rx.link_count[2]`` to ``u_out_framer.out_data[16]``,
+  336 endpoints, TNS -129.3 ns; ``link_count[2]`` drives 193 fF with a
+  1.06 ns delay, then a buf_1 on 95 fF and an inv_1 on 226 fF), then weight
+  lane 0's ``excess_q`` (-1.299 ns) and ``u_tap_accum.stage_q[0][243]``
+  (-1.224 ns); link port skew 0.914 ns (slow) and 0.603 ns (typical), 0.5
+  allowed; 78 slew and 27 capacitance pins at the slow corner.
+- Hold, recovery and removal pass in every mode and corner (worst hold
+  +0.042 ns); the shift removal at ``u_ring_reset_sync`` passes.
+- Power 76.39 mW; IR drop VDD 0.46% (5.48 mV), VSS 0.29% (3.48 mV).
+- Routing: 0 shorts, 0 opens, 0 rule hits on 40,722 nets; antenna: 0
+  nets; DRC: 862 KLayout rules, clean; LVS: 77,467 instances, 41,429 nets
+  and 51 ports compared, clean; parasitics: every net at every corner.
+
+The project's own checks on pass F8's final database:
+
+- ``make check-clock-tree``: all 12 SRAMs lead their capture registers by
+  0.644 to 0.996 ns at the slow corner; every driver has parasitics at
+  both corners (pass F6's spare tie net without a wire does not recur).
+- ``make check-decap-spares``: decap under 4% in 11 of 641 windows (3.48
+  to 3.57%, each with 324 to 367 um2 of cells at a bank's edge; 20 on pass
+  F6); spares pass (2.51%, every cell within 118.4 um of a group).
+- ``make check-utilization``: 71.01% of the rows in logic and spares on
+  the final database, 18.53 points over the floorplan.
+- ``make scan-sim``: all 8 chains (536 and 537 flops) shift their own
+  length; ``make bist-netlist``: all 12 SRAMs pass after 14,195 core
+  cycles, and the injected faults report 020 and 800;
+  ``make reset-x-netlist``: every control output known after reset.
+
+The chip around pass F8
+-----------------------
+
+``make chip-gds CHIP_CORE_FROM=/work/main/build/fireworm_core`` at 3
+threads (fad6fd1): the floorplan and grid were unchanged, the route gave
+0 slew and 0 capacitance violations after extraction. ``signoff run
+signoff/fireworm_chip.toml --only`` every check but bench, coverage,
+mutants, gatesim and drc: 20 pass, among them slack (setup +0.173 ns,
+hold +0.161 ns), electrical, crossings, routing, antenna, LVS (the row
+for the core's LVS goes), power (100.29 mW) and IR drop (VDD 0.23%, VSS
+0.27%); clocks and constrained stay on their tool rows, levels on the
+core, and goals fails only on the bench figures that the run leaves out.
+
+``make flat-timing`` around pass F8: setup -1.550 ns inside the core at
+the slow corner in func and bist; every other mode and corner meets
+setup, hold meets everywhere, shift included, and every path through the
+core's pins meets (boundary setup +0.359 ns at ``out_data[13]``, slow;
+hold +0.019 ns at ``ring_din``, fast).
+
+What is left
+------------
+
+- Setup: the release compare's first nets want stronger drivers, which
+  the ECO stage gave them but could not route; the ECO's buffers need room
+  away from pair 2's east mouth, or a global route that holds the mouths
+  as the detailed route's did.
+- Link port skew: the capture registers' clock gate still hangs late on
+  the link tree.
+- Decap: the 11 windows lie at the banks' edges, where one decap grid cell
+  a row stands against 324 to 367 um2 of cells.
