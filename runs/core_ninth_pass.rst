@@ -259,10 +259,11 @@ hold +0.019 ns at ``ring_din``, fast).
 What is left
 ------------
 
-- Setup: the release compare's first nets want stronger drivers, which
-  the ECO stage gave them but could not route; the ECO's buffers need room
-  away from pair 2's east mouth, or a global route that holds the mouths
-  as the detailed route's did.
+- Setup: the release compare's first nets are driven by a buf_1 and an
+  inv_1; the ECO stage's sizing and buffering reached -1.046 ns on the
+  extraction, but its layout could not be routed clean. Its new cells need
+  room away from pair 2's east mouth, or a global route that keeps the
+  mouths free of overflow as the stage's own global route did.
 - Link port skew: the capture registers' clock gate still hangs late on
   the link tree.
 - Decap: the 11 windows lie at the banks' edges, where one decap grid cell
