@@ -256,6 +256,21 @@ setup, hold meets everywhere, shift included, and every path through the
 core's pins meets (boundary setup +0.359 ns at ``out_data[13]``, slow;
 hold +0.019 ns at ``ring_din``, fast).
 
+Hand-off views of pass F8
+-------------------------
+
+The first ``make handoff`` on pass F8 stopped at its SPEF check
+("6_final_slow.spef is older than 6_final.odb"): the final stage copies
+the ECO stage's parasitics with ``file copy``, which keeps the source's
+time, and where the ECO stage keeps the detailed route those are older
+than ``6_final.odb``. ``final.tcl`` now dates its copies when it writes
+them. Pass F8 was built before that change, so its four copies were
+dated by hand (``touch``), which is what the changed stage does; their
+content is the sign-off extraction that the final timing read. ``make
+handoff`` (with ``HANDOFF_KEEP_CORE`` holding the core's stage files, since
+pass F8 was built in another checkout) then wrote all 19 views of both
+levels and the manifest at 1b975e8.
+
 What is left
 ------------
 
