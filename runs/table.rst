@@ -519,3 +519,53 @@ means the stage does not give the figure yet.
      - 11,268, all inside the core (before the ``ring_cs_n`` delay)
      - 283 (chip cells)
      - ``chip_second_build.rst``
+   * - pass F6, detailed route and sign-off
+     - c598158
+     - final, ``signoff run --record`` (FAIL, 20 passed)
+     - -2.096 (sign-off), -1.611 at global route after repair
+     - -249.6 (sign-off)
+     - met; removal -0.463 in shift
+     - 18
+     - 6 markers (101 router markers after the diode rounds)
+     - 691,849
+     - ``core_eighth_pass.rst``
+   * - pass F7, chain gates in the channels
+     - 57338a7
+     - detailed route (stopped in the first diode round)
+     - -1.620 at global route after repair
+     - -73.4
+     - 0.000
+     - 24
+     - 6 router markers (3 in a pin band)
+     - 
+     - ``core_ninth_pass.rst``
+   * - pass F8, chain gates in the sums strip
+     - bb3d84e
+     - final, ``signoff run --record`` (OPEN, 26 passed)
+     - -1.363 (sign-off), -1.550 (own, each corner alone), -0.967 at global route after repair
+     - -129.3 (sign-off)
+     - +0.042 (sign-off)
+     - 0
+     - 0 (router, three diode rounds, sign-off)
+     - 693,661
+     - ``core_ninth_pass.rst``
+   * - pass F8, ECO stage (not kept)
+     - bb3d84e
+     - ECO on sign-off's extraction
+     - -1.046 (own, each corner alone)
+     - -70.9
+     - 0.000
+     - 63 entries (ECO's own global route)
+     - 36 router markers
+     - 
+     - ``core_ninth_pass.rst``
+   * - chip around pass F8, sign-off without DRC
+     - fad6fd1
+     - chip GDS, ``signoff run --only`` all but drc
+     - +0.173 chip, by the core's model; -1.550 flat, inside the core
+     - 
+     - +0.161 by the model; met flat
+     - 0
+     - 
+     - 
+     - ``core_ninth_pass.rst``
