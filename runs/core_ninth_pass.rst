@@ -271,6 +271,15 @@ handoff`` (with ``HANDOFF_KEEP_CORE`` holding the core's stage files, since
 pass F8 was built in another checkout) then wrote all 19 views of both
 levels and the manifest at 1b975e8.
 
+A sizing-only repair was tried in the ECO stage on pass F8's detailed
+route (an ``ECO_REPAIR = size`` variant, not kept in the flow): the
+drivers of the violating nets went one drive up in place, 36 of them, and
+a second round found none left to enlarge, with 63 of the 142 slew,
+capacitance and fanout violations (diode pins included) still standing;
+``repair_timing`` then stopped on EST-0104 (inconsistent parasitics) after
+``replace_cell``. Sizing alone does not clear the electrical misses, so
+the stage keeps its buffering repair.
+
 What is left
 ------------
 
