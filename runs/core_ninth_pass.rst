@@ -250,6 +250,12 @@ for the core's LVS goes), power (100.29 mW) and IR drop (VDD 0.23%, VSS
 0.27%); clocks and constrained stay on their tool rows, levels on the
 core, and goals fails only on the bench figures that the run leaves out.
 
+With the DRC as well (``--only`` every check but bench, coverage, mutants
+and gatesim, at e2fc735, after the chip's DRC row went): 22 pass. The DRC
+ran 863 rules on the chip with the core as a black box, since the core's
+own run passes DRC, and found no marker; it took 17 minutes, where the
+run around pass F4, whose core failed its own DRC, took 2.5 hours.
+
 ``make flat-timing`` around pass F8: setup -1.550 ns inside the core at
 the slow corner in func and bist; every other mode and corner meets
 setup, hold meets everywhere, shift included, and every path through the

@@ -44,10 +44,9 @@ of the outline's rows.
 
 The chip was rebuilt around pass F8 (`make chip-gds CHIP_CORE_FROM=...` at
 fad6fd1): its slack (setup +0.173 ns, hold +0.161 ns), electrical,
-crossings, routing, antenna, LVS and IR drop pass; its DRC was last run
-around pass F4 (11,268 markers, all inside the core). The final figures
-of both levels are on one page (`doc/final_figures.rst`, 55 of 56 rows
-from pass F8 and its chip, the chip's DRC missing). Every miss stands
+crossings, routing, antenna, LVS, DRC and IR drop pass. The final figures
+of both levels are on one page (`doc/final_figures.rst`, all 56 rows from
+pass F8 and its chip). Every miss stands
 in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -86,7 +85,7 @@ of bb3d84e), which has no router marker.
 | no unknown control output after reset | none | none on the RTL and on the chip's netlist around pass F8's final netlist (5,120 depth beats, the ring read back) | `make reset-x`, `make reset-x-netlist` (`runs/core_ninth_pass.rst`) | bb3d84e |
 | flat timing, every mode and corner | met | chip around pass F8: setup -1.550 ns inside the core (func and bist, slow); hold met in every mode and corner, shift included; every path through the core's pins meets (boundary setup +0.359 ns, hold +0.019 ns) | `make flat-timing` (`runs/core_ninth_pass.rst`) | bb3d84e; chip fad6fd1 |
 | sign-off of `fireworm_core` | SIGNOFF PASS | pass F8: SIGNOFF OPEN, 26 checks pass (routing, antenna, drc, lvs, parasitics, rtl, crossings, equiv, bench, gatesim, coverage, mutants, power and ir among them); slack, clocks and electrical open, each on its pending row; figures in `runs/signoff.csv` (`--record`) | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`), run at fb4c991 | bb3d84e |
-| sign-off of `fireworm_chip` | SIGNOFF PASS | around pass F8, every check but bench, coverage, mutants, gatesim and drc: 20 pass, slack (setup +0.173 ns, hold +0.161 ns), electrical, crossings, routing, antenna, LVS, power (100.29 mW) and IR drop among them; clocks and constrained open on their tool rows, levels open on the core; goals fails only on the bench figures left out; drc around pass F4: 11,268 markers, all inside the core | `signoff run signoff/fireworm_chip.toml --only ...` around pass F8 (`runs/core_ninth_pass.rst`); `runs/chip_second_build.rst` | fad6fd1 |
+| sign-off of `fireworm_chip` | SIGNOFF PASS | around pass F8, every check but bench, coverage, mutants and gatesim: 22 pass, slack (setup +0.173 ns, hold +0.161 ns), electrical, crossings, routing, antenna, LVS, DRC (the core a black box, since its own run passes DRC), power (100.29 mW) and IR drop among them; clocks and constrained open on their tool rows, levels open on the core; goals fails only on the bench figures left out | `signoff run signoff/fireworm_chip.toml --only ...` around pass F8 at e2fc735 (`runs/core_ninth_pass.rst`) | fad6fd1 |
 
 The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 14 checks of 14, at e3127d4 (the last flow change; bb3d84e passed too), run on this machine. `make handoff` wrote all 19 views of both levels and their manifest from pass F8 and its chip at 1b975e8, once pass F8's final SPEF copies were dated as the final stage now dates them (`runs/core_ninth_pass.rst`). `make handoff` wrote all 19 views of both levels and their manifest from pass F6 and its chip at 508ed09 (`runs/core_eighth_pass.rst`).
 
@@ -118,8 +117,7 @@ Open, each with its row in `signoff/pending`:
 - Decap: 11 windows at the banks' edges read 3.48 to 3.57% (4% required).
 - Tool rows: at the chip, the core's single functional timing view in
   shift (clocks, constrained).
-- At the chip level: the levels row (the core is not signed off) and DRC,
-  not run around pass F8.
+- At the chip level: the levels row, since the core is not signed off.
 
 ## Using the repository
 
