@@ -37,8 +37,9 @@ and setup after the global route's repairs read -0.967 ns (pass F7, the
 same flow before the move: -1.620 ns). A delay cell at the later reset
 synchronizers (57338a7) closed the removal miss in shift. The ECO stage on
 pass F8 took setup to -1.046 ns and the electrical misses to 11 pins, but
-its reroute left 36 markers where its new buffers crowd pair 2's east
-mouth, so it kept the detailed route. Synthesis cannot speed the CORDIC
+its own global route overflowed at pair 2's east mouth, where its new
+buffers joined the mouth buffers, and its reroute left 36 markers, so it
+kept the detailed route. Synthesis cannot speed the CORDIC
 stages within the 52% rule: ABC's speed script on them alone fills 57.6%
 of the outline's rows.
 
@@ -46,8 +47,9 @@ The chip was rebuilt around pass F8 (`make chip-gds CHIP_CORE_FROM=...` at
 fad6fd1): its slack (setup +0.173 ns, hold +0.161 ns), electrical,
 crossings, routing, antenna, LVS, DRC and IR drop pass. The final figures
 of both levels are on one page (`doc/final_figures.rst`, all 56 rows from
-pass F8 and its chip). Every miss stands
-in `signoff/pending` with its figure.
+pass F8 and its chip). Every miss stands in `signoff/pending` with its
+figure. Release 1.0 has not been made: its run (`make signoff` from a
+clean checkout with `build/` empty) is still to come.
 
 ## Targets and results
 
