@@ -58,7 +58,7 @@ $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1) $(2)
 	@mkdir -p $(LOGS)
 	@echo "running $(1)"
 	@rm -f $$@
-	$(OPENROAD) flow/scripts/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log | awk '/^(\[stage\]|\[ERROR|Error)/ { print; fflush() }'
+	openroad -no_init -no_splash -exit -threads $$(or $$(STAGE_THREADS_$(1)),$$(NUM_CORES)) flow/scripts/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log | awk '/^(\[stage\]|\[ERROR|Error)/ { print; fflush() }'
 	@test -f $$@
 endef
 

@@ -90,4 +90,12 @@ export SETUP_SLACK_MARGIN = 0.0
 export GRT_REPAIR_MARGIN ?= 20
 
 # Runs
-export NUM_CORES ?= 8
+# Placement and routing repeat exactly only at a fixed thread count. Pass
+# F8 (bb3d84e) ran global placement to global route at 10 threads, and the
+# detailed route, its diode rounds, the ECO stage and the final stage at 14,
+# so those are the counts that rebuild it.
+export NUM_CORES ?= 10
+STAGE_THREADS_5_2_route_before_diodes ?= 14
+STAGE_THREADS_5_2_detail_route ?= 14
+STAGE_THREADS_5_3_eco ?= 14
+STAGE_THREADS_6_final ?= 14
