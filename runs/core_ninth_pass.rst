@@ -167,7 +167,8 @@ route without overflow::
     [INFO GRT-0015] Inserted 15 diodes.
     [stage] antenna round 3: 0 router markers, 0 nets break the antenna rule
 
-The route took 29 minutes and the three rounds 14. On pass F6 the same
+The route took 34 minutes (the router itself 28, with CI running beside
+it) and the three rounds 14. On pass F6 the same
 rounds took the route from 6 markers to 101, 83 of them at the east
 mouths that the sum chain then crossed; with the chain in the sums strip
 no round left a marker.
