@@ -60,14 +60,14 @@ of bb3d84e), which has no router marker.
 
 | Target | Goal | Measured | Run | Commit |
 |---|---|---|---|---|
-| depth beats per link cycle | at least 1.0 | 1.0 | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`), bench `test=workload` | fc57ca4 |
-| pad-to-pad latency | at most 32 link cycles | 30 | same; `make latency` measures the same from a pin trace (`runs/latency.rst`, 74642cc) | fc57ca4 |
-| latency spread | 0 | 0 | same | fc57ca4 |
-| testbench runs | all pass | every run on the RTL, the synthesized and the final netlist (bench, gatesim) | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`) | fc57ca4 |
-| coverage | 90% of lines and branches | lines 99.74%, branches 99.64% | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): coverage; also in CI (`runs/coverage.rst`) | fc57ca4 |
-| mutants | 85% of 30, 70% of 20 in control | pass; survivors 2, 9, 16 and others answered in `runs/mutants.rst` | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`); earlier figures `runs/mutants.rst` (cacd3ac) | fc57ca4 |
-| equivalence, final netlist to synthesis and RTL | proved | pass | `signoff run signoff/fireworm_core.toml --record` on pass E5 (`runs/core_sixth_pass.rst`): equiv, rtl | fc57ca4 |
-| clock-domain crossings | every crossing listed and structured | pass, all 15 items, once u_core_reset_sync.q left the reset crossing's sources (it matched no crossing in any mode) | `signoff run signoff/fireworm_core.toml --only clocks,crossings` on pass E5's layout (`runs/core_seventh_pass.rst`) | 5104bf5 |
+| depth beats per link cycle | at least 1.0 | 1.0 | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`), bench `test=workload` | bb3d84e |
+| pad-to-pad latency | at most 32 link cycles | 30 | same; `make latency` measures the same from a pin trace (`runs/latency.rst`, 74642cc) | bb3d84e |
+| latency spread | 0 | 0 | same | bb3d84e |
+| testbench runs | all pass | every run on the RTL, the synthesized and the final netlist (bench, gatesim) | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`) | bb3d84e |
+| coverage | 90% of lines and branches | lines 99.74%, branches 99.64% | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`): coverage; also in CI (`runs/coverage.rst`) | bb3d84e |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% of 30 (26 caught, 1 proved equivalent, 1 set aside), 100% of 20 in control; survivors answered in `runs/mutants.rst` | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`) | bb3d84e |
+| equivalence, final netlist to synthesis and RTL | proved | pass: 4,292 registers and 24 outputs equal to the synthesized netlist, 4,389 registers and 24 outputs equal to the RTL | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`): equiv, rtl | bb3d84e |
+| clock-domain crossings | every crossing listed and structured | pass, all 14 items | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`): crossings | bb3d84e |
 | standard cells | about 31,000 | 27,422 at 16 CORDIC iterations; 31,003 before the pair sum chain, which no longer lets ABC buffer one net into all five pairs (`runs/pair_sum_chain.rst`) | `make synth` | b3e6685 |
 | utilization of the free core area | 52% | 52.47% at the scan stage (51.96% at freeze; the three changes after it add the rest) | `make check-utilization` on pass B4 | b3e6685 |
 | outline | fixed | core 1,051.68 x 2,551.50 um (partition 1,071.84 x 2,574.18 um, 2,759,109 um2), chip die 2,310 x 3,465 um (8,004,150 um2) | floorplan, `runs/core_second_pass.rst` | a50ed50 |
