@@ -89,7 +89,7 @@ of bb3d84e), which has no router marker.
 | sign-off of `fireworm_core` | SIGNOFF PASS | pass F8: SIGNOFF OPEN, 26 checks pass (routing, antenna, drc, lvs, parasitics, rtl, crossings, equiv, bench, gatesim, coverage, mutants, power and ir among them); slack, clocks and electrical open, each on its pending row; figures in `runs/signoff.csv` (`--record`) | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`), run at fb4c991 | bb3d84e |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | around pass F8, every check but bench, coverage, mutants and gatesim: 22 pass, slack (setup +0.173 ns, hold +0.161 ns), electrical, crossings, routing, antenna, LVS, DRC (the core a black box, since its own run passes DRC), power (100.29 mW) and IR drop among them; clocks and constrained open on their tool rows, levels open on the core; goals fails only on the bench figures left out | `signoff run signoff/fireworm_chip.toml --only ...` around pass F8 at e2fc735 (`runs/core_ninth_pass.rst`) | fad6fd1 |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 14 checks of 14, at e3127d4 (the last flow change; bb3d84e passed too), run on this machine. `make handoff` wrote all 19 views of both levels and their manifest from pass F8 and its chip at 1b975e8, once pass F8's final SPEF copies were dated as the final stage now dates them (`runs/core_ninth_pass.rst`). `make handoff` wrote all 19 views of both levels and their manifest from pass F6 and its chip at 508ed09 (`runs/core_eighth_pass.rst`).
+The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 14 checks of 14, at 9647d39 (the last change to code or flow; later commits are documents), run on this machine. `make handoff` wrote all 19 views of both levels and their manifest from pass F8 and its chip at 1b975e8, once pass F8's final SPEF copies were dated as the final stage now dates them (`runs/core_ninth_pass.rst`). `make handoff` wrote all 19 views of both levels and their manifest from pass F6 and its chip at 508ed09 (`runs/core_eighth_pass.rst`).
 
 ## What is closed and what is open
 
