@@ -151,7 +151,7 @@ shift_hold: $(BUILD_DIR)/4_4_shift_hold.odb
 
 # Routing and the final views
 $(eval $(call openroad_stage,4_4_shift_hold,$(BUILD_DIR)/4_3_cts_repair.odb,shift_hold))
-$(eval $(call openroad_stage,5_1_global_route,$(BUILD_DIR)/4_4_shift_hold.odb,global_route,flow/scripts/out_window.tcl))
+$(eval $(call openroad_stage,5_1_global_route,$(BUILD_DIR)/4_4_shift_hold.odb,global_route,flow/scripts/out_window.tcl flow/fireworm_core/layer_rc.tcl))
 # The route and its antenna repair are stages of their own, so that the
 # repair can run again on the same route
 $(eval $(call openroad_stage,5_2_route_before_diodes,$(BUILD_DIR)/5_1_global_route.odb,detail_route))

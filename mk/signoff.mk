@@ -2,6 +2,10 @@
 
 OWN_CHECKS = scan-sim bist-netlist reset-x latency check-decap-spares check-utilization check-clock-tree flat-timing
 
+# Flags for both signoff runs; the release run gives --record, so that
+# runs/signoff.csv takes its figures
+SIGNOFF_FLAGS ?=
+
 # Run every step, even after a failure, and fail at the end
 # The core's run comes first, because the chip's levels check reads it. Its
 # supply feed points come from the chip's power grid, so the chip's floorplan
@@ -11,9 +15,9 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory core || failed="$$failed core"; \
 	$(MAKE) --no-print-directory core-sources || failed="$$failed core-sources"; \
-	signoff run signoff/fireworm_core.toml -j $(NUM_CORES) || failed="$$failed signoff-core"; \
+	signoff run signoff/fireworm_core.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff-core"; \
 	$(MAKE) --no-print-directory chip-gds || failed="$$failed chip-gds"; \
-	signoff run signoff/fireworm_chip.toml -j $(NUM_CORES) || failed="$$failed signoff-chip"; \
+	signoff run signoff/fireworm_chip.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff-chip"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -56,6 +56,11 @@ step "final figures check"
 make final-figures-bad
 done_step
 
+# Fail the layer fit on a route point, parasitics and a net count that are wrong
+step "layer fit check"
+make layer-rc-bad
+done_step
+
 # Build the core through placement
 # Each stage stops on an SDC name that matches nothing, an untimed endpoint,
 # a grid in pieces or a supply pin left off it.

@@ -7,6 +7,42 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Time the routed estimate with wires fitted to sign-off's extraction
+# The platform's layer values (setRC.tcl) made the routed estimate of pass
+# F8 light: nets above 50 fF were extracted at 1.29 times the estimate
+# (median; 2.27 at the 90th percentile), Metal5 at 0.086 fF/um against
+# 0.186 extracted, and Metal2 at 2.5 ohm/um against 0.44. Slew and
+# capacitance violations on the extraction (105 pins) were then none on the
+# estimate, and setup was -0.97 ns against -1.36 ns at sign-off. The
+# fitted values (scripts/fit_layer_rc.py on pass F8's routed layout) take
+# the median of those nets to 1.09 and the 90th percentile to 1.34.
+proc apply_layer_rc {} {
+  set path [file join $::env(PROJECT_ROOT) flow fireworm_core layer_rc.tcl]
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set applied {}
+  foreach line [split $text \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^set_layer_rc -corner (\S+) } $line -> corner]} {
+      error "$path: line does not parse: $line"
+    }
+    if {$corner in $::env(CORNERS)} {
+      eval $line
+      dict incr applied $corner
+    }
+  }
+  foreach corner $::env(CORNERS) {
+    if {![dict exists $applied $corner]} {
+      error "$path has no layer values for the $corner corner"
+    }
+  }
+  puts "\[stage\] fitted layer values applied: $applied"
+}
+apply_layer_rc
+
 # Route signals on Metal2 to Metal5
 # With Metal5 as its top layer the router takes a macro as blocking Metal5
 # too, although the SRAMs obstruct only Metal1 to Metal4, and nothing could
@@ -150,6 +186,62 @@ proc buffer_weak_drivers {slew_limit} {
   puts "\[stage\] buffered $count one-size gates with slews over $slew_limit ns on failing paths"
 }
 
+# Strengthen the drivers of the SRAMs' inputs
+# The SRAMs allow 0.595 ns of slew at an input. On pass F8 sign-off found
+# 70 inputs over it (up to 0.85 ns), and the fitted routed estimate of the
+# same nets read up to 1.42 times less: their wires reach pins inside the
+# pin band, where the router detours. A buffer or inverter that drives an
+# input over the target slew goes to size 8, a one-size gate or a register
+# gets a buf_8 beside it, so that the extracted slew stays under the limit.
+if {![info exists ::env(MACRO_INPUT_SLEW)]} {
+  set ::env(MACRO_INPUT_SLEW) 0.40
+}
+proc strengthen_macro_inputs {target} {
+  set block [ord::get_db_block]
+  set done [dict create]
+  set sized 0
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} [$inst getName]]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] != 1 || [get_property $pin slew_max] < $target || [dict exists $done [$net getName]]} {
+        continue
+      }
+      dict set done [$net getName] 1
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      set master [[$source getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind drive] && $drive < 8} {
+        replace_cell [get_cells [string map {\[ \\\[ \] \\\]} [$source getName]]] sg13g2_${kind}_8
+        incr sized
+        continue
+      }
+      lassign [$source getLocation] x y
+      set name macro_input_[incr ::macro_input_buffers]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+      incr buffered
+    }
+  }
+  puts "\[stage\] SRAM inputs over $target ns: $sized drivers sized to 8, $buffered drivers buffered"
+}
+set macro_input_buffers 0
+
 report_estimate "global route"
 lassign [out_window_worst] out_setup out_hold
 puts [format "\[stage\] global route: output bus, each corner alone: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
@@ -209,6 +301,7 @@ if {![info exists ::env(WEAK_DRIVE_SLEW)]} {
 if {$::env(WEAK_DRIVE_SLEW) > 0} {
   buffer_weak_drivers $::env(WEAK_DRIVE_SLEW)
 }
+strengthen_macro_inputs $::env(MACRO_INPUT_SLEW)
 global_connect
 join_groups
 legalize
