@@ -28,20 +28,65 @@ proc place_decap {row x} {
   incr placed
 }
 
+# Rows at a bank's edge take the grid at half the pitch
+# A window of 100 um at a bank's edge holds the one row next to the bank
+# and nothing else, and where the logic fills that row the window holds
+# one or two grid cells: pass F8 left 11 such windows at 3.48 to 3.57%
+# (y = 111, 561 and 1,011 um). At half the pitch every 100 um of row holds
+# two whole cells or more. A row is at an edge where a row above or below
+# it does not cover its whole span.
+proc row_covered {spans x0 x1} {
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span s0 s1
+    if {$s0 > $x0} {
+      return 0
+    }
+    if {$s1 > $x0} {
+      set x0 $s1
+    }
+    if {$x0 >= $x1} {
+      return 1
+    }
+  }
+  return [expr {$x0 >= $x1}]
+}
+set spans_at [dict create]
+foreach row $rows {
+  set box [$row getBBox]
+  dict lappend spans_at [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc edge_row {row} {
+  global spans_at
+  set box [$row getBBox]
+  set height [$box dy]
+  foreach y [list [expr {[$box yMin] - $height}] [expr {[$box yMin] + $height}]] {
+    if {![dict exists $spans_at $y] || ![row_covered [dict get $spans_at $y] [$box xMin] [$box xMax]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set placed 0
+set edge_rows 0
 set index 0
 set tile [expr {round(50.0 * $dbu)}]
 set core_x [[$block getCoreArea] xMin]
 foreach row $rows {
   set box [$row getBBox]
   set site [[$row getSite] getWidth]
+  set row_pitch $pitch
+  if {[edge_row $row]} {
+    set row_pitch [expr {($pitch / 2 / $site) * $site}]
+    incr edge_rows
+  }
   set phase [expr {fmod($index * 0.6180339887, 1.0)}]
-  set x [expr {[$box xMin] + round($phase * $pitch / $site) * $site}]
+  set x [expr {[$box xMin] + round($phase * $row_pitch / $site) * $site}]
   set last ""
   while {$x + $width <= [$box xMax]} {
     place_decap $row $x
     set last $x
-    set x [expr {$x + $pitch}]
+    set x [expr {$x + $row_pitch}]
   }
 
   # Close the row's last 50 um tile
@@ -63,5 +108,5 @@ foreach row $rows {
 }
 global_connect
 set area [expr {$placed * [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
-puts [format "\[stage\] decap grid: %d sg13g2_decap_8 cells, %.0f um2, one every %s um of row" \
-  $placed $area $::env(DECAP_GRID_PITCH)]
+puts [format "\[stage\] decap grid: %d sg13g2_decap_8 cells, %.0f um2, one every %s um of row, half that in %d rows at an edge" \
+  $placed $area $::env(DECAP_GRID_PITCH) $edge_rows]
