@@ -288,15 +288,16 @@ shared as the specification derives it (Derived figures, IR drop):
      - Run
    * - ``fireworm_chip``, pads to the core's TopMetal1
      - 0.6%
-     - VDD 0.232% (2.79 mV), VSS 0.268% (3.22 mV) at 100.29 mW with the pads
-     - chip sign-off, in part, around pass F8
+     - VDD 0.227% (2.73 mV), VSS 0.262% (3.15 mV) at 98.64 mW with the pads
+     - chip sign-off in the release run (8949a61)
    * - ``fireworm_core``, its TopMetal1 to the cells
      - 1.0%
-     - VDD 0.457% (5.48 mV), VSS 0.290% (3.48 mV) at 76.39 mW
-     - core sign-off on pass F8 (bb3d84e flow, run at fb4c991)
+     - VDD 0.346% (4.16 mV), VSS 0.414% (4.97 mV) at 74.74 mW
+     - core sign-off in the release run (8949a61)
 
-Together the two levels drop 0.689% on VDD at the workload's power, which
-is 0.861% at 1.25 times it, within the 2% limit.
+Together the two levels drop 0.676% on VSS and 0.573% on VDD at the
+workload's power, which is 0.845% and 0.716% at 1.25 times it, within the
+2% limit.
 
 The core's share holds only when it is fed as the chip feeds it. Its own
 sign-off solves its grid with sources at the 672 points of each net where
@@ -420,7 +421,7 @@ In ``test_mode`` the core's test clock muxes give every register
 ``core_clk``, so the ``link_clk`` and ``ring_clk`` pins carry no clock.
 ``link_data[7:0]`` are the scan inputs of the eight chains,
 ``out_data[7:0]`` their outputs, and ``link_valid`` is ``scan_en``. The
-other pins are idle. On pass F8 the chains hold 536 or 537 flops each, with one or two lockup
+other pins are idle. In the release run the chains hold 536 or 537 flops each, with one or two lockup
 latches where a chain crosses between tree branches, so a load takes 537
 shift cycles. The scan stage writes their order to
 ``build/fireworm_core/scan_chains.txt``. SRAMs are not scanned.
@@ -518,13 +519,13 @@ Open items
 Neither level is signed off. The table lists every miss that stands, by
 its key in ``signoff/pending``, with the latest run that measured it. When
 a row leaves that file, remove it here, and when a later run measures it,
-change the figure and the run. The core's latest layout is pass F8, whose
-full sign-off ends SIGNOFF OPEN: routing, antennas, DRC, LVS, parasitics,
-power and IR drop pass, and only the rows below stand. The chip was
-rebuilt around pass F8 and signed off with every check but the bench,
-coverage, mutant and gate-level simulation checks, which the core's run
-covers. The final figures page gives each level's figures with the run
-that made them.
+change the figure and the run. Release 1.0 comes from the release run
+(pass F9, 8949a61): ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+clone, which rebuilt both levels and signed them off. The core ends
+SIGNOFF OPEN: routing, antennas, DRC, LVS, parasitics, power and IR drop
+pass, and only the rows below stand. The chip around it ends SIGNOFF OPEN
+with its own timing, routing, DRC, LVS and IR drop passing. The final
+figures page gives each level's figures with the run that made them.
 
 .. list-table::
    :header-rows: 1
@@ -534,57 +535,62 @@ that made them.
      - Miss
      - Run
    * - ``fireworm_core:slack``
-     - setup -1.363 ns at the slow corner in ``func`` and ``bist``
-       (``link_clk``, the release compare from ``u_link_rx.link_count[2]``
-       to ``u_out_framer.out_data[16]``; then weight lane 0's product and
-       the CORDIC stages), 336 endpoints, TNS -129.3 ns. Hold, recovery and
-       removal are met in every mode and corner
-     - core, pass F8
+     - setup -1.155 ns at the slow corner in ``func`` and ``bist`` (weight
+       lane 0, ``excess_q[2]`` to ``scaled_q[16]``; then the CORDIC stages
+       and the ambient share's product), 83 endpoints, TNS -27.74 ns; hold
+       -0.0004 ns in ``shift`` at the slow corner, from ``link_valid`` to
+       the link capture registers' clock gate. Recovery and removal are met
+       in every mode and corner
+     - core, release run
    * - ``fireworm_core:clocks``
-     - ``link_clk`` port registers spread 0.914 ns at the slow corner and
-       0.603 ns at the typical corner (0.5 ns allowed), 4 of 40 over
-     - core, pass F8
+     - ``link_clk`` port registers spread 0.878 ns at the slow corner and
+       0.578 ns at the typical corner (0.5 ns allowed), 4 of 40 over
+     - core, release run
    * - ``fireworm_core:electrical``
-     - 78 pins over the slew limit and 27 over the capacitance limit at
-       the slow corner, 1 slew and 12 capacitance pins at the typical
-       corner, 4 SRAM outputs over 64 fF at the fast corner
-     - core, pass F8
-   * - ``check-decap-spares``
-     - decap under 4% in 11 of 641 windows of 100 um, at the banks' edges
-       (3.48 to 3.57%). Spares pass
-     - own checks, pass F8
+     - 2 pins over the slew limit and 4 over the capacitance limit at the
+       slow corner (one an SRAM output at 72.9 fF, 64 allowed), 1
+       capacitance pin at the typical corner
+     - core, release run
+   * - ``check-clock-tree``
+     - the region memory ``u_cm_mem`` leads its capture registers by up to
+       1.011 ns at the slow corner (0.6 to 1.0 ns required); the other 11
+       SRAMs lie inside
+     - own checks, release run
    * - ``flat-timing``
-     - setup -1.550 ns inside the core (``func`` and ``bist``, slow); every
-       path through the core's pins meets, and hold meets everywhere
-     - own checks, pass F8
+     - setup -1.452 ns inside the core (``func`` and ``bist``, slow); hold
+       -0.035 ns at the fast corner from ``ring_cs_n`` into the ring's
+       edge counter, and up to -0.024 ns inside the core; every boundary
+       setup meets
+     - own checks, release run
    * - ``fireworm_chip:clocks``
      - in ``shift`` no clock reaches a register of the chip's own, since
        every register lies inside the core's timing model
-     - chip, around pass F8
+     - chip, release run
    * - ``fireworm_chip:constrained``
      - the sign-off reads one timing view of the core, written in ``func``,
        for every mode, so in ``shift`` the core's ``link_clk`` and
        ``ring_clk`` pins have no clock. ``make flat-timing`` times
        ``shift`` instead
-     - chip, around pass F8
+     - chip, release run
    * - ``fireworm_chip:levels``
      - the core's own sign-off does not pass
-     - chip, around pass F8
+     - chip, release run
 
 The runs are these:
 
-- core, pass F8: the full ``signoff run signoff/fireworm_core.toml
-  --record`` on the ninth routing pass (flow of bb3d84e, run at fb4c991),
-  recorded in the run record "Ninth routing pass of the core";
-- own checks, pass F8: ``make check-decap-spares``, ``check-clock-tree``,
-  ``scan-sim``, ``bist-netlist``, ``reset-x-netlist`` and ``flat-timing``
-  on pass F8's final database and the chip around it, in the same record;
-- chip, around pass F8: ``make chip-gds`` with the core's views of pass F8
-  (fad6fd1) and ``signoff run signoff/fireworm_chip.toml --only`` with
-  every check but bench, coverage, mutants and gatesim (e2fc735), in the
-  same record.
+- core, release run: ``signoff run signoff/fireworm_core.toml --record``
+  inside ``make signoff`` on a clean clone of 8949a61, recorded in the run
+  record "Tenth routing pass of the core (release run)";
+- own checks, release run: ``make scan-sim``, ``bist-netlist``,
+  ``reset-x``, ``latency``, ``check-decap-spares``, ``check-utilization``,
+  ``check-clock-tree`` and ``flat-timing`` inside the same ``make
+  signoff``, and ``make reset-x-netlist`` on the same build after it;
+- chip, release run: ``make chip-gds`` around the core's views and
+  ``signoff run signoff/fireworm_chip.toml --record`` inside the same
+  ``make signoff``.
 
 The scan shift simulation, memory BIST and the four-state reset check pass
-on pass F8's final netlist (run record "Ninth routing pass of the core").
+on the release run's final netlist (run record "Tenth routing pass of the
+core (release run)").
 Beyond these, ESD, simultaneous switching of the 24 outputs and the current
 density of the grid were not analysed at either level.

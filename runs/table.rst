@@ -569,3 +569,33 @@ means the stage does not give the figure yet.
      - 
      - 
      - ``core_ninth_pass.rst``
+   * - pass F9, release run (``make signoff --record``, clean clone)
+     - 8949a61
+     - final, ``signoff run --record`` (OPEN, 25 passed)
+     - -1.155 (sign-off), -1.452 (own, each corner alone), -1.413 at global route after repair (fitted layer values)
+     - -27.7 (sign-off)
+     - -0.0004 (sign-off, shift), -0.048 (own, shift)
+     - 1 edge (first route)
+     - 0 (router, three diode rounds, sign-off)
+     - 696,853
+     - ``core_tenth_pass.rst``
+   * - pass F9, ECO stage (not kept)
+     - 8949a61
+     - ECO on sign-off's extraction
+     - -1.928 (own, each corner alone); -1.278 on its repair before the reroute
+     - -65.5
+     - 0.000
+     - 
+     - 51 router markers
+     - 
+     - ``core_tenth_pass.rst``
+   * - chip around pass F9, release run
+     - 8949a61
+     - chip GDS, ``signoff run --record`` (OPEN, 26 passed)
+     - +0.112 chip, by the core's model
+     - 
+     - +0.090 by the model
+     - 0
+     - 0 (sign-off DRC, 863 rules)
+     - 283
+     - ``core_tenth_pass.rst``

@@ -9,87 +9,91 @@ log amplitude for every pixel. It is built in IHP SG13G2 at a core clock of
 117.5 MHz, with about 31,000 standard cells and 12 SRAM macros, as a
 hardened core (`fireworm_core`) inside a ring of 67 pads (`fireworm_chip`).
 
-| `fireworm_core`, ninth routed pass (pass F8, bb3d84e) | `fireworm_chip`, around pass F8 (fad6fd1) |
+| `fireworm_core`, release run (pass F9, 8949a61) | `fireworm_chip`, release run around pass F9 (8949a61) |
 |---|---|
 | ![Routed fireworm_core](runs/fireworm_core_layout.png) | ![fireworm_chip](runs/fireworm_chip_layout.png) |
 
-The design is not signed off. The RTL is frozen, and the outline that the
-52% rule gives is fixed: core 1,051.68 x 2,551.50 um (51.96% at freeze),
-locked as a goal at both levels. The core's last sign-off is pass F8
-(`signoff run signoff/fireworm_core.toml -j 12 --record` at fb4c991,
-flow of bb3d84e, recorded in fad6fd1): SIGNOFF OPEN, 26 checks pass, among them
+**Release 1.0 is not signed off at either level.** It is the design and
+flow of 8949a61, built and judged by one `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone with `build/` empty (the release run, pass F9;
+`runs/core_tenth_pass.rst`, release notes in `doc/release.rst`).
+`fireworm_core` ends SIGNOFF OPEN with 25 checks passing, among them
 routing (no marker), antenna, DRC, LVS, parasitics, the RTL check,
-crossings, equivalence, the bench on the RTL and the final netlist,
-coverage, mutants, power (76.39 mW) and IR drop. Three checks stay open,
-each on its row in `signoff/pending`: setup at the slow corner (-1.363 ns,
-the release compare in link_clk, then weight lane 0's product and the
-CORDIC stages), the link port registers' spread (0.914 ns, 0.5 allowed),
-and 78 slew and 27 capacitance pins at the slow corner.
+equivalence, crossings, the bench on the RTL and the final netlist,
+coverage, mutants, power (74.74 mW) and IR drop. Three stay open, each on
+its row in `signoff/pending`: setup at the slow corner (-1.155 ns, weight
+lane 0's product, 83 endpoints; and a hold miss of 0.4 ps in shift at the
+link capture registers' clock gate), the link port registers' spread
+(0.878 ns, 0.5 allowed) and 6 slew and capacitance pins. `fireworm_chip`
+ends SIGNOFF OPEN with 26 checks passing, its own setup (+0.112 ns), hold
+(+0.090 ns), electrical, routing, antenna, DRC, LVS, power (98.64 mW) and
+IR drop among them; it stays open on the core (levels) and on the two
+rows where the sign-off command reads one timing view of the core for
+every mode (clocks, constrained, each a 'tool:' row). Of the project's own
+checks on the release layout, scan shift, memory BIST on the final
+netlist, the four-state reset check, latency, decap and spares and
+utilization pass; the SRAM clock-lead check fails on one region memory
+(1.011 ns, 1.0 allowed) and flat timing fails on the core's setup and on
+hold misses of up to 35 ps, as their pending rows say.
 
-The ninth pass (`runs/core_ninth_pass.rst`) found that the router markers
-of every earlier pass sat where the global route overflowed: sum chain
-nets that the route sent over the banks and down through an SRAM's pin
-band, where the bank's power pins and obstructions leave no Metal4 track.
-With the pair sum chain's gates moved from the pairs' channels to the
-sums strip (bb3d84e), pass F8 routed globally without overflow, its
-detailed route and its three diode rounds left no marker and no antenna,
-and setup after the global route's repairs read -0.967 ns (pass F7, the
-same flow before the move: -1.620 ns). A delay cell at the later reset
-synchronizers (57338a7) closed the removal miss in shift. The ECO stage on
-pass F8 took setup to -1.046 ns and the electrical misses to 11 pins, but
-its own global route overflowed at pair 2's east mouth, where its new
-buffers joined the mouth buffers, and its reroute left 36 markers, so it
-kept the detailed route. Synthesis cannot speed the CORDIC
-stages within the 52% rule: ABC's speed script on them alone fills 57.6%
-of the outline's rows.
+Two flow changes went into the release run, each from a cause read in
+pass F8's reports. The global route's estimate now times the wires with
+layer values fitted to sign-off's own extraction (the platform's values
+had read nets above 50 fF 1.29 times too light), and drivers of SRAM
+inputs are strengthened there: the detailed route's electrical misses
+fell from 102 pins on pass F8 to 6. The decap grid is denser in the
+channel rows beside the banks: no 100-um window is under 4% (11 were on
+pass F8). The ECO stage's layout was rejected again (51 router markers in
+pair 2's pin bands, where its resized drivers rerouted weight lane 0's
+long D nets), so the final views come from the detailed route. Synthesis
+cannot speed weight lane 0 and the CORDIC stages within the 52% rule
+(`runs/core_ninth_pass.rst`); the setup miss needs placement or RTL work.
 
-The chip was rebuilt around pass F8 (`make chip-gds CHIP_CORE_FROM=...` at
-fad6fd1): its slack (setup +0.173 ns, hold +0.161 ns), electrical,
-crossings, routing, antenna, LVS, DRC and IR drop pass. The final figures
-of both levels are on one page (`doc/final_figures.rst`, all 56 rows from
-pass F8 and its chip). Every miss stands in `signoff/pending` with its
-figure. Release 1.0 has not been made: its run (`make signoff` from a
-clean checkout with `build/` empty) is still to come.
+The final figures of both levels are on one page (`doc/final_figures.rst`,
+from the release run). Every miss stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
-Figures come from the run and commit named in each row. Timing before
-routing uses placement-estimated wires or the global route's estimate, as
-each row says. The routed core's figures come from pass F8's layout (flow
-of bb3d84e), which has no router marker.
+Figures come from the run and commit named in each row: the release run
+of 8949a61 on a clean clone with `build/` empty, unless a row says
+otherwise. Timing before routing uses the global route's estimate, as each
+row says.
 
 | Target | Goal | Measured | Run | Commit |
 |---|---|---|---|---|
-| depth beats per link cycle | at least 1.0 | 1.0 | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`), bench `test=workload` | bb3d84e |
-| pad-to-pad latency | at most 32 link cycles | 30 | same; `make latency` measures the same from a pin trace (`runs/latency.rst`, 74642cc) | bb3d84e |
-| latency spread | 0 | 0 | same | bb3d84e |
-| testbench runs | all pass | every run on the RTL, the synthesized and the final netlist (bench, gatesim) | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`) | bb3d84e |
-| coverage | 90% of lines and branches | lines 99.74%, branches 99.64% | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`): coverage; also in CI (`runs/coverage.rst`) | bb3d84e |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% of 30 (26 caught, 1 proved equivalent, 1 set aside), 100% of 20 in control; survivors answered in `runs/mutants.rst` | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`) | bb3d84e |
-| equivalence, final netlist to synthesis and RTL | proved | pass: 4,292 registers and 24 outputs equal to the synthesized netlist, 4,389 registers and 24 outputs equal to the RTL | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`): equiv, rtl | bb3d84e |
-| clock-domain crossings | every crossing listed and structured | pass, all 14 items | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`): crossings | bb3d84e |
-| standard cells | about 31,000 | 27,422 at 16 CORDIC iterations; 31,003 before the pair sum chain, which no longer lets ABC buffer one net into all five pairs (`runs/pair_sum_chain.rst`) | `make synth` | b3e6685 |
-| utilization of the free core area | 52% | 52.47% at the scan stage (51.96% at freeze; the three changes after it add the rest) | `make check-utilization` on pass B4 | b3e6685 |
-| outline | fixed | core 1,051.68 x 2,551.50 um (partition 1,071.84 x 2,574.18 um, 2,759,109 um2), chip die 2,310 x 3,465 um (8,004,150 um2) | floorplan, `runs/core_second_pass.rst` | a50ed50 |
-| global route of the core | no overflow | none on pass F8's first route; pass F7 (the same flow with the chain's gates in the channels) 24, pass F6 18 | `make global_route` (`runs/core_ninth_pass.rst`) | bb3d84e |
-| detailed route of the core | no marker | pass F8: 0 router markers after 17 passes and after each of three diode rounds; sign-off: 0 shorts, 0 opens, 0 rule hits | `make detail_route`; `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`): routing | bb3d84e |
-| antennas of the core | none | pass F8: 205 nets after the route, 0 after three diode rounds (457 diodes); sign-off: 0 | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`): antenna | bb3d84e |
-| DRC and LVS of the core | clean | pass F8: DRC clean (862 KLayout rules) and LVS clean (77,467 instances, 41,429 nets, 51 ports compared) | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`): drc, lvs | bb3d84e |
-| setup, slow corner | met | pass F8: -1.363 ns at sign-off (link_clk, u_link_rx.link_count[2] to u_out_framer.out_data[16]; 336 endpoints, TNS -129.3 ns), -1.550 ns in the flow's own timing of each corner alone, -0.967 ns on the routed estimate after repair; pass F6 -2.096 ns | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`); `make core` | bb3d84e |
-| hold, every corner | met | pass F8: hold, recovery and removal met in every mode and corner at sign-off (worst +0.042 ns); pass F6's removal miss in shift (-0.463 ns) is closed by a delay cell at the later reset synchronizers | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`) | bb3d84e |
-| SRAM clock lead | 0.6 to 1.0 ns | all 12 inside, 0.644 to 0.996 ns at the slow corner on pass F8's final database with its extraction | `make check-clock-tree` on pass F8's final (`runs/core_ninth_pass.rst`) | bb3d84e |
-| decap | 4% in every 100 um window | 11 of 641 windows under 4%, at 3.48 to 3.57% (each holding 324 to 367 um2 of cells at a bank's edge); total 34.16% | `make check-decap-spares` on pass F8's final (`runs/core_ninth_pass.rst`) | bb3d84e |
-| spare groups | 2% of cell area, every cell within 150 um | 2.51%, every cell within 150 um (farthest 118.4 um), every spare input tied or on a design clock leaf | `make check-decap-spares` on pass F8's final | bb3d84e |
-| power of the core | from the workload | 76.39 mW on pass F8 (74.95 mW on pass F6) | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`): power (`runs/signoff.csv`) | bb3d84e |
-| IR drop | 1.0% in the core, 0.6% at the chip | core VDD 0.46% (5.48 mV), VSS 0.29% (3.48 mV) on pass F8, fed where the chip's TopMetal2 straps cross its TopMetal1; chip VDD 0.23% (2.79 mV), VSS 0.27% (3.22 mV) from the real pads around pass F8 at sign-off's workload power (100.29 mW) | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`): ir; `signoff run signoff/fireworm_chip.toml --only ...` around pass F8 (`runs/core_ninth_pass.rst`): ir | bb3d84e; chip fad6fd1 |
-| memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass after 14,195 core cycles on pass F8's final netlist, and the two injected faults report 020 and 800 | `make bist-netlist` (`runs/core_ninth_pass.rst`) | bb3d84e |
-| scan shift through every chain | every chain exact | all 8 chains (536 and 537 flops) on pass F8's final netlist | `make scan-sim` (`runs/core_ninth_pass.rst`) | bb3d84e |
-| no unknown control output after reset | none | none on the RTL and on the chip's netlist around pass F8's final netlist (5,120 depth beats, the ring read back) | `make reset-x`, `make reset-x-netlist` (`runs/core_ninth_pass.rst`) | bb3d84e |
-| flat timing, every mode and corner | met | chip around pass F8: setup -1.550 ns inside the core (func and bist, slow); hold met in every mode and corner, shift included; every path through the core's pins meets (boundary setup +0.359 ns, hold +0.019 ns) | `make flat-timing` (`runs/core_ninth_pass.rst`) | bb3d84e; chip fad6fd1 |
-| sign-off of `fireworm_core` | SIGNOFF PASS | pass F8: SIGNOFF OPEN, 26 checks pass (routing, antenna, drc, lvs, parasitics, rtl, crossings, equiv, bench, gatesim, coverage, mutants, power and ir among them); slack, clocks and electrical open, each on its pending row; figures in `runs/signoff.csv` (`--record`) | `signoff run signoff/fireworm_core.toml -j 12 --record` on pass F8 (`runs/core_ninth_pass.rst`), run at fb4c991 | bb3d84e |
-| sign-off of `fireworm_chip` | SIGNOFF PASS | around pass F8, every check but bench, coverage, mutants and gatesim: 22 pass, slack (setup +0.173 ns, hold +0.161 ns), electrical, crossings, routing, antenna, LVS, DRC (the core a black box, since its own run passes DRC), power (100.29 mW) and IR drop among them; clocks and constrained open on their tool rows, levels open on the core; goals fails only on the bench figures left out | `signoff run signoff/fireworm_chip.toml --only ...` around pass F8 at e2fc735 (`runs/core_ninth_pass.rst`) | fad6fd1 |
+| depth beats per link cycle | at least 1.0 | 1.0 | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): core sign-off, bench `test=workload` | 8949a61 |
+| pad-to-pad latency | at most 32 link cycles | 30 | same; `make latency` in the same run measures 30 from a pin trace | 8949a61 |
+| latency spread | 0 | 0 | same | 8949a61 |
+| testbench runs | all pass | every run on the RTL (12 tests), the synthesized and the final netlist (bench, gatesim) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): core sign-off | 8949a61 |
+| coverage | 90% of lines and branches | lines 99.74%, branches 99.64% | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): coverage; also in CI (`runs/coverage.rst`) | 8949a61 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% of 30 (26 caught, 1 proved equivalent, 1 set aside), 100% of 20 in control; survivors answered in `runs/mutants.rst` | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): mutants | 8949a61 |
+| equivalence, final netlist to synthesis and RTL | proved | pass: 4,292 registers and 24 outputs equal to the synthesized netlist, 4,389 registers and 24 outputs equal to the RTL | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): equiv, rtl | 8949a61 |
+| clock-domain crossings | every crossing listed and structured | pass, all 14 items | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): crossings | 8949a61 |
+| standard cells | about 31,000 | 27,422 at 16 CORDIC iterations (25,970 logic cells at sign-off); 31,003 before the pair sum chain, which no longer lets ABC buffer one net into all five pairs (`runs/pair_sum_chain.rst`) | `make synth` in the release run (b3e6685 gave the same netlist) | 8949a61 |
+| utilization of the free core area | 52% | 52.47% at the scan stage (51.96% at freeze; the three changes after it add the rest) | `make check-utilization` in the release run | 8949a61 |
+| outline | fixed | core 1,051.68 x 2,551.50 um (partition 1,071.84 x 2,574.18 um, 2,759,109 um2), chip die 2,310 x 3,465 um (8,004,150 um2) | floorplan of the release run | 8949a61 |
+| global route of the core | no overflow | 1 overflowed Metal4 edge on the first route (pass F8: none); the incremental routes after repair report congestion without a count | release run, global route stage | 8949a61 |
+| detailed route of the core | no marker | 0 router markers after 17 passes and after each of three diode rounds; sign-off: 0 shorts, 0 opens, 0 rule hits on 40,899 nets | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): routing | 8949a61 |
+| antennas of the core | none | 204 nets after the route, 0 after three diode rounds (391 diodes); sign-off: 0 | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): antenna | 8949a61 |
+| DRC and LVS of the core | clean | DRC clean (862 KLayout rules) and LVS clean (77,451 instances, 41,606 nets, 51 ports compared) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): drc, lvs | 8949a61 |
+| setup, slow corner | met | -1.155 ns at sign-off (weight lane 0, `excess_q[2]` to `scaled_q[16]`; 83 endpoints, TNS -27.74 ns), -1.452 ns in the flow's own timing of each corner alone, -1.413 ns on the routed estimate after repair (fitted layer values); pass F8 -1.363 ns | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): slack | 8949a61 |
+| hold, every corner | met | -0.0004 ns at sign-off in shift, slow (`link_valid` to the clock gate `_41376_/GATE`, 1 endpoint); recovery and removal met; the flow's own timing -0.048 ns (shift slow), -0.024 ns (fast) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): slack | 8949a61 |
+| link port registers' spread | 0.5 ns | 0.878 ns at the slow corner, 0.578 ns at typical (`u_link_rx.capture_data[2]`, behind its clock gate at the west edge) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): clocks | 8949a61 |
+| slew and capacitance | within the limits | 2 slew pins (2.582 ns, 2.507 allowed) and 4 capacitance pins (318.4 fF, 300 allowed; an SRAM output at 72.9 fF, 64 allowed) at the slow corner; pass F8 78 and 27 | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): electrical | 8949a61 |
+| SRAM clock lead | 0.6 to 1.0 ns | 11 of 12 inside at the slow corner; the region memory `u_cm_mem` leads its capture registers by 0.950 to 1.011 ns | `make check-clock-tree` in the release run | 8949a61 |
+| decap | 4% in every 100 um window | every one of 641 windows, the lowest 4.66%; total 33.45% | `make check-decap-spares` in the release run | 8949a61 |
+| spare groups | 2% of cell area, every cell within 150 um | 2.50% of the cell area on the final database (2.06% without ties), every cell within 150 um (farthest 117.6 um) | `make check-decap-spares` in the release run | 8949a61 |
+| power of the core | from the workload | 74.74 mW (pass F8 76.39 mW) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): power (`runs/signoff.csv`) | 8949a61 |
+| IR drop | 1.0% in the core, 0.6% at the chip | core VSS 0.41% (4.97 mV), VDD 0.35% (4.16 mV), fed where the chip's TopMetal2 straps cross its TopMetal1; chip VSS 0.26% (3.15 mV), VDD 0.23% (2.73 mV) at sign-off's workload power (98.64 mW) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): ir at both levels | 8949a61 |
+| memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass after 14,195 core cycles, and the two injected faults report 020 and 800 | `make bist-netlist` in the release run | 8949a61 |
+| scan shift through every chain | every chain exact | all 8 chains (536 and 537 flops) shift their own length on the final netlist | `make scan-sim` in the release run | 8949a61 |
+| no unknown control output after reset | none | none on the RTL and on the chip's netlist around the final netlist (17,410 link, 20,458 core and 1,741 ring samples, 5,120 depth beats, the ring read back) | `make reset-x` in the release run; `make reset-x-netlist` after it on the same build | 8949a61 |
+| flat timing, every mode and corner | met | setup -1.452 ns inside the core (func and bist, slow); hold -0.035 ns at the fast corner on `ring_cs_n` into `u_cfg_ring.edge_count[5]` and -0.024 ns inside the core; boundary setup met (+0.293 ns at `out_frame`) | `make flat-timing` in the release run | 8949a61 |
+| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; slack, clocks and electrical open, each on its pending row; figures in `runs/signoff.csv` (`--record`) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`) | 8949a61 |
+| sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (slack, electrical, crossings, routing, antenna, DRC, LVS, power, IR drop among them); clocks and constrained open on their tool rows, levels open on the core | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`) | 8949a61 |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 14 checks of 14, at 9647d39 (the last change to code or flow; later commits are documents), run on this machine. `make handoff` wrote all 19 views of both levels and their manifest from pass F8 and its chip at 1b975e8, once pass F8's final SPEF copies were dated as the final stage now dates them (`runs/core_ninth_pass.rst`). `make handoff` wrote all 19 views of both levels and their manifest from pass F6 and its chip at 508ed09 (`runs/core_eighth_pass.rst`).
+The CI script (`.ci/run` on a clean clone with an empty HOME) last passed, 14 checks of 14, at 9647d39, before the release commits, run on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
 
 ## What is closed and what is open
 
@@ -101,24 +105,30 @@ mutants in CI, proofs of the survivors and of the copy hold in CI, the
 constraints of every mode at both levels, the core flow from synthesis to
 GDS and abstract views (`flow/`, `Makefile`), the chip flow to a sealed,
 filled GDS (`flow/chip/`, `mk/chip.mk`), the hand-off views and their
-manifest (`make handoff`), the project's
-own checks (reset, latency, scan shift, BIST on the netlist, decap and
-spares, utilization, SRAM clock lead, flat timing), and `make signoff`,
-which rebuilds and signs off both levels.
+manifest (`make handoff`), the project's own checks (reset, latency, scan
+shift, BIST on the netlist, decap and spares, utilization, SRAM clock
+lead, flat timing), `make signoff`, which rebuilds and signs off both
+levels, and release 1.0 (`doc/release.rst`). Decap now passes in every
+window (it was open on pass F8).
 
-Open, each with its row in `signoff/pending`:
-- Setup of the core at the slow corner: -1.363 ns at sign-off on pass F8
-  (the release compare in link_clk, whose first nets a buf_1 and an inv_1
-  drive; then weight lane 0's product and the CORDIC stages, two dependent
-  22-bit additions a stage). The ECO stage's sizing reached -1.046 ns but
-  its reroute left router markers, so it kept the detailed route.
-- Electrical: 78 slew and 27 capacitance pins at the slow corner on pass
-  F8; the ECO stage took them to 11 in the layout that it did not keep.
-- Clocks: the link capture registers clock 0.91 ns after the link mean
-  (0.5 ns allowed), behind their gate's chain of repeaters.
-- Decap: 11 windows at the banks' edges read 3.48 to 3.57% (4% required).
+Open, each with its row in `signoff/pending` (figures from the release
+run):
+- Setup of the core at the slow corner: -1.155 ns at sign-off (weight
+  lane 0's product, then the CORDIC stages and the ambient share), 83
+  endpoints; hold -0.0004 ns in shift at the link capture registers' clock
+  gate. The ECO stage's layout was rejected (51 router markers), so the
+  detailed route stands.
+- Electrical: 2 slew and 4 capacitance pins at the slow corner (105 on
+  pass F8).
+- Clocks: the link capture registers clock 0.878 ns after the link port
+  registers' mean (0.5 ns allowed), behind their clock gate at the west
+  edge.
+- SRAM clock lead (own check): the region memory `u_cm_mem` leads by up to
+  1.011 ns (1.0 allowed).
+- Flat timing (own check): the core's setup, and hold up to -0.035 ns at
+  the fast corner.
 - Tool rows: at the chip, the core's single functional timing view in
-  shift (clocks, constrained).
+  shift (clocks, constrained), retried on signoff 1.6d in the release run.
 - At the chip level: the levels row, since the core is not signed off.
 
 ## Using the repository
