@@ -892,10 +892,16 @@ proc macro_pins {inst} {
 # any, since the padding that evens out a node's sinks would then leave the
 # leaf's own registers early.
 proc hang {iterm candidates delay target} {
+  set ranked [rank_candidates $iterm $candidates $delay $target]
+  return [hang_on $iterm [lindex $ranked 0 1]]
+}
+
+# Rank the tree buffers that can take a load, best first
+# Each entry is the estimate's score and the buffer.
+proc rank_candidates {iterm candidates delay target {roomy {}}} {
   unhang $iterm
   lassign [pin_location $iterm] x y
-  set best ""
-  set best_score Inf
+  set ranked {}
   set refused {}
   foreach buffer $candidates {
     set loads [lsearch -all -inline -not -exact [[output_net $buffer] getITerms] [$buffer findITerm X]]
@@ -909,7 +915,8 @@ proc hang {iterm candidates delay target} {
         set drives_sinks 1
       }
     }
-    if {[llength $loads] >= $::fanout || $branches >= 2 || $drives_sinks} {
+    set branch_limit [expr {[lsearch -exact $roomy $buffer] >= 0 ? 4 : 2}]
+    if {[llength $loads] >= $::fanout || $branches >= $branch_limit || $drives_sinks} {
       lappend refused "[$buffer getName]: [llength $loads] loads, $branches branches, sinks $drives_sinks"
       continue
     }
@@ -923,14 +930,17 @@ proc hang {iterm candidates delay target} {
     set stages [expr {max(0, int(ceil($distance / $::buffer_distance)) - 1) + 1}]
     set miss [expr {$target - [arrival [$buffer findITerm X]] - $stages * $::repeater_delay - $delay}]
     set score [expr {($miss >= -0.03 ? $miss : 10.0 - $miss) + $distance * 0.0002}]
-    if {$score < $best_score} {
-      set best $buffer
-      set best_score $score
-    }
+    lappend ranked [list $score $buffer]
   }
-  if {$best eq ""} {
+  if {[llength $ranked] == 0} {
     error "no tree buffer of [llength $candidates] candidates can take [[$iterm getInst] getName]: [join $refused {; }]"
   }
+  return [lsort -real -index 0 $ranked]
+}
+
+# Hang a load on a tree buffer, through a buffer of its own
+proc hang_on {iterm best} {
+  unhang $iterm
   lassign [pin_location [$best findITerm X]] bx by
   set name clkbuf_hang_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]
   set isolation [make_buffer $::trunk_master $name $bx $by]
@@ -1016,8 +1026,16 @@ proc clocks_port_registers {inst} {
   }
   return 0
 }
+# The gates of port registers go farthest from their tree's top first,
+# since the early nodes that can reach them are few: hung in the trees'
+# order, the link capture registers' gates nearer the top took the root's
+# branches, and the farthest, _41376_ at the west edge 2,560 um from the
+# link tree's top, clocked its registers 0.59 ns after the port registers'
+# mean (pass F9's trees).
 foreach order {macro port other} {
+  set found {}
   foreach {tree loads} [list core $core_loads link $link_loads ring $ring_loads] {
+    lassign [pin_location [[set ${tree}_top] findITerm A]] top_x top_y
     foreach gate [dict get $loads gates] {
       set iterm [lindex $gate 2]
       set inst [$iterm getInst]
@@ -1029,9 +1047,16 @@ foreach order {macro port other} {
         set kind other
       }
       if {$kind eq $order} {
-        lappend hangings [list $tree gate $iterm]
+        lassign [pin_location $iterm] x y
+        lappend found [list [path_length [area_path $top_x $top_y $x $y]] [list $tree gate $iterm]]
       }
     }
+  }
+  if {$order eq "port"} {
+    set found [lsort -real -decreasing -index 0 $found]
+  }
+  foreach entry $found {
+    lappend hangings [lindex $entry 1]
   }
 }
 
@@ -1065,6 +1090,59 @@ proc hang_delay {kind iterm} {
       return [expr {[mean [arrivals [node_sinks $tree]]] - [arrival $functional]}]
     }
   }
+}
+
+# Hang a port register's gate where its registers' mean comes nearest
+# the target
+# The estimate's repeater delay is an average, and a branch that crosses
+# the bank column gets its repeaters only at the crossing's ends. The link
+# capture registers at the west edge (y = 370 to 680 um) hang 1,000 um or
+# more from every link tree buffer, and on the estimate a branch from the
+# east strip's node (3.20 ns, 1,000 um away) tied with one from the
+# tree's root (1.75 ns, 2,560 um away), and the shorter won and the registers clocked 0.88 ns after the link port
+# registers' mean (pass F9's trees; sign-off of pass F8: 0.914 ns, 0.5
+# allowed). So the estimate's best few are each hung in turn and timed,
+# and the one whose registers' mean comes nearest the target without
+# passing it wins, as in the estimate's own score. The tree's root and
+# its driver are always among them, and each may take four such branches
+# rather than two: the root drives no sinks of its own to be evened out,
+# and its first two branches went to gates nearer the root (pass F9's
+# trees: _41376__clone74 and _41406_ on clkbuf_link_root).
+set port_gate_trials 6
+proc hang_port_gate {iterm candidates delay target roots} {
+  set ranked [rank_candidates $iterm $candidates $delay $target $roots]
+  set trials [lrange $ranked 0 [expr {$::port_gate_trials - 1}]]
+  foreach root $roots {
+    set root_entry [lsearch -inline -index 1 -exact $ranked $root]
+    if {$root_entry ne "" && [lsearch -exact $trials $root_entry] < 0} {
+      lappend trials $root_entry
+    }
+  }
+  set gate [$iterm getInst]
+  set best ""
+  set best_score Inf
+  set tried {}
+  foreach entry $trials {
+    set buffer [lindex $entry 1]
+    hang_on $iterm $buffer
+    retime
+    set sinks [node_sinks $gate]
+    if {[llength $sinks] == 0} {
+      set sinks [macro_pins $gate]
+    }
+    set mean [mean [arrivals $sinks]]
+    set miss [expr {$target - $mean}]
+    set score [expr {$miss >= -0.03 ? $miss : 10.0 - $miss}]
+    lappend tried [format "%s %.3f" [$buffer getName] $mean]
+    if {$score < $best_score} {
+      set best $buffer
+      set best_score $score
+    }
+  }
+  hang_on $iterm $best
+  puts [format "\[stage\] port gate %s hung on %s, target %.3f ns; tried %s" [$gate getName] [$best getName] \
+    $target [join $tried {, }]]
+  return $best
 }
 
 set_propagated_clock [all_clocks]
@@ -1111,7 +1189,12 @@ foreach pass {guess measured} {
     } elseif {$port_gate} {
       set candidates [concat [tree_candidates clkbuf_${tree}_trunk] [list [$block findInst clkbuf_$tree]] $candidates]
     }
-    hang $iterm $candidates $delay $target
+    if {$port_gate && $pass eq "measured"} {
+      hang_port_gate $iterm $candidates $delay $target \
+        [list [$block findInst clkbuf_$tree] [$block findInst clkbuf_${tree}_root]]
+    } else {
+      hang $iterm $candidates $delay $target
+    }
   }
   puts [format "\[stage\] hung %d gates, muxes and branches (%s delays), targets core %.3f, link %.3f, ring %.3f ns" \
     [llength $hangings] $pass [dict get $targets core] [dict get $targets link] [dict get $targets ring]]
