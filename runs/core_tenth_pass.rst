@@ -226,3 +226,72 @@ The project's own checks in the same run, on the final database:
 ``build/handoff/MANIFEST.txt``); the manifest calls the tree dirty, since
 the one changed file is ``runs/signoff.csv``, which the run's ``--record``
 writes.
+
+After the release: the link capture registers' clock gate
+---------------------------------------------------------
+
+Read on pass F9's trees (``4_2_cts.odb`` of the release run, placement
+estimate, slow corner), the link port registers' late three,
+``u_link_rx.capture_data[0]`` to ``[2]``, clock 0.88 ns after the port
+registers' mean (sign-off read 0.878 ns on the routed layout). They stand
+at the west edge (x = 10 um, y = 370 um) behind the inferred clock gate
+``_41376_``, and the link tree's top stands at the north-east corner
+(928, 2,003 um), beside the link test clock mux. The gate hung on
+``clkbuf_link_a0_0`` in the east strip (arrival 3.20 ns), and its branch
+ran south and then across the bank column at y = 272 um, where the
+repeaters can stand only at the crossing's ends: one stage of 818 um
+added 0.32 ns. On the estimate's score that branch tied with one from the
+tree's root (1.75 ns, 2,560 um away), and the shorter won.
+
+The trees now hang the gates of port registers farthest from their tree's
+top first, and try each on the estimate's best six tree buffers and on the
+tree's root and its driver (which may take four such branches rather than
+two), timing each trial and keeping the one whose registers' mean comes
+nearest the target without passing it (``flow/scripts/cts.tcl``,
+``hang_port_gate``). The other gates and the SRAM branches hang as before.
+
+Trial on pass F9's ``4_1_scan.odb`` in a build folder of its own (4
+threads), then the trees' repair, the shift-hold stage and the global
+route (slow corner, each register's latest arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trees
+     - Stage
+     - Latest link port register after the mean
+     - Link tree spread (all 328 sinks)
+   * - pass F9 (release)
+     - trees, placement estimate
+     - +0.881 ns (``capture_data[2]``)
+     - 1.218 ns
+   * - first trial: trials only
+     - trees, placement estimate
+     - +0.818 ns (the root had no branch free)
+     - 1.144 ns
+   * - second trial: the roots may take four
+     - trees, placement estimate
+     - +0.589 ns
+     - 0.792 ns
+   * - third trial: farthest first (the change)
+     - trees, placement estimate
+     - +0.454 ns (``_41376_`` on ``clkbuf_link_root``)
+     - 0.752 ns
+   * - pass F9 (release)
+     - global route (placement estimate of the clock nets)
+     - +0.861 ns
+     - 
+   * - the change
+     - global route (placement estimate of the clock nets)
+     - +0.427 ns
+     - 
+
+The core and ring trees came out as before (core spread 3.438 against
+3.437 ns, ring 0.338 ns in both). The margin to the 0.5 ns limit is small:
+sign-off read 0.035 ns more than the trees' estimate on pass F8 (0.914
+against 0.88 ns). This change comes after release 1.0 and is not in its
+layout; its own routed pass and sign-off are still to come. The trial's
+global route also ended with a hold miss of -0.365 ns at
+``u_estimator.res_wdata_q[0]/SCD`` after its last electrical repair rounds
+(the release run's global route ended with none), since no hold repair
+follows those rounds.
