@@ -7,7 +7,9 @@ with ``build/`` empty (the release run, pass F9, recorded in the run
 record "Tenth routing pass of the core (release run)"). The commit that
 records the run's figures (``runs/signoff.csv``, the README's table, the
 final figures page, the run table and this page) changes documents only,
-so a checkout of it builds the same layout.
+so a checkout of it builds the same layout. Later commits that change the
+flow are not part of 1.0; each says so in the run record that measures
+it.
 
 Neither level is signed off. ``fireworm_core`` ends SIGNOFF OPEN, with
 three checks open on their rows in ``signoff/pending``: setup at the slow

@@ -49,6 +49,13 @@ long D nets), so the final views come from the detailed route. Synthesis
 cannot speed weight lane 0 and the CORDIC stages within the 52% rule
 (`runs/core_ninth_pass.rst`); the setup miss needs placement or RTL work.
 
+After release 1.0 the trees hang the port registers' clock gates by trial
+(1cc8352): on the release run's placement the link capture registers then
+come 0.43 ns after the port registers' mean at global route, against 0.86
+ns in the release (`runs/core_tenth_pass.rst`). That change has not yet
+had a routed pass or a sign-off of its own, so every figure here is still
+the release run's.
+
 The final figures of both levels are on one page (`doc/final_figures.rst`,
 from the release run). Every miss stands in `signoff/pending` with its
 figure.
