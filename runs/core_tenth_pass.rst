@@ -295,3 +295,32 @@ global route also ended with a hold miss of -0.365 ns at
 ``u_estimator.res_wdata_q[0]/SCD`` after its last electrical repair rounds
 (the release run's global route ended with none), since no hold repair
 follows those rounds.
+
+After the release: hold repaired once more at the global route
+--------------------------------------------------------------
+
+The trial of the trees change above ran the global route stage of the
+flow as it stood (4 threads) and ended with a hold miss::
+
+    [stage] timing repaired: setup WNS -1.291 ns, TNS -98.781 ns, hold WNS -0.086 ns (worst of both corners)
+    [stage] design repaired again, round 1: setup WNS -1.294 ns, TNS -98.935 ns, hold WNS -0.365 ns (worst of both corners)
+
+at ``u_estimator.res_wdata_q[0]/SCD`` (func, 3.11 ns required). The stage's
+hold repair runs before its cells are legalized and routed again, and the
+electrical rounds after it move more cells, with no hold repair to
+follow; the release run happened to end at 0. The stage now repairs hold
+once more after the electrical rounds, routes the changes, and runs one
+more electrical round if the hold cells broke a limit. The same trial
+from the same ``4_4_shift_hold.odb`` at the same 4 threads::
+
+    [stage] design repaired again, round 2: setup WNS -1.294 ns, TNS -98.935 ns, hold WNS -0.365 ns (worst of both corners)
+    [stage] hold repaired again: setup WNS -1.314 ns, TNS -99.165 ns, hold WNS 0.000 ns (worst of both corners)
+    [stage] hold repaired again: 2 slew, capacitance and fanout violations
+    [stage] design repaired after the hold cells: setup WNS -1.314 ns, TNS -101.685 ns, hold WNS 0.000 ns (worst of both corners)
+    [stage] design repaired after the hold cells: 0 slew, capacitance and fanout violations
+
+Hold closes on the estimate for 0.020 ns of setup. The trial without this
+change went on to its detailed route, where sign-off's extraction read
+hold -0.668 ns (slow) and -0.388 ns (fast) with one open net and four
+nets over the antenna ratio after three diode rounds; with this change,
+that pass has not been routed.

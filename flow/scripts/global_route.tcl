@@ -335,6 +335,32 @@ for {set round 1} {$round <= 4 && $violations != 0} {incr round} {
   set violations [report_estimate "design repaired again, round $round"]
 }
 
+# Repair hold once more, after the last moves
+# The hold repair above runs before its cells are legalized and routed
+# again, and the electrical rounds after it move cells too: on a trial of
+# the port gates' trees hold read -0.086 ns once the timing repair was
+# routed and -0.365 ns after the electrical rounds
+# (u_estimator.res_wdata_q[0]/SCD), with no repair left to follow. The
+# electrical rounds above then run once more on what the hold cells move.
+repair_timing -hold -hold_margin 0.03
+global_route -start_incremental -allow_congestion
+global_connect
+join_groups
+legalize
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_hold.rpt
+set violations [report_estimate "hold repaired again"]
+if {$violations != 0} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design {*}$repair_margins
+  set_case_analysis 0 [get_ports test_mode]
+  global_route -start_incremental -allow_congestion
+  global_connect
+  join_groups
+  legalize
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_hold_repaired.rpt
+  set violations [report_estimate "design repaired after the hold cells"]
+}
+
 lassign [out_window_worst] out_setup out_hold
 puts [format "\[stage\] repaired: output bus, each corner alone: setup %.3f ns at the slow corner, hold %.3f ns at the fast corner" \
   $out_setup $out_hold]
