@@ -52,9 +52,11 @@ cannot speed weight lane 0 and the CORDIC stages within the 52% rule
 After release 1.0 the trees hang the port registers' clock gates by trial
 (1cc8352): on the release run's placement the link capture registers then
 come 0.43 ns after the port registers' mean at global route, against 0.86
-ns in the release (`runs/core_tenth_pass.rst`). That change has not yet
-had a routed pass or a sign-off of its own, so every figure here is still
-the release run's.
+ns in the release, and the global route repairs hold once more after its
+last electrical rounds (42d02e3), which on the same trial took the
+estimate from hold -0.365 ns to met (`runs/core_tenth_pass.rst`). Neither
+change has had a routed pass or a sign-off at the pinned thread counts, so
+every figure here is still the release run's.
 
 The final figures of both levels are on one page (`doc/final_figures.rst`,
 from the release run). Every miss stands in `signoff/pending` with its
