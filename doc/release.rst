@@ -5,7 +5,7 @@ Release 1.0 is the design and flow of commit 8949a61, built and judged by
 one ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of that commit
 with ``build/`` empty (the release run, pass F9, recorded in the run
 record "Tenth routing pass of the core (release run)"). The commit that
-records the run's figures (``runs/signoff.csv``, the README's table, the
+records the run's figures (b890f72: ``runs/signoff.csv``, the README's table, the
 final figures page, the run table and this page) changes documents only,
 so a checkout of it builds the same layout. Later commits that change the
 flow are not part of 1.0; each says so in the run record that measures
