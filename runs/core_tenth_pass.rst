@@ -287,7 +287,16 @@ route (slow corner, each register's latest arrival):
      - 
 
 The core and ring trees came out as before (core spread 3.438 against
-3.437 ns, ring 0.338 ns in both). The margin to the 0.5 ns limit is small:
+3.437 ns, ring 0.338 ns in both).
+
+The trial went on through the detailed route and diode rounds (4 threads).
+Read on each detailed route with sign-off's slow extraction
+(``5_2_detail_route_slow.spef``, which the ECO stage writes) by OpenSTA in
+a session of its own, the latest of the link input registers (the 20
+registers that the link pins reach) after their mean: +0.783 ns on the
+release run's layout (sign-off, over its 40 port registers, read 0.878
+ns), +0.399 ns on the trial's. That is this probe's figure, not
+sign-off's; sign-off's own reading of the trial was not run. The margin to the 0.5 ns limit is small:
 sign-off read 0.035 ns more than the trees' estimate on pass F8 (0.914
 against 0.88 ns). This change comes after release 1.0 and is not in its
 layout; its own routed pass and sign-off are still to come. The trial's
