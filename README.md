@@ -102,7 +102,7 @@ row says.
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; slack, clocks and electrical open, each on its pending row; figures in `runs/signoff.csv` (`--record`) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`) | 8949a61 |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (slack, electrical, crossings, routing, antenna, DRC, LVS, power, IR drop among them); clocks and constrained open on their tool rows, levels open on the core | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`) | 8949a61 |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit; the trees change after it is in a stage that CI does not run), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
+The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit) and again at 1f39df9 (the last change to code or flow is 42d02e3), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
 
 ## What is closed and what is open
 
