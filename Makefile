@@ -155,9 +155,10 @@ $(eval $(call openroad_stage,5_1_global_route,$(BUILD_DIR)/4_4_shift_hold.odb,gl
 # The route and its antenna repair are stages of their own, so that the
 # repair can run again on the same route
 $(eval $(call openroad_stage,5_2_route_before_diodes,$(BUILD_DIR)/5_1_global_route.odb,detail_route))
-$(eval $(call openroad_stage,5_2_detail_route,$(BUILD_DIR)/5_2_route_before_diodes.odb,diodes))
+$(eval $(call openroad_stage,5_2_detail_route,$(BUILD_DIR)/5_2_route_before_diodes.odb,diodes,\
+  flow/scripts/routed.tcl signoff/fireworm_core.toml))
 $(eval $(call openroad_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,eco,\
-  flow/scripts/out_window.tcl flow/scripts/routed_timing.tcl signoff/fireworm_core.toml))
+  flow/scripts/out_window.tcl flow/scripts/routed.tcl flow/scripts/routed_timing.tcl signoff/fireworm_core.toml))
 $(eval $(call openroad_stage,6_final,$(BUILD_DIR)/5_3_eco.odb,final))
 
 # Time each mode and corner of the routed layout in a session of its own

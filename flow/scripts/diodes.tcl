@@ -1,6 +1,7 @@
 # Fireworm core antenna repair on the routed layout
 
 source [file join $::env(PROJECT_ROOT) flow scripts load.tcl]
+source [file join $::env(PROJECT_ROOT) flow scripts routed.tcl]
 open_stage 5_2_route_before_diodes
 set ::clock_tree_built 1
 read_constraints
@@ -47,10 +48,7 @@ while {$violations > 0 && $round < 3} {
       odb::dbInst_destroy $inst
     }
   }
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock $::env(MIN_ROUTING_LAYER)-TopMetal1
-  foreach {layer adjustment} {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 1.0} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  global_route_layers
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
   filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
@@ -69,3 +67,55 @@ set violations [check_antennas -report_file $reports/5_2_antenna.rpt]
 puts "\[stage\] $violations nets break the antenna rule"
 save_stage 5_2_detail_route
 puts "\[stage\] $markers router markers left"
+
+# Route the open nets again
+# The router can leave a net that sign-off's extraction reads as open
+# without a marker. On pass F10 the extraction found the branch of
+# spare_25_lo_1 to its spare flop's D and SCD apart from the tie cell,
+# after the first route and after the diodes, while LVS passed on the same
+# layout. Routed again among the same wires, the net came out the same,
+# wire for wire, and read open again. So a tie cell that drives an open
+# net is mirrored in its row first (the site allows it), which moves its
+# output pin by about 0.8 um and gives the router another shape. Each open
+# net then loses its wires, the layout is routed globally again, so that
+# the net gets guides among the routed wires, and the router routes it anew.
+extract 5_2_detail_route
+set open [open_nets [file join $::env(BUILD_DIR) 5_2_detail_route_slow.spef]]
+puts "\[stage\] [llength $open] open nets on sign-off's extraction[expr {[llength $open] ? ": [join $open {, }]" : ""}]"
+if {[llength $open] > 0} {
+  set block [ord::get_db_block]
+  set mirror {R0 MY MY R0 MX R180 R180 MX}
+  foreach name $open {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^sg13g2_tie(lo|hi)$} [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        set corner [list [$box xMin] [$box yMin]]
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        $inst setOrient [dict get $mirror [$inst getOrient]]
+        $inst setLocation {*}$corner
+        $inst setPlacementStatus $status
+        puts "\[stage\] [$inst getName] mirrored to [$inst getOrient]"
+      }
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  check_placement -verbose
+  global_route_layers
+  global_route -allow_congestion -congestion_report_file $reports/5_2_congestion_open.rpt
+  puts "\[stage\] global route done, [unmark_congested_guides] congested guides unmarked"
+  set_detail_layers
+  file delete $drc_report
+  detailed_route {*}$route_args
+  set markers [count_markers $drc_report]
+  set violations [check_antennas -report_file $reports/5_2_antenna.rpt]
+  puts "\[stage\] open nets routed again: $markers router markers, $violations nets break the antenna rule"
+  save_stage 5_2_detail_route
+  extract 5_2_detail_route
+  set open [open_nets [file join $::env(BUILD_DIR) 5_2_detail_route_slow.spef]]
+  puts "\[stage\] [llength $open] open nets left on sign-off's extraction[expr {[llength $open] ? ": [join $open {, }]" : ""}]"
+}

@@ -1,6 +1,7 @@
 # Fireworm core ECO on the routed layout
 
 source [file join $::env(PROJECT_ROOT) flow scripts load.tcl]
+source [file join $::env(PROJECT_ROOT) flow scripts routed.tcl]
 open_stage 5_2_detail_route
 set ::clock_tree_built 1
 read_constraints
@@ -36,35 +37,6 @@ proc run_sessions {script threads jobs} {
       close $file
     }
   }
-}
-
-# Extract a saved layout as sign-off does
-# Sign-off's own extraction of the layout is read, so that the repair and
-# the timing below see the parasitics that sign-off judges. Its run ends
-# PARTIAL, or FAIL where a net is open, and writes the parasitics in both
-# cases. A copy of each corner's file goes beside the database.
-proc extract {stage} {
-  set out [file join $::env(BUILD_DIR) signoff_$stage]
-  set log [file join $::logs 5_3_signoff_$stage.log]
-  set failed [catch {
-    exec -ignorestderr signoff run [file join $::env(PROJECT_ROOT) signoff fireworm_core.toml] \
-      -D layout_odb=[file join $::env(BUILD_DIR) $stage.odb] --only parasitics --out $out \
-      -j $::env(NUM_CORES) >& $log
-  } message]
-  set file [open $log]
-  set text [read $file]
-  close $file
-  if {![regexp -line {^SIGNOFF \S+} $text verdict]} {
-    error "sign-off gave no verdict on the parasitics of $stage ($message), see $log"
-  }
-  foreach corner {slow typ fast} {
-    set found [glob -nocomplain [file join $out parasitics ${corner}_*.spef]]
-    if {[llength $found] != 1} {
-      error "sign-off wrote no $corner parasitics of $stage ($verdict), see $log"
-    }
-    file copy -force [lindex $found 0] [file join $::env(BUILD_DIR) ${stage}_$corner.spef]
-  }
-  puts "\[stage\] $stage: sign-off's parasitics, $verdict"
 }
 
 # Time a saved layout in each mode and corner alone, as sign-off does
@@ -192,16 +164,7 @@ proc remove_gap_fill {} {
   release_cells
 }
 
-# Set the global route's layers, as at the global route stage
-# TopMetal1 is open but empty in the guides, so that Metal5 over the banks
-# stays usable. The detailed router keeps to Metal2 to Metal5.
-proc set_global_layers {} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock $::env(MIN_ROUTING_LAYER)-TopMetal1
-  foreach {layer adjustment} {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 1.0} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
-
+# Keep the detailed router to Metal2 to Metal5
 proc set_detail_layers {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -310,26 +273,59 @@ dict for {name change} $sized {
 }
 report_session "drivers sized up"
 
-# Repair setup by sizing and pin swaps
-# Buffering took setup to -0.17 ns in this session, but its 731 new
-# buffers doubled the rerouted nets, and their detours left -2.79 ns on
-# the extracted wires (pass E5).
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -sequence "sizeup,swap"
-report_session "setup repaired"
+# Size up the buffers on the recovery paths that miss
+# rst_n reaches the link and ring reset synchronizers through a
+# set_max_delay of one core period across the die. On pass F10 two diodes
+# on its long wire and a buf_2 the repairs had left (buf_4 on pass F9) took
+# recovery at u_link_reset_sync from +0.38 to -0.16 ns at sign-off. Each
+# buffer on such a path goes to drive 8, which needs no new net.
+set resized 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1] {
+  if {![string match */RESET_B [get_full_name [$path_end pin]]]} {
+    continue
+  }
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[regexp {^sg13g2_buf_[124]$} $master]} {
+      if {[catch {replace_cell $cell sg13g2_buf_8} message]} {
+        puts "\[stage\] [get_full_name $cell] on the recovery path to [get_full_name [$path_end pin]] kept as $master ($message)"
+        continue
+      }
+      puts "\[stage\] [get_full_name $cell] on the recovery path to [get_full_name [$path_end pin]] sized up, $master to sg13g2_buf_8"
+      incr resized
+    }
+  }
+}
+report_session "recovery paths sized up"
+
+# Repair hold, and leave setup to the stages before
+# Setup was repaired here too by sizing and pin swaps, but the sized cells'
+# nets were all routed again: on pass F10 that took 1,122 nets off their
+# wires, left 125 router markers and read -2.14 ns on the extraction
+# against -1.54 ns before the ECO, so the layout was not kept (on pass F9,
+# 51 markers and -1.93 against -1.45 ns). Buffering before that took setup
+# to -0.17 ns in this session, but its 731 new buffers doubled the
+# rerouted nets, and their detours left -2.79 ns on the extracted wires
+# (pass E5).
 repair_timing -hold -hold_margin 0.03
 report_session "hold repaired"
 
 # Delay the shift hold misses
 # This session times mode func only. Reading mode shift beside it with
 # read_sdc -mode stopped at the port delays that both modes set, so each
-# register input that misses hold in shift alone gets a delay cell of
-# about 0.4 ns at the slow corner, where its setup in mode func can give
-# that much.
+# register or clock gate input that misses hold in shift alone gets a delay
+# cell of about 0.4 ns at the slow corner, where its setup in mode func can
+# give that much. The link capture registers' gate missed by 0.29 ns at
+# its GATE pin on pass F10, with scan_en on link_valid.
 set delayed 0
 foreach {name slack} [dict get $before shift_hold] {
   set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1 || [get_property $pin is_register_clock] || ![regexp {/D$} $name]} {
-    puts "\[stage\] shift hold miss at $name ($slack ns) is not at a register's data input, left to the timing below"
+  if {[llength $pin] != 1 || [get_property $pin is_register_clock] || ![regexp {/(D|GATE)$} $name]} {
+    puts "\[stage\] shift hold miss at $name ($slack ns) is not at a register's or clock gate's data input, left to the timing below"
     continue
   }
   set setup_slack [get_property $pin slack_max]
@@ -390,26 +386,9 @@ foreach net [$block getNets] {
 # come marked as congested, which stops the detailed router (DRT-0352).
 # The overflow is the global route stage's own, so those guides are
 # written again unmarked.
-set_global_layers
+global_route_layers
 global_route -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
-set unmarked 0
-foreach net [$block getNets] {
-  foreach guide [$net getGuides] {
-    if {![$guide isCongested]} {
-      continue
-    }
-    set layer [$guide getLayer]
-    set via_layer [$guide getViaLayer]
-    set box [$guide getBox]
-    set jumper [$guide isJumper]
-    set connected [$guide isConnectedToTerm]
-    odb::dbGuide_destroy $guide
-    set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $connected
-    incr unmarked
-  }
-}
+set unmarked [unmark_congested_guides]
 puts "\[stage\] [llength $rerouted] changed nets, $unrouted of them lost their wires; global route done, $unmarked congested guides unmarked"
 lassign [route_detailed repair] markers antenna_nets
 
@@ -424,7 +403,7 @@ while {$antenna_nets > 0 && $round < 2} {
   incr round
   remove_gap_fill
   hold_cells placed
-  set_global_layers
+  global_route_layers
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
   release_cells
   lassign [route_detailed antennas$round] markers antenna_nets
