@@ -599,3 +599,53 @@ means the stage does not give the figure yet.
      - 0 (sign-off DRC, 863 rules)
      - 283
      - ``core_tenth_pass.rst``
+   * - pass F10, trees change and second hold repair (``make signoff --record``, clean clone)
+     - 86cb927
+     - final, ``signoff run --record`` (FAIL, 24 passed: parasitics on one net that the extraction misreads, and the clocks row had nothing left to cover)
+     - -1.264 (sign-off), -1.543 (own, each corner alone), -1.314 at global route after repair
+     - -34.4 (sign-off)
+     - -0.286 (sign-off, shift), -0.015 (sign-off, func)
+     - 1 edge (first route)
+     - 0 (router, three diode rounds, sign-off)
+     - 698,306
+     - ``core_eleventh_pass.rst``
+   * - pass F10, ECO stage (not kept)
+     - 86cb927
+     - ECO on sign-off's extraction
+     - -2.138 (own, each corner alone); -1.351 on its repair before the reroute
+     - -100.6
+     - 0.000
+     - 
+     - 125 router markers
+     - 
+     - ``core_eleventh_pass.rst``
+   * - chip around pass F10
+     - 86cb927
+     - chip GDS, ``signoff run --record`` (OPEN, 26 passed)
+     - +0.121 chip, by the core's model
+     - 
+     - +0.088 by the model
+     - 0
+     - 0 (sign-off DRC, 863 rules)
+     - 283
+     - ``core_eleventh_pass.rst``
+   * - useful skew trials on pass F10's trees (not kept)
+     - e82d529 with the step
+     - global route, 4 threads
+     - -2.086, -3.204 and -2.254 (three trials)
+     - -72.9 and -80.2
+     - 0.000
+     - 
+     - 
+     - 
+     - ``core_eleventh_pass.rst``
+   * - open net repair on pass F10's detailed route
+     - e6d43f2 (the stage's new part)
+     - detailed route, 8 threads
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers, 0 open nets on sign-off's extraction
+     - 
+     - ``core_eleventh_pass.rst``

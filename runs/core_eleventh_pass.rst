@@ -1,0 +1,203 @@
+Eleventh routing pass of the core
+=================================
+
+This pass routes and signs off the two flow changes made after release
+1.0 (``runs/core_tenth_pass.rst``): the trees hang the port registers'
+clock gates farthest first and by trial (1cc8352), and the global route
+stage repairs hold once more after its electrical rounds (42d02e3). It is
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 86cb927 with
+``build/`` empty (pass F10). The run was started in one session and
+stopped with the machine after the shift-hold stage; in the next session
+the same command in the same clone and build went on from the global
+route, since every earlier stage's inputs were unchanged. Every stage ran
+at its pinned thread count (10, and 14 from the detailed route on).
+
+Pass F10
+--------
+
+Synthesis, placement and the trees' lines match the release run's trials
+(27,422 cells at synthesis). The global route, timed with the fitted
+layer values::
+
+    [stage] global route: setup WNS -2.090 ns, TNS -791.396 ns, hold WNS -1.805 ns (worst of both corners)
+    [stage] global route: 234 slew, capacitance and fanout violations
+    [stage] timing repaired: setup WNS -1.291 ns, TNS -98.781 ns, hold WNS -0.086 ns (worst of both corners)
+    [stage] design repaired again, round 2: setup WNS -1.294 ns, TNS -98.935 ns, hold WNS -0.365 ns (worst of both corners)
+    [stage] hold repaired again: setup WNS -1.314 ns, TNS -99.165 ns, hold WNS 0.000 ns (worst of both corners)
+    [stage] design repaired after the hold cells: 0 slew, capacitance and fanout violations
+
+The first route ended with one overflowed Metal4 edge (GRT-0096, ``0 / 1 /
+1``), as on pass F9. The detailed route had 0 markers; 213 nets broke the
+antenna rule and three diode rounds (426, 21 and 1 diodes) took them to 0.
+
+The ECO stage read the detailed route on sign-off's extraction::
+
+    [stage] detailed route, func slow: setup WNS -1.543 ns, TNS -68.488 ns, hold WNS -0.058 ns, TNS -0.179 ns
+    [stage] detailed route, func slow: 3 slew, 3 capacitance and 0 fanout violations (27 with the diodes), 1 open nets
+    [stage] detailed route, shift slow: setup WNS 0.000 ns, TNS 0.000 ns, hold WNS -0.318 ns, TNS -0.912 ns
+
+Its setup repair reached -1.351 ns in the session, then the reroute of
+1,122 changed nets left 125 markers after two diode rounds::
+
+    [stage] the ECO's layout is not kept: router markers 0 to 125, nets over the antenna ratio 0 to 1, setup WNS -1.543 to -2.138
+
+Sign-off of pass F10::
+
+    SIGNOFF FAIL fireworm_core (not signed off): 24 passed; failed: parasitics, clocks; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+- clocks: every item passes, among them ``port_skew/func/slow_1p08V_125C/link_clk:
+  0.40196 ns (at most 0.5), u_link_rx.capture_data[2]$_DFFE_PP_/CLK at 3.58,
+  mean 3.178; 0 of 40 port registers over`` (0.279 ns at typical). The
+  check fails only because its pending row had nothing left to cover, so
+  the row goes. Pass F9: 0.878 ns, 4 of 40 over.
+- parasitics: ``1 of 40908 loaded nets have no or partial parasitics
+  (unrouted or open?): spare_25_lo_1`` at all three corners. See below.
+- slack: setup ``-1.2638 ns``, weight lane 0's ``weight_q[6]`` to
+  ``scaled_q[16]``, 93 of 10,598 endpoints, TNS -34.44 ns (pass F9: -1.155
+  ns, 83, -27.74 ns); hold -0.286 ns in shift at ``_41376_/GATE`` (6
+  endpoints) and -0.015 ns in func at pair 1's ``A_DIN[62]``; recovery
+  -0.157 ns from ``rst_n`` to ``u_link_reset_sync.stage1`` (met on pass F9,
+  +0.381 ns).
+- electrical: one capacitance pin, ``u_phase_amp.c_depth[6]$_SDFF_PP1_/Q
+  302.1 fF (at most 300)`` at the slow corner (pass F9: 2 slew and 4
+  capacitance pins).
+- Passing: routing, antenna, DRC, LVS, equivalence, bench, gate-level
+  simulation, coverage, mutants, crossings, macros, grid, constrained,
+  sdc, exceptions, power 75.32 mW, IR drop 0.42% (5.0 mV).
+
+The chip around pass F10, in the same run::
+
+    SIGNOFF OPEN fireworm_chip (not signed off): 26 passed; open: clocks, constrained, levels; not applicable: lock, frozen, rebuilt, faults, record
+
+with setup +0.121 ns and hold +0.088 ns by the core's timing model, DRC
+(863 rules with density), LVS, power 99.22 mW and IR drop VDD 0.23%, VSS
+0.26%.
+
+The recovery miss
+~~~~~~~~~~~~~~~~~
+
+``rst_n`` reaches the link and ring reset synchronizers through a
+``set_max_delay`` of one core period. On pass F10 the path has two
+antenna diodes on its 495 fF wire (``wire21760``) and its port buffer
+``input18845`` is an ``sg13g2_buf_2`` (0.71 ns), where pass F9's was an
+``sg13g2_buf_4`` (0.37 ns)::
+
+    4.2356 ^ rst_n_branch_1/X (sg13g2_buf_4)
+    4.8228 ^ hold22592/X (sg13g2_dlygate4sd3_1)
+    5.5348 ^ input18845/X (sg13g2_buf_2)
+    6.1406 ^ wire21760/X (sg13g2_buf_8)
+    8.4320 ^ u_link_reset_sync_removal_delay22682/X (sg13g2_dlygate4sd3_1)
+    -0.1566   slack (VIOLATED)
+
+The open net
+------------
+
+Sign-off's extraction reads ``spare_25_lo_1`` in two parts: the branch to
+the spare flop's ``D`` and ``SCD`` (``spare_25_flop`` at 65.28, 1,769.04
+um in the west strip) has no resistor to the tie cell's ``L_LO`` and the
+rest of the net. The router reported no marker, the wires in the DEF meet
+at one point (67.68, 1,766.94 um) where a Via1, a Via2 and three Metal2
+segments join, and LVS passes on the same layout, so the shape is
+connected and the extraction misreads it. It is there already after the
+first detailed route (``signoff run --only parasitics`` on
+``5_2_route_before_diodes.odb``: the same net), and the trees change's
+routed trial had one open net too.
+
+The detailed route stage now extracts its layout as sign-off does, lists
+the nets the extraction leaves open (``open_nets`` in
+``flow/scripts/routed.tcl``, from OpenSTA's report of unannotated and
+partly annotated drivers) and routes them again. Routed again as it was,
+among the same wires, the net came out the same, wire for wire, and read
+open again. A tie cell that drives an open net is therefore mirrored in
+its row first (the site's symmetry allows it), which moves its output pin
+by about 0.8 um. On pass F10's ``5_2_detail_route.odb`` (a build folder of
+its own, 8 threads)::
+
+    [stage] 1 open nets on sign-off's extraction: spare_25_lo_1
+    [stage] tie_spare_25_lo_1 mirrored to R180
+    [stage] open nets routed again: 0 router markers, 0 nets break the antenna rule
+    [stage] 5_2_detail_route: sign-off's parasitics, SIGNOFF PARTIAL
+    [stage] 0 open nets left on sign-off's extraction
+
+The list was seen to fail on a bad input: it named this net on pass F10's
+layout, where sign-off's parasitics check failed on it.
+
+The ECO's scope
+---------------
+
+On passes F9 and F10 the ECO stage's setup repair by sizing changed 817
+and 1,122 nets, whose reroute left 51 and 125 markers and read setup 0.5
+to 0.6 ns worse than before the ECO, so neither layout was kept and the
+hold, electrical and shift-hold repairs of the same stage were lost with
+it. The stage now repairs no setup. It sizes up the buffers on recovery
+paths that miss (``input18845`` above), repairs hold, delays shift hold
+misses at clock gate inputs as at register inputs (``_41376_/GATE``, where
+mode func leaves enough setup), and repairs slew and capacitance.
+
+Useful skew (tried, not kept)
+-----------------------------
+
+The worst setup paths are logic depth in one stage whose next stage has
+time to spare: weight lane 0's ``scaled_q`` misses by 1.45 ns on the
+release layout while its output to the saturation has 2.76 ns, the
+ambient share's ``high_product_q`` misses by 1.04 ns with 3.77 ns behind
+it, CORDIC stage 7's ``x_out`` by 1.32 ns with 2.65 ns behind it (OpenSTA
+on the release layout's sign-off extraction, D and Q pin slacks). A step
+after the trees' first setup repair clocked such registers later through
+chains of delay cells (``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1``
+and an ``sg13g2_buf_4``) between their leaf and their clock pin, in rounds
+on the placement estimate, registers under one gate and near each other
+sharing a chain. Three trials on pass F10's trees (``4_2_cts.odb``, 4
+threads), each taken through the global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Registers delayed, delay cells
+     - Hold cells after the trees
+     - Global route, after repair
+   * - pass F10 (no skew)
+     - 0
+     - 221
+     - -1.314 ns, TNS -101.7 ns
+   * - targets on the placement estimate (input +0.9 ns, output margin 0.9 ns)
+     - 388, 699
+     - 575
+     - -2.086 ns, TNS -72.9 ns
+   * - offsets from a global route of the placed design
+     - 619, 879
+     - 976
+     - -3.204 ns after the hold cells; stopped on 2 electrical violations
+   * - the same, each delay held to its hold slack
+     - 417, 565
+     - 412
+     - -2.254 ns, TNS -80.2 ns
+
+TNS fell, but the worst paths got later, and the weight lanes'
+``scaled_q[16]`` led every trial (lane 1 at -2.05 and -1.51 ns after the
+timing repair of the first two, -2.25 ns at the end of the third; -1.06 ns
+without skew). Lane 1's capture came 0.4 to 1.3 ns later, but its data
+arrived 2.1 to 2.4 ns later than without skew, through a hold delay cell at
+its own D pin on the second trial (``hold22774``, 0.674 ns) and through
+slower gates of the multiplier once the hold cells and chains had moved
+its cells. The placement estimate reads these paths up to 0.87 ns better
+than sign-off (median 0.32 ns on pass F9's failing endpoints), so the
+delays it picks do not hold after the route. The step was not kept.
+
+Pass F11
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of e6d43f2, with
+pass F10's core build copied in: synthesis to the first detailed route
+have the same inputs by content (their stamps were keyed again to the
+clone's paths and the stage databases dated in order, and the global
+placement that make ran once before that came out byte for byte the
+same), so the run starts at the diode rounds. Its figures follow when it
+ends.
+
+Not run
+-------
+
+The useful skew step was not taken through the detailed route or
+sign-off. The ECO's new scope was first run in pass F11.

@@ -50,13 +50,25 @@ cannot speed weight lane 0 and the CORDIC stages within the 52% rule
 (`runs/core_ninth_pass.rst`); the setup miss needs placement or RTL work.
 
 After release 1.0 the trees hang the port registers' clock gates by trial
-(1cc8352): on the release run's placement the link capture registers then
-come 0.43 ns after the port registers' mean at global route, against 0.86
-ns in the release, and the global route repairs hold once more after its
-last electrical rounds (42d02e3), which on the same trial took the
-estimate from hold -0.365 ns to met (`runs/core_tenth_pass.rst`). Neither
-change has had a routed pass or a sign-off at the pinned thread counts, so
-every figure here is still the release run's.
+(1cc8352) and the global route repairs hold once more after its last
+electrical rounds (42d02e3). Pass F10, `make signoff SIGNOFF_FLAGS=--record`
+of 86cb927 on a clean clone (`runs/core_eleventh_pass.rst`), closes the
+link port registers' spread: `clocks` passes every item (0.402 ns at the
+slow corner, 0.5 allowed), and one capacitance pin is left (302.1 fF, 300
+allowed). Setup reads -1.264 ns (93 endpoints), hold misses by 0.286 ns in
+shift at the link capture registers' clock gate and by 0.015 ns in func,
+and recovery by 0.157 ns from `rst_n` to the link reset synchronizer. Its
+core sign-off ends SIGNOFF FAIL with 24 checks passing, on two rows: the
+clocks row, which had nothing left to cover and is gone, and parasitics,
+where the extraction reads one spare tie net as open while LVS passes. The
+chip ends SIGNOFF OPEN with 26 passing (setup +0.121 ns, hold +0.088 ns).
+After it (e6d43f2) the detailed route stage routes such nets again with
+their tie cell mirrored, which closed the net on pass F10's route, and the
+ECO stage repairs hold, recovery buffers and slew but no longer setup,
+whose reroute was rejected on passes F9 and F10. A useful-skew step was
+tried on pass F10's trees and not kept: the worst paths got later at the
+global route. The table below still gives the release run's figures
+unless a row names pass F10.
 
 The final figures of both levels are on one page (`doc/final_figures.rst`,
 from the release run). Every miss stands in `signoff/pending` with its
@@ -86,10 +98,10 @@ row says.
 | detailed route of the core | no marker | 0 router markers after 17 passes and after each of three diode rounds; sign-off: 0 shorts, 0 opens, 0 rule hits on 40,899 nets | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): routing | 8949a61 |
 | antennas of the core | none | 204 nets after the route, 0 after three diode rounds (391 diodes); sign-off: 0 | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): antenna | 8949a61 |
 | DRC and LVS of the core | clean | DRC clean (862 KLayout rules) and LVS clean (77,451 instances, 41,606 nets, 51 ports compared) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): drc, lvs | 8949a61 |
-| setup, slow corner | met | -1.155 ns at sign-off (weight lane 0, `excess_q[2]` to `scaled_q[16]`; 83 endpoints, TNS -27.74 ns), -1.452 ns in the flow's own timing of each corner alone, -1.413 ns on the routed estimate after repair (fitted layer values); pass F8 -1.363 ns | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): slack | 8949a61 |
-| hold, every corner | met | -0.0004 ns at sign-off in shift, slow (`link_valid` to the clock gate `_41376_/GATE`, 1 endpoint); recovery and removal met; the flow's own timing -0.048 ns (shift slow), -0.024 ns (fast) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): slack | 8949a61 |
-| link port registers' spread | 0.5 ns | 0.878 ns at the slow corner, 0.578 ns at typical (`u_link_rx.capture_data[2]`, behind its clock gate at the west edge) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): clocks | 8949a61 |
-| slew and capacitance | within the limits | 2 slew pins (2.582 ns, 2.507 allowed) and 4 capacitance pins (318.4 fF, 300 allowed; an SRAM output at 72.9 fF, 64 allowed) at the slow corner; pass F8 78 and 27 | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): electrical | 8949a61 |
+| setup, slow corner | met | -1.264 ns at sign-off (weight lane 0, `weight_q[6]` to `scaled_q[16]`; 93 endpoints, TNS -34.44 ns), -1.543 ns in the flow's own timing of each corner alone, -1.314 ns on the routed estimate after repair; release run -1.155 ns | pass F10 (`make signoff SIGNOFF_FLAGS=--record` of 86cb927 on a clean clone, `runs/core_eleventh_pass.rst`): slack | 86cb927 |
+| hold, every corner | met | -0.286 ns at sign-off in shift, slow (`link_valid` to the clock gate `_41376_/GATE`, 6 endpoints), -0.015 ns in func (pair 1's `A_DIN[62]`); recovery -0.157 ns (`rst_n` to `u_link_reset_sync`); removal met | pass F10 (`make signoff SIGNOFF_FLAGS=--record` of 86cb927 on a clean clone, `runs/core_eleventh_pass.rst`): slack | 86cb927 |
+| link port registers' spread | 0.5 ns | 0.402 ns at the slow corner, 0.279 ns at typical (`u_link_rx.capture_data[2]`); every clocks item passes; release run 0.878 ns | pass F10 (`make signoff SIGNOFF_FLAGS=--record` of 86cb927 on a clean clone, `runs/core_eleventh_pass.rst`): clocks | 86cb927 |
+| slew and capacitance | within the limits | no slew pin, 1 capacitance pin (`u_phase_amp.c_depth[6]`, 302.1 fF, 300 allowed) at the slow corner; release run 2 and 4 | pass F10 (`make signoff SIGNOFF_FLAGS=--record` of 86cb927 on a clean clone, `runs/core_eleventh_pass.rst`): electrical | 86cb927 |
 | SRAM clock lead | 0.6 to 1.0 ns | 11 of 12 inside at the slow corner; the region memory `u_cm_mem` leads its capture registers by 0.950 to 1.011 ns | `make check-clock-tree` in the release run | 8949a61 |
 | decap | 4% in every 100 um window | every one of 641 windows, the lowest 4.66%; total 33.45% | `make check-decap-spares` in the release run | 8949a61 |
 | spare groups | 2% of cell area, every cell within 150 um | 2.50% of the cell area on the final database (2.06% without ties), every cell within 150 um (farthest 117.6 um) | `make check-decap-spares` in the release run | 8949a61 |
@@ -99,8 +111,8 @@ row says.
 | scan shift through every chain | every chain exact | all 8 chains (536 and 537 flops) shift their own length on the final netlist | `make scan-sim` in the release run | 8949a61 |
 | no unknown control output after reset | none | none on the RTL and on the chip's netlist around the final netlist (17,410 link, 20,458 core and 1,741 ring samples, 5,120 depth beats, the ring read back) | `make reset-x` in the release run; `make reset-x-netlist` after it on the same build | 8949a61 |
 | flat timing, every mode and corner | met | setup -1.452 ns inside the core (func and bist, slow); hold -0.035 ns at the fast corner on `ring_cs_n` into `u_cfg_ring.edge_count[5]` and -0.024 ns inside the core; boundary setup met (+0.293 ns at `out_frame`) | `make flat-timing` in the release run | 8949a61 |
-| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; slack, clocks and electrical open, each on its pending row; figures in `runs/signoff.csv` (`--record`) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`) | 8949a61 |
-| sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (slack, electrical, crossings, routing, antenna, DRC, LVS, power, IR drop among them); clocks and constrained open on their tool rows, levels open on the core | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`) | 8949a61 |
+| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; slack and electrical open on their pending rows; parasitics fails on one spare tie net that the extraction reads as open (LVS passes), and clocks on its pending row, which had nothing left to cover | pass F10 (`make signoff SIGNOFF_FLAGS=--record` of 86cb927 on a clean clone, `runs/core_eleventh_pass.rst`) | 86cb927 |
+| sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (setup +0.121 ns and hold +0.088 ns by the core's model, electrical, routing, antenna, DRC, LVS, power 99.22 mW, IR drop among them); clocks and constrained open on their tool rows, levels open on the core | pass F10 (`make signoff SIGNOFF_FLAGS=--record` of 86cb927 on a clean clone, `runs/core_eleventh_pass.rst`) | 86cb927 |
 
 The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit) and again at 1f39df9 (the last change to code or flow is 42d02e3), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
 
