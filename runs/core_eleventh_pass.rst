@@ -73,6 +73,27 @@ with setup +0.121 ns and hold +0.088 ns by the core's timing model, DRC
 (863 rules with density), LVS, power 99.22 mW and IR drop VDD 0.23%, VSS
 0.26%.
 
+The project's own checks on pass F10's final database. ``make scan-sim``
+and ``make bist-netlist`` ran inside the run (every chain shifts its own
+length; all 12 SRAMs pass after 14,195 core cycles and the injected faults
+report). The run's top-level make was then stopped by mistake, with a
+command meant for another build, so the rest ran afterwards in the same
+clone and build, one after another:
+
+- ``make reset-x``, ``make latency`` (30 link cycles, spread 0),
+  ``make check-decap-spares`` (7 of 7; lowest window 4.63%) and ``make
+  check-utilization`` (2 of 2; 52.47% at the scan stage) pass.
+- ``make check-clock-tree`` fails only on the open net: ``1 loaded drivers
+  without a wire: tie_spare_25_lo_1/L_LO`` at both corners. Every SRAM's
+  lead now lies inside 0.6 to 1.0 ns at the slow corner, ``u_cm_mem`` at
+  0.904 to 0.940 ns (1.011 ns on pass F9).
+- ``make flat-timing`` fails: setup -1.543 ns inside the core (func and
+  bist, slow); hold -0.292 ns in shift (slow) at ``link_valid`` to
+  ``_41376_/GATE``, -0.058 ns inside the core (func slow) and -0.038 ns at
+  the fast corner from ``ring_cs_n`` to ``u_cfg_ring.edge_count[6]``;
+  boundary setup met (+0.249 ns at ``out_data[19]``, slow); and the same
+  open net.
+
 The recovery miss
 ~~~~~~~~~~~~~~~~~
 
