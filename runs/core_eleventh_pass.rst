@@ -210,15 +210,59 @@ Pass F11
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of e6d43f2, with
-pass F10's core build copied in: synthesis to the first detailed route
-have the same inputs by content (their stamps were keyed again to the
-clone's paths and the stage databases dated in order, and the global
-placement that make ran once before that came out byte for byte the
-same), so the run starts at the diode rounds. Its figures follow when it
-ends.
+pass F10's core build copied in. Synthesis to the first detailed route
+have the same inputs by content, so their stamps were keyed again to the
+clone's paths and the stage databases dated in order, and the run starts
+at the diode rounds. Two sub-makes of an earlier start of the same command,
+stopped too late, ran global placement, detailed placement, scan stitching
+and the trees once more in that build; each came out byte for byte the same
+as pass F10's (compared by checksum), and the trees' repair they had begun
+was taken back from pass F10.
+
+The diode rounds came out as on pass F10, and the new step closed the
+open net::
+
+    [stage] 5_2_detail_route: sign-off's parasitics, SIGNOFF FAIL
+    [stage] 1 open nets on sign-off's extraction: spare_25_lo_1
+    [stage] tie_spare_25_lo_1 mirrored to R180
+    [stage] open nets routed again: 0 router markers, 0 nets break the antenna rule
+    [stage] 5_2_detail_route: sign-off's parasitics, SIGNOFF PARTIAL
+    [stage] 0 open nets left on sign-off's extraction
+
+The ECO stage, in its new scope, sized up ``input18845`` and
+``rst_n_branch_1`` on the recovery path, put a delay cell on the GATE pin
+of ``_41376_`` and its three clones, and repaired hold; in the session
+every mode and corner met hold and no slew, capacitance or fanout limit
+was broken. It changed 251 cells, and the reroute of 320 nets again left
+Metal4 shorts to VDD and VSS in pair 2's pin band (x = 810 to 832 um, y =
+1,079 to 1,094 um), on weight lane 0's ``weighted`` D nets (``_00984_``)
+among others::
+
+    [stage] repair: detailed route done, 42 router markers left, 18 nets over the antenna ratio
+    [stage] ECO, func slow: setup WNS -1.553 ns, TNS -122.945 ns, hold WNS 0.000 ns, TNS 0.000 ns
+    [stage] ECO, shift slow: setup WNS 0.000 ns, TNS 0.000 ns, hold WNS 0.000 ns, TNS 0.000 ns
+    [stage] the ECO's layout is not kept: router markers 0 to 120, nets over the antenna ratio 0 to 1, setup WNS -1.543 to -1.553
+
+So the final layout is the detailed route's again, and its timing is pass
+F10's. Sign-off of pass F11::
+
+    SIGNOFF OPEN fireworm_core (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+parasitics (0 of 40,908 nets open) and clocks (link port registers 0.402
+ns at the slow corner) pass; slack (setup -1.264 ns, hold -0.286 ns in
+shift and -0.015 ns in func, recovery -0.157 ns) and electrical (one
+capacitance pin, 302.1 fF) read as on pass F10. Routing, antenna, DRC
+(862 rules), LVS, equivalence, bench, gate-level simulation, coverage
+(99.74% of lines, 99.64% of branches), mutants (86.7%, 100% in control),
+crossings, power (75.32 mW) and IR drop (0.42%, 5.0 mV) pass.
+
+The ECO's reroutes are now what stands between the repairs and the
+layout: the stage's own timing of its rejected layout meets hold in every
+mode and corner with no electrical violation, and its markers lie where
+the router takes rerouted long nets on Metal4 across a bank's pin band.
 
 Not run
 -------
 
 The useful skew step was not taken through the detailed route or
-sign-off. The ECO's new scope was first run in pass F11.
+sign-off.

@@ -649,3 +649,23 @@ means the stage does not give the figure yet.
      - 0 router markers, 0 open nets on sign-off's extraction
      - 
      - ``core_eleventh_pass.rst``
+   * - pass F11, open nets routed again, ECO without setup repair (``make signoff --record``, clean clone, pass F10's unchanged stages reused)
+     - e6d43f2
+     - final, ``signoff run --record`` (OPEN, 26 passed)
+     - -1.264 (sign-off), -1.543 (own, each corner alone)
+     - -34.4 (sign-off)
+     - -0.286 (sign-off, shift), -0.015 (sign-off, func)
+     - 1 edge (pass F10's first route)
+     - 0 (router, sign-off); 0 open nets
+     - 698,306
+     - ``core_eleventh_pass.rst``
+   * - pass F11, ECO stage (not kept)
+     - e6d43f2
+     - ECO on sign-off's extraction
+     - -1.553 (own, each corner alone)
+     - -122.9
+     - 0.000 in every mode and corner
+     - 
+     - 120 router markers
+     - 
+     - ``core_eleventh_pass.rst``

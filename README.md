@@ -63,12 +63,17 @@ clocks row, which had nothing left to cover and is gone, and parasitics,
 where the extraction reads one spare tie net as open while LVS passes. The
 chip ends SIGNOFF OPEN with 26 passing (setup +0.121 ns, hold +0.088 ns).
 After it (e6d43f2) the detailed route stage routes such nets again with
-their tie cell mirrored, which closed the net on pass F10's route, and the
-ECO stage repairs hold, recovery buffers and slew but no longer setup,
-whose reroute was rejected on passes F9 and F10. A useful-skew step was
-tried on pass F10's trees and not kept: the worst paths got later at the
-global route. The table below still gives the release run's figures
-unless a row names pass F10.
+their tie cell mirrored, and the ECO stage repairs hold, recovery buffers
+and slew but no longer setup. Pass F11, the same command on a clean clone
+of e6d43f2 that starts from pass F10's unchanged stages, closed the net:
+`fireworm_core` ends SIGNOFF OPEN with 26 checks passing, parasitics and
+clocks among them, and slack and electrical open with pass F10's figures,
+since its ECO's layout, which met hold everywhere on its own timing, left
+120 router markers in a bank's pin band and was not kept. A useful-skew
+step was tried on pass F10's trees and not kept: the worst paths got later
+at the global route. The chip and the project's own checks around pass
+F11 were still running when this was written; the chip figures below are
+pass F10's.
 
 The final figures of both levels are on one page (`doc/final_figures.rst`,
 from the release run). Every miss stands in `signoff/pending` with its
@@ -98,10 +103,10 @@ row says.
 | detailed route of the core | no marker | 0 router markers after 17 passes and after each of three diode rounds; sign-off: 0 shorts, 0 opens, 0 rule hits on 40,899 nets | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): routing | 8949a61 |
 | antennas of the core | none | 204 nets after the route, 0 after three diode rounds (391 diodes); sign-off: 0 | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): antenna | 8949a61 |
 | DRC and LVS of the core | clean | DRC clean (862 KLayout rules) and LVS clean (77,451 instances, 41,606 nets, 51 ports compared) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): drc, lvs | 8949a61 |
-| setup, slow corner | met | -1.264 ns at sign-off (weight lane 0, `weight_q[6]` to `scaled_q[16]`; 93 endpoints, TNS -34.44 ns), -1.543 ns in the flow's own timing of each corner alone, -1.314 ns on the routed estimate after repair; release run -1.155 ns | pass F10 (`make signoff SIGNOFF_FLAGS=--record` of 86cb927 on a clean clone, `runs/core_eleventh_pass.rst`): slack | 86cb927 |
-| hold, every corner | met | -0.286 ns at sign-off in shift, slow (`link_valid` to the clock gate `_41376_/GATE`, 6 endpoints), -0.015 ns in func (pair 1's `A_DIN[62]`); recovery -0.157 ns (`rst_n` to `u_link_reset_sync`); removal met | pass F10 (`make signoff SIGNOFF_FLAGS=--record` of 86cb927 on a clean clone, `runs/core_eleventh_pass.rst`): slack | 86cb927 |
-| link port registers' spread | 0.5 ns | 0.402 ns at the slow corner, 0.279 ns at typical (`u_link_rx.capture_data[2]`); every clocks item passes; release run 0.878 ns | pass F10 (`make signoff SIGNOFF_FLAGS=--record` of 86cb927 on a clean clone, `runs/core_eleventh_pass.rst`): clocks | 86cb927 |
-| slew and capacitance | within the limits | no slew pin, 1 capacitance pin (`u_phase_amp.c_depth[6]`, 302.1 fF, 300 allowed) at the slow corner; release run 2 and 4 | pass F10 (`make signoff SIGNOFF_FLAGS=--record` of 86cb927 on a clean clone, `runs/core_eleventh_pass.rst`): electrical | 86cb927 |
+| setup, slow corner | met | -1.264 ns at sign-off (weight lane 0, `weight_q[6]` to `scaled_q[16]`; 93 endpoints, TNS -34.44 ns), -1.543 ns in the flow's own timing of each corner alone, -1.314 ns on the routed estimate after repair; release run -1.155 ns | pass F10 (86cb927) and pass F11 (e6d43f2, the same layout but one tie net; `runs/core_eleventh_pass.rst`): slack | 86cb927, e6d43f2 |
+| hold, every corner | met | -0.286 ns at sign-off in shift, slow (`link_valid` to the clock gate `_41376_/GATE`, 6 endpoints), -0.015 ns in func (pair 1's `A_DIN[62]`); recovery -0.157 ns (`rst_n` to `u_link_reset_sync`); removal met | pass F10 (86cb927) and pass F11 (e6d43f2, the same layout but one tie net; `runs/core_eleventh_pass.rst`): slack | 86cb927, e6d43f2 |
+| link port registers' spread | 0.5 ns | 0.402 ns at the slow corner, 0.279 ns at typical (`u_link_rx.capture_data[2]`); every clocks item passes; release run 0.878 ns | pass F10 (86cb927) and pass F11 (e6d43f2, the same layout but one tie net; `runs/core_eleventh_pass.rst`): clocks | 86cb927, e6d43f2 |
+| slew and capacitance | within the limits | no slew pin, 1 capacitance pin (`u_phase_amp.c_depth[6]`, 302.1 fF, 300 allowed) at the slow corner; release run 2 and 4 | pass F10 (86cb927) and pass F11 (e6d43f2, the same layout but one tie net; `runs/core_eleventh_pass.rst`): electrical | 86cb927, e6d43f2 |
 | SRAM clock lead | 0.6 to 1.0 ns | 11 of 12 inside at the slow corner; the region memory `u_cm_mem` leads its capture registers by 0.950 to 1.011 ns | `make check-clock-tree` in the release run | 8949a61 |
 | decap | 4% in every 100 um window | every one of 641 windows, the lowest 4.66%; total 33.45% | `make check-decap-spares` in the release run | 8949a61 |
 | spare groups | 2% of cell area, every cell within 150 um | 2.50% of the cell area on the final database (2.06% without ties), every cell within 150 um (farthest 117.6 um) | `make check-decap-spares` in the release run | 8949a61 |
@@ -111,7 +116,7 @@ row says.
 | scan shift through every chain | every chain exact | all 8 chains (536 and 537 flops) shift their own length on the final netlist | `make scan-sim` in the release run | 8949a61 |
 | no unknown control output after reset | none | none on the RTL and on the chip's netlist around the final netlist (17,410 link, 20,458 core and 1,741 ring samples, 5,120 depth beats, the ring read back) | `make reset-x` in the release run; `make reset-x-netlist` after it on the same build | 8949a61 |
 | flat timing, every mode and corner | met | setup -1.452 ns inside the core (func and bist, slow); hold -0.035 ns at the fast corner on `ring_cs_n` into `u_cfg_ring.edge_count[5]` and -0.024 ns inside the core; boundary setup met (+0.293 ns at `out_frame`) | `make flat-timing` in the release run | 8949a61 |
-| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; slack and electrical open on their pending rows; parasitics fails on one spare tie net that the extraction reads as open (LVS passes), and clocks on its pending row, which had nothing left to cover | pass F10 (`make signoff SIGNOFF_FLAGS=--record` of 86cb927 on a clean clone, `runs/core_eleventh_pass.rst`) | 86cb927 |
+| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (parasitics and clocks among them); slack and electrical open, each on its pending row; pass F10 failed on one net that the extraction read as open | pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2 on a clean clone, `runs/core_eleventh_pass.rst`) | e6d43f2 |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (setup +0.121 ns and hold +0.088 ns by the core's model, electrical, routing, antenna, DRC, LVS, power 99.22 mW, IR drop among them); clocks and constrained open on their tool rows, levels open on the core | pass F10 (`make signoff SIGNOFF_FLAGS=--record` of 86cb927 on a clean clone, `runs/core_eleventh_pass.rst`) | 86cb927 |
 
 The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit) and again at 1f39df9 (the last change to code or flow is 42d02e3), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
