@@ -261,6 +261,20 @@ layout: the stage's own timing of its rejected layout meets hold in every
 mode and corner with no electrical violation, and its markers lie where
 the router takes rerouted long nets on Metal4 across a bank's pin band.
 
+Next
+----
+
+- The ECO's reroutes: keep the nets it routes again off Metal4 over the
+  banks' pin bands, where the SRAMs' supply pins stand, so that its hold,
+  recovery and electrical repairs can be kept.
+- Setup: the weight lanes' multiply, the ambient share's product and sum
+  and the last CORDIC stages are logic depth. The weight lane's saturation
+  stage holds almost no logic, so the multiply can be split across it at
+  the same latency (an RTL change, with its report line). Useful skew
+  needs delays chosen on routed parasitics and hold kept at the capture
+  registers, which this pass's step did not have.
+- Hold at the fast corner from ``ring_cs_n`` (flat timing, -0.038 ns).
+
 Not run
 -------
 
