@@ -256,6 +256,23 @@ capacitance pin, 302.1 fF) read as on pass F10. Routing, antenna, DRC
 (99.74% of lines, 99.64% of branches), mutants (86.7%, 100% in control),
 crossings, power (75.32 mW) and IR drop (0.42%, 5.0 mV) pass.
 
+The chip around pass F11, in the same run::
+
+    SIGNOFF OPEN fireworm_chip (not signed off): 26 passed; open: clocks, constrained, levels; not applicable: lock, frozen, rebuilt, faults, record
+
+with setup +0.121 ns and hold +0.088 ns by the core's model, DRC, LVS,
+power 99.22 mW and IR drop VDD 0.23% and VSS 0.26%; its clocks and
+constrained rows fail as before on signoff 1.6d's one timing view of the
+core for every mode. The project's own checks in the same run, on the
+final database: scan-sim, bist-netlist, reset-x, latency (30 link cycles,
+spread 0), check-decap-spares (lowest window 4.63%), check-utilization
+and check-clock-tree pass, the last with every SRAM's lead inside 0.6 to
+1.0 ns at the slow corner (0.623 to 0.970 ns) and every driver with
+parasitics. flat-timing fails as on pass F10 (setup -1.543 ns inside the
+core; hold -0.292 ns in shift at ``_41376_/GATE``, -0.058 ns inside the
+core, -0.038 ns at the fast corner from ``ring_cs_n``), now with every net
+annotated. ``runs/signoff.csv`` holds this run's figures of both levels.
+
 The ECO's reroutes are now what stands between the repairs and the
 layout: the stage's own timing of its rejected layout meets hold in every
 mode and corner with no electrical violation, and its markers lie where

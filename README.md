@@ -71,9 +71,10 @@ clocks among them, and slack and electrical open with pass F10's figures,
 since its ECO's layout, which met hold everywhere on its own timing, left
 120 router markers in a bank's pin band and was not kept. A useful-skew
 step was tried on pass F10's trees and not kept: the worst paths got later
-at the global route. The chip and the project's own checks around pass
-F11 were still running when this was written; the chip figures below are
-pass F10's.
+at the global route. The chip around pass F11 ends SIGNOFF OPEN with 26 checks passing (setup
++0.121 ns, hold +0.088 ns by the core's model), and of the project's own
+checks every one passes but flat timing, the SRAM clock-lead check now
+among them (every lead inside 0.6 to 1.0 ns).
 
 The final figures of both levels are on one page (`doc/final_figures.rst`,
 from the release run). Every miss stands in `signoff/pending` with its
@@ -107,17 +108,17 @@ row says.
 | hold, every corner | met | -0.286 ns at sign-off in shift, slow (`link_valid` to the clock gate `_41376_/GATE`, 6 endpoints), -0.015 ns in func (pair 1's `A_DIN[62]`); recovery -0.157 ns (`rst_n` to `u_link_reset_sync`); removal met | pass F10 (86cb927) and pass F11 (e6d43f2, the same layout but one tie net; `runs/core_eleventh_pass.rst`): slack | 86cb927, e6d43f2 |
 | link port registers' spread | 0.5 ns | 0.402 ns at the slow corner, 0.279 ns at typical (`u_link_rx.capture_data[2]`); every clocks item passes; release run 0.878 ns | pass F10 (86cb927) and pass F11 (e6d43f2, the same layout but one tie net; `runs/core_eleventh_pass.rst`): clocks | 86cb927, e6d43f2 |
 | slew and capacitance | within the limits | no slew pin, 1 capacitance pin (`u_phase_amp.c_depth[6]`, 302.1 fF, 300 allowed) at the slow corner; release run 2 and 4 | pass F10 (86cb927) and pass F11 (e6d43f2, the same layout but one tie net; `runs/core_eleventh_pass.rst`): electrical | 86cb927, e6d43f2 |
-| SRAM clock lead | 0.6 to 1.0 ns | 11 of 12 inside at the slow corner; the region memory `u_cm_mem` leads its capture registers by 0.950 to 1.011 ns | `make check-clock-tree` in the release run | 8949a61 |
-| decap | 4% in every 100 um window | every one of 641 windows, the lowest 4.66%; total 33.45% | `make check-decap-spares` in the release run | 8949a61 |
+| SRAM clock lead | 0.6 to 1.0 ns | all 12 inside at the slow corner (0.623 to 0.970 ns; `u_cm_mem` 0.904 to 0.940 ns, 1.011 ns in the release run); `make check-clock-tree` passes | `make check-clock-tree` in pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2, `runs/core_eleventh_pass.rst`) | e6d43f2 |
+| decap | 4% in every 100 um window | every one of 641 windows, the lowest 4.63% | `make check-decap-spares` in pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2, `runs/core_eleventh_pass.rst`) | e6d43f2 |
 | spare groups | 2% of cell area, every cell within 150 um | 2.50% of the cell area on the final database (2.06% without ties), every cell within 150 um (farthest 117.6 um) | `make check-decap-spares` in the release run | 8949a61 |
 | power of the core | from the workload | 74.74 mW (pass F8 76.39 mW) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): power (`runs/signoff.csv`) | 8949a61 |
 | IR drop | 1.0% in the core, 0.6% at the chip | core VSS 0.41% (4.97 mV), VDD 0.35% (4.16 mV), fed where the chip's TopMetal2 straps cross its TopMetal1; chip VSS 0.26% (3.15 mV), VDD 0.23% (2.73 mV) at sign-off's workload power (98.64 mW) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): ir at both levels | 8949a61 |
-| memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass after 14,195 core cycles, and the two injected faults report 020 and 800 | `make bist-netlist` in the release run | 8949a61 |
-| scan shift through every chain | every chain exact | all 8 chains (536 and 537 flops) shift their own length on the final netlist | `make scan-sim` in the release run | 8949a61 |
+| memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass, and each injected miscompare is reported | `make bist-netlist` in pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2, `runs/core_eleventh_pass.rst`) | e6d43f2 |
+| scan shift through every chain | every chain exact | every chain shifts its own length on the final netlist | `make scan-sim` in pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2, `runs/core_eleventh_pass.rst`) | e6d43f2 |
 | no unknown control output after reset | none | none on the RTL and on the chip's netlist around the final netlist (17,410 link, 20,458 core and 1,741 ring samples, 5,120 depth beats, the ring read back) | `make reset-x` in the release run; `make reset-x-netlist` after it on the same build | 8949a61 |
-| flat timing, every mode and corner | met | setup -1.452 ns inside the core (func and bist, slow); hold -0.035 ns at the fast corner on `ring_cs_n` into `u_cfg_ring.edge_count[5]` and -0.024 ns inside the core; boundary setup met (+0.293 ns at `out_frame`) | `make flat-timing` in the release run | 8949a61 |
+| flat timing, every mode and corner | met | setup -1.543 ns inside the core (func and bist, slow); hold -0.292 ns in shift (slow) at `link_valid` to `_41376_/GATE`, -0.058 ns inside the core, -0.038 ns at the fast corner on `ring_cs_n` into `u_cfg_ring.edge_count[6]`; boundary setup met (+0.249 ns at `out_data[19]`) | `make flat-timing` in pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2, `runs/core_eleventh_pass.rst`) | e6d43f2 |
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (parasitics and clocks among them); slack and electrical open, each on its pending row; pass F10 failed on one net that the extraction read as open | pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2 on a clean clone, `runs/core_eleventh_pass.rst`) | e6d43f2 |
-| sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (setup +0.121 ns and hold +0.088 ns by the core's model, electrical, routing, antenna, DRC, LVS, power 99.22 mW, IR drop among them); clocks and constrained open on their tool rows, levels open on the core | pass F10 (`make signoff SIGNOFF_FLAGS=--record` of 86cb927 on a clean clone, `runs/core_eleventh_pass.rst`) | 86cb927 |
+| sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (setup +0.121 ns and hold +0.088 ns by the core's model, electrical, routing, antenna, DRC, LVS, power 99.22 mW, IR drop VDD 0.23% and VSS 0.26% among them); clocks and constrained open on their tool rows, levels open on the core | pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2, `runs/core_eleventh_pass.rst`) | e6d43f2 |
 
 The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit) and again at 1f39df9 (the last change to code or flow is 42d02e3), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
 
