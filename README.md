@@ -34,7 +34,7 @@ checks on the release layout, scan shift, memory BIST on the final
 netlist, the four-state reset check, latency, decap and spares and
 utilization pass; the SRAM clock-lead check fails on one region memory
 (1.011 ns, 1.0 allowed) and flat timing fails on the core's setup and on
-hold misses of up to 35 ps, as their pending rows say.
+hold misses of up to 35 ps; the clock-lead check passes from pass F11 on.
 
 Two flow changes went into the release run, each from a cause read in
 pass F8's reports. The global route's estimate now times the wires with
