@@ -120,7 +120,7 @@ row says.
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (parasitics and clocks among them); slack and electrical open, each on its pending row; pass F10 failed on one net that the extraction read as open | pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2 on a clean clone, `runs/core_eleventh_pass.rst`) | e6d43f2 |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (setup +0.121 ns and hold +0.088 ns by the core's model, electrical, routing, antenna, DRC, LVS, power 99.22 mW, IR drop VDD 0.23% and VSS 0.26% among them); clocks and constrained open on their tool rows, levels open on the core | pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2, `runs/core_eleventh_pass.rst`) | e6d43f2 |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit) and again at 1f39df9 (the last change to code or flow is 42d02e3), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
+The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2 (the last change to code or flow) and at 8513b8b, on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
 
 ## What is closed and what is open
 
