@@ -488,14 +488,14 @@ reach the framer's head register by edge k + 29 in its worst case.
      - 4
      - 
    * - ``phase_amp``: I and Q, ceil(N/2) CORDIC stages, calibration and log
-     - 11
+     - 10
      - 
    * - output FIFO write
      - 1
      - 
    * - core pipeline in all (N = 16)
-     - 23
-     - 19.6
+     - 22
+     - 18.7
    * - output FIFO: two-flop Gray synchronizer with one late edge, and head
        register
      - 
@@ -505,10 +505,10 @@ reach the framer's head register by edge k + 29 in its worst case.
      - 1
    * - worst case to the output register
      - 
-     - 29.0
+     - 28.1
 
 The core pipeline may grow to 24 core cycles before a beat misses its
-release, so N = 17 or 18 (one more CORDIC stage, 24 core cycles) still fits.
+release, so N = 17 or 18 (one more CORDIC stage, 23 core cycles) still fits.
 The testbench measures 30 link cycles for every beat, with no spread.
 
 Test
@@ -621,17 +621,6 @@ A CORDIC iteration is a sign-controlled add of 22 bits, about 2.8 ns at the
 slow corner with the sign's fanout. Two iterations fit a stage of 8.51 ns
 less 0.9 ns of margin; three would need 8.4 ns. The phase unit therefore
 has ceil(N / 2) CORDIC stages: eight for N = 16, nine for 17 or 18.
-
-Placed and routed, the add chains of the synthesized stages are slower than
-that estimate, and the last CORDIC stage missed setup by 1.06 ns with its
-second X add after the first Y add. The last stage therefore turns only Z in
-its last iteration and passes X and Y on, and the first of two calibration
-stages finishes that X add. The same stage multiplies the phase by each
-half of ``depth_gain``, and the second joins the halves, clamps the depth
-and takes the log. The weight lanes split their multiply the same way: each
-half of the weight in the multiply stage, the join in the saturation stage.
-Every result is bit for bit that of the single multiply and of the full
-last iteration.
 
 FIFO depths
 ~~~~~~~~~~~

@@ -15,7 +15,7 @@ module ambient_share (
   logic [2:0]  valid_q;
   logic [31:0] magnitude;
   logic [23:0] cm_q;
-  logic [26:0] shifted_q;
+  logic [23:0] magnitude_q;
   logic        over_q;
   logic [27:0] mixed_sum;
   logic [23:0] mixed_q;
@@ -35,18 +35,16 @@ module ambient_share (
   end
 
   // Take the magnitude of the residual and flag either word at 2^24 or above
-  // The magnitude is shifted here, where the stage has time to spare, since
-  // the shifter and its select fanout took 0.4 ns of the add stage.
   assign magnitude = res_word[31] ? 32'd0 - res_word : res_word;
 
   always_ff @(posedge clk) begin
     cm_q <= cm_word[23:0];
-    shifted_q <= 27'(magnitude[23:0]) << foreign_shift;
+    magnitude_q <= magnitude[23:0];
     over_q <= (|cm_word[31:24]) | (|magnitude[31:24]);
   end
 
   // Add the shifted residual to the common mode and clamp to 24 bits
-  assign mixed_sum = 28'(cm_q) + 28'(shifted_q);
+  assign mixed_sum = 28'(cm_q) + (28'(magnitude_q) << foreign_shift);
 
   always_ff @(posedge clk) begin
     if (over_q | (|mixed_sum[27:24])) begin

@@ -2,8 +2,7 @@
 
 module cordic_stage #(
   parameter int FIRST_ITERATION = 0,
-  parameter int ITERATIONS = 2,
-  parameter bit DEFER_LAST_X = 1'b0
+  parameter int ITERATIONS = 2
 ) (
   input  logic               clk,
   input  logic signed [21:0] x_in,
@@ -28,9 +27,6 @@ module cordic_stage #(
   // Rotate towards Y = 0
   // Each step is one adder with the addend complemented by the sign of Y,
   // which is shorter than an add and a subtract followed by a select.
-  // With DEFER_LAST_X the last step turns Z only, and X and Y leave as they
-  // were before it. The next stage then finishes X, which takes the second
-  // add of X off the end of this stage's chain through Y's sign.
   always_comb begin
     logic signed [21:0] x_shifted;
     logic signed [21:0] y_shifted;
@@ -38,17 +34,13 @@ module cordic_stage #(
     x_next = x_in;
     y_next = y_in;
     z_next = z_in;
-    x_shifted = '0;
-    y_shifted = '0;
     for (int step = 0; step < ITERATIONS; step++) begin
       negative = y_next[21];
+      x_shifted = x_next >>> (FIRST_ITERATION + step);
+      y_shifted = y_next >>> (FIRST_ITERATION + step);
+      x_next = x_next + (y_shifted ^ {22{negative}}) + 22'(negative);
+      y_next = y_next + (x_shifted ^ {22{!negative}}) + 22'(!negative);
       z_next = z_next + (negative ? -ANGLES[FIRST_ITERATION + step] : ANGLES[FIRST_ITERATION + step]);
-      if (!(DEFER_LAST_X && step == ITERATIONS - 1)) begin
-        x_shifted = x_next >>> (FIRST_ITERATION + step);
-        y_shifted = y_next >>> (FIRST_ITERATION + step);
-        x_next = x_next + (y_shifted ^ {22{negative}}) + 22'(negative);
-        y_next = y_next + (x_shifted ^ {22{!negative}}) + 22'(!negative);
-      end
     end
   end
 

@@ -29,9 +29,9 @@ module phase_amp
 );
 
   // Stage 0 rotates into the right half plane, stages 1 to CORDIC_STAGES
-  // iterate two at a time, and the last two stages calibrate and take the log.
+  // iterate two at a time, and the last stage calibrates and takes the log.
   localparam int CORDIC_STAGES = (ITERATIONS + 1) / 2;
-  localparam int LATENCY = CORDIC_STAGES + 3;
+  localparam int LATENCY = CORDIC_STAGES + 2;
 
   logic                     local_reset_n;
   logic [LATENCY-1:0]       valid_pipe;
@@ -88,8 +88,8 @@ module phase_amp
 
   // Load the settings with the token
   // The offset is used in stage 0, so it changes as b_load arrives. The gain
-  // is used in the first calibration stage and waits there for the token, so
-  // beats still ahead of the token keep the old gain.
+  // is used in the last stage and waits there for the token, so beats still
+  // ahead of the token keep the old gain.
   always_ff @(posedge clk) begin
     if (b_load && !flush) begin
       offset_negated <= -phase_offset;
@@ -130,12 +130,10 @@ module phase_amp
   for (genvar stage = 0; stage < CORDIC_STAGES; stage++) begin : g_cordic
     localparam int FIRST = 2 * stage;
     localparam int COUNT = (ITERATIONS - FIRST > 1) ? 2 : 1;
-    localparam bit LAST = (stage == CORDIC_STAGES - 1);
 
     cordic_stage #(
       .FIRST_ITERATION(FIRST),
-      .ITERATIONS     (COUNT),
-      .DEFER_LAST_X   (LAST)
+      .ITERATIONS     (COUNT)
     ) u_stage (
       .clk  (clk),
       .x_in (x_pipe[stage]),
@@ -147,38 +145,19 @@ module phase_amp
     );
   end
 
-  // Finish the last iteration's X and split the depth multiply
-  // The last CORDIC stage leaves its final X step to this stage, and the
-  // gain multiply is split by halves of the gain, so that neither the
-  // stage before nor the log stage holds two long carry chains.
-  logic               last_negative;
-  logic signed [21:0] last_shifted;
-  logic [11:0]        difference;
-  logic [21:0]        magnitude_q;
-  logic [17:0]        low_depth_q;
-  logic [17:0]        high_depth_q;
-
-  assign last_negative = y_pipe[CORDIC_STAGES][21];
-  assign last_shifted = y_pipe[CORDIC_STAGES] >>> (ITERATIONS - 1);
-  assign difference = z_pipe[CORDIC_STAGES][19:8];
-
-  always_ff @(posedge clk) begin
-    magnitude_q <= x_pipe[CORDIC_STAGES] + (last_shifted ^ {22{last_negative}}) + 22'(last_negative);
-    low_depth_q <= 18'(difference) * 18'(active_gain[5:0]);
-    high_depth_q <= 18'(difference) * 18'(active_gain[11:6]);
-  end
-
   // Find the leading one of the magnitude
+  logic [21:0] magnitude;
   logic [24:0] magnitude_padded;
   logic [4:0]  exponent;
   logic [2:0]  fraction;
 
-  assign magnitude_padded = {magnitude_q, 3'b000};
+  assign magnitude = x_pipe[CORDIC_STAGES];
+  assign magnitude_padded = {magnitude, 3'b000};
 
   always_comb begin
     exponent = '0;
     for (int position = 1; position < 22; position++) begin
-      if (magnitude_q[position]) begin
+      if (magnitude[position]) begin
         exponent = 5'(position);
       end
     end
@@ -186,12 +165,12 @@ module phase_amp
 
   assign fraction = magnitude_padded[exponent +: 3];
 
-  // Join the depth halves, scale and clamp
-  logic [23:0] depth_product;
+  // Scale and clamp the depth
+  logic [11:0] difference;
   logic [12:0] depth_scaled;
 
-  assign depth_product = 24'(low_depth_q) + {high_depth_q, 6'd0};
-  assign depth_scaled = depth_product[23:11];
+  assign difference = z_pipe[CORDIC_STAGES][19:8];
+  assign depth_scaled = 13'((24'(difference) * 24'(active_gain)) >> 11);
 
   always_ff @(posedge clk) begin
     c_depth <= depth_scaled[12] ? 12'hFFF : depth_scaled[11:0];
