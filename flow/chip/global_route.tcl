@@ -13,20 +13,25 @@ file mkdir $reports
 
 # Delay the listed core inputs at the core's pin
 # Flat timing at the fast corner held ring_cs_n 9 ps short into the core's
-# ring register, where the core's timing model showed margin. The ring runs
-# at 100 ns, so the delay costs no setup margin worth counting.
+# ring register, where the core's timing model showed margin, and 38 ps
+# short around pass F11's core with one delay cell. A pin listed twice gets
+# two cells in a row. The ring runs at 100 ns, so the delay costs no setup
+# margin worth counting.
+set delayed [dict create]
 set delayed_nets {}
 foreach pin $::env(CHIP_HOLD_DELAY_PINS) {
   set iterm [$core findITerm $pin]
   if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
     error "the core has no input $pin to delay"
   }
+  dict incr delayed $pin
   lappend delayed_nets [$iterm getNet]
+  set count [dict get $delayed $pin]
   lassign [diode_spot $iterm] x y
   insert_buffer -buffer_cell $::env(CHIP_HOLD_DELAY_CELL) -load_pins [get_pins u_core/$pin] \
-    -location [list [micron $x] [micron $y]] -buffer_name hold_$pin -net_name ${pin}_delayed
+    -location [list [micron $x] [micron $y]] -buffer_name hold_${pin}_$count -net_name ${pin}_delayed_$count
 }
-puts "\[stage\] delayed [llength $delayed_nets] core inputs by $::env(CHIP_HOLD_DELAY_CELL)"
+puts "\[stage\] delayed [dict size $delayed] core inputs by [llength $::env(CHIP_HOLD_DELAY_PINS)] cells of $::env(CHIP_HOLD_DELAY_CELL)"
 
 # Put an antenna diode beside each core input and each output pad's input
 # The core's abstract carries no antenna figures, so check_antennas cannot
