@@ -320,12 +320,15 @@ report_session "hold repaired"
 # register or clock gate input that misses hold in shift alone gets a delay
 # cell of about 0.4 ns at the slow corner, where its setup in mode func can
 # give that much. The link capture registers' gate missed by 0.29 ns at
-# its GATE pin on pass F10, with scan_en on link_valid.
+# its GATE pin on pass F10, with scan_en on link_valid. A scan data input
+# (SCD) is timed in shift alone, at a 50 ns period, and mode func reads no
+# setup slack there (u_estimator.res_wdata_q[0] missed by 0.007 ns on
+# pass F11).
 set delayed 0
 foreach {name slack} [dict get $before shift_hold] {
   set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1 || [get_property $pin is_register_clock] || ![regexp {/(D|GATE)$} $name]} {
-    puts "\[stage\] shift hold miss at $name ($slack ns) is not at a register's or clock gate's data input, left to the timing below"
+  if {[llength $pin] != 1 || [get_property $pin is_register_clock] || ![regexp {/(D|SCD|GATE)$} $name]} {
+    puts "\[stage\] shift hold miss at $name ($slack ns) is not at a register's data or scan input or a clock gate's input, left to the timing below"
     continue
   }
   set setup_slack [get_property $pin slack_max]
