@@ -380,16 +380,14 @@ foreach net [$block getNets] {
 }
 
 # Route globally and mark no guide as congested
-# The whole layout is routed globally again, which gives every net guides
-# that fit the new placement, and the detailed router keeps the wires it
-# finds. An incremental global route, started before the repair, gave only
-# the changed nets new guides, around the routed nets' old ones, and the
-# detailed router then still had 2,118 markers in its seventh pass, against
-# 146 after a full global route (pass E5). Guides in an overflowing cell
-# come marked as congested, which stops the detailed router (DRT-0352).
-# The overflow is the global route stage's own, so those guides are
-# written again unmarked.
-global_route_layers
+# The global router routes the nets without wires, in the tracks that the
+# routed wires leave, and the detailed router keeps the wires it finds. An
+# incremental global route, started before the repair, had left 2,118
+# markers in the detailed router's seventh pass, against 146 after this
+# call (pass E5). Guides in an overflowing cell come marked as congested,
+# which stops the detailed router (DRT-0352), so they are written again
+# unmarked and the congestion report names the cells.
+global_route_layers routed
 global_route -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
 set unmarked [unmark_congested_guides]
 puts "\[stage\] [llength $rerouted] changed nets, $unrouted of them lost their wires; global route done, $unmarked congested guides unmarked"
@@ -406,7 +404,7 @@ while {$antenna_nets > 0 && $round < 2} {
   incr round
   remove_gap_fill
   hold_cells placed
-  global_route_layers
+  global_route_layers routed
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
   release_cells
   lassign [route_detailed antennas$round] markers antenna_nets
