@@ -393,16 +393,14 @@ set unmarked [unmark_congested_guides]
 puts "\[stage\] [llength $rerouted] changed nets, $unrouted of them lost their wires; global route done, $unmarked congested guides unmarked"
 lassign [route_detailed repair] markers antenna_nets
 
-# Repair antennas by diodes, up to three rounds
+# Repair antennas by diodes, up to two rounds
 # Every cell but the gap fill is held, so that only the diodes move, and
-# repair_antennas routes the nets that get diodes globally, with the layers
-# of the global route above. A round with jumpers as well sent the long nets
-# across the banks again, which added 94 Metal4 shorts at the banks' edges
-# on pass E5, so diodes alone are used, as at the detailed route stage.
-# Up to three rounds run, as at the detailed route stage, because on pass
-# F11 the second round here still left one net over the ratio.
+# repair_antennas routes the nets that get diodes globally, with the global
+# route's layers. A round with jumpers as well sent the long nets across
+# the banks again, which added 94 Metal4 shorts at the banks' edges on
+# pass E5, so diodes alone are used, as at the detailed route stage.
 set round 0
-while {$antenna_nets > 0 && $round < 3} {
+while {$antenna_nets > 0 && $round < 2} {
   incr round
   remove_gap_fill
   hold_cells placed
