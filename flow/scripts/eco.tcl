@@ -398,7 +398,8 @@ lassign [route_detailed repair] markers antenna_nets
 # repair_antennas routes the nets that get diodes globally, with the global
 # route's layers. A round with jumpers as well sent the long nets across
 # the banks again, which added 94 Metal4 shorts at the banks' edges on
-# pass E5, so diodes alone are used, as at the detailed route stage.
+# pass E5, so diodes alone are used, as at the detailed route stage. On a
+# routed layout -jumper_only finds the violations but inserts no jumper.
 set round 0
 while {$antenna_nets > 0 && $round < 2} {
   incr round
