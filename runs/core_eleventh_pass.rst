@@ -278,12 +278,132 @@ layout: the stage's own timing of its rejected layout meets hold in every
 mode and corner with no electrical violation, and its markers lie where
 the router takes rerouted long nets on Metal4 across a bank's pin band.
 
+ECO trials on pass F11's detailed route
+---------------------------------------
+
+The ECO stage was run alone (``make openroad-script
+SCRIPT=flow/scripts/eco.tcl NUM_CORES=8``) on copies of pass F11's
+``5_2_detail_route.odb`` and its three parasitics files, in a build folder
+of its own. The final stage and sign-off were not run on its results.
+
+On a routed layout, ``global_route`` in this OpenROAD build routes only
+the nets without wires, in the tracks that the routed wires leave (a test
+with four nets unrouted ends with ``Routed nets: 4``). The layer
+adjustments then held back 10 to 30% of those leftover tracks once more.
+At the channel mouths of tap pairs 2 and 3 that left no capacity, so the
+ECO's global route of pass F11 overflowed 91 cells, 77 of them over the
+SRAMs, where Metal4 holds nothing but their supply pins and obstruction::
+
+    violation type: Horizontal congestion
+        srcs: net:_00987_
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (900.0000, 1101.6000) - (907.2000, 1108.8000) on Layer -
+
+The nets routed there are long nets that lost their wires because a cell
+on them was sized in place, such as ``_09955_`` (1,238 um, its driver
+``_24468_`` from inv_1 to inv_2), ``_00984_`` and ``net18844`` (the
+recovery path's ``input18845``). Their guides cross the top of pair 2's
+even bank on Metal4 (``_09955_``: x = 806.4 to 813.6 um, y = 1,072.8 to
+1,188.0 um), and the detailed router stepped down the bank's edge with
+short Metal4 jogs on its ``VDD!`` and ``VSS!`` stripes::
+
+    violation type: Short
+        srcs: net:_09955_ net:VSS
+        bbox = (814.4600, 1079.2550) - (814.6600, 1082.4850) on Layer Metal4
+
+Each diode round routes its nets among the same leftovers, and the
+markers grew from 42 to 81 and 120, repeated at the same places. The
+detailed route stage routes every net at once with the whole of each
+layer, so the same corner (its overflow at x = 900 to 907 um, y = 1,101.6
+to 1,108.8 um) was resolved there.
+
+``global_route_layers routed`` (070d0e2) drops the adjustments of Metal2
+to Metal5 for the ECO's global route and its diode rounds. Routed again
+on pass F11's ECO layout, the same 542 nets overflowed 94 cells with the
+adjustments and one without. The trials also put a delay cell on a scan
+data input that misses hold in shift (82c95c4). Trial 1 allowed a third
+diode round (6e9daf5, taken back in 2ceb628). Trial 2 ran the scripts as
+committed (0f4ca9b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Detailed route (input)
+     - Pass F11's ECO
+     - Trial 1
+     - Trial 2
+   * - Overflowed cells in the ECO's global route
+     -
+     - 91
+     - 1
+     - 1
+   * - Router markers after each route
+     - 0
+     - 42, 81, 120
+     - 0, 0, 0, 0
+     - 0, 0, 0
+   * - Nets over the antenna ratio after each route
+     - 0
+     - 18, 5, 1
+     - 21, 4, 1, 1
+     - 21, 4, 1
+   * - Setup WNS, func at the slow corner
+     - -1.543 ns
+     - -1.553 ns
+     - -1.505 ns
+     - -1.505 ns
+   * - Worst hold WNS
+     - -0.318 ns (shift, slow)
+     - 0.000 ns
+     - -0.006 ns (shift, fast)
+     - -0.006 ns (shift, fast)
+   * - Slew, capacitance and fanout violations, summed over modes and corners
+     - 18
+     - 0
+     - 0
+     - 0
+   * - Layout kept
+     -
+     - no
+     - no
+     - no
+
+Trial 2 ends::
+
+    [stage] shift hold miss at u_estimator.res_wdata_q[0]$_DFF_P_/SCD (-0.007 ns): delay cell eco_shift_hold_5
+    [stage] 539 changed nets, 321 of them lost their wires; global route done, 0 congested guides unmarked
+    [stage] repair: detailed route done, 0 router markers left, 21 nets over the antenna ratio
+    [stage] antennas2: detailed route done, 0 router markers left, 1 nets over the antenna ratio
+    [stage] ECO, func slow: setup WNS -1.505 ns, TNS -89.426 ns, hold WNS 0.000 ns, TNS 0.000 ns
+    [stage] ECO, shift fast: setup WNS 0.000 ns, TNS 0.000 ns, hold WNS -0.006 ns, TNS -0.006 ns
+    [stage] the ECO's layout is not kept: nets over the antenna ratio 0 to 1
+
+The net left over the ratio is the one pass F11's ECO left:
+``net23137``, which the design repair makes between ``fanout23138`` and
+the mouth buffers ``mouth_210`` and ``mouth_211`` in the west strip. Its
+Metal2 run of about 355 um reaches ``mouth_211/A`` (cumulative ratio
+246.76 against 200) and joins the rest of the net only through Metal3.
+The row around ``mouth_211`` has no free site for a diode while every
+cell is held, so its diodes stand two rows away and the router joins them
+to the driver's Metal2, never to that run. A third diode round therefore
+changed nothing, the net routed again alone on trial 2's layout came out
+with the same run (246.76), and ``repair_antennas -jumper_only`` on the
+routed layout finds the net but inserts no jumper.
+
+Two more figures moved on the ECO's own timing: ``u_cfg_ring.staging[19]``
+misses hold by 0.006 ns in shift at the fast corner, and the output bus
+reads setup -0.004 ns at the slow corner in the session with both corners
+loaded (+0.037 ns before). Neither is part of the rule that keeps a
+layout.
+
 Next
 ----
 
-- The ECO's reroutes: keep the nets it routes again off Metal4 over the
-  banks' pin bands, where the SRAMs' supply pins stand, so that its hold,
-  recovery and electrical repairs can be kept.
+- The ECO's antenna repair: a gate whose long lower-layer run holds no
+  diode (``net23137`` at ``mouth_211/A``) needs a diode site beside the
+  gate or a route that joins the run to the driver on that layer, so that
+  the ECO's hold, recovery and electrical repairs can be kept.
 - Setup: the weight lanes' multiply, the ambient share's product and sum
   and the last CORDIC stages are logic depth. The weight lane's saturation
   stage holds almost no logic, so the multiply can be split across it at
