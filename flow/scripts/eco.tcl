@@ -393,22 +393,104 @@ set unmarked [unmark_congested_guides]
 puts "\[stage\] [llength $rerouted] changed nets, $unrouted of them lost their wires; global route done, $unmarked congested guides unmarked"
 lassign [route_detailed repair] markers antenna_nets
 
-# Repair antennas by diodes, up to two rounds
+# Repair antennas by diodes, up to three rounds
 # Every cell but the gap fill is held, so that only the diodes move, and
 # repair_antennas routes the nets that get diodes globally, with the global
 # route's layers. A round with jumpers as well sent the long nets across
 # the banks again, which added 94 Metal4 shorts at the banks' edges on
 # pass E5, so diodes alone are used, as at the detailed route stage. On a
 # routed layout -jumper_only finds the violations but inserts no jumper.
+#
+# From the second round on, the cells within 12 um of each gate that the
+# last route left over the ratio are free to move, so that a diode finds a
+# site beside the gate. With every cell held, the diodes of mouth_211/A on
+# pass F11 landed two rows away and joined the driver's end of the net,
+# not the 355 um Metal2 run into the gate, and two more rounds left the
+# same ratio (246.76, 200 allowed). The nets of the cells that move lose
+# their wires and are routed again.
+proc antenna_gates {report} {
+  set file [open $report]
+  set gates [regexp -all -line -inline {^\s*Pin:\s+(\S+)/\S+\s} [read $file]]
+  close $file
+  set insts {}
+  foreach {-> name} $gates {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst [string map {\[ \\\[ \] \\\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "antenna report names no instance $name"
+    }
+    lappend insts $inst
+  }
+  return $insts
+}
+
+proc free_around {gates reach} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set margin [expr {round($reach * $dbu)}]
+  set freed 0
+  foreach gate $gates {
+    set box [$gate getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $::held_status $name] || [string match decap_grid_* $name]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+        $inst setPlacementStatus [dict get $::held_status $name]
+        dict unset ::held_status $name
+        incr freed
+      }
+    }
+  }
+  return $freed
+}
+
 set round 0
-while {$antenna_nets > 0 && $round < 2} {
+set antenna_report $reports/5_3_antenna_repair.rpt
+while {$antenna_nets > 0 && $round < 3} {
   incr round
   remove_gap_fill
+  set gates [antenna_gates $antenna_report]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [cell_state $inst]
+  }
   hold_cells placed
+  set freed 0
+  if {$round > 1} {
+    set freed [free_around $gates 12.0]
+  }
   global_route_layers routed
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
   release_cells
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] eq [cell_state $inst]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  if {$moved > 0} {
+    global_route -allow_congestion -congestion_report_file $reports/5_3_congestion_antennas$round.rpt
+    unmark_congested_guides
+  }
+  puts "\[stage\] antenna round $round: [llength $gates] gates over the ratio, $freed cells around them free to move, $moved moved"
   lassign [route_detailed antennas$round] markers antenna_nets
+  set antenna_report $reports/5_3_antenna_antennas$round.rpt
 }
 save_stage 5_3_eco
 
