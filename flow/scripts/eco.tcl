@@ -232,39 +232,73 @@ puts [format "\[stage\] detailed route: output bus, each corner alone: setup %.3
   $out_setup $out_hold]
 keep_repair_off_outputs
 
-# Repair to 70% of each limit
-# The repair's Steiner trees judge a net lighter than its extracted
-# wires. On pass E5, repair_design left 43 of the extracted violations in
-# this session at the limits themselves and 2 at 70% of them.
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 30 -cap_margin 30
-set_case_analysis 0 [get_ports test_mode]
-report_session "design repaired"
+# Size up the drivers that break a limit
+# A stronger cell of the same function meets the limit without a new net,
+# and only the driver's own nets are routed again. repair_design with 30%
+# margins did this job up to pass F11, but it buffered hundreds of nets at
+# 70% of a limit (539 changed nets on pass F11 for 3 slew and 3
+# capacitance pins), and one of its new nets (net23137, from fanout23138
+# to the mouth buffers mouth_210 and mouth_211) came back from every
+# reroute with 355 um of Metal2 into one gate, over the antenna ratio. A
+# buffer or inverter goes to drive 8 or 16, any other cell to its next
+# drive. A pin whose driver has no stronger cell is reported and left.
+proc stronger_cell {master} {
+  if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> family drive]} {
+    return ""
+  }
+  if {[regexp {^sg13g2_(buf|inv)$} $family]} {
+    set drives [expr {$drive < 8 ? {8 16} : {16}}]
+  } else {
+    set drives {2 4 8 16}
+  }
+  foreach stronger $drives {
+    if {$stronger <= $drive} {
+      continue
+    }
+    set name ${family}_$stronger
+    if {[[ord::get_db] findMaster $name] eq "NULL"} {
+      continue
+    }
+    set allowed 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set allowed 0
+      }
+    }
+    if {$allowed} {
+      return $name
+    }
+  }
+  return ""
+}
 
-# Size up the buffers and inverters that still break a limit
-# repair_design leaves the channel-mouth buffer of pair 1's A_BIST_EN, a
-# sg13g2_buf_2 400 um from both banks (slew 1.49 ns, 1.0 allowed). A
-# stronger driver meets the limit without a new net to route.
+unset_case_analysis [get_ports test_mode]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violators [sta::redirect_string_end]
+set_case_analysis 0 [get_ports test_mode]
 set sized {}
 foreach {-> name} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $violators] {
   set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
   if {[llength $net] != 1} {
+    puts "\[stage\] $name breaks a limit on no single net, left"
     continue
   }
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {$inst eq "NULL" || [dict exists $sized [$inst getName]]} {
+    if {$inst eq "NULL" || [dict exists $sized [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
       continue
     }
     set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind drive] || $drive >= 16} {
+    set stronger [stronger_cell $master]
+    if {$stronger eq ""} {
+      puts "\[stage\] $name breaks a limit, and its driver [$inst getName] ($master) has no stronger cell, left"
       continue
     }
-    set stronger sg13g2_${kind}_[expr {$drive < 8 ? 8 : 16}]
-    replace_cell [get_cells [$inst getName]] $stronger
+    if {[catch {replace_cell [get_cells [$inst getName]] $stronger} message]} {
+      puts "\[stage\] $name breaks a limit, and its driver [$inst getName] ($master) was kept ($message)"
+      continue
+    }
     dict set sized [$inst getName] "$master to $stronger"
   }
 }
@@ -393,104 +427,22 @@ set unmarked [unmark_congested_guides]
 puts "\[stage\] [llength $rerouted] changed nets, $unrouted of them lost their wires; global route done, $unmarked congested guides unmarked"
 lassign [route_detailed repair] markers antenna_nets
 
-# Repair antennas by diodes, up to three rounds
+# Repair antennas by diodes, up to two rounds
 # Every cell but the gap fill is held, so that only the diodes move, and
 # repair_antennas routes the nets that get diodes globally, with the global
 # route's layers. A round with jumpers as well sent the long nets across
 # the banks again, which added 94 Metal4 shorts at the banks' edges on
 # pass E5, so diodes alone are used, as at the detailed route stage. On a
 # routed layout -jumper_only finds the violations but inserts no jumper.
-#
-# From the second round on, the cells within 12 um of each gate that the
-# last route left over the ratio are free to move, so that a diode finds a
-# site beside the gate. With every cell held, the diodes of mouth_211/A on
-# pass F11 landed two rows away and joined the driver's end of the net,
-# not the 355 um Metal2 run into the gate, and two more rounds left the
-# same ratio (246.76, 200 allowed). The nets of the cells that move lose
-# their wires and are routed again.
-proc antenna_gates {report} {
-  set file [open $report]
-  set gates [regexp -all -line -inline {^\s*Pin:\s+(\S+)/\S+\s} [read $file]]
-  close $file
-  set insts {}
-  foreach {-> name} $gates {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$::block findInst [string map {\[ \\\[ \] \\\]} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "antenna report names no instance $name"
-    }
-    lappend insts $inst
-  }
-  return $insts
-}
-
-proc free_around {gates reach} {
-  set dbu [$::block getDbUnitsPerMicron]
-  set margin [expr {round($reach * $dbu)}]
-  set freed 0
-  foreach gate $gates {
-    set box [$gate getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    foreach inst [$::block getInsts] {
-      set name [$inst getName]
-      if {![dict exists $::held_status $name] || [string match decap_grid_* $name]} {
-        continue
-      }
-      set cell [$inst getBBox]
-      if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
-        $inst setPlacementStatus [dict get $::held_status $name]
-        dict unset ::held_status $name
-        incr freed
-      }
-    }
-  }
-  return $freed
-}
-
 set round 0
-set antenna_report $reports/5_3_antenna_repair.rpt
-while {$antenna_nets > 0 && $round < 3} {
+while {$antenna_nets > 0 && $round < 2} {
   incr round
   remove_gap_fill
-  set gates [antenna_gates $antenna_report]
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [cell_state $inst]
-  }
   hold_cells placed
-  set freed 0
-  if {$round > 1} {
-    set freed [free_around $gates 12.0]
-  }
   global_route_layers routed
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
   release_cells
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places $name] || [dict get $places $name] eq [cell_state $inst]} {
-      continue
-    }
-    incr moved
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  if {$moved > 0} {
-    global_route -allow_congestion -congestion_report_file $reports/5_3_congestion_antennas$round.rpt
-    unmark_congested_guides
-  }
-  puts "\[stage\] antenna round $round: [llength $gates] gates over the ratio, $freed cells around them free to move, $moved moved"
   lassign [route_detailed antennas$round] markers antenna_nets
-  set antenna_report $reports/5_3_antenna_antennas$round.rpt
 }
 save_stage 5_3_eco
 
