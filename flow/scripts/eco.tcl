@@ -53,7 +53,7 @@ proc time_corners {stage label} {
     }
   }
   run_sessions routed_timing.tcl 1 $jobs
-  set result [dict create electrical 0 open 0 hold 0.0 shift_hold {}]
+  set result [dict create electrical 0 electrical_pins {} open 0 hold 0.0 shift_hold {}]
   foreach mode {func shift bist} {
     foreach corner {slow fast} {
       set file [open [file join $::logs 5_3_timing_${stage}_${mode}_$corner.log]]
@@ -71,6 +71,11 @@ proc time_corners {stage label} {
       if {$mode eq "shift"} {
         foreach {-> pin slack} [regexp -all -line -inline {^\[hold\] (\S+) (\S+)$} $text] {
           dict lappend result shift_hold $pin $slack
+        }
+      }
+      foreach {-> section pin} [regexp -all -line -inline {^\[electrical\] (\S+) (\S+)$} $text] {
+        if {$section ne "fanout" && [lsearch -exact [dict get $result electrical_pins] $pin] < 0} {
+          dict lappend result electrical_pins $pin
         }
       }
     }
@@ -242,6 +247,10 @@ keep_repair_off_outputs
 # reroute with 355 um of Metal2 into one gate, over the antenna ratio. A
 # buffer or inverter goes to drive 8 or 16, any other cell to its next
 # drive. A pin whose driver has no stronger cell is reported and left.
+# The pins are those that a mode and corner timed alone finds, as sign-off
+# times them, and those that this session finds. With both corners loaded
+# the session read u_phase_amp.c_depth[6]/Q at the limit, where sign-off
+# read 302.1 fF against 300 on pass F11.
 proc stronger_cell {master} {
   if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> family drive]} {
     return ""
@@ -277,15 +286,26 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violators [sta::redirect_string_end]
 set_case_analysis 0 [get_ports test_mode]
-set sized {}
+set limit_pins [dict get $before electrical_pins]
 foreach {-> name} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $violators] {
+  if {[lsearch -exact $limit_pins $name] < 0} {
+    lappend limit_pins $name
+  }
+}
+set sized {}
+foreach name $limit_pins {
   set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
   if {[llength $net] != 1} {
     puts "\[stage\] $name breaks a limit on no single net, left"
     continue
   }
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set cell [get_cells -of_objects $driver]
+    set driver_name [get_full_name $cell]
+    set inst [$block findInst $driver_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\[ \\\[ \] \\\]} $driver_name]]
+    }
     if {$inst eq "NULL" || [dict exists $sized [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
       continue
     }
@@ -295,7 +315,7 @@ foreach {-> name} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLA
       puts "\[stage\] $name breaks a limit, and its driver [$inst getName] ($master) has no stronger cell, left"
       continue
     }
-    if {[catch {replace_cell [get_cells [$inst getName]] $stronger} message]} {
+    if {[catch {replace_cell $cell $stronger} message]} {
       puts "\[stage\] $name breaks a limit, and its driver [$inst getName] ($master) was kept ($message)"
       continue
     }
@@ -335,6 +355,14 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_c
   }
 }
 report_session "recovery paths sized up"
+
+# Read the extracted wires again after the sizing
+# replace_cell leaves the estimator's state behind the netlist, and the
+# hold repair then stops with EST-0104.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $::env(BUILD_DIR) 5_2_detail_route_$corner.spef]
+}
 
 # Repair hold, and leave setup to the stages before
 # Setup was repaired here too by sizing and pin swaps, but the sized cells'

@@ -72,6 +72,7 @@ foreach line [split $text \n] {
     }
   }
   dict incr counts $section
+  puts "\[electrical\] $section $pin"
 }
 if {$with_diodes != [regexp -all -line {\(VIOLATED\)$} $text]} {
   error "unparsed lines in the slew, capacitance and fanout report"
