@@ -400,6 +400,8 @@ layout.
 Next
 ----
 
+Each item below is taken up in ``runs/core_twelfth_pass.rst``.
+
 - The ECO's antenna repair: a gate whose long lower-layer run holds no
   diode (``net23137`` at ``mouth_211/A``) needs a diode site beside the
   gate or a route that joins the run to the driver on that layer, so that
