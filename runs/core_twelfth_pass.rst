@@ -163,3 +163,84 @@ The ECO's layout is kept for the first time since pass E5.
      - +0.037 ns
      - 
      - +0.001 ns
+
+Pass F12
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` of 3d99e0e ran in pass F11's clone
+and build copy, whose stages up to the detailed route have the same
+inputs. The chip's configuration is an input of the core's floorplan, so
+a stamp check rebuilt the floorplan to the shift-hold stage; all nine
+databases came out byte for byte as pass F11's, and the global route and
+routes were taken from pass F11 unchanged. The detailed route stage was
+not run again: its changed input, ``routed.tcl``, changes only what the
+ECO calls (``global_route_layers routed``). The ECO stage and everything
+after it ran as committed, at the pinned thread counts.
+
+Sign-off of the core::
+
+    fail setup/func/slow_1p08V_125C: -1.2477 ns (at least 0), u_estimator.g_lane[0].u_weight_lane.weight_q[6]$_DFFE_PP_/Q to u_estimator.g_lane[0].u_weight_lane.scaled_q[16]$_DFF_P_/D; 84 of 10598 endpoints miss, by 31.14 ns in all
+    hold/shift/fast_1p32V_m40C pass 0.047735 ns (at least 0), u_cfg_ring.held[19]$_DFFE_PN0P_/Q to u_cfg_ring.staging[19]$_DFFE_PN0P_/D
+    recovery/func/slow_1p08V_125C pass 0.58825 ns (at least 0), rst_n to u_link_reset_sync.stage1$_DFF_PN0_/RESET_B
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_estimator.u_res_mem.macro/A_DOUT[7] 64.3 fF (at most 64)
+    SIGNOFF OPEN fireworm_core (not signed off): 26 passed; open: slack, electrical
+
+``A_DOUT[7]`` drives 450 um of wire to its first buffer (``wire21513``).
+Its extracted net is the same in the ECO's own parasitics (54.169 fF of
+wire), yet the flow's timing of the ECO's layout lists no pin over a
+limit, so the ECO could not see it. Why the two readings of the pin
+differ was not traced.
+
+The chip, rebuilt around this core with a second delay cell on
+``ring_cs_n``, ends SIGNOFF OPEN with 26 checks passing (setup +0.121 ns,
+hold +0.242 ns, power 99.21 mW, IR drop VDD 0.23% and VSS 0.26%), open on
+levels and the two tool rows. Of the project's own checks, scan shift,
+BIST on the final netlist, the four-state reset check, latency (30 link
+cycles, spread 0), decap and spares, utilization and the SRAM clock lead
+pass. Flat timing fails on the core's setup alone (-1.527 ns); its hold
+misses of pass F11 are met, the worst boundary hold is +0.107 ns at
+``ring_din`` (func, fast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pass F11
+     - Pass F12
+   * - Core setup at sign-off (endpoints, TNS)
+     - -1.264 ns (93, -34.44 ns)
+     - -1.248 ns (84, -31.14 ns)
+   * - Core hold at sign-off, worst
+     - -0.286 ns (shift)
+     - +0.048 ns
+   * - Core recovery at sign-off, worst
+     - -0.157 ns
+     - +0.588 ns
+   * - Core pins over a limit at sign-off
+     - 1 (``c_depth[6]``, 302.1 fF)
+     - 1 (``A_DOUT[7]``, 64.3 fF)
+   * - Core checks passing
+     - 26
+     - 26
+   * - Flat timing hold, worst
+     - -0.292 ns
+     - met
+   * - Chip hold by the core's model
+     - +0.088 ns
+     - +0.242 ns
+
+Setup is listed with its best figure (``signoff/pending``): four
+well-founded attempts have missed it. Synthesis for speed and a
+carry-save CORDIC stage break the 52% rule (``runs/core_ninth_pass.rst``,
+``runs/core_sixth_pass.rst``), and so does the retiming above; useful
+skew made the worst paths later (``runs/core_eleventh_pass.rst``).
+
+Next
+----
+
+- The SRAM output ``A_DOUT[7]``: a buffer at the pin, placed by the global
+  route stage for every macro output whose wire to its first load is long,
+  since the ECO cannot size a macro.
+- Setup: a fence for each datapath (CORDIC stage, weight lane, ambient
+  share) at global placement, sized from its cell area, judged at the
+  global route against pass F10's -1.314 ns.

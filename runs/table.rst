@@ -669,3 +669,33 @@ means the stage does not give the figure yet.
      - 120 router markers
      - 
      - ``core_eleventh_pass.rst``
+   * - retiming of the weight lanes, the CORDIC's last X step and the ambient share (reverted)
+     - 21308e8
+     - floorplan, stopped at 53.78% of the rows
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 458,918 at synthesis (448,888 before)
+     - ``core_twelfth_pass.rst``
+   * - ECO trials on pass F11's detailed route, changed nets routed without layer adjustments
+     - 0f4ca9b (trial 2)
+     - ECO on sign-off's extraction (not kept, 1 net over the antenna ratio)
+     - -1.505 (own, each corner alone)
+     - -89.4
+     - -0.006 (own, shift, fast)
+     - 1 cell in the ECO's global route
+     - 0 router markers
+     - 
+     - ``core_eleventh_pass.rst``
+   * - pass F12, ECO that sizes drivers instead of repair_design (``make signoff --record`` in pass F11's clone, its stages to the detailed route reused)
+     - 3d99e0e
+     - final, ``signoff run --record`` (OPEN, 26 passed)
+     - -1.248 (sign-off), -1.527 (own, each corner alone)
+     - -31.1 (sign-off)
+     - +0.048 (sign-off)
+     - 1 edge (pass F10's first route)
+     - 0 (router, sign-off); 0 open nets
+     - 698,811
+     - ``core_twelfth_pass.rst``

@@ -50,31 +50,27 @@ cannot speed weight lane 0 and the CORDIC stages within the 52% rule
 (`runs/core_ninth_pass.rst`); the setup miss needs placement or RTL work.
 
 After release 1.0 the trees hang the port registers' clock gates by trial
-(1cc8352) and the global route repairs hold once more after its last
-electrical rounds (42d02e3). Pass F10, `make signoff SIGNOFF_FLAGS=--record`
-of 86cb927 on a clean clone (`runs/core_eleventh_pass.rst`), closes the
-link port registers' spread: `clocks` passes every item (0.402 ns at the
-slow corner, 0.5 allowed), and one capacitance pin is left (302.1 fF, 300
-allowed). Setup reads -1.264 ns (93 endpoints), hold misses by 0.286 ns in
-shift at the link capture registers' clock gate and by 0.015 ns in func,
-and recovery by 0.157 ns from `rst_n` to the link reset synchronizer. Its
-core sign-off ends SIGNOFF FAIL with 24 checks passing, on two rows: the
-clocks row, which had nothing left to cover and is gone, and parasitics,
-where the extraction reads one spare tie net as open while LVS passes. The
-chip ends SIGNOFF OPEN with 26 passing (setup +0.121 ns, hold +0.088 ns).
-After it (e6d43f2) the detailed route stage routes such nets again with
-their tie cell mirrored, and the ECO stage repairs hold, recovery buffers
-and slew but no longer setup. Pass F11, the same command on a clean clone
-of e6d43f2 that starts from pass F10's unchanged stages, closed the net:
-`fireworm_core` ends SIGNOFF OPEN with 26 checks passing, parasitics and
-clocks among them, and slack and electrical open with pass F10's figures,
-since its ECO's layout, which met hold everywhere on its own timing, left
-120 router markers in a bank's pin band and was not kept. A useful-skew
-step was tried on pass F10's trees and not kept: the worst paths got later
-at the global route. The chip around pass F11 ends SIGNOFF OPEN with 26 checks passing (setup
-+0.121 ns, hold +0.088 ns by the core's model), and of the project's own
-checks every one passes but flat timing, the SRAM clock-lead check now
-among them (every lead inside 0.6 to 1.0 ns).
+(1cc8352), the global route repairs hold once more after its last
+electrical rounds (42d02e3), and the detailed route stage routes again the
+nets that sign-off's extraction reads open (e6d43f2). Passes F10 and F11
+(`runs/core_eleventh_pass.rst`) closed the link port registers' spread and
+the open tie net, and left setup, hold, recovery and one capacitance pin,
+because the ECO stage's layout was rejected for router markers in a bank's
+pin band on every pass since E5.
+
+Pass F12 (`runs/core_twelfth_pass.rst`) is `make signoff
+SIGNOFF_FLAGS=--record` of 3d99e0e in pass F11's clone, whose stages up to
+the detailed route it reuses, since their inputs did not change. Its ECO
+stage routes the changed nets without the layer adjustments, sizes up the
+driver of each pin over a limit instead of running `repair_design`, and is
+kept for the first time: 82 changed nets, no router marker, no antenna.
+`fireworm_core` ends SIGNOFF OPEN with 26 checks passing. Hold (+0.048 ns)
+and recovery are met in every mode and corner. Two rows stay open. Setup
+misses by 1.248 ns at the slow corner (84 endpoints, weight lane 0's
+multiply), a target that four well-founded attempts have missed (the
+speed mappings and a retiming of the RTL break the 52% rule, and useful
+skew made the worst paths later). One SRAM output (`u_res_mem` `A_DOUT[7]`)
+reads 64.3 fF against 64. The chip around it ends SIGNOFF OPEN with 26 checks passing (setup +0.121 ns, hold +0.242 ns), and of the project's own checks every one passes but flat timing, which now misses only the core's setup: hold is met across the hierarchy in every mode and corner, with a second delay cell on `ring_cs_n` at the chip level.
 
 The final figures of both levels are on one page (`doc/final_figures.rst`,
 from the release run). Every miss stands in `signoff/pending` with its
@@ -104,21 +100,21 @@ row says.
 | detailed route of the core | no marker | 0 router markers after 17 passes and after each of three diode rounds; sign-off: 0 shorts, 0 opens, 0 rule hits on 40,899 nets | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): routing | 8949a61 |
 | antennas of the core | none | 204 nets after the route, 0 after three diode rounds (391 diodes); sign-off: 0 | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): antenna | 8949a61 |
 | DRC and LVS of the core | clean | DRC clean (862 KLayout rules) and LVS clean (77,451 instances, 41,606 nets, 51 ports compared) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): drc, lvs | 8949a61 |
-| setup, slow corner | met | -1.264 ns at sign-off (weight lane 0, `weight_q[6]` to `scaled_q[16]`; 93 endpoints, TNS -34.44 ns), -1.543 ns in the flow's own timing of each corner alone, -1.314 ns on the routed estimate after repair; release run -1.155 ns | pass F10 (86cb927) and pass F11 (e6d43f2, the same layout but one tie net; `runs/core_eleventh_pass.rst`): slack | 86cb927, e6d43f2 |
-| hold, every corner | met | -0.286 ns at sign-off in shift, slow (`link_valid` to the clock gate `_41376_/GATE`, 6 endpoints), -0.015 ns in func (pair 1's `A_DIN[62]`); recovery -0.157 ns (`rst_n` to `u_link_reset_sync`); removal met | pass F10 (86cb927) and pass F11 (e6d43f2, the same layout but one tie net; `runs/core_eleventh_pass.rst`): slack | 86cb927, e6d43f2 |
-| link port registers' spread | 0.5 ns | 0.402 ns at the slow corner, 0.279 ns at typical (`u_link_rx.capture_data[2]`); every clocks item passes; release run 0.878 ns | pass F10 (86cb927) and pass F11 (e6d43f2, the same layout but one tie net; `runs/core_eleventh_pass.rst`): clocks | 86cb927, e6d43f2 |
-| slew and capacitance | within the limits | no slew pin, 1 capacitance pin (`u_phase_amp.c_depth[6]`, 302.1 fF, 300 allowed) at the slow corner; release run 2 and 4 | pass F10 (86cb927) and pass F11 (e6d43f2, the same layout but one tie net; `runs/core_eleventh_pass.rst`): electrical | 86cb927, e6d43f2 |
-| SRAM clock lead | 0.6 to 1.0 ns | all 12 inside at the slow corner (0.623 to 0.970 ns; `u_cm_mem` 0.904 to 0.940 ns, 1.011 ns in the release run); `make check-clock-tree` passes | `make check-clock-tree` in pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2, `runs/core_eleventh_pass.rst`) | e6d43f2 |
-| decap | 4% in every 100 um window | every one of 641 windows, the lowest 4.63% | `make check-decap-spares` in pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2, `runs/core_eleventh_pass.rst`) | e6d43f2 |
-| spare groups | 2% of cell area, every cell within 150 um | 2.50% of the cell area on the final database (2.06% without ties), every cell within 150 um (farthest 117.6 um) | `make check-decap-spares` in the release run | 8949a61 |
-| power of the core | from the workload | 74.74 mW (pass F8 76.39 mW) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): power (`runs/signoff.csv`) | 8949a61 |
-| IR drop | 1.0% in the core, 0.6% at the chip | core VSS 0.41% (4.97 mV), VDD 0.35% (4.16 mV), fed where the chip's TopMetal2 straps cross its TopMetal1; chip VSS 0.26% (3.15 mV), VDD 0.23% (2.73 mV) at sign-off's workload power (98.64 mW) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): ir at both levels | 8949a61 |
-| memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass, and each injected miscompare is reported | `make bist-netlist` in pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2, `runs/core_eleventh_pass.rst`) | e6d43f2 |
-| scan shift through every chain | every chain exact | every chain shifts its own length on the final netlist | `make scan-sim` in pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2, `runs/core_eleventh_pass.rst`) | e6d43f2 |
+| setup, slow corner | met | -1.248 ns at sign-off (weight lane 0, `weight_q[6]` to `scaled_q[16]`; 84 endpoints, TNS -31.14 ns), -1.527 ns in the flow's own timing of each corner alone; pass F11 -1.264 ns, release run -1.155 ns; listed with its best figure after four attempts | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`): slack | 3d99e0e |
+| hold, every corner | met | met in every mode and corner at sign-off, worst +0.048 ns (shift, fast, `u_cfg_ring.held[19]` to `staging[19]`); recovery +0.588 ns, removal met; pass F11 -0.286 ns in shift and recovery -0.157 ns | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`): slack | 3d99e0e |
+| link port registers' spread | 0.5 ns | 0.399 ns at the slow corner, 0.277 ns at typical (`u_link_rx.capture_data[2]`); every clocks item passes; release run 0.878 ns | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`): clocks | 3d99e0e |
+| slew and capacitance | within the limits | no slew pin, 1 capacitance pin (`u_estimator.u_res_mem.macro/A_DOUT[7]`, 64.3 fF, 64 allowed, an SRAM output); pass F11's `u_phase_amp.c_depth[6]` (302.1 fF) is met after the ECO sized its flop | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`): electrical | 3d99e0e |
+| SRAM clock lead | 0.6 to 1.0 ns | all 12 inside at the slow corner (0.623 to 0.970 ns; `u_cm_mem` 0.904 to 0.940 ns, 1.011 ns in the release run); `make check-clock-tree` passes | `make check-clock-tree` in pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
+| decap | 4% in every 100 um window | every one of 641 windows, the lowest 4.63% | `make check-decap-spares` in pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
+| spare groups | 2% of cell area, every cell within 150 um | 2.49% of the cell area on the final database (2.05% without ties), every cell within 150 um (farthest 117.6 um) | `make check-decap-spares` in pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
+| power of the core | from the workload | 75.31 mW (release run 74.74 mW) | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`): power (`runs/signoff.csv`) | 3d99e0e |
+| IR drop | 1.0% in the core, 0.6% at the chip | core VSS 0.42% (5.0 mV), VDD 0.36% (4.36 mV), fed where the chip's TopMetal2 straps cross its TopMetal1; chip VSS 0.26% (3.17 mV), VDD 0.23% (2.75 mV) at sign-off's workload power (99.21 mW) | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`): ir at both levels | 3d99e0e |
+| memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass, and each injected miscompare is reported | `make bist-netlist` in pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
+| scan shift through every chain | every chain exact | every chain shifts its own length on the final netlist | `make scan-sim` in pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
 | no unknown control output after reset | none | none on the RTL and on the chip's netlist around the final netlist (17,410 link, 20,458 core and 1,741 ring samples, 5,120 depth beats, the ring read back) | `make reset-x` in the release run; `make reset-x-netlist` after it on the same build | 8949a61 |
-| flat timing, every mode and corner | met | setup -1.543 ns inside the core (func and bist, slow); hold -0.292 ns in shift (slow) at `link_valid` to `_41376_/GATE`, -0.058 ns inside the core, -0.038 ns at the fast corner on `ring_cs_n` into `u_cfg_ring.edge_count[6]`; boundary setup met (+0.249 ns at `out_data[19]`) | `make flat-timing` in pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2, `runs/core_eleventh_pass.rst`) | e6d43f2 |
-| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (parasitics and clocks among them); slack and electrical open, each on its pending row; pass F10 failed on one net that the extraction read as open | pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2 on a clean clone, `runs/core_eleventh_pass.rst`) | e6d43f2 |
-| sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (setup +0.121 ns and hold +0.088 ns by the core's model, electrical, routing, antenna, DRC, LVS, power 99.22 mW, IR drop VDD 0.23% and VSS 0.26% among them); clocks and constrained open on their tool rows, levels open on the core | pass F11 (`make signoff SIGNOFF_FLAGS=--record` of e6d43f2, `runs/core_eleventh_pass.rst`) | e6d43f2 |
+| flat timing, every mode and corner | met | setup -1.527 ns inside the core (func and bist, slow); hold met in every mode and corner (pass F11: -0.292 ns in shift, -0.038 ns at `ring_cs_n`); boundary setup met (+0.249 ns at `out_data[19]`) | `make flat-timing` in pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
+| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (hold, recovery, clocks, parasitics, routing, antenna, DRC, LVS among them); slack (setup only) and electrical (one SRAM output, 0.3 fF over) open, each on its pending row | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e in pass F11's clone, its stages to the detailed route reused, `runs/core_twelfth_pass.rst`) | 3d99e0e |
+| sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (setup +0.121 ns and hold +0.242 ns by the core's model, electrical, routing, antenna, DRC, LVS, power 99.21 mW, IR drop VDD 0.23% and VSS 0.26% among them); clocks and constrained open on their tool rows, levels open on the core | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
 
 The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2 (the last change to code or flow) and at 8513b8b, on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
 
@@ -138,24 +134,16 @@ lead, flat timing), `make signoff`, which rebuilds and signs off both
 levels, and release 1.0 (`doc/release.rst`). Decap now passes in every
 window (it was open on pass F8).
 
-Open, each with its row in `signoff/pending` (figures from the release
-run):
-- Setup of the core at the slow corner: -1.155 ns at sign-off (weight
-  lane 0's product, then the CORDIC stages and the ambient share), 83
-  endpoints; hold -0.0004 ns in shift at the link capture registers' clock
-  gate. The ECO stage's layout was rejected (51 router markers), so the
-  detailed route stands.
-- Electrical: 2 slew and 4 capacitance pins at the slow corner (105 on
-  pass F8).
-- Clocks: the link capture registers clock 0.878 ns after the link port
-  registers' mean (0.5 ns allowed), behind their clock gate at the west
-  edge.
-- SRAM clock lead (own check): the region memory `u_cm_mem` leads by up to
-  1.011 ns (1.0 allowed).
-- Flat timing (own check): the core's setup, and hold up to -0.035 ns at
-  the fast corner.
+Open, each with its row in `signoff/pending` (figures from pass F12):
+- Setup of the core at the slow corner: -1.248 ns at sign-off (weight
+  lane 0's multiply, then CORDIC stage 7 and the ambient share), 84
+  endpoints, TNS -31.14 ns. Listed with its best figure after four
+  attempts (`runs/core_twelfth_pass.rst`).
+- Electrical: one SRAM output, `u_res_mem` `A_DOUT[7]`, at 64.3 fF (64
+  allowed) at the slow corner.
+- Flat timing (own check): the core's setup (-1.527 ns in the flow's timing of each corner alone); hold is met.
 - Tool rows: at the chip, the core's single functional timing view in
-  shift (clocks, constrained), retried on signoff 1.6d in the release run.
+  shift (clocks, constrained), retried on signoff 1.6d in pass F12.
 - At the chip level: the levels row, since the core is not signed off.
 
 ## Using the repository
