@@ -9,7 +9,7 @@ log amplitude for every pixel. It is built in IHP SG13G2 at a core clock of
 117.5 MHz, with about 31,000 standard cells and 12 SRAM macros, as a
 hardened core (`fireworm_core`) inside a ring of 67 pads (`fireworm_chip`).
 
-| `fireworm_core`, release run (pass F9, 8949a61) | `fireworm_chip`, release run around pass F9 (8949a61) |
+| `fireworm_core`, pass F12 (3d99e0e) | `fireworm_chip`, release run around pass F9 (8949a61) |
 |---|---|
 | ![Routed fireworm_core](runs/fireworm_core_layout.png) | ![fireworm_chip](runs/fireworm_chip_layout.png) |
 
