@@ -60,17 +60,22 @@ pin band on every pass since E5.
 
 Pass F12 (`runs/core_twelfth_pass.rst`) is `make signoff
 SIGNOFF_FLAGS=--record` of 3d99e0e in pass F11's clone, whose stages up to
-the detailed route it reuses, since their inputs did not change. Its ECO
+the detailed route it reuses (the record says how each was checked). Its ECO
 stage routes the changed nets without the layer adjustments, sizes up the
 driver of each pin over a limit instead of running `repair_design`, and is
-kept for the first time: 82 changed nets, no router marker, no antenna.
+kept, the first time since pass E5: 82 changed nets, no router marker and
+no net over the antenna ratio.
 `fireworm_core` ends SIGNOFF OPEN with 26 checks passing. Hold (+0.048 ns)
 and recovery are met in every mode and corner. Two rows stay open. Setup
 misses by 1.248 ns at the slow corner (84 endpoints, weight lane 0's
 multiply), a target that four well-founded attempts have missed (the
 speed mappings and a retiming of the RTL break the 52% rule, and useful
 skew made the worst paths later). One SRAM output (`u_res_mem` `A_DOUT[7]`)
-reads 64.3 fF against 64. The chip around it ends SIGNOFF OPEN with 26 checks passing (setup +0.121 ns, hold +0.242 ns), and of the project's own checks every one passes but flat timing, which now misses only the core's setup: hold is met across the hierarchy in every mode and corner, with a second delay cell on `ring_cs_n` at the chip level.
+reads 64.3 fF against 64. The chip around it ends SIGNOFF OPEN with 26
+checks passing (setup +0.121 ns, hold +0.242 ns). Of the project's own
+checks every one passes but flat timing, which now misses only the core's
+setup: hold is met across the hierarchy in every mode and corner, with a
+second delay cell on `ring_cs_n` at the chip level.
 
 The final figures of both levels are on one page (`doc/final_figures.rst`,
 from the release run). Every miss stands in `signoff/pending` with its
