@@ -121,7 +121,7 @@ row says.
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (hold, recovery, clocks, parasitics, routing, antenna, DRC, LVS among them); slack (setup only) and electrical (one SRAM output, 0.3 fF over) open, each on its pending row | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e in pass F11's clone, its stages to the detailed route reused, `runs/core_twelfth_pass.rst`) | 3d99e0e |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (setup +0.121 ns and hold +0.242 ns by the core's model, electrical, routing, antenna, DRC, LVS, power 99.21 mW, IR drop VDD 0.23% and VSS 0.26% among them); clocks and constrained open on their tool rows, levels open on the core | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2 (the last change to code or flow) and at 8513b8b, on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
+The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2, at 3d99e0e (the last change to code or flow, pass F12's commit) and at 9f71010, on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
 
 ## What is closed and what is open
 
