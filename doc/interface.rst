@@ -317,7 +317,9 @@ Bits are listed from bit 141, the first sent and the first read.
      - 4
      - 0
      - immediate
-     - 1 to 12 forces a miscompare on macro 0 to 11 in the next BIST run
+     - 1 to 12 forces a miscompare on macro 0 to 11 in every BIST run that
+       starts while it holds the value, the run started by the same write
+       included; 0 and 13 to 15 force none
    * - ``status_clear``
      - 16
      - 1
@@ -443,9 +445,10 @@ After the run, the core takes no beat until the first ``link_frame`` that
 arrives after ``bist_done``. To start another run, write ``bist_start`` to 0
 and then to 1.
 
-``bist_inject`` set to n (1 to 12) makes the first compare of macro n-1 in the
-next run fail, to test the path to the ring. The run and every other macro
-are unaffected.
+``bist_inject`` set to n (1 to 12) makes the first compare of macro n-1 fail
+in every run that starts while it holds the value, the run started by the
+same write included; 0 and 13 to 15 force none. It tests the path to the
+ring. The run and every other macro are unaffected.
 
 Where requests meet
 -------------------
