@@ -443,7 +443,8 @@ miscompare in either part, and is frozen before ``bist_done`` rises. The ring
 captures the fail bits only under its synchronized copy of ``bist_done``.
 After the run, the core takes no beat until the first ``link_frame`` that
 arrives after ``bist_done``. To start another run, write ``bist_start`` to 0
-and then to 1.
+and then to 1. A change copied while ``core_soft_reset`` is 1 starts no run,
+and neither does the release.
 
 ``bist_inject`` set to n (1 to 12) makes the first compare of macro n-1 fail
 in every run that starts while it holds the value, the run started by the
