@@ -139,9 +139,9 @@ names are the testbench's runs (``+test=NAME``) and the model's checks.
        cycles would miss it, and the frame would go on with pixels missing
        and no status.
      - serious
-     - A write to a full output FIFO is taken as a link stop: the frame is
-       dropped, the FIFO reset as a whole and ``link_lost`` set. Shorter
-       pauses lose nothing.
+     - A write to a full output FIFO is taken as a link stop: every frame
+       in flight is dropped, the FIFO reset as a whole and ``link_lost``
+       set. Shorter pauses lose nothing.
      - ``link_stop``
    * - R15
      - An open net between a pair's write-data register and a macro's
