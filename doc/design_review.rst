@@ -141,7 +141,8 @@ names are the testbench's runs (``+test=NAME``) and the model's checks.
      - serious
      - A write to a full output FIFO is taken as a link stop: every frame
        in flight is dropped, the FIFO reset as a whole and ``link_lost``
-       set. Shorter pauses lose nothing.
+       set. Pauses that add up to at most six link cycles within any 30
+       link cycles lose nothing.
      - ``link_stop``
    * - R15
      - An open net between a pair's write-data register and a macro's
@@ -282,8 +283,9 @@ most three threads.
    * - Is the output FIFO occupancy as stated?
      - Yes. Outside the stops of ``link_clk`` in ``bist_midframe`` and
        ``link_stop``, at most 9 entries were in use as the writer sees them
-       (7 in fact), so 7 are free, as the interface description gives, and
-       fewer than 10 are used, as the specification gives.
+       (7 in fact), so 7 are free, and fewer than 10 are used, as the
+       specification gives. The 7 free entries hold the pauses of at most
+       six link cycles within any 30 that the interface description gives.
      - probe, 12 runs
    * - Do all units leave reset at the same edge?
      - Yes. All 16 stages take ``core_reset_n`` itself, in the RTL and in

@@ -416,13 +416,14 @@ Link clock stop
 
 ``link_clk`` may stop and restart at any time. Latency counts link cycles,
 so a pause delays the depth beats in flight and loses none, as long as the
-output FIFO has room. The output FIFO holds 16 beats. At full link rate about
-seven are free, so a pause of more than about seven link cycles in a last
-subframe fills it. A write to a full output FIFO is taken as a stopped link:
-the core drops every frame in flight, the one in progress included, resets
-the output FIFO as a whole, sets ``link_lost`` and starts again at the next
-``link_frame``. Depth beats already sent stay valid, and no later beat of a
-dropped frame is sent.
+output FIFO has room. The output FIFO holds 16 beats. At full link rate a
+last subframe loses nothing to pauses that add up to at most six link cycles
+(rising ``link_clk`` edges that do not come) within any 30 link cycles; a
+longer pause at full rate fills the output FIFO. A write to a full output
+FIFO is taken as a stopped link: the core drops every frame in flight, the
+one in progress included, resets the output FIFO as a whole, sets
+``link_lost`` and starts again at the next ``link_frame``. Depth beats
+already sent stay valid, and no later beat of a dropped frame is sent.
 
 Memory BIST
 -----------

@@ -634,8 +634,11 @@ In the output FIFO, a beat waits from its write until its release. Its
 occupancy at full link rate is the wait of the beat on the shortest path,
 ``RELEASE_CYCLES`` less that path, plus the three link cycles that the read
 pointer needs to return to the writer through its synchronizer. That is
-under 10 beats for the pipeline as built, so 16 entries leave six or more
-free. A pause of the link clock longer than that is taken as a link stop.
+under 10 beats for the pipeline as built. With 16 entries, pauses of the link
+clock that add up to at most six link cycles within any 30 link cycles lose
+nothing at full rate, as the interface description gives (section Link clock
+stop). A longer pause at full rate fills the FIFO and is taken as a link
+stop.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
