@@ -204,9 +204,13 @@ The held settings cross into the core domain by a request and acknowledge
 handshake. The core sees the request through a two-flop synchronizer, copies
 the held settings into its staging register, and acknowledges. The ring
 clears ``busy`` when it sees the acknowledge through its own synchronizer.
-The round trip takes at most six ``ring_clk`` periods while frame starts are at least 40 core cycles apart, which a sensor that sends whole frames always gives. A burst of closer frame starts delays the copy until the burst ends. While ``busy`` is 1
-the ring loads nothing and an access that ends then sets
-``access_error``. Poll ``busy`` by a read before the next write.
+The round trip takes at most six ``ring_clk`` periods, from the rising edge
+that ends the access to the status capture that reads ``busy`` 0, while
+frame starts are at least 40 core cycles apart, which a sensor that sends
+whole frames always gives. A burst of closer frame starts delays the copy
+until the burst ends. While ``busy`` is 1 the ring loads nothing and an
+access that ends then sets ``access_error``. Poll ``busy`` by a read before
+the next write.
 
 The copy into staging waits while a frame-start beat is in the core pipeline,
 from two core cycles after it reaches the head of the input FIFO until it
