@@ -210,7 +210,7 @@ frame starts are at least 40 core cycles apart, which a sensor that sends
 whole frames always gives. A burst of closer frame starts delays the copy
 until the burst ends. While ``busy`` is 1 the ring loads nothing and an
 access that ends then sets ``access_error``. Poll ``busy`` by a read before
-the next write.
+the next write. The copy has landed when a read shows ``busy`` 0.
 
 The copy into staging waits while a frame-start beat is in the core pipeline,
 from two core cycles after it reaches the head of the input FIFO until it
