@@ -411,9 +411,11 @@ First access after a reset
   outcome depends on the phase of the two clocks. A frame whose first beat is
   dropped is dropped in full, so a frame is either processed in full or not
   at all.
-- A ring access whose ``ring_cs_n`` is already low when the ring domain
-  leaves reset is ignored in full: the ring waits for ``ring_cs_n`` to be
-  high before it counts. Such an access loads nothing and sets no error.
+- The ring acts first at the third rising ``ring_clk`` edge after ``rst_n``
+  rises, and that edge must see ``ring_cs_n`` high. A ring access whose
+  ``ring_cs_n`` is already low at that edge is ignored in full: the ring
+  waits for ``ring_cs_n`` to be high before it counts. Such an access loads
+  nothing and sets no error.
 
 Link clock stop
 ---------------
