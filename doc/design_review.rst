@@ -294,8 +294,9 @@ most three threads.
        unit leaves reset after edge 3, and the FIFO sides after edge 5, as
        the specification's release table gives. With the extra edge a beat
        is taken from the fifth link cycle after the link domain's release
-       at the latest, inside the interface description's eighth, and the
-       first two link cycles are still dropped.
+       at the latest, inside the interface description's edge 10 after
+       ``rst_n`` rises, and a beat sampled at edge 4 or earlier is still
+       dropped.
      - ``make synth``; derivation
    * - Is ``test_mode`` still sound for scan and the four-state check?
      - Yes, as far as was run. In ``test_mode`` each stage passes

@@ -406,11 +406,12 @@ reset.
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A beat presented in the first two link cycles after the link domain leaves
-  reset is dropped. From the eighth link cycle on it is taken. In between the
-  outcome depends on the phase of the two clocks. A frame whose first beat is
-  dropped is dropped in full, so a frame is either processed in full or not
-  at all.
+- Counted in rising ``link_clk`` edges after ``rst_n`` rises, or after the
+  copy that clears ``core_soft_reset`` or ``link_soft_reset``, a beat sampled
+  at edge 4 or earlier is dropped and one sampled at edge 10 or later is
+  taken. In between the outcome depends on the phase of the two clocks. A
+  frame whose first beat is dropped is dropped in full, so a frame is either
+  processed in full or not at all.
 - The ring acts first at the third rising ``ring_clk`` edge after ``rst_n``
   rises, and that edge must see ``ring_cs_n`` high. A ring access whose
   ``ring_cs_n`` is already low at that edge is ignored in full: the ring
