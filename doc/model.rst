@@ -140,7 +140,9 @@ S = 8 and 64.
 The CORDIC bounds, in steps of 4,096 per turn, are::
 
     |phase - 4096 atan2(Q, I) / 2 pi|  <=  0.5 + a_(N-1) / 256 + 200 N / |v|
-    |M - 4 K_N |v||                    <=  N + 2,   K_N = 1.6468
+    |M - 4 K_N |v||                    <=  N + 2
+
+with K_N = 1.64676, the product of sqrt(1 + 2^-2i) for i from 0 to N-1.
 
 The last term of the phase bound covers the truncation of the arithmetic
 shifts, which leaves up to about 2N quarter units in Y. It dominates for

@@ -432,7 +432,8 @@ def cordic_gain(iterations):
 def check_cordic(tally):
     section("CORDIC against floating point")
     print("  bound on phase: 0.5 + a_(N-1)/256 + 200 N / |v| steps of 4,096")
-    print("  bound on M: |M - 4 K_N |v|| <= N + 2, K_N = 1.6468 for N >= 13")
+    print("  bound on M: |M - 4 K_N |v|| <= N + 2, K_N = 1.64676, the product of "
+          "sqrt(1 + 2^-2i) for i from 0 to N-1")
     rng = random.Random(3)
     vectors = [(i, q) for i in range(-48, 49) for q in range(-48, 49) if i or q]
     for _ in range(6000):
