@@ -102,6 +102,8 @@ level each one passes through its own pad. The core has no other port.
      - 1 selects scan: every register is clocked from ``core_clk``,
        reset synchronizers and the core's reset stages are bypassed
 
+Each clock is within 0.2 % of its nominal frequency.
+
 When ``out_valid`` is 0, ``out_frame`` and ``out_data`` are 0. Outside
 ``test_mode``, ``link_data`` bits are sampled only with ``link_valid`` at 1.
 
