@@ -9,6 +9,7 @@
   "rtl/sram_512x64.sv",
   "rtl/sram_256x32.sv",
   "rtl/async_fifo.sv",
+  "rtl/output_fifo.sv",
   "rtl/link_rx.sv",
   "rtl/code_gen.sv",
   "rtl/demod.sv",

@@ -42,7 +42,6 @@ module fireworm_core
   logic flush;
   logic flush_request;
   logic rx_ready;
-  logic tx_ready;
   logic link_stop;
   logic bist_start_previous;
   logic bist_start_rise;
@@ -182,11 +181,14 @@ module fireworm_core
   );
 
   // Release rst_n in each domain
-  // The staging register and the core half of the handshake see rst_n alone.
-  // The soft resets assert at once and release through their domain's
-  // synchronizer. In test_mode rst_n drives every reset directly, and the
-  // soft resets are held off: their configuration bits shift in a scan
-  // chain, and would otherwise clear the synchronizers of other chains.
+  // The staging register, the core half of the handshake and the output
+  // FIFO's pointers see rst_n alone. core_soft_reset asserts at once and
+  // releases through the core synchronizer. The link domain sees rst_n alone,
+  // and link_soft_reset acts through the FIFOs: the input FIFO is reset from
+  // its core half, and the output FIFO is emptied in step with link_clk. In
+  // test_mode rst_n drives every reset directly, and the soft resets are held
+  // off: their configuration bits shift in a scan chain, and would otherwise
+  // clear the synchronizers of other chains.
   sync_2ff u_staging_reset_sync (
     .clk    (core_clk),
     .reset_n(rst_n),
@@ -203,7 +205,7 @@ module fireworm_core
 
   sync_2ff u_link_reset_sync (
     .clk    (link_domain_clk),
-    .reset_n(rst_n & (test_mode | ~link_soft_reset)),
+    .reset_n(rst_n),
     .d      (1'b1),
     .q      (link_released)
   );
@@ -235,11 +237,13 @@ module fireworm_core
   assign scan_en = test_mode & link_valid;
 
   // Flush the pipeline
-  // A FIFO half in reset (link reset, core reset, link stop or BIST drop), a
-  // BIST start and a BIST run each flush every unit. The bist_start edge
-  // detector resets high so that a 1 held over a core reset starts nothing.
+  // The input FIFO's core half in reset, a link stop, a BIST start and a BIST
+  // run each flush every unit. A link stop flushes for one cycle only: the
+  // output FIFO may wait for a stopped link_clk to empty, and the beats of
+  // the next frame must not be lost meanwhile. The bist_start edge detector
+  // resets high so that a 1 held over a core reset starts nothing.
   assign bist_start_rise = bist_start & ~bist_start_previous;
-  assign flush_request = ~rx_ready | ~tx_ready | bist_start_rise | bist_active;
+  assign flush_request = ~rx_ready | link_stop | bist_start_rise | bist_active;
 
   always_ff @(posedge core_clk or negedge control_reset_n) begin
     if (!control_reset_n) begin
@@ -258,6 +262,7 @@ module fireworm_core
     .test_mode   (test_mode),
     .link_clk    (link_domain_clk),
     .link_reset_n(link_reset_n),
+    .soft_reset  (link_soft_reset & ~test_mode),
     .link_valid  (link_valid),
     .link_frame  (link_frame),
     .link_data   (link_data),
@@ -450,14 +455,15 @@ module fireworm_core
     .test_mode    (test_mode),
     .clk          (core_clk),
     .reset_n      (core_reset_n),
+    .power_reset_n(staging_reset_n),
     .flush        (flush),
     .drop         (bist_start_rise),
+    .soft_reset   (core_soft_reset | link_soft_reset),
     .c_valid      (c_valid),
     .c_frame_first(c_frame_first),
     .c_stamp      (c_stamp),
     .c_depth      (c_depth),
     .c_logamp     (c_logamp),
-    .tx_ready     (tx_ready),
     .link_stop    (link_stop),
     .link_clk     (link_domain_clk),
     .link_reset_n (link_reset_n),
@@ -502,6 +508,7 @@ module fireworm_core
     .test_mode   (test_mode),
     .clk         (core_clk),
     .reset_n     (core_reset_n),
+    .status_reset_n(staging_reset_n),
     .scan_en     (scan_en),
     .bist_start  (bist_start),
     .bist_inject (bist_inject),

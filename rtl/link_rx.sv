@@ -7,6 +7,7 @@ module link_rx
 
   input  logic                   link_clk,
   input  logic                   link_reset_n,
+  input  logic                   soft_reset,
   input  logic                   link_valid,
   input  logic                   link_frame,
   input  logic [15:0]            link_data,
@@ -66,10 +67,12 @@ module link_rx
   end
 
   // Release the core side one edge after the core reset
+  // link_soft_reset resets the input FIFO from this side, so that it asserts
+  // in step with the core clock that reads the FIFO.
   reset_stage u_reset_stage (
     .clk          (clk),
     .test_mode    (test_mode),
-    .reset_n      (reset_n),
+    .reset_n      (reset_n & ~soft_reset),
     .stage_reset_n(local_reset_n)
   );
 

@@ -7,15 +7,16 @@ module out_framer
 
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   power_reset_n,
   input  logic                   flush,
   input  logic                   drop,
+  input  logic                   soft_reset,
 
   input  logic                   c_valid,
   input  logic                   c_frame_first,
   input  logic [STAMP_WIDTH-1:0] c_stamp,
   input  logic [11:0]            c_depth,
   input  logic [7:0]             c_logamp,
-  output logic                   tx_ready,
   output logic                   link_stop,
 
   input  logic                   link_clk,
@@ -32,12 +33,13 @@ module out_framer
 
   logic                   local_reset_n;
   logic                   write_request;
+  logic                   write_ready;
   logic                   write_full;
   logic                   empty_request;
-  logic                   fifo_write_reset_n;
+  logic                   fifo_clear;
   logic                   read_valid;
   logic [ENTRY_WIDTH-1:0] read_entry;
-  logic                   read_active;
+  logic                   read_draining;
   logic                   head_valid;
   logic                   head_frame;
   logic [19:0]            head_beat;
@@ -56,6 +58,8 @@ module out_framer
   );
 
   // Write side and link stop
+  // A beat that the FIFO does not take, because it is full or still being
+  // emptied, is taken as a stopped link.
   assign write_request = c_valid & ~flush;
 
   always_ff @(posedge clk or negedge local_reset_n) begin
@@ -63,43 +67,47 @@ module out_framer
       link_stop <= 1'b0;
       empty_request <= 1'b0;
     end else begin
-      link_stop <= write_request & tx_ready & write_full;
+      link_stop <= write_request & ~(write_ready & ~write_full);
       empty_request <= drop;
     end
   end
 
-  // Empty the FIFO on a link stop or a drop
-  // The one-cycle pulse resets both halves at once. In test_mode only the
-  // domain reset reaches the FIFO, so that scan shifting cannot reset it.
-  assign fifo_write_reset_n = test_mode ? local_reset_n : local_reset_n & ~link_stop & ~empty_request;
+  // Empty the FIFO on a link stop, a drop or a soft reset
+  assign fifo_clear = link_stop | empty_request | soft_reset;
 
-  async_fifo #(
+  output_fifo #(
     .WIDTH(ENTRY_WIDTH),
     .DEPTH(OUTPUT_FIFO_DEPTH)
   ) u_output_fifo (
-    .test_mode    (test_mode),
     .write_clk    (clk),
-    .write_reset_n(fifo_write_reset_n),
+    .write_reset_n(power_reset_n),
+    .clear        (fifo_clear),
     .write_enable (write_request),
     .write_data   ({c_frame_first, c_logamp, c_depth, c_stamp + STAMP_WIDTH'(RELEASE_CYCLES)}),
-    .write_ready  (tx_ready),
+    .write_ready  (write_ready),
     .write_full   (write_full),
     .read_clk     (link_clk),
     .read_reset_n (link_reset_n),
     .read_enable  (head_free),
     .read_valid   (read_valid),
     .read_data    (read_entry),
-    .read_active  (read_active)
+    .read_draining(read_draining)
   );
 
   // Compare the head entry with the link count
+  // Nothing is sent while the FIFO drains.
   assign head_ahead = head_release - link_count;
-  assign head_due = head_valid & (head_ahead == '0);
+  assign head_due = head_valid & ~read_draining & (head_ahead == '0);
   assign head_late = head_valid & (head_ahead > STAMP_WIDTH'(RELEASE_CYCLES));
   assign head_free = ~head_valid | head_due | head_late;
 
-  always_ff @(posedge link_clk or negedge read_active) begin
-    if (!read_active) begin
+  // Empty the head while the FIFO drains
+  // The drain flag comes from the FIFO's synchronizer, so the head and the
+  // output registers change only at link_clk edges.
+  always_ff @(posedge link_clk or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      head_valid <= 1'b0;
+    end else if (read_draining) begin
       head_valid <= 1'b0;
     end else if (head_free) begin
       head_valid <= read_valid;

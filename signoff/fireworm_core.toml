@@ -153,8 +153,8 @@ reason = "in test mode rst_n resets every register directly and is held inactive
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_ring.ack_pipe[2]", "u_cfg_ring.link_lost", "u_cfg_ring.request", "u_link_rx.u_input_fifo.read_binary[3]", "u_link_rx.u_input_fifo.read_gray", "u_link_rx.u_input_fifo.write_binary[3]", "u_link_rx.u_input_fifo.write_gray", "u_mbist.bist_done", "u_out_framer.u_output_fifo.read_binary[4]", "u_out_framer.u_output_fifo.read_gray", "u_out_framer.u_output_fifo.write_binary[4]", "u_out_framer.u_output_fifo.write_gray"]
-reason = "Gray pointers and wrap bits of the input and output FIFOs, the ring's request and acknowledge, the link-lost flag and BIST done, each into a two-flop synchroniser"
+from = ["u_cfg_ring.ack_pipe[2]", "u_cfg_ring.link_lost", "u_cfg_ring.request", "u_link_rx.u_input_fifo.read_binary[3]", "u_link_rx.u_input_fifo.read_gray", "u_link_rx.u_input_fifo.write_binary[3]", "u_link_rx.u_input_fifo.write_gray", "u_mbist.bist_done", "u_out_framer.u_output_fifo.read_binary[4]", "u_out_framer.u_output_fifo.read_gray", "u_out_framer.u_output_fifo.write_binary[4]", "u_out_framer.u_output_fifo.write_gray", "u_out_framer.u_output_fifo.clear_pending", "u_out_framer.u_output_fifo.drained"]
+reason = "Gray pointers and wrap bits of the input and output FIFOs, the output FIFO's clear request and drained acknowledge, the ring's request and acknowledge, the link-lost flag and BIST done, each into a two-flop synchroniser"
 
 [[crossing]]
 scheme = "reset"
@@ -164,8 +164,8 @@ reason = "the reset pin, asserted asynchronously and released through each domai
 
 [[crossing]]
 scheme = "reset"
-from = ["u_cfg_ring.staging[22]", "u_link_reset_sync.q", "u_link_rx.u_reset_stage.released", "u_out_framer.u_reset_stage.released", "u_link_rx.u_input_fifo.u_read_reset_sync.q", "u_out_framer.empty_request", "u_out_framer.link_stop", "u_out_framer.u_output_fifo.u_read_reset_sync.q"]
-reason = "soft resets and the other domains' resets, released through the receiving domain's reset synchroniser; the core reset reaches the FIFOs through the stages of the link receiver and the framer"
+from = ["u_cfg_ring.staging[22]", "u_link_reset_sync.q", "u_link_rx.u_reset_stage.released", "u_link_rx.u_input_fifo.u_read_reset_sync.q"]
+reason = "the input FIFO's halves reset each other: the reset asserts at once into the other half's reset synchroniser and releases through it. The assertion clears only that half's pointers, synchronisers and write enable, whose words are then discarded, and no register outside the FIFO takes them. The output FIFO takes no reset from the core: it is emptied through its synchronised clear request, so its reader, the head and the output registers change only at link_clk edges"
 
 [[crossing]]
 scheme = "qualified"
@@ -189,4 +189,4 @@ reason = "ring settings held still until the synchronised request loads them int
 scheme = "qualified"
 from = ["u_mbist.bist_fail"]
 to = ["u_cfg_ring.shift"]
-reason = "BIST fail bits, still once BIST is done, read into the ring after bist_done is synchronised"
+reason = "BIST fail bits, read into the ring only under the synchronised bist_done. They are still from before bist_done rises until setup of the next run ends, 40 core cycles after bist_done falls, which is longer than the ring's synchroniser takes to show it; a core reset leaves them alone"

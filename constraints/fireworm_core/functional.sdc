@@ -106,22 +106,23 @@ set crossing_bound 8.51
 
 # Core to link synchronizers
 # Gray read pointer and reader release of the input FIFO, Gray write pointer
-# of the output FIFO.
+# and clear request of the output FIFO.
 set core_to_link [get_pins {
   u_link_rx.u_input_fifo.gen_read_pointer_sync*.u_sync.stage1*/D
   u_link_rx.u_input_fifo.u_reader_ready_sync.stage1*/D
   u_out_framer.u_output_fifo.gen_write_pointer_sync*.u_sync.stage1*/D
+  u_out_framer.u_output_fifo.u_clear_sync.stage1*/D
 }]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_link
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_link
 
 # Link to core synchronizers
-# Gray write pointer of the input FIFO, Gray read pointer and reader release
-# of the output FIFO.
+# Gray write pointer of the input FIFO, Gray read pointer and drained
+# acknowledge of the output FIFO.
 set link_to_core [get_pins {
   u_link_rx.u_input_fifo.gen_write_pointer_sync*.u_sync.stage1*/D
   u_out_framer.u_output_fifo.gen_read_pointer_sync*.u_sync.stage1*/D
-  u_out_framer.u_output_fifo.u_reader_ready_sync.stage1*/D
+  u_out_framer.u_output_fifo.u_drained_sync.stage1*/D
 }]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks link_clk] -to $link_to_core
 set_false_path -hold -from [get_clocks link_clk] -to $link_to_core
@@ -141,23 +142,22 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] 
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring
 
 # Reset assertion into the link and ring domains
-# rst_n (timed to core_clk), link_soft_reset and the core half of each FIFO
-# reset reach these synchronizers asynchronously. They assert at once and
-# release through the synchronizer.
+# rst_n (timed to core_clk) and the core half of the input FIFO's reset reach
+# these synchronizers asynchronously. They assert at once and release through
+# the synchronizer. The output FIFO takes no reset from the core; it is
+# emptied through its clear request.
 set core_resets_to_link [get_pins {
   u_link_reset_sync.*/RESET_B
   u_ring_reset_sync.*/RESET_B
   u_link_rx.u_input_fifo.u_write_reset_sync.*/RESET_B
-  u_out_framer.u_output_fifo.u_read_reset_sync.*/RESET_B
 }]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $core_resets_to_link
 set_false_path -hold -from [get_clocks core_clk] -to $core_resets_to_link
 
 # Reset assertion from the link domain into the core
-# The link half of each FIFO reset resets the core half's synchronizer.
+# The link half of the input FIFO's reset resets the core half's synchronizer.
 set link_resets_to_core [get_pins {
   u_link_rx.u_input_fifo.u_read_reset_sync.*/RESET_B
-  u_out_framer.u_output_fifo.u_write_reset_sync.*/RESET_B
 }]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks link_clk] -to $link_resets_to_core
 set_false_path -hold -from [get_clocks link_clk] -to $link_resets_to_core
