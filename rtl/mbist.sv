@@ -7,6 +7,7 @@ module mbist
 
   input  logic              clk,
   input  logic              reset_n,
+  input  logic              status_reset_n,
   input  logic              scan_en,
 
   input  logic              bist_start,
@@ -41,7 +42,7 @@ module mbist
   localparam int RES_MACRO = 11;
   localparam int LAST_ELEMENT = 5;
   localparam int FTEST_STEPS = 10;
-  localparam int SETUP_CYCLES = 2;
+  localparam int SETUP_CYCLES = 40;
   localparam int DRAIN_CYCLES = 8;
 
   // Compare each word in the cycle it sits on its return bus
@@ -90,6 +91,7 @@ module mbist
   logic              element_down;
   logic              element_end;
   logic [3:0]        ftest_index;
+  logic              fail_clear;
 
   logic [PIPE_DEPTH-1:0] pipe_valid_q;
   compare_t              pipe_q [PIPE_DEPTH];
@@ -181,20 +183,20 @@ module mbist
     end else if (start) begin
       state_q <= SETUP;
       pass_q <= 1'b0;
-      wait_q <= 4'(SETUP_CYCLES - 1);
+      address_q <= '0;
       clock_enable_q <= 1'b1;
       active_q <= 1'b1;
       done_q <= 1'b0;
     end else begin
       case (state_q)
         SETUP: begin
-          if (wait_q == '0) begin
+          if (fail_clear) begin
             state_q <= MARCH;
             element_q <= '0;
             address_q <= '0;
             write_step_q <= 1'b0;
           end else begin
-            wait_q <= wait_q - 4'd1;
+            address_q <= address_q + 9'd1;
           end
         end
         MARCH: begin
@@ -329,18 +331,32 @@ module mbist
     mismatch[RES_MACRO] = (bist_res_q != {32{expect_one[RES_MACRO]}});
   end
 
-  // Record fails, forcing the first compare of an injected macro to fail
+  // Clear the fail bits at the end of setup
+  // The ring may still show the last run's bist_done for three ring_clk
+  // periods after a start or a core reset, and reads the fail bits under it.
+  // Setup outlasts that, and the bits see rst_n alone, so they stay those of
+  // the last run until the ring shows bist_done 0.
+  assign fail_clear = (state_q == SETUP) & (address_q == 9'(SETUP_CYCLES - 1));
+
+  always_ff @(posedge clk or negedge status_reset_n) begin
+    if (!status_reset_n) begin
+      fail_q <= '0;
+    end else if (fail_clear) begin
+      fail_q <= '0;
+    end else begin
+      fail_q <= fail_q | (strobe & (mismatch | inject_q));
+    end
+  end
+
+  // Force the first compare of an injected macro to fail
   always_ff @(posedge clk or negedge local_reset_n) begin
     if (!local_reset_n) begin
-      fail_q <= '0;
       inject_q <= '0;
     end else if (start) begin
-      fail_q <= '0;
       for (int macro = 0; macro < MACROS; macro++) begin
         inject_q[macro] <= (bist_inject == 4'(macro + 1));
       end
     end else begin
-      fail_q <= fail_q | (strobe & (mismatch | inject_q));
       inject_q <= inject_q & ~strobe;
     end
   end
