@@ -364,8 +364,8 @@ Bits are listed from bit 141, the first sent and the first read.
      - one bit per macro, valid when ``bist_done`` is 1, else read as 0
 
 Settings read back as they were last held. ``access_error`` is cleared by
-the next access that loads. ``bist_done`` and ``bist_fail`` are cleared
-when a BIST run starts, and by a reset of the core domain.
+the next access that loads. ``bist_done`` is cleared when a BIST run starts,
+and by a reset of the core domain, and ``bist_fail`` then reads 0.
 
 Macro numbering for ``bist_fail`` and ``bist_inject``: macros 0 to 9 are tap
 banks 0 to 9, macro 10 is the common-mode region memory and macro 11 is the
@@ -386,24 +386,35 @@ Resets
      - the link receiver accepts beats once both sides of the input FIFO
        are out of reset; the core starts at the next ``link_frame``
    * - ``core_soft_reset``
-     - the core pipeline, both asynchronous FIFOs as a whole, the BIST
-       controller and its status, ``link_lost``
+     - the core pipeline, the input FIFO as a whole, the BIST controller,
+       ``bist_done`` and ``link_lost``, and it empties the output FIFO
      - the ring, the staging register and the held settings are kept. No
        beat is taken while it is 1. After it is cleared, the core starts at
        the next ``link_frame``
    * - ``link_soft_reset``
-     - the link receiver, the link cycle counter, the output registers and
-       both asynchronous FIFOs as a whole
-     - ``out_valid`` is 0 while it is 1. The core drops every beat in flight
-       and starts at the next ``link_frame``
+     - the link receiver's core side and the input FIFO as a whole, and it
+       empties the output FIFO
+     - no beat is taken while it is 1, and ``out_valid`` is 0 from the fifth
+       rising ``link_clk`` edge after the copy that sets it. The core drops
+       every beat in flight and starts at the next ``link_frame``
 
-No port accepts a transfer while the logic behind it is in reset. Every reset
-is asserted at once and released through a two-flop synchronizer in its own
-domain. In the core domain each unit then leaves reset through a stage of
-its own, three ``core_clk`` edges after ``rst_n`` rises or after the copy
-that clears ``core_soft_reset``. A FIFO reset from one side reaches the other side through a
-synchronizer, and the writer accepts nothing until both sides are out of
-reset.
+No port accepts a transfer while the logic behind it is in reset. ``rst_n``
+and ``core_soft_reset`` are asserted at once and released through a two-flop
+synchronizer in their own domain, and ``link_soft_reset`` resets the input
+FIFO from its core side. In the core domain each unit then leaves reset
+through a stage of its own, three ``core_clk`` edges after ``rst_n`` rises or
+after the copy that clears ``core_soft_reset``. A reset of one side of the
+input FIFO reaches the other side through a synchronizer, and the writer
+accepts nothing until both sides are out of reset.
+
+The output side takes no reset but ``rst_n``. A soft reset, a BIST start and
+a link stop empty the output FIFO through a clear request, which reaches the
+link domain through a two-flop synchronizer. The output registers therefore
+change only at rising ``link_clk`` edges, and every depth beat on the pins is
+whole. Beats of a dropped frame can still be sent at the first five rising
+``link_clk`` edges after the event (the copy into staging, or the write to a
+full output FIFO), or at the first two after ``link_clk`` restarts when it is
+stopped then, and at none later.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,16 +441,18 @@ last subframe loses nothing to pauses that add up to at most six link cycles
 (rising ``link_clk`` edges that do not come) within any 30 link cycles; a
 longer pause at full rate fills the output FIFO. A write to a full output
 FIFO is taken as a stopped link: the core drops every frame in flight, the
-one in progress included, resets the output FIFO as a whole, sets
-``link_lost`` and starts again at the next ``link_frame``. Depth beats
-already sent stay valid, and no later beat of a dropped frame is sent.
+one in progress included, empties the output FIFO, sets ``link_lost`` and
+starts again at the next ``link_frame``, which may come at the first rising
+edge after ``link_clk`` restarts. Depth beats already sent stay valid. The
+last beats of a dropped frame can be sent as Resets describes, and no later
+one.
 
 Memory BIST
 -----------
 
 A change of ``bist_start`` from 0 to 1, as copied into staging, starts a run.
-The core drops the frame in progress at once, and the BIST controller takes
-the ports of all 12 macros. The run has two parts:
+The core drops the frame in progress at once, empties the output FIFO as
+Resets describes, and the BIST controller takes the ports of all 12 macros. The run has two parts:
 
 1. March C- through each macro's BIST pins: w0 in any order, then r0 w1 up,
    r1 w0 up, r0 w1 down, r1 w0 down, and r0.
@@ -452,6 +465,10 @@ the ports of all 12 macros. The run has two parts:
 A run ends within 40,000 core cycles. Each macro's fail bit is set by any
 miscompare in either part, and is frozen before ``bist_done`` rises. The ring
 captures the fail bits only under its synchronized copy of ``bist_done``.
+The bits of the last run are kept until 40 core cycles after a run starts,
+longer than the ring takes to see ``bist_done`` fall, and a core reset leaves
+them alone. So a read shows either ``bist_done`` 0 or the fail bits of the
+run that ``bist_done`` reports.
 After the run, the core takes no beat until the first ``link_frame`` that
 arrives after ``bist_done``. To start another run, write ``bist_start`` to 0
 and then to 1. A change copied while ``core_soft_reset`` is 1 starts no run,
@@ -484,8 +501,9 @@ Where requests meet
      - cannot meet: the sums are complete when the last subframe starts, and
        the last subframe only reads them
    * - BIST start during traffic
-     - BIST wins at once. The frame is dropped, the output FIFO is emptied,
-       and traffic resumes at the first ``link_frame`` after ``bist_done``
+     - BIST wins. The frame is dropped at once, the output FIFO is emptied
+       as Resets describes, and traffic resumes at the first ``link_frame``
+       after ``bist_done``
    * - Ring write against the copy into staging
      - a write that ends while ``busy`` loads nothing and sets
        ``access_error``. The copy waits for a frame start in flight, so a
@@ -494,7 +512,8 @@ Where requests meet
      - the order is free. The frame uses the settings that were in staging
        when its first beat reached the code generator
    * - Soft reset against traffic
-     - the reset wins at once. Beats in flight are dropped, and the next
-       frame starts at the next ``link_frame`` after release
+     - the reset wins. Beats in flight are dropped at once in the core and
+       at the output as Resets describes, and the next frame starts at the
+       next ``link_frame`` after release
    * - Output FIFO full
      - taken as a link stop (see above)
