@@ -86,7 +86,7 @@ window of two subframes (S = 3 or 4), the two codes agree on the window's
 alternation for about half of all seed pairs, and RES is then 0 although
 foreign light is present. Longer windows miss less often.
 
-CM is at most 64 x 60 x 4,094 = 15,720,960 < 2^24, and |RES| is at most
+CM is at most 64 x 60 x 4,094 = 15,720,960 < 2^24, and the magnitude of RES is at most
 64 x 30 x 4,094 < 2^23. Each is stored as a 32-bit word, RES in two's
 complement. The first access of a region in subframe 0 writes without adding.
 
@@ -185,7 +185,10 @@ output registers and the ring's shift register.
      - writes {frame, depth beat, stamp} into a 16-entry asynchronous FIFO,
        releases each entry in the link domain when the link count equals its
        stamp plus ``RELEASE_CYCLES``, drops entries that are late, and drives
-       the output registers and ``out_clk``
+       the output registers and ``out_clk``. A link stop, a BIST start and
+       the soft resets empty the FIFO by a clear request that the link side
+       takes through a synchronizer and answers once it has popped every
+       word
    * - ``cfg_ring``
      - the ring, the settings handshake and the staging register
    * - ``mbist``
@@ -327,7 +330,8 @@ Clocks and modes
 
 The three source clocks are asynchronous. Every crossing is one of these:
 a two-flop synchronizer of a single bit (reset releases, request,
-acknowledge, ``bist_done``, ``link_lost``, ``link_soft_reset``), a Gray
+acknowledge, the output FIFO's clear request and drained acknowledge,
+``bist_done``, ``link_lost``), a Gray
 pointer through a two-flop synchronizer, or held data (FIFO words, the held
 settings, the BIST fail bits) whose use is qualified by a synchronized bit
 from its own domain.
@@ -362,8 +366,11 @@ Reset release
 ~~~~~~~~~~~~~
 
 ``rst_n`` is released in each domain through a two-flop synchronizer, and
-``core_soft_reset`` and ``link_soft_reset`` assert at the input of their
-domain's synchronizer. In the core the synchronizer's output
+``core_soft_reset`` asserts at the input of the core's synchronizer.
+``link_soft_reset`` resets the link receiver's core side through its stage,
+and with it the input FIFO. Neither soft reset reaches a register of the
+link domain's output side: they empty the output FIFO through its clear
+request, so the output registers change only at ``link_clk`` edges. In the core the synchronizer's output
 (``core_reset_n``) drives no unit directly. It clears a one-flop stage in
 each unit, placed in the unit's own area, and each stage resets only the
 flops of its unit. A stage asserts at once with ``core_reset_n`` and
@@ -405,7 +412,7 @@ release is a path of one cycle from one flop. Every stage takes
      - the phase unit
    * - ``u_out_framer.u_reset_stage``
      - east strip
-     - the framer's core side and the output FIFO's write side
+     - the framer's link-stop and drop registers
    * - ``u_cfg_ring.u_reset_stage``
      - east strip
      - ``link_lost``
@@ -428,7 +435,8 @@ so neither meets a synchronizer's first stage at an undecided time.
    * - Registers
      - Released after edge, ``rst_n``
      - Released after edge, ``core_soft_reset``
-   * - staging register and the core half of the handshake
+   * - staging register, the core half of the handshake, the output
+       FIFO's write pointer and clear request, and the BIST fail bits
      - 2
      - not reset
    * - ``core_reset_n`` (stages only)
@@ -437,13 +445,16 @@ so neither meets a synchronizer's first stage at an undecided time.
    * - every core unit, through its stage
      - 3
      - 3
-   * - input FIFO read side, output FIFO write side, through their own
-       synchronizers after the unit's stage
+   * - input FIFO read side, through its own synchronizer after the
+       unit's stage
      - 5, or two edges after the link domain's release if that is later
      - 5
+   * - output FIFO writer, once the link side reports the FIFO drained
+     - about 5 link cycles after the link domain's release
+     - about 5 link cycles after the copy
 
 The link and ring domains leave reset two edges of their own clocks after
-``rst_n`` rises (the link domain also after ``link_soft_reset`` clears). In
+``rst_n`` rises. In
 ``test_mode`` every synchronizer and every stage passes ``rst_n`` straight
 through, and the soft resets are held off. The stage's multiplexer is a
 named cell so that placement keeps it in its unit's area.
@@ -700,6 +711,18 @@ synchronizer, is on the path from the port and is not changed by the RTL.
 With both changes the cells at the scan stage take 508,908 um2, 52.28% of
 the rows. The layout has been rebuilt since these changes only as far as
 detailed placement.
+
+Two more changes come from faults found against the interface description.
+The sixth empties the output FIFO by a synchronized clear request in place
+of a reset from the core side (section Reset release), because that reset
+cleared the link side's synchronizer at once: with ``link_clk`` stopped, the
+core flushed the first beats after the restart, and with it running, the
+head register and the output registers' inputs changed between
+``link_clk`` edges. A link stop now flushes the pipeline for one cycle. The
+seventh keeps the BIST fail bits until the end of a 40-cycle setup, because
+a run start cleared them while the ring could still show the last run's
+``bist_done``. Together they take 428 um2 less than before at the
+floorplan, because the output FIFO lost two reset synchronizers.
 
 The bank-pair trial placed and globally routed pair 2 with its real logic at
 channel widths from 66.66 um down to 43.98 um. Every width down to 47.76 um
