@@ -143,7 +143,7 @@ module output_fifo #(
   // Check that the writer stays quiet once the reader has drained
   quiet_while_drained: assert property (
     @(posedge read_clk)
-    drained && read_draining |-> !read_valid
+    !(drained && read_draining && read_valid)
   );
 
 endmodule

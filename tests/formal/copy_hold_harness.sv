@@ -125,6 +125,7 @@ module copy_hold_harness
     .test_mode   (1'b0),
     .link_clk    (clk),
     .link_reset_n(1'b1),
+    .soft_reset  (1'b0),
     .link_valid  (link_valid),
     .link_frame  (link_frame),
     .link_data   (link_data),

@@ -55,13 +55,13 @@ module reset_x_tb;
   );
 
   // Fault for the negative run
-  // The head register of the output FIFO then never sees its reset, so
-  // out_valid must turn X.
+  // The link domain, with the output FIFO's head register and the output
+  // registers, then never sees its reset, so out_valid must turn X.
 `ifdef RESET_X_FAULT
 `ifdef CORE_NETLIST
-  initial force dut.u_core.\u_out_framer.read_active  = 1'b1;
+  initial force dut.u_core.link_reset_n = 1'b1;
 `else
-  initial force dut.\u_core.u_out_framer.read_active = 1'b1;
+  initial force dut.\u_core.link_reset_n = 1'b1;
 `endif
 `endif
 

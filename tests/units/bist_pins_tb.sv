@@ -81,6 +81,7 @@ module bist_pins_tb;
     .test_mode   (1'b0),
     .clk         (clk),
     .reset_n     (reset_n),
+    .status_reset_n(reset_n),
     .scan_en     (1'b0),
     .bist_start  (bist_start),
     .bist_inject (4'd0),
