@@ -164,7 +164,7 @@ reason = "the reset pin, asserted asynchronously and released through each domai
 
 [[crossing]]
 scheme = "reset"
-from = ["u_cfg_ring.staging[22]", "u_link_reset_sync.q", "u_link_rx.u_reset_stage.released", "u_link_rx.u_input_fifo.u_read_reset_sync.q"]
+from = ["u_link_reset_sync.q", "u_link_rx.u_reset_stage.released", "u_link_rx.u_input_fifo.u_read_reset_sync.q"]
 reason = "the input FIFO's halves reset each other: the reset asserts at once into the other half's reset synchroniser and releases through it. The assertion clears only that half's pointers, synchronisers and write enable, whose words are then discarded, and no register outside the FIFO takes them. The output FIFO takes no reset from the core: it is emptied through its synchronised clear request, so its reader, the head and the output registers change only at link_clk edges"
 
 [[crossing]]
