@@ -67,11 +67,11 @@
    "+test=max_subframes +seed=3",
    "+test=resets +seed=4",
    "+test=settings_race +seed=5",
-   "+test=soft_reset_release +seed=6",
+   "+test=soft_reset_release,pause_seven +seed=6",
    "+test=ring_errors +seed=7",
-   "+test=bist_midframe +seed=8",
-   "+test=bist_inject +seed=9",
-   "+test=link_stop +seed=10",
+   "+test=bist_midframe,output_path_steps +seed=8",
+   "+test=bist_inject,bist_status +seed=9",
+   "+test=link_stop,output_fifo_stop +seed=10",
    "+test=foreign +seed=11",
    "+test=model_vectors +seed=12"
   ],

@@ -157,6 +157,7 @@ module fireworm_tb;
   // Clocks
   bit core_running = 1'b1;
   bit link_running = 1'b1;
+  bit link_held_high = 1'b0;
   real core_phase;
   real link_phase;
   real ring_phase;
@@ -178,6 +179,7 @@ module fireworm_tb;
       wait (link_running);
       link_clk = 1'b1;
       #(LINK_PERIOD / 2.0 * 1ns);
+      wait (!link_held_high);
       link_clk = 1'b0;
       #(LINK_PERIOD / 2.0 * 1ns);
     end
@@ -519,6 +521,31 @@ module fireworm_tb;
     end
   end
 
+  // Pin changes in step with out_clk
+  // While a run sets steps_watch, every reset but rst_n is held to this too.
+  // The depth outputs change only within 4 ns of a rising out_clk edge and
+  // read 0 whenever out_valid is 0, also just after a change.
+  bit steps_watch = 1'b0;
+  int step_errors = 0;
+
+  always @(out_valid or out_frame or out_data) begin
+    if (steps_watch && monitor_on && rst_n && !test_mode) begin
+      if ($realtime - last_out_edge_ns > 4.0) begin
+        step_errors++;
+        if (step_errors <= 5)
+          fail($sformatf("depth outputs changed %0.3f ns after the rising edge of out_clk, to out_valid %b out_frame %b out_data %05h",
+                         $realtime - last_out_edge_ns, out_valid, out_frame, out_data));
+      end
+      #1ps;
+      if (out_valid !== 1'b1 && (out_valid !== 1'b0 || out_frame !== 1'b0 || out_data !== 20'h0)) begin
+        step_errors++;
+        if (step_errors <= 5)
+          fail($sformatf("out_valid %b with out_frame %b out_data %05h just after a change", out_valid,
+                         out_frame, out_data));
+      end
+    end
+  end
+
   function automatic void observe(longint edge_number);
     frame_check hit;
     bit valid;
@@ -750,6 +777,7 @@ module fireworm_tb;
   endtask
 
   // Configuration ring access, bit 141 first
+  real ring_start_ns = 0.0;
   real ring_end_ns = 0.0;
   int load_count = 0;
   bit ring_access_done = 1'b0;
@@ -781,6 +809,7 @@ module fireworm_tb;
 
     // Status is captured at this edge
     @(posedge ring_clk);
+    ring_start_ns = $realtime;
     #35ns;
     ring_cs_n = 1'b0;
     ring_din = send[141];
@@ -1696,6 +1725,332 @@ module fireworm_tb;
     check_clean_status("after the link stop frames");
   endtask
 
+  // Link clock stops
+  bit link_stopped_high = 1'b0;
+
+  function automatic string level_text(bit high);
+    if (high)
+      return "high";
+    return "low";
+  endfunction
+
+  // Stop link_clk right after its next rising edge, held high or low
+  task automatic stop_link(bit high);
+    @(posedge link_clk);
+    #1ns;
+    link_stopped_high = high;
+    if (high)
+      link_held_high = 1'b1;
+    else
+      link_running = 1'b0;
+  endtask
+
+  // Restart link_clk and give the time of its first rising edge
+  function automatic real restart_link();
+    if (link_stopped_high) begin
+      link_held_high = 1'b0;
+      return $realtime + LINK_PERIOD / 2.0;
+    end
+    link_running = 1'b1;
+    return $realtime;
+  endfunction
+
+  // Miss exactly the given number of rising edges after the next one
+  // Frames in flight are marked as dropped, with no depth beat allowed later
+  // than drop_after_ns past the restart.
+  task automatic pause_link_exact(int periods, bit high, real drop_after_ns);
+    real restart_ns;
+    stop_link(high);
+    restart_ns = $realtime - 1.0 + real'(periods + 1) * LINK_PERIOD;
+    drop_open_frames(restart_ns + drop_after_ns);
+    #((restart_ns - (high ? LINK_PERIOD / 2.0 : 0.0) - $realtime) * 1ns);
+    void'(restart_link());
+  endtask
+
+  // Read link_lost at 1, then clear it
+  // The settings are written back afterwards, because every later copy of a
+  // held status_clear would clear link_lost again.
+  task automatic clear_link_lost(ring_word_t settings, string where);
+    ring_word_t word;
+    ring_word_t readback;
+    logic [141:0] got;
+
+    ring_read(word);
+    expect_status(word, 1'b0, 1'b0, 1'b1, word.bist_done, word.bist_fail, where);
+    word = settings;
+    word.status_clear = 1'b1;
+    ring_access(word, 142, LOAD_SETTINGS, got);
+    ring_read(readback);
+    check_readback(readback, word);
+    expect_status(readback, 1'b0, 1'b0, 1'b0, readback.bist_done, readback.bist_fail,
+                  {where, ", after status_clear"});
+    ring_write(settings);
+  endtask
+
+  // Run: output FIFO reset while link_clk is stopped
+  // A frame at full rate, cut short at cut_pixel of its last subframe by a
+  // new frame start when that is not negative. link_clk stops right behind
+  // the last beat, and the next frame starts on the given edge after the
+  // restart. The depth beats in flight overflow the output FIFO in the stop.
+  task automatic stop_behind_frame(bit high, int periods, int start_edge, int cut_pixel);
+    if (cut_pixel < 0)
+      step($sformatf("stop of %0d link cycles held %s right behind a frame, next frame start on edge %0d after it",
+                     periods, level_text(high), start_edge));
+    else
+      step($sformatf("frame cut short at pixel %0d of its last subframe, stop of %0d link cycles held %s right behind the new frame start",
+                     cut_pixel, periods, level_text(high)));
+    send_frame(SCENE_DEPTH, RING_RESET, 100, MODE_FULL, 0, (cut_pixel < 0) ? -1 : 2, cut_pixel);
+    if (cut_pixel >= 0)
+      link_cycle(1'b1, 1'b1, 16'(random_word()), MODE_FULL);
+    fork
+      begin
+        link_idle(start_edge - 1);
+        send_frame(SCENE_DEPTH, RING_RESET, 100, MODE_FULL);
+      end
+      pause_link_exact(periods, high, 0.0);
+    join
+    drain();
+    clear_link_lost(RING_RESET, "after an output FIFO overflow in a stopped link");
+  endtask
+
+  // BIST run while link_clk is stopped, and a frame start on the first edge after the restart
+  // With after_overflow set, the stop comes right behind a frame at full rate,
+  // which overflows the output FIFO before the run starts.
+  task automatic bist_in_stop(bit high, bit after_overflow);
+    ring_word_t word;
+    logic [141:0] got;
+    real start_ns;
+
+    if (after_overflow)
+      step($sformatf("BIST in a stop held %s right behind a frame at full rate", level_text(high)));
+    else
+      step($sformatf("BIST in a stop held %s after 50 idle link cycles", level_text(high)));
+    if (after_overflow)
+      send_frame(SCENE_DEPTH, RING_RESET, 100, MODE_FULL);
+    else
+      link_idle(50);
+    fork
+      send_frame(SCENE_DEPTH, RING_RESET, 100, MODE_FULL);
+      begin
+        stop_link(high);
+        word = RING_RESET;
+        word.bist_start = 1'b1;
+        ring_access(word, 142, LOAD_DROP, got);
+        start_ns = ring_end_ns;
+        wait_bist_done(start_ns, word);
+        expect_status(word, 1'b0, 1'b0, after_overflow, 1'b1, '0, "BIST done in a stopped link");
+        #(real'(random_range(0, 490)) * 1ns);
+        step($sformatf("link_clk restarts, first rising edge at %0.1f ns", restart_link()));
+      end
+    join
+    drain();
+    if (after_overflow)
+      clear_link_lost(RING_RESET, "after BIST in a stop that followed an overflow");
+    ring_write(RING_RESET);
+  endtask
+
+  task automatic test_output_fifo_stop();
+    bit high [5] = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+    int periods [5] = '{40, 100, 0, 0, 0};
+    int start_edge [5] = '{1, 1, 2, 2, 1};
+
+    for (int i = 0; i < 5; i++)
+      stop_behind_frame(high[i], (periods[i] > 0) ? periods[i] : random_range(40, 100), start_edge[i],
+                        (i == 4) ? random_range(1000, 4000) : -1);
+    for (int i = 0; i < 2; i++)
+      bist_in_stop(i == 0, i == 1);
+    check_clean_status("after the stopped-link frames");
+  endtask
+
+  // Run: pause of seven link cycles
+  // The pause fills the output FIFO, so the frame must end as a link stop.
+  // Depth beats still in the FIFO may leave in the first link cycles after
+  // the restart, none later than the pipeline latency.
+  task automatic pause_seven_in_frame(ring_word_t settings, bit high, int pixel);
+    frame_check frame;
+    step($sformatf("pause of seven link cycles held %s at pixel %0d of a last subframe",
+                   level_text(high), pixel));
+    fork
+      send_frame(SCENE_DEPTH, settings, 100, MODE_FULL);
+      begin
+        wait (sent_subframe == 2 && sent_pixel >= pixel);
+        frame = current;
+        pause_link_exact(7, high, real'(LATENCY_LINK_CYCLES) * LINK_PERIOD);
+      end
+    join
+    drain();
+    if (frame.beats_seen >= PIXELS)
+      fail($sformatf("frame %0d kept all its depth beats through a pause of seven", frame.id));
+    clear_link_lost(settings, "after a pause of seven");
+  endtask
+
+  // Where the overflow falls in the core cycle depends on the phase of the
+  // two clocks, which moves by 1.49 ns from one pixel to the next, so the
+  // pause is made at four pixels in turn.
+  task automatic test_pause_seven();
+    for (int i = 0; i < 4; i++)
+      pause_seven_in_frame(RING_RESET, i % 2 == 1, 1000 + i);
+    send_frame(SCENE_DEPTH, RING_RESET, 100, MODE_FULL);
+    drain();
+    check_clean_status("after the pauses of seven");
+  endtask
+
+  // Run: resets of the output path in step with link_clk
+  // Each reset is written in a last subframe at full rate, so that out_valid
+  // is 1 at nearly every edge when it acts.
+  task automatic test_output_path_steps();
+    ring_word_t settings;
+    ring_word_t word;
+    logic [141:0] got;
+    real start_ns;
+    string names [3] = '{"core_soft_reset", "link_soft_reset", "bist_start"};
+
+    settings = random_settings(3, 3);
+    ring_write(settings);
+    link_idle(150);
+    steps_watch = 1'b1;
+
+    for (int i = 0; i < 3; i++) begin
+      step($sformatf("%s written in a last subframe", names[i]));
+      fork
+        send_frame(SCENE_DEPTH, settings, 100, MODE_FULL);
+        begin
+          wait (sent_subframe == 2 && sent_pixel >= 1000);
+          word = settings;
+          word.core_soft_reset = (i == 0);
+          word.link_soft_reset = (i == 1);
+          word.bist_start = (i == 2);
+          ring_access(word, 142, LOAD_DROP, got);
+          start_ns = ring_end_ns;
+        end
+      join
+      if (i == 2) begin
+        wait_bist_done(start_ns, word);
+        expect_status(word, 1'b0, 1'b0, 1'b0, 1'b1, '0, "BIST in a last subframe");
+      end
+      ring_write(settings);
+      link_idle(150);
+    end
+
+    // Stop the link last, because an assertion that fires ends the run
+    pause_seven_in_frame(settings, random_range(0, 1) == 1, 1000);
+    send_frame(SCENE_DEPTH, settings, 100, MODE_FULL);
+    drain();
+    steps_watch = 1'b0;
+    step($sformatf("%0d depth output changes out of step with out_clk", step_errors));
+    check_clean_status("after the output path resets");
+  endtask
+
+  // Run: BIST status while a held copy starts the next run
+  // Frame starts every 15 link cycles hold the copy into staging. The last
+  // one is sampled offset_ns before the ring_clk edge that ends the write,
+  // and the next read follows after the minimum four ring_clk periods.
+  int copy_held_reads = 0;
+
+  task automatic write_behind_frame_starts(ring_word_t word, real offset_ns, load_action_t action);
+    ring_word_t status;
+    logic [141:0] got;
+    real before_ns;
+    real end_ns;
+    real sampled_ns;
+    int cycles;
+
+    before_ns = ring_start_ns;
+    fork
+      ring_access(word, 142, action, got);
+      begin
+        wait (ring_start_ns != before_ns);
+        end_ns = ring_start_ns + 143.0 * RING_PERIOD;
+        link_idle(1);
+        cycles = int'($floor((end_ns - offset_ns - $realtime - 18.0) / LINK_PERIOD + 0.5));
+        if (cycles < 15)
+          fail($sformatf("only %0d link cycles before the write ends", cycles));
+        for (int i = 0; i <= cycles; i++)
+          link_cycle(i >= cycles % 15, (cycles - i) % 15 == 0, 16'(random_word()), MODE_EITHER);
+        sampled_ns = $realtime + LINK_PERIOD - 2.0;
+      end
+    join
+
+    // Capture the status at the third rising edge after the write
+    repeat (2)
+      @(posedge ring_clk);
+    ring_free_edge = 0;
+    ring_read(status);
+    if (status.busy)
+      copy_held_reads++;
+    step($sformatf("last frame start %0.1f ns before the write ended, status %0.0f ns after it: busy %0b bist_done %0b bist_fail %03h",
+                   end_ns - sampled_ns, ring_start_ns - end_ns, status.busy, status.bist_done,
+                   status.bist_fail));
+    if (status.bist_done ? status.bist_fail !== 12'h020 : status.bist_fail !== 12'h000)
+      fail($sformatf("bist_done %0b with bist_fail %03h after a write %0.1f ns behind a frame start, the last run failed 020",
+                     status.bist_done, status.bist_fail, end_ns - sampled_ns));
+    if (status.access_error || status.link_lost)
+      fail("access_error or link_lost set by a write behind frame starts");
+  endtask
+
+  task automatic test_bist_status();
+    ring_word_t settings;
+    ring_word_t word;
+    real start_ns;
+    real offsets [5] = '{8.0, 38.0, 68.0, 98.0, 128.0};
+    bit soft_reset;
+    real offset_ns;
+
+    settings = RING_RESET;
+    settings.bist_inject = 4'd6;
+
+    // Rounds 1 to 5 start BIST, rounds 6 to 8 write core_soft_reset
+    for (int round = 0; round <= 8; round++) begin
+      soft_reset = (round > 5);
+      offset_ns = offsets[soft_reset ? 2 * (round - 6) : (round + 4) % 5];
+      if (round == 0 || round > 6) begin
+        step("BIST with bist_inject 6");
+        ring_write(settings);
+        word = settings;
+        word.bist_start = 1'b1;
+        ring_write(word);
+        start_ns = ring_end_ns;
+        wait_bist_done(start_ns, word);
+        expect_status(word, 1'b0, 1'b0, 1'b0, 1'b1, 12'h020, "BIST with bist_inject 6");
+      end
+      if (round == 0)
+        continue;
+
+      // Write bist_start, or core_soft_reset, behind the frame starts
+      if (soft_reset) begin
+        step($sformatf("core_soft_reset written behind frame starts, %0.0f ns", offset_ns));
+      end else begin
+        step($sformatf("bist_start written to 0, then to 1 behind frame starts, %0.0f ns", offset_ns));
+        ring_write(settings);
+      end
+      word = settings;
+      word.bist_start = 1'b1;
+      word.core_soft_reset = soft_reset;
+      write_behind_frame_starts(word, offset_ns, soft_reset ? LOAD_DROP : LOAD_SETTINGS);
+      start_ns = $realtime;
+
+      // Release the soft reset, or wait for the run to end
+      if (soft_reset) begin
+        word.core_soft_reset = 1'b0;
+        ring_write(word);
+        ring_read(word);
+        expect_status(word, 1'b0, 1'b0, 1'b0, 1'b0, '0, "after core_soft_reset");
+      end else begin
+        wait_bist_done(start_ns, word);
+        expect_status(word, 1'b0, 1'b0, 1'b0, 1'b1, 12'h020, "BIST with bist_inject 6");
+      end
+    end
+
+    step($sformatf("%0d of 8 reads found the copy still held", copy_held_reads));
+    if (copy_held_reads == 0)
+      fail("no read found the copy held, so the frame starts missed the window");
+    ring_write(RING_RESET);
+    link_idle(150);
+    send_frame(SCENE_DEPTH, RING_RESET, 100, MODE_FULL);
+    drain();
+    check_clean_status("after the BIST status rounds");
+  endtask
+
   // Run: foreign sensor light
   function automatic int residual_code_sum(logic [15:0] own_seed, logic [15:0] foreign_seed,
                                            int window);
@@ -1875,19 +2230,92 @@ module fireworm_tb;
     $finish;
   end
 
+  // Runs in processes of their own
+  // A task that waits is inlined into the process that calls it, and the C++
+  // that Verilator writes for one process holding every run takes many
+  // minutes to compile, so these runs each start in an initial block of
+  // their own. Each block loops, which keeps Verilator from splitting a fork
+  // and its join into two C++ functions that do not compile.
+  typedef enum int {OWN_NONE, OWN_OUTPUT_FIFO_STOP, OWN_PAUSE_SEVEN, OWN_OUTPUT_PATH_STEPS,
+                    OWN_BIST_STATUS} own_run_t;
+
+  own_run_t own_process_run = OWN_NONE;
+  bit own_process_done = 1'b0;
+
+  task automatic run_in_own_process(own_run_t run);
+    own_process_run = run;
+    wait (own_process_done);
+    own_process_done = 1'b0;
+    own_process_run = OWN_NONE;
+  endtask
+
+  initial forever begin
+    wait (own_process_run == OWN_OUTPUT_FIFO_STOP);
+    test_output_fifo_stop();
+    own_process_done = 1'b1;
+    wait (own_process_run != OWN_OUTPUT_FIFO_STOP);
+  end
+
+  initial forever begin
+    wait (own_process_run == OWN_PAUSE_SEVEN);
+    test_pause_seven();
+    own_process_done = 1'b1;
+    wait (own_process_run != OWN_PAUSE_SEVEN);
+  end
+
+  initial forever begin
+    wait (own_process_run == OWN_OUTPUT_PATH_STEPS);
+    test_output_path_steps();
+    own_process_done = 1'b1;
+    wait (own_process_run != OWN_OUTPUT_PATH_STEPS);
+  end
+
+  initial forever begin
+    wait (own_process_run == OWN_BIST_STATUS);
+    test_bist_status();
+    own_process_done = 1'b1;
+    wait (own_process_run != OWN_BIST_STATUS);
+  end
+
   // Run selection
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", core_period));
-    if (test_name == "max_subframes_full")
-      watchdog_ns = 400.0e6;
-    random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
-    for (int i = 0; i < test_name.len(); i++)
-      random_state = (random_state ^ 64'(test_name[i])) * 64'h0000_0100_0000_01B3;
+  function automatic void seed_random(string name);
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    for (int i = 0; i < name.len(); i++)
+      random_state = (random_state ^ 64'(name[i])) * 64'h0000_0100_0000_01B3;
     if (random_state == 0)
       random_state = 1;
     void'(random_word());
+  endfunction
+
+  function automatic own_run_t own_run_of(string name);
+    case (name)
+      "output_fifo_stop":  return OWN_OUTPUT_FIFO_STOP;
+      "pause_seven":       return OWN_PAUSE_SEVEN;
+      "output_path_steps": return OWN_OUTPUT_PATH_STEPS;
+      "bist_status":       return OWN_BIST_STATUS;
+      default:             return OWN_NONE;
+    endcase
+  endfunction
+
+  // A run may name further tests after the first, separated by commas, from
+  // those that run in a process of their own. Each starts after an rst_n
+  // pulse and from its own seed, as if it ran alone.
+  initial begin
+    string tests [$];
+    int from;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    if (tests[0] == "max_subframes_full")
+      watchdog_ns = 400.0e6;
+    seed_random(tests[0]);
     core_phase = real'(random_range(0, 8000)) / 1000.0;
     link_phase = real'(random_range(0, 9900)) / 1000.0;
     ring_phase = real'(random_range(0, 99000)) / 1000.0;
@@ -1901,7 +2329,7 @@ module fireworm_tb;
     join_none
 
     power_on();
-    case (test_name)
+    case (tests[0])
       "workload":           test_workload();
       "gaps":               test_gaps();
       "max_subframes":      test_max_subframes();
@@ -1915,8 +2343,29 @@ module fireworm_tb;
       "link_stop":          test_link_stop();
       "foreign":            test_foreign();
       "model_vectors":      test_model_vectors();
-      default:              fail($sformatf("unknown test %s", test_name));
+      default:
+        if (own_run_of(tests[0]) != OWN_NONE)
+          run_in_own_process(own_run_of(tests[0]));
+        else
+          fail($sformatf("unknown test %s", tests[0]));
     endcase
+
+    for (int i = 1; i < tests.size(); i++) begin
+      if (own_run_of(tests[i]) == OWN_NONE) begin
+        fail($sformatf("test %s cannot follow another test in one run", tests[i]));
+        break;
+      end
+      step($sformatf("test %s", tests[i]));
+      seed_random(tests[i]);
+      assert_rst_n();
+      #500ns;
+      release_rst_n();
+      repeat (20)
+        @(posedge link_clk);
+      repeat (4)
+        @(posedge ring_clk);
+      run_in_own_process(own_run_of(tests[i]));
+    end
 
     step($sformatf("%0d frames retired, %0d depth beats checked, latency %0d to %0d link cycles",
                    frames_checked, depth_beats_checked, latency_min, latency_max));
