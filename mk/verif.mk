@@ -142,6 +142,32 @@ latency-bad: $(LATENCY_DIR)/pins.vcd
 	done
 	@echo "the latency check failed on every faulty trace, as it must"
 
+# The output path's steps, probed inside the RTL
+# The probe names registers that a netlist need not keep, so it wraps the
+# testbench here, outside sign-off, whose runs also simulate netlists. The
+# testbench itself checks the same steps at the pins. The run goes on past a
+# failed assertion, so that every step is probed, and fails on it all the same.
+OUTPUT_STEPS_DIR = $(VERIF_DIR)/output_steps
+OUTPUT_STEPS_BENCH = $(OUTPUT_STEPS_DIR)/obj/Voutput_steps
+OUTPUT_STEPS_ARGS = +test=output_path_steps +seed=8 \
+  +period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+$(OUTPUT_STEPS_BENCH): $(BENCH_FILES) $(KIT_CELL_MODELS) tests/sim/output_steps.sv
+	@mkdir -p $(OUTPUT_STEPS_DIR)
+	@echo "building the output path probe around fireworm_tb"
+	$(VERILATOR_SIM) --top-module output_steps --Mdir $(OUTPUT_STEPS_DIR)/obj -o Voutput_steps \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  $(KIT_CELL_MODELS) $(SRAM_MODELS) $(BENCH_FILES) tests/sim/output_steps.sv > $(OUTPUT_STEPS_DIR)/build.log 2>&1 \
+	  || { tail -20 $(OUTPUT_STEPS_DIR)/build.log; exit 1; }
+
+.PHONY: output-steps
+output-steps: $(OUTPUT_STEPS_BENCH)
+	@echo "running $(OUTPUT_STEPS_ARGS)"
+	@$(OUTPUT_STEPS_BENCH) $(OUTPUT_STEPS_ARGS) +verilator+error+limit+100 > $(OUTPUT_STEPS_DIR)/run.log 2>&1 || true
+	@grep -E '^(RUN|\[|ERROR|BENCH|%Error)' $(OUTPUT_STEPS_DIR)/run.log | grep -v -E 'frame [0-9]+ (starts|done)'
+	@$(call bench_passed,$(OUTPUT_STEPS_DIR)/run.log) || { echo "output-steps failed"; exit 1; }
+	@echo "output-steps: head_valid and the output registers changed only at rising link_clk edges"
+
 # Every check of this file and its faulty inputs, as CI runs them
 .PHONY: verif-checks
-verif-checks: reset-x reset-x-bad latency latency-bad
+verif-checks: reset-x reset-x-bad latency latency-bad output-steps
