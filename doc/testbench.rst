@@ -21,6 +21,11 @@ none is expected. When ``out_valid`` is 0, ``out_frame`` and ``out_data`` must
 be 0. The testbench also counts the rising edges of both clocks and fails when
 ``out_clk`` does not follow ``link_clk``.
 
+The ``output_path_steps`` run holds the outputs to a stricter rule. They
+may change only within 4 ns of a rising ``out_clk`` edge, whatever reset
+other than ``rst_n`` acts, and they must read 0 whenever ``out_valid`` is 0,
+also just after a change.
+
 Because of this check, an output FIFO overflow in a normal run is seen as a
 lost beat. Every run also ends with a ring read that requires ``link_lost``,
 ``access_error`` and ``busy`` to be 0, except where a run sets them on
@@ -61,7 +66,8 @@ Clocks and input timing
 ``core_clk`` runs at the period given by ``+period_ns`` (8.51 ns in sign-off),
 ``link_clk`` at 10 ns and ``ring_clk`` at 100 ns. Each clock starts at a phase
 drawn from the seed, so the three are asynchronous and their relation changes
-from run to run.
+from run to run. A run can stop ``link_clk`` held low or held high, right
+after a rising edge, so that an exact number of edges is missed.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +95,8 @@ that the first bit sent is on ``ring_dout``. A read sends back the settings
 that the ring should hold, so that it loads nothing new. Every write is
 followed by a read that compares each writable field and requires ``busy``
 and ``access_error`` to be 0. Accesses are at least eight ``ring_clk``
-periods apart.
+periods apart, except in the ``bist_status`` run, which keeps ``ring_cs_n``
+high for the minimum of four.
 
 Note that the copy into staging waits while any frame start is in the core
 pipeline. When frame starts follow each other closer than the pipeline depth
@@ -105,6 +112,14 @@ Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``. Every run
 starts with a ``rst_n`` pulse and prints a line for each step and each frame.
 It ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the count of errors.
 A watchdog ends a run that has not finished after 8 ms of simulated time.
+An assertion of the design that fails ends the run at once with ``%Error``,
+so it never reaches ``BENCH PASS``.
+
+Sign-off takes at most twelve runs, so the last four tests of the table run
+behind a related test in one run, for example
+``+test=link_stop,output_fifo_stop``. A test that follows another starts
+after a ``rst_n`` pulse and from its own seed, as it would alone, and only
+these four can follow. Each can also be run alone.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +206,41 @@ A watchdog ends a run that has not finished after 8 ms of simulated time.
        bench's packing of its settings, the bench model is compared with the
        expected depth beats, and the chip is then checked against the
        expected depth beats themselves.
+   * - ``output_fifo_stop``
+     - Frames at the reset settings and full link rate, each followed at once
+       by a stop of 40 to 100 link cycles, held high or low, in which the
+       depth beats in flight overflow the output FIFO. The stopped frame is
+       checked as a prefix with no depth beat after the restart, and
+       ``link_lost`` must read 1. The next frame starts on the first or the
+       second rising edge after the restart and is checked in full. The same
+       follows a frame cut short in its last subframe by a new frame start.
+       Then two BIST runs in a stopped link, after 50 idle cycles and right
+       behind a frame at full rate: ``bist_done`` reads 1 while the clock is
+       still stopped, ``link_clk`` restarts within five ``ring_clk`` periods,
+       and a frame that starts on the first rising edge is checked in full.
+   * - ``pause_seven``
+     - Four frames at the reset settings and full link rate, each with a pause
+       of exactly seven link cycles, held low and high in turn, at pixels
+       1,000 to 1,003 of its last subframe. Each frame must end as a link
+       stop, with no depth beat later than 30 link cycles after the restart,
+       and ``link_lost`` must read 1. No assertion of the design may fire. A
+       full frame follows. The pixel moves by one from frame to frame because
+       the clock phases decide where in a core cycle the overflow falls.
+   * - ``output_path_steps``
+     - ``core_soft_reset``, ``link_soft_reset`` and ``bist_start``, each
+       written in a last subframe at full link rate, and then a pause of
+       seven there, with the outputs held to the stricter rule above. A full
+       frame follows.
+   * - ``bist_status``
+     - BIST runs with ``bist_inject`` at 6 (``bist_fail`` 0x020). In five
+       rounds ``bist_start`` is written to 0 and then to 1 while frames start
+       every 15 link cycles, the last of them sampled 8 to 128 ns (in steps
+       of 30 ns) before the rising ``ring_clk`` edge that ends the write, so
+       that the copy into staging is held. The next read follows after four
+       ``ring_clk`` periods and must show ``bist_done`` 1 with ``bist_fail``
+       0x020, or ``bist_done`` 0 with 0x000. Three more rounds write
+       ``core_soft_reset`` in the same way. At least one read must find
+       ``busy`` at 1, which shows that the copy was held.
 
 A long run, ``+test=max_subframes_full``, sends one whole frame at
 SUBFRAMES = 4,095 (21 million beats) and checks its depth beats. It also
@@ -237,6 +287,15 @@ The bench reads the model vectors with ``$readmemh`` from ``tests/cases/`` and
 writes no file. When a run fails, the first error names the frame, the pixel,
 the expected and the seen beat and, for a beat at the wrong time, the latency
 that it had.
+
+``make output-steps`` runs ``output_path_steps`` once more inside a wrapper,
+``tests/sim/output_steps.sv``, that probes the RTL. While the run watches the
+steps, ``head_valid`` of the output framer and the output registers must
+change only at rising ``link_clk`` edges, ``rst_n`` aside. The probe names
+registers that a netlist need not keep, so it stays out of sign-off, whose
+runs also simulate the netlists. This run goes on past a failed assertion, so
+that every step is probed, and the target fails on the assertion all the
+same.
 
 Known limits
 ------------
