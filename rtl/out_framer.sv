@@ -58,8 +58,8 @@ module out_framer
   );
 
   // Write side and link stop
-  // A beat that the FIFO does not take, because it is full or still being
-  // emptied, is taken as a stopped link.
+  // A write to a full FIFO is taken as a stopped link. A beat refused while
+  // the FIFO is being emptied belongs to a frame that is dropped already.
   assign write_request = c_valid & ~flush;
 
   always_ff @(posedge clk or negedge local_reset_n) begin
@@ -67,7 +67,7 @@ module out_framer
       link_stop <= 1'b0;
       empty_request <= 1'b0;
     end else begin
-      link_stop <= write_request & ~(write_ready & ~write_full);
+      link_stop <= write_request & write_ready & write_full;
       empty_request <= drop;
     end
   end
