@@ -66,8 +66,8 @@ names are the testbench's runs (``+test=NAME``) and the model's checks.
      - serious
      - 16 entries, derived from ``RELEASE_CYCLES`` less the shortest path
        plus the pointer return.
-     - ``workload`` (throughput and latency figures); overflow assertion in
-       the RTL and in the testbench
+     - ``workload`` (throughput and latency figures); ``pause_seven``;
+       overflow check in the testbench
    * - R6
      - A shadowed BIST start never started with the sensor idle, and with the
        sensor streaming it took the banks for about 4,000 beats and the next
@@ -141,8 +141,9 @@ names are the testbench's runs (``+test=NAME``) and the model's checks.
      - serious
      - A write to a full output FIFO is taken as a link stop: every frame
        in flight is dropped, the FIFO reset as a whole and ``link_lost``
-       set. Pauses that add up to at most six link cycles within any 30
-       link cycles lose nothing.
+       set. The FIFO is emptied through a synchronized clear (R19).
+       Pauses that add up to at most six link cycles within any 30 link
+       cycles lose nothing.
      - ``link_stop``
    * - R15
      - An open net between a pair's write-data register and a macro's
@@ -334,3 +335,64 @@ run, although the frame bit of the input FIFO's head now reaches
 simulations were not run on a netlist with the reset stages, and only the
 scan shift could show mutants 8 and 9 of the chip's draw. Sign-off's
 coverage and mutants and ``make bench-long`` were not run either.
+
+Faults found against the interface description
+-----------------------------------------------
+
+A reading of the RTL against the interface description found four faults of
+the output FIFO's resets and of the BIST status. Each was reproduced at the
+ports before its fix, and each run named below failed before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - A link stop or a BIST run with ``link_clk`` stopped reset the output
+       FIFO from the core side, which held its link-side synchronizer in
+       reset until two link edges after the restart. The core flushed the
+       pipeline while the writer was not ready, so a frame whose
+       ``link_frame`` came at the first or second edge after the restart
+       was lost.
+     - serious
+     - The output FIFO takes no reset but ``rst_n``. A clear request
+       crosses to the link side through a two-flop synchronizer, and the
+       reader pops every word and reports itself drained. A link stop
+       flushes the pipeline for one cycle. The last beats of a dropped frame can
+       be sent at the first five link edges after the event, or the first
+       two after a restart.
+     - ``output_fifo_stop``, ``link_stop``, ``bist_midframe``
+   * - R20
+     - A pause of exactly seven link cycles at full rate fired the FIFO's
+       overflow assertion, although the framer handles the write to the
+       full FIFO as a link stop.
+     - minor
+     - The output FIFO no longer uses the asynchronous FIFO with that
+       assertion. Its own assertion checks that the writer stays quiet once
+       the reader has drained.
+     - ``pause_seven``
+   * - R21
+     - A core-side reset of the output FIFO (soft reset, BIST start, link
+       stop) cleared the head register at a time set by ``core_clk``, and
+       ``link_soft_reset`` cleared the output registers that way. The 22
+       output registers could take a torn beat, and the pins changed outside
+       the output window.
+     - serious
+     - As R19. The head and the output registers reset only with ``rst_n``
+       and change only at ``link_clk`` edges.
+     - ``output_path_steps``
+   * - R22
+     - A BIST start cleared the fail bits at the same edge as
+       ``bist_done``, while the ring could still show the last run's
+       ``bist_done`` for up to three ``ring_clk`` periods, so a read could
+       show ``bist_done`` 1 with the fail bits cleared. A core reset did the
+       same.
+     - minor
+     - The fail bits see ``rst_n`` alone and are cleared at the end of a
+       40-cycle setup.
+     - ``bist_status``
