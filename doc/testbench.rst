@@ -45,13 +45,51 @@ description promises for it.
    * - prefix
      - a frame that a reset, BIST, a link stop or a new frame start cuts
        short: the beats that do appear must be right and on time, none may
-       follow a missing one, and none may appear after the cutoff time
+       follow a missing one, and none may appear after the last link edge
+       that the drop allows (below)
    * - all or nothing
      - a frame that starts while a reset is being released: the first beat
        decides, and the frame is then either complete or absent
    * - dropped
      - a frame that starts while the core may take no beat: no depth beat
        at all
+
+A frame that is dropped can still send depth beats for a few rising
+``link_clk`` edges after the event, as the interface description gives in
+section Resets. The testbench sees the pins only, so it does not know when the
+event happens inside the chip. It takes the latest time that the event can
+have, counts the rising ``link_clk`` edges up to it, and allows the frame's
+depth beats up to the edge given below. When ``link_clk`` is stopped from the
+moment the drop is known until that latest time, the last beat may instead
+come at the second rising edge after the restart. A depth beat within the
+bound is checked like any other, for its value, its ``out_frame`` bit and its
+edge, and the line that closes the frame gives how many beats it sent after
+its drop. A beat after the bound fails the run. ``rst_n`` clears the outputs
+at once, so no beat of a frame may appear after ``rst_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Event
+     - Latest time taken
+     - Last depth beat
+   * - copy into staging of ``core_soft_reset`` or ``bist_start``
+     - six ``ring_clk`` periods, the longest round trip of the settings
+       handshake, after the edge that ends the ring access or after the
+       last frame start of a burst closer than 40 core cycles, whichever is
+       later
+     - fifth edge after it
+   * - copy that sets ``link_soft_reset``
+     - as above
+     - fourth edge, because ``out_valid`` is 0 from the fifth
+   * - write to a full output FIFO in a stop of 40 link cycles or more
+     - before the restart, because the stop outlasts the latency
+     - second edge after the restart
+   * - write to a full output FIFO after a pause of seven
+     - before the 31st rising edge after the restart, because 30 link
+       cycles without a pause lose no beat
+     - fifth edge after it, the 35th after the restart
 
 A frame can see the settings in staging before or after a ring write. When
 the write ends between 170 ns before the frame's first beat and 1.2 us after
@@ -181,20 +219,23 @@ these four can follow. Each can also be run alone.
    * - ``bist_midframe``
      - ``bist_start`` written in a last subframe while ``link_clk`` is
        stopped with depth beats waiting in the output FIFO: none of them may
-       appear when the clock restarts. Frames sent during BIST give no depth
-       beat, ``bist_done`` comes within 40,000 core cycles with all fail bits
-       0, and the first frame started after ``bist_done`` is checked in full.
+       appear after the second rising edge of the restart. Frames sent
+       during BIST give no depth beat, ``bist_done`` comes within 40,000
+       core cycles with all fail bits 0, and the first frame started after
+       ``bist_done`` is checked in full.
    * - ``bist_inject``
      - Two BIST runs, with ``bist_inject`` on a tap bank and on a region
        memory. Each must give exactly that fail bit. The first starts in a
-       last subframe with the link running, which must stop the frame at
-       once. The second starts with a frame start in every link cycle. ``bist_done`` and ``bist_fail`` read as 0 while a run is going
-       and after ``core_soft_reset``. A full frame follows each.
+       last subframe with the link running, which must cut the frame
+       short. The second starts with a frame start in every link cycle.
+       ``bist_done`` and ``bist_fail`` read as 0 while a run is going and
+       after ``core_soft_reset``. A full frame follows each.
    * - ``link_stop``
      - Pauses of three and five link cycles in a last subframe lose nothing
        and leave ``link_lost`` at 0. A stop of 2 us in a last subframe ends
-       the frame (no depth beat of it after ``link_clk`` restarts) and sets
-       ``link_lost``, which ``status_clear`` clears. A full frame follows.
+       the frame (no depth beat of it after the second rising edge of the
+       restart) and sets ``link_lost``, which ``status_clear`` clears. A
+       full frame follows.
    * - ``foreign``
      - Frames at SUBFRAMES = 6 and 4 with light from a foreign sensor on
        another PN code in one region in seven, with ``foreign_shift`` at 1
@@ -210,10 +251,11 @@ these four can follow. Each can also be run alone.
      - Frames at the reset settings and full link rate, each followed at once
        by a stop of 40 to 100 link cycles, held high or low, in which the
        depth beats in flight overflow the output FIFO. The stopped frame is
-       checked as a prefix with no depth beat after the restart, and
-       ``link_lost`` must read 1. The next frame starts on the first or the
-       second rising edge after the restart and is checked in full. The same
-       follows a frame cut short in its last subframe by a new frame start.
+       checked as a prefix with no depth beat after the second rising edge
+       of the restart, and ``link_lost`` must read 1. The next frame starts
+       on the first or the second rising edge after the restart and is
+       checked in full. The same follows a frame cut short in its last
+       subframe by a new frame start.
        Then two BIST runs in a stopped link, after 50 idle cycles and right
        behind a frame at full rate: ``bist_done`` reads 1 while the clock is
        still stopped, ``link_clk`` restarts within five ``ring_clk`` periods,
@@ -222,10 +264,11 @@ these four can follow. Each can also be run alone.
      - Four frames at the reset settings and full link rate, each with a pause
        of exactly seven link cycles, held low and high in turn, at pixels
        1,000 to 1,003 of its last subframe. Each frame must end as a link
-       stop, with no depth beat later than 30 link cycles after the restart,
-       and ``link_lost`` must read 1. No assertion of the design may fire. A
-       full frame follows. The pixel moves by one from frame to frame because
-       the clock phases decide where in a core cycle the overflow falls.
+       stop, with no depth beat later than the 35th rising edge after the
+       restart, and ``link_lost`` must read 1. No assertion of the design
+       may fire. A full frame follows. The pixel moves by one from frame to
+       frame because the clock phases decide where in a core cycle the
+       overflow falls.
    * - ``output_path_steps``
      - ``core_soft_reset``, ``link_soft_reset`` and ``bist_start``, each
        written in a last subframe at full link rate, and then a pause of
@@ -308,6 +351,13 @@ Known limits
   outcome depends on the clock phases, are only checked as all or nothing.
 - The clamps of the ambient share need about a thousand subframes, so only
   the long run reaches them.
+- The copy into staging that drops a frame is known only to within six
+  ``ring_clk`` periods, so with ``link_clk`` running a dropped frame is
+  allowed about 60 more rising edges than the design needs to empty the
+  output FIFO. The write to a full output FIFO after a pause of seven is
+  bounded just as loosely, by the 30 edges after the restart. A drain that
+  takes an edge too many is only caught where the drop falls in a stopped
+  link, as in ``bist_midframe``, ``link_stop`` and ``output_fifo_stop``.
 - An overflow of the input FIFO cannot be provoked from the pins while
   ``core_clk`` runs, and is not tested.
 - ``busy`` can only be held from the pins by stopping ``core_clk``, which the

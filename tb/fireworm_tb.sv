@@ -39,6 +39,10 @@ package fireworm_check_pkg;
     int id;
     frame_mode_t mode;
     real cutoff_ns;
+    longint last_edge_allowed;
+    real dropped_from_ns;
+    string drop_cause;
+    int beats_after_drop;
     bit input_open;
     bit reported;
     bit from_file;
@@ -55,6 +59,10 @@ package fireworm_check_pkg;
       id = frame_id;
       mode = frame_mode;
       cutoff_ns = 1.0e18;
+      last_edge_allowed = 64'h7FFF_FFFF_FFFF_FFFF;
+      dropped_from_ns = 1.0e18;
+      drop_cause = "";
+      beats_after_drop = 0;
       input_open = 1;
       reported = 0;
       from_file = 0;
@@ -66,6 +74,17 @@ package fireworm_check_pkg;
       latency_min = 1000000;
       latency_max = -1;
     endfunction
+  endclass
+
+  // A drop of the frames in flight whose event time lies in a window
+  class drop_check;
+    frame_check frame [$];
+    string cause;
+    real latest_ns;
+    int edges_after;
+    bit after_copy;
+    longint declared_edges;
+    bit declared_stopped;
   endclass
 
 endpackage
@@ -237,6 +256,10 @@ module fireworm_tb;
   int latency_min = 1000000;
   int latency_max = -1;
   frame_mode_t drive_mode = MODE_FULL;
+  drop_check pending_drops [$];
+  longint dropped_beats_checked = 0;
+  real last_frame_start_ns = -1.0e18;
+  real close_start_ns = -1.0e18;
 
   // Model vectors
   logic [16:0] file_beats [8 * PIXELS];
@@ -307,6 +330,9 @@ module fireworm_tb;
     bit all_complete;
 
     if (frame_bit) begin
+      if ($realtime - last_frame_start_ns < 40.0 * core_period)
+        close_start_ns = $realtime;
+      last_frame_start_ns = $realtime;
       if (current != null && current.input_open)
         close_frame(current, 1'b1);
       open_frame(edge_number, mode);
@@ -335,6 +361,7 @@ module fireworm_tb;
   endfunction
 
   always @(posedge link_clk) begin
+    settle_drops();
     link_edges++;
     if (monitor_on && link_valid)
       take_beat(link_edges, link_frame, link_data, drive_mode);
@@ -406,9 +433,17 @@ module fireworm_tb;
       depth_beats_checked++;
       note_latency(frame, LATENCY_LINK_CYCLES);
     end
+    if (last_out_edge_ns > frame.dropped_from_ns) begin
+      frame.beats_after_drop++;
+      if (matched)
+        dropped_beats_checked++;
+    end
     if ($realtime > frame.cutoff_ns)
-      fail($sformatf("frame %0d: depth beat %05h at %0.1f ns, after the frame was dropped at %0.1f ns",
+      fail($sformatf("frame %0d: depth beat %05h at %0.1f ns, after rst_n dropped the frame at %0.1f ns",
                      frame.id, data, $realtime, frame.cutoff_ns));
+    if (edge_number > frame.last_edge_allowed)
+      fail($sformatf("frame %0d: depth beat %05h at link edge %0d, later than edge %0d, the last allowed after the %s",
+                     frame.id, data, edge_number, frame.last_edge_allowed, frame.drop_cause));
     check_alive(frame);
   endfunction
 
@@ -491,7 +526,10 @@ module fireworm_tb;
           outcome = {outcome, $sformatf(" candidate %0d %s %0d beats;", c, verdict,
                                         frame.candidate[c].matched)};
         end
-        if (frame.mode != MODE_EITHER || frame.beats_seen > 0)
+        if (frame.dropped_from_ns < 1.0e18)
+          step($sformatf("frame %0d done, %0d depth beats seen, %0d after its drop:%s", frame.id,
+                         frame.beats_seen, frame.beats_after_drop, outcome));
+        else if (frame.mode != MODE_EITHER || frame.beats_seen > 0)
           step($sformatf("frame %0d done, %0d depth beats seen:%s", frame.id, frame.beats_seen,
                          outcome));
         frames_checked++;
@@ -584,14 +622,83 @@ module fireworm_tb;
     retire_frames();
   endfunction
 
-  // Mark frames in flight as allowed to end early, but not after the cutoff
-  function automatic void drop_open_frames(real cutoff_ns);
+  // Cut frames in flight short at once, as rst_n does
+  function automatic void reset_open_frames();
     foreach (live[i]) begin
       if (live[i].mode == MODE_FULL || live[i].mode == MODE_EITHER)
         live[i].mode = MODE_PREFIX;
-      if (cutoff_ns < live[i].cutoff_ns)
-        live[i].cutoff_ns = cutoff_ns;
+      if ($realtime < live[i].cutoff_ns)
+        live[i].cutoff_ns = $realtime;
+      if ($realtime < live[i].dropped_from_ns)
+        live[i].dropped_from_ns = $realtime;
     end
+  endfunction
+
+  function automatic bit link_stopped();
+    return !link_running || link_held_high;
+  endfunction
+
+  // Mark frames in flight as dropped by an event between earliest_ns and latest_ns
+  // Their beats may still leave at the first edges_after rising link_clk edges
+  // after the event, or at the first two after the restart when link_clk is
+  // stopped from now until latest_ns. The bench knows the event only to lie in
+  // the window, so it takes the link edges counted up to latest_ns.
+  function automatic void drop_open_frames(string cause, real earliest_ns, real latest_ns,
+                                           int edges_after, bit after_copy);
+    drop_check drop;
+    drop = new();
+    drop.cause = cause;
+    drop.latest_ns = latest_ns;
+    drop.edges_after = edges_after;
+    drop.after_copy = after_copy;
+    drop.declared_edges = link_edges;
+    drop.declared_stopped = link_stopped();
+    foreach (live[i]) begin
+      if (live[i].mode == MODE_FULL || live[i].mode == MODE_EITHER)
+        live[i].mode = MODE_PREFIX;
+      if (earliest_ns < live[i].dropped_from_ns)
+        live[i].dropped_from_ns = earliest_ns;
+      drop.frame.push_back(live[i]);
+    end
+    pending_drops.push_back(drop);
+  endfunction
+
+  // Fix the last link edge of each drop whose window has ended
+  // Called at a rising link_clk edge before it is counted. A burst of frame
+  // starts closer than 40 core cycles holds the copy into staging until it
+  // ends, so the round trip of a copy counts from the burst's last start.
+  function automatic void settle_drops();
+    drop_check keep [$];
+    foreach (pending_drops[i]) begin
+      drop_check drop;
+      bit stopped;
+      longint last_edge;
+      string cause;
+      string frames;
+      drop = pending_drops[i];
+      frames = "";
+      if (drop.after_copy && close_start_ns + 6.0 * RING_PERIOD > drop.latest_ns)
+        drop.latest_ns = close_start_ns + 6.0 * RING_PERIOD;
+      if ($realtime <= drop.latest_ns) begin
+        keep.push_back(drop);
+        continue;
+      end
+      stopped = drop.declared_stopped && link_edges == drop.declared_edges;
+      last_edge = link_edges + (stopped ? 2 : drop.edges_after);
+      cause = drop.cause;
+      if (stopped)
+        cause = {cause, " in a stopped link"};
+      foreach (drop.frame[f])
+        if (last_edge < drop.frame[f].last_edge_allowed) begin
+          drop.frame[f].last_edge_allowed = last_edge;
+          drop.frame[f].drop_cause = cause;
+          frames = {frames, $sformatf(" %0d", drop.frame[f].id)};
+        end
+      if (frames != "")
+        step($sformatf("%s by %0.1f ns: depth beats of frame%s allowed up to link edge %0d", cause,
+                       drop.latest_ns, frames, last_edge));
+    end
+    pending_drops = keep;
   endfunction
 
   // Link driver: inputs change 2 ns after the rising edge
@@ -783,13 +890,21 @@ module fireworm_tb;
   bit ring_access_done = 1'b0;
   longint ring_free_edge = 0;
 
+  // A copy that drops frames lands after the edge that ends the access and
+  // before the status capture six ring_clk periods later, the longest round
+  // trip of the handshake. out_valid is 0 from the fifth link_clk edge after
+  // a copy that sets link_soft_reset, so its last beat leaves at the fourth.
   function automatic void announce_load(ring_word_t word, load_action_t action, real end_ns);
     staging_old = staging_new;
     staging_new = word;
     staging_window_end = end_ns + LOAD_SETTLE_NS;
     load_count++;
-    if (action == LOAD_DROP)
-      drop_open_frames(end_ns + LOAD_SETTLE_NS);
+    if (action == LOAD_DROP) begin
+      if (word.link_soft_reset)
+        drop_open_frames("copy that sets link_soft_reset", end_ns, end_ns + 6.0 * RING_PERIOD, 4, 1'b1);
+      else
+        drop_open_frames("copy into staging", end_ns, end_ns + 6.0 * RING_PERIOD, 5, 1'b1);
+    end
   endfunction
 
   bit ring_timing_reported = 1'b0;
@@ -934,7 +1049,7 @@ module fireworm_tb;
   // Resets
   task automatic assert_rst_n();
     rst_n = 1'b0;
-    drop_open_frames($realtime);
+    reset_open_frames();
     if (current != null)
       current.input_open = 1'b0;
     staging_old = RING_RESET;
@@ -1548,7 +1663,8 @@ module fireworm_tb;
 
     if (stop_link) begin
       // Hold the last beats in the output FIFO with link_clk stopped, so that only
-      // emptying the FIFO at the BIST start keeps them off the pins
+      // emptying the FIFO at the BIST start keeps them off the pins after the
+      // second edge of the restart
       send_frame(SCENE_DEPTH, settings, 100, MODE_FULL, 0, 2, 500);
       link_idle(20);
       link_running = 1'b0;
@@ -1668,16 +1784,22 @@ module fireworm_tb;
   endtask
 
   // Run: stopped link clock
-  task automatic pause_link(int cycles);
+  // With drop set, frames in flight are dropped by a write to a full output
+  // FIFO before the restart, which a stop longer than the latency gives at
+  // full rate
+  task automatic pause_link(int cycles, bit drop = 1'b0);
+    real restart_ns;
     link_running = 1'b0;
-    #((8.0 + real'(cycles) * LINK_PERIOD) * 1ns);
+    restart_ns = $realtime + 8.0 + real'(cycles) * LINK_PERIOD;
+    if (drop)
+      drop_open_frames("write to a full output FIFO", $realtime, restart_ns - 1.0, 5, 1'b0);
+    #((restart_ns - $realtime) * 1ns);
     link_running = 1'b1;
   endtask
 
   task automatic test_link_stop();
     ring_word_t settings;
     ring_word_t word;
-    real restart_ns;
 
     settings = random_settings(3, 3);
     ring_write(settings);
@@ -1701,9 +1823,7 @@ module fireworm_tb;
       send_frame(SCENE_DEPTH, settings, 100, MODE_FULL);
       begin
         wait (sent_subframe == 2 && sent_pixel >= 1500);
-        restart_ns = $realtime + 8.0 + 200.0 * LINK_PERIOD;
-        drop_open_frames(restart_ns);
-        pause_link(200);
+        pause_link(200, 1'b1);
       end
     join
     drain();
@@ -1756,13 +1876,15 @@ module fireworm_tb;
   endfunction
 
   // Miss exactly the given number of rising edges after the next one
-  // Frames in flight are marked as dropped, with no depth beat allowed later
-  // than drop_after_ns past the restart.
-  task automatic pause_link_exact(int periods, bit high, real drop_after_ns);
+  // Frames in flight are marked as dropped by a write to a full output FIFO,
+  // which comes before the restart when late_edges is 0, and otherwise before
+  // the rising edge that follows the first late_edges edges after it.
+  task automatic pause_link_exact(int periods, bit high, int late_edges);
     real restart_ns;
     stop_link(high);
     restart_ns = $realtime - 1.0 + real'(periods + 1) * LINK_PERIOD;
-    drop_open_frames(restart_ns + drop_after_ns);
+    drop_open_frames("write to a full output FIFO", $realtime,
+                     restart_ns + real'(late_edges) * LINK_PERIOD - 1.0, 5, 1'b0);
     #((restart_ns - (high ? LINK_PERIOD / 2.0 : 0.0) - $realtime) * 1ns);
     void'(restart_link());
   endtask
@@ -1791,7 +1913,8 @@ module fireworm_tb;
   // A frame at full rate, cut short at cut_pixel of its last subframe by a
   // new frame start when that is not negative. link_clk stops right behind
   // the last beat, and the next frame starts on the given edge after the
-  // restart. The depth beats in flight overflow the output FIFO in the stop.
+  // restart. The stop outlasts the latency, so the depth beats in flight
+  // overflow the output FIFO before the restart.
   task automatic stop_behind_frame(bit high, int periods, int start_edge, int cut_pixel);
     if (cut_pixel < 0)
       step($sformatf("stop of %0d link cycles held %s right behind a frame, next frame start on edge %0d after it",
@@ -1807,7 +1930,7 @@ module fireworm_tb;
         link_idle(start_edge - 1);
         send_frame(SCENE_DEPTH, RING_RESET, 100, MODE_FULL);
       end
-      pause_link_exact(periods, high, 0.0);
+      pause_link_exact(periods, high, 0);
     join
     drain();
     clear_link_lost(RING_RESET, "after an output FIFO overflow in a stopped link");
@@ -1864,8 +1987,9 @@ module fireworm_tb;
 
   // Run: pause of seven link cycles
   // The pause fills the output FIFO, so the frame must end as a link stop.
-  // Depth beats still in the FIFO may leave in the first link cycles after
-  // the restart, none later than the pipeline latency.
+  // The write to a full FIFO comes within the first 30 edges after the
+  // restart, because 30 link cycles that hold no pause lose no beat.
+  // Depth beats of the frame may leave up to five edges after it.
   task automatic pause_seven_in_frame(ring_word_t settings, bit high, int pixel);
     frame_check frame;
     step($sformatf("pause of seven link cycles held %s at pixel %0d of a last subframe",
@@ -1875,7 +1999,7 @@ module fireworm_tb;
       begin
         wait (sent_subframe == 2 && sent_pixel >= pixel);
         frame = current;
-        pause_link_exact(7, high, real'(LATENCY_LINK_CYCLES) * LINK_PERIOD);
+        pause_link_exact(7, high, LATENCY_LINK_CYCLES);
       end
     join
     drain();
@@ -2367,8 +2491,8 @@ module fireworm_tb;
       run_in_own_process(own_run_of(tests[i]));
     end
 
-    step($sformatf("%0d frames retired, %0d depth beats checked, latency %0d to %0d link cycles",
-                   frames_checked, depth_beats_checked, latency_min, latency_max));
+    step($sformatf("%0d frames retired, %0d depth beats checked, %0d of them after a drop, latency %0d to %0d link cycles",
+                   frames_checked, depth_beats_checked, dropped_beats_checked, latency_min, latency_max));
     if (depth_beats_checked == 0)
       fail("no depth beat was checked");
     if (error_count == 0)
