@@ -126,7 +126,8 @@ after a rising edge, so that an exact number of edges is missed.
 next one, and the two must agree, because the ring may change it only up to
 40 ns after the edge. In the same way the depth outputs are read in the
 middle of each ``out_clk`` cycle and again 4 ns later. There they may only
-fall to 0 in between, which a reset does at once.
+fall to 0 in between, and only where ``rst_n`` is asserted, because no other
+reset clears them at once.
 
 A ring access sends the word with bit 141 first, and after 142 edges it checks
 that the first bit sent is on ``ring_dout``. A read sends back the settings

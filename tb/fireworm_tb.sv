@@ -542,16 +542,23 @@ module fireworm_tb;
   int zero_errors = 0;
 
   // Check again before the next edge: outputs may change only up to 4 ns after it.
-  // A change to all zeros is allowed, because every reset asserts at once.
+  // A change to all zeros is allowed where rst_n falls, because it alone acts at once.
   bit output_timing_reported = 1'b0;
+  real rst_n_fall_ns = -1.0;
+
+  always @(negedge rst_n)
+    rst_n_fall_ns = $realtime;
 
   always @(negedge out_clk) begin
     logic [21:0] settled;
+    real sampled_ns;
     if (monitor_on) begin
       observe(out_edges);
       settled = {out_valid, out_frame, out_data};
+      sampled_ns = $realtime;
       #4ns;
-      if ({out_valid, out_frame, out_data} !== settled && {out_valid, out_frame, out_data} !== '0 &&
+      if ({out_valid, out_frame, out_data} !== settled &&
+          !({out_valid, out_frame, out_data} === '0 && rst_n_fall_ns >= sampled_ns) &&
           !output_timing_reported) begin
         fail("depth output changed later than 4 ns after the rising edge of out_clk");
         output_timing_reported = 1'b1;
