@@ -77,6 +77,9 @@ package fireworm_check_pkg;
   endclass
 
   // A drop of the frames in flight whose event time lies in a window
+  // The frames are marked here, in a method, because Verilator copies a
+  // module's function into every task that calls it, which added a minute
+  // to the build.
   class drop_check;
     frame_check frame [$];
     string cause;
@@ -85,6 +88,23 @@ package fireworm_check_pkg;
     bit after_copy;
     longint declared_edges;
     bit declared_stopped;
+
+    function new(string drop_cause, real earliest_ns, real drop_latest_ns, int drop_edges_after,
+                 bit drop_after_copy, longint edges_now, bit stopped_now, frame_check open_frames [$]);
+      cause = drop_cause;
+      latest_ns = drop_latest_ns;
+      edges_after = drop_edges_after;
+      after_copy = drop_after_copy;
+      declared_edges = edges_now;
+      declared_stopped = stopped_now;
+      foreach (open_frames[i]) begin
+        if (open_frames[i].mode == MODE_FULL || open_frames[i].mode == MODE_EITHER)
+          open_frames[i].mode = MODE_PREFIX;
+        if (earliest_ns < open_frames[i].dropped_from_ns)
+          open_frames[i].dropped_from_ns = earliest_ns;
+        frame.push_back(open_frames[i]);
+      end
+    endfunction
   endclass
 
 endpackage
@@ -653,20 +673,9 @@ module fireworm_tb;
   function automatic void drop_open_frames(string cause, real earliest_ns, real latest_ns,
                                            int edges_after, bit after_copy);
     drop_check drop;
-    drop = new();
-    drop.cause = cause;
-    drop.latest_ns = latest_ns;
-    drop.edges_after = edges_after;
-    drop.after_copy = after_copy;
-    drop.declared_edges = link_edges;
-    drop.declared_stopped = link_stopped();
-    foreach (live[i]) begin
-      if (live[i].mode == MODE_FULL || live[i].mode == MODE_EITHER)
-        live[i].mode = MODE_PREFIX;
-      if (earliest_ns < live[i].dropped_from_ns)
-        live[i].dropped_from_ns = earliest_ns;
-      drop.frame.push_back(live[i]);
-    end
+    bit stopped;
+    stopped = link_stopped();
+    drop = new(cause, earliest_ns, latest_ns, edges_after, after_copy, link_edges, stopped, live);
     pending_drops.push_back(drop);
   endfunction
 
@@ -902,15 +911,16 @@ module fireworm_tb;
   // trip of the handshake. out_valid is 0 from the fifth link_clk edge after
   // a copy that sets link_soft_reset, so its last beat leaves at the fourth.
   function automatic void announce_load(ring_word_t word, load_action_t action, real end_ns);
+    string cause;
     staging_old = staging_new;
     staging_new = word;
     staging_window_end = end_ns + LOAD_SETTLE_NS;
     load_count++;
     if (action == LOAD_DROP) begin
+      cause = "copy into staging";
       if (word.link_soft_reset)
-        drop_open_frames("copy that sets link_soft_reset", end_ns, end_ns + 6.0 * RING_PERIOD, 4, 1'b1);
-      else
-        drop_open_frames("copy into staging", end_ns, end_ns + 6.0 * RING_PERIOD, 5, 1'b1);
+        cause = "copy that sets link_soft_reset";
+      drop_open_frames(cause, end_ns, end_ns + 6.0 * RING_PERIOD, word.link_soft_reset ? 4 : 5, 1'b1);
     end
   endfunction
 
