@@ -151,8 +151,10 @@ dropped, so ``a_frame_start`` is 1 for one cycle with ``a_valid`` at 0. The
 tap accumulator takes the flag only together with ``a_valid``, so the one
 effect is ``fs_busy_demod``, which registers it, and through the ring's hold
 register holds the copy into staging for one cycle, two cycles later.
-Every flush lasts at least two cycles, so no other frame start reaches the
-code generator in the next cycle, and the copy is one core cycle later. That
+A flush lasts at least two cycles, except the one-cycle flush of a link
+stop. Either way the mutant's flag only holds the copy one more cycle, and a
+frame start in the next cycle holds it anyway, so the copy is at most one
+core cycle later. That
 moves only the moment at which the immediate fields act and the acknowledge
 reaches the ring, by 8.51 ns. The copy's cycle already moves by one core
 cycle with the phase of the request synchronizer, and the interface
@@ -506,6 +508,31 @@ What stays open
   asserted, where the unreset beat fields of the two copies start apart, so
   they do not show a difference that the mutant makes. No cover that waits
   for the release and a beat has been written.
+
+After the output FIFO's clear
+-----------------------------
+
+The change that empties the output FIFO by a synchronized clear, the
+framer's link stop and the BIST fail bits' setup (0ad45fc to 1e77e7c) added
+a module and moved the draw's numbers. ``make check`` of 3911242, on a clean
+clone, gave (mutants 460 s)::
+
+    PASS  mutants      2 of 2 items passed, 460 s
+            note: survivor 8 (all): rtl/reset_stage.sv:28: u_core.u_tap_accum.u_pair0.u_reset_stage.test_mode inverted at pin S of u_core.u_tap_accum.u_reset_stage.mux_cell
+            note: survivor 14 (all): rtl/sync_2ff.sv:14: u_core.u_cfg_ring.u_ack_sync.q is never reset
+            note: survivor 17 (all): rtl/demod.sv:57: '!flush' stuck at 1 in 'in_valid && in_frame_start && !flush', in the logic of u_core.u_demod.a_frame_start
+            note: survivor 24 (all): rtl/mbist.sv:238: u_core.u_mbist.clock_enable_q stuck at 1 in 'end else if (!pass_q) begin', in the logic of u_core.u_mbist.clock_enable_q
+            note: survivor 98 (control): rtl/demod.sv:63: u_core.u_demod.in_valid stuck at 1 as the condition of 'if (in_valid) begin', in the logic of u_core.u_demod.a_pixel
+
+Each survivor is one answered above under its former number: 8 is the
+reset stage's select (mutant 8), 14 the acknowledge synchronizer's second
+stage (mutant 15), 17 the demodulator's frame-start flag (mutant 14, whose
+argument now covers the one-cycle flush of a link stop), 24 the BIST clock
+gate left open (mutant 23) and 98 the demodulator's pixel field (mutant
+101). ``make prove-survivors`` passes on the same clone. No mutant of the
+new output FIFO or of the changed framer and BIST controller survives this
+draw. The core's draw of the same commit is in the sign-off run of pass
+F13 (``runs/core_thirteenth_pass.rst``).
 
 Survivors of the core draw
 --------------------------
