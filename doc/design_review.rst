@@ -54,8 +54,10 @@ names are the testbench's runs (``+test=NAME``) and the model's checks.
        held the output. The link receiver could not tell that the core was
        in reset.
      - serious
-     - Each FIFO resets as a whole from either side, synchronized across. The
-       core drops beats in flight and restarts at the next ``link_frame``.
+     - The input FIFO resets as a whole from either side, synchronized
+       across, and the output FIFO is emptied by a synchronized clear (R19).
+       The core drops beats in flight and restarts at the next
+       ``link_frame``.
        The framer drops late beats. A stopped ``link_clk`` follows the same
        rules.
      - ``resets``; ``link_stop``
@@ -140,8 +142,8 @@ names are the testbench's runs (``+test=NAME``) and the model's checks.
        and no status.
      - serious
      - A write to a full output FIFO is taken as a link stop: every frame
-       in flight is dropped, the FIFO reset as a whole and ``link_lost``
-       set. The FIFO is emptied through a synchronized clear (R19).
+       in flight is dropped, the FIFO emptied through a synchronized clear
+       (R19) and ``link_lost`` set.
        Pauses that add up to at most six link cycles within any 30 link
        cycles lose nothing.
      - ``link_stop``

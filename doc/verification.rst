@@ -102,8 +102,9 @@ The assertions of the RTL fire on unknown state before ``rst_n`` is first
 asserted, so their messages count only from then on.
 
 ``make reset-x-bad`` builds the same testbench with ``RESET_X_FAULT``, which
-holds the reset of the output FIFO's head register away. ``out_valid`` then
-turns X, and the target passes only when the check fails with that message.
+holds the core's link-domain reset away from the output FIFO's head register
+and the output registers. ``out_valid`` then turns X, and the target passes
+only when the check fails with that message.
 
 Latency and throughput
 ----------------------
