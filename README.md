@@ -77,6 +77,27 @@ checks every one passes but flat timing, which now misses only the core's
 setup: hold is met across the hierarchy in every mode and corner, with a
 second delay cell on `ring_cs_n` at the chip level.
 
+Pass F13 (`runs/core_thirteenth_pass.rst`) lays out the RTL of 1e77e7c, in
+which four faults of the output FIFO's resets and of the BIST status are
+mended (design review R19 to R22, each with a testbench run that failed
+before its mend). The output FIFO takes no reset but `rst_n` and is emptied
+by a clear request that reaches the link side through a synchronizer, so
+the output registers change only at `link_clk` edges and a frame that
+starts on the first edge after a stopped link is kept. A link stop flushes
+the pipeline for one cycle, and the BIST fail bits are kept until the ring
+sees `bist_done` fall. The interface description states the two link edges
+that a dropped frame's last beats can still take. The new netlist fills
+52.39% of the rows at the scan stage, but its placement routes much worse
+than pass F11's: the first global route overflows 31 edges, setup reads
+-6.3 ns on the routed estimate (weight lane 2), and the detailed route
+leaves 221 router markers at pair 3. Pass F11's netlist, rebuilt on this
+machine, gives pass F11's figures to the last digit, so the placement, not
+the flow or the machine, moved.
+Pass F13's ECO, final views and sign-off at both levels were still running
+at this commit. Until they land, the rows below keep pass F12's layout
+figures, which were measured on the RTL before the mends; the function rows
+(bench, coverage, mutants) are from CI on 3911242.
+
 The final figures of both levels are on one page (`doc/final_figures.rst`,
 from the release run). Every miss stands in `signoff/pending` with its
 figure.
@@ -93,13 +114,13 @@ row says.
 | depth beats per link cycle | at least 1.0 | 1.0 | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): core sign-off, bench `test=workload` | 8949a61 |
 | pad-to-pad latency | at most 32 link cycles | 30 | same; `make latency` in the same run measures 30 from a pin trace | 8949a61 |
 | latency spread | 0 | 0 | same | 8949a61 |
-| testbench runs | all pass | every run on the RTL (12 tests), the synthesized and the final netlist (bench, gatesim) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): core sign-off | 8949a61 |
-| coverage | 90% of lines and branches | lines 99.74%, branches 99.64% | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): coverage; also in CI (`runs/coverage.rst`) | 8949a61 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% of 30 (26 caught, 1 proved equivalent, 1 set aside), 100% of 20 in control; survivors answered in `runs/mutants.rst` | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): mutants | 8949a61 |
+| testbench runs | all pass | every run on the RTL: 12 runs holding 16 tests (the four added by the mends of pass F13 run behind four of the others); the synthesized and final netlists (bench, gatesim) in the release run | CI (`make check`) on a clean clone of 3911242: chip sign-off, bench; gatesim in the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`) | 3911242; 8949a61 |
+| coverage | 90% of lines and branches | lines 99.75%, branches 99.66% | CI (`make check`) on a clean clone of 3911242: coverage (`runs/coverage.rst`) | 3911242 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% of 30, 85% of 20 in control; five survivors, each answered under its former number in `runs/mutants.rst` | CI (`make check`) on a clean clone of 3911242: mutants | 3911242 |
 | equivalence, final netlist to synthesis and RTL | proved | pass: 4,292 registers and 24 outputs equal to the synthesized netlist, 4,389 registers and 24 outputs equal to the RTL | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): equiv, rtl | 8949a61 |
 | clock-domain crossings | every crossing listed and structured | pass, all 14 items | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): crossings | 8949a61 |
 | standard cells | about 31,000 | 27,422 at 16 CORDIC iterations (25,970 logic cells at sign-off); 31,003 before the pair sum chain, which no longer lets ABC buffer one net into all five pairs (`runs/pair_sum_chain.rst`) | `make synth` in the release run (b3e6685 gave the same netlist) | 8949a61 |
-| utilization of the free core area | 52% | 52.47% at the scan stage (51.96% at freeze; the three changes after it add the rest) | `make check-utilization` in the release run | 8949a61 |
+| utilization of the free core area | 52% | 52.39% at the scan stage (51.96% at freeze; the changes after it add the rest; 52.47% before the mends of pass F13) | `check_floorplan` in CI (`make check`) on a clean clone of 3911242 | 3911242 |
 | outline | fixed | core 1,051.68 x 2,551.50 um (partition 1,071.84 x 2,574.18 um, 2,759,109 um2), chip die 2,310 x 3,465 um (8,004,150 um2) | floorplan of the release run | 8949a61 |
 | global route of the core | no overflow | 1 overflowed Metal4 edge on the first route (pass F8: none); the incremental routes after repair report congestion without a count | release run, global route stage | 8949a61 |
 | detailed route of the core | no marker | 0 router markers after 17 passes and after each of three diode rounds; sign-off: 0 shorts, 0 opens, 0 rule hits on 40,899 nets | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): routing | 8949a61 |
@@ -121,14 +142,14 @@ row says.
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (hold, recovery, clocks, parasitics, routing, antenna, DRC, LVS among them); slack (setup only) and electrical (one SRAM output, 0.3 fF over) open, each on its pending row | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e in pass F11's clone, its stages to the detailed route reused, `runs/core_twelfth_pass.rst`) | 3d99e0e |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (setup +0.121 ns and hold +0.242 ns by the core's model, electrical, routing, antenna, DRC, LVS, power 99.21 mW, IR drop VDD 0.23% and VSS 0.26% among them); clocks and constrained open on their tool rows, levels open on the core | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2, at 3d99e0e (the last change to code or flow, pass F12's commit) and at 9f71010, on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
+The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2, at 3d99e0e (pass F12's commit), at 9f71010 and at 3911242 (the mended RTL with its tests and the testbench's dropped-frame rule), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
 
 ## What is closed and what is open
 
 Closed: the specification, interface description, integration notes and
 design review (`doc/`), the reference model (`model/`), the RTL (`rtl/`,
-frozen, with five changes after freeze, each named in the specification
-with its report line), the top-level testbench (`tb/`) with coverage and
+frozen, with seven changes after freeze, each named in the specification
+with its report line or failing test), the top-level testbench (`tb/`) with coverage and
 mutants in CI, proofs of the survivors and of the copy hold in CI, the
 constraints of every mode at both levels, the core flow from synthesis to
 GDS and abstract views (`flow/`, `Makefile`), the chip flow to a sealed,
@@ -138,6 +159,11 @@ shift, BIST on the netlist, decap and spares, utilization, SRAM clock
 lead, flat timing), `make signoff`, which rebuilds and signs off both
 levels, and release 1.0 (`doc/release.rst`). Decap now passes in every
 window (it was open on pass F8).
+
+Open: pass F13's layout of the mended RTL, whose sign-off was running at
+this commit, and whose placement routes worse than pass F11's (31
+overflowed edges on the first route, 221 router markers, setup -5.5 ns on
+the detailed route's extraction; `runs/core_thirteenth_pass.rst`).
 
 Open, each with its row in `signoff/pending` (figures from pass F12):
 - Setup of the core at the slow corner: -1.248 ns at sign-off (weight
