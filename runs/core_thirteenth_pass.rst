@@ -1,5 +1,5 @@
 Thirteenth routing pass of the core
-==================================
+===================================
 
 Pass F13 lays out the RTL after four faults of the output FIFO's resets
 and of the BIST status were mended. It is the first pass since the RTL
@@ -123,3 +123,110 @@ nearly met. This run was carried on to sign-off all the same, because the
 mended RTL has to be judged by sign-off's function, equivalence and
 crossing checks on a layout, and no better placement of this netlist was
 at hand in the time.
+
+Sign-off
+--------
+
+The ECO sized up the drivers of 21 pins over a limit, repaired hold and
+delayed 12 scan inputs that missed hold in shift. Its reroute of 102
+changed nets ended with 190 router markers, fewer than the detailed
+route's 221, and no net over the antenna ratio, so its layout was kept::
+
+    [stage] ECO, func slow: setup WNS -5.506 ns, TNS -142.062 ns, hold WNS 0.000 ns, TNS 0.000 ns
+    [stage] antennas2: detailed route done, 190 router markers left, 0 nets over the antenna ratio
+
+The steps of ``make signoff SIGNOFF_FLAGS=--record`` then ran on the same
+clone (its commit b2138b4 differs from 1e77e7c only in documents, tests and
+run records, none of them an input of a stage): the core's sign-off while
+the chip was built, then the chip's sign-off and the own checks. The core
+ends SIGNOFF FAIL, 24 checks passing::
+
+    OPEN  slack        61 of 63 items passed
+            fail setup/func/slow_1p08V_125C: -5.1731 ns (at least 0), u_estimator.g_lane[2].u_weight_lane.excess_q[0]$_SDFF_PP0_/Q to u_estimator.g_lane[2].u_weight_lane.scaled_q[15]$_DFF_P_/D; 100 of 10585 endpoints miss
+    OPEN  electrical   25 of 28 items passed
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_estimator.u_cm_mem.macro/A_DOUT[20] 67.2 fF (at most 64)
+    FAIL  routing      3 of 6 items passed
+            fail rules/Short/Metal4: 67 ...
+            fail shorts: 15 shorts ...
+    FAIL  lvs          10 of 11 items passed
+            fail shorts: 3 shorts ...
+    SIGNOFF FAIL fireworm_core (not signed off): 24 passed; failed: routing, lvs; open: slack, electrical
+
+Every function, logic and crossing check passes on the mended RTL and its
+layout: design, bench (17 of 17), coverage (lines 99.75%, branches
+99.66%), mutants (86.7% of 30, 100% of 20 in control), gatesim (24 of 24),
+size, structure, equivalence, the RTL check and crossings (14 of 14, the
+output FIFO's clear and drained synchronizers among them). So do hold in
+every mode and corner (+0.048 ns), clocks, constrained, exceptions, sdc,
+power (75.00 mW), IR drop (0.34%, 4.10 mV), antenna and DRC. The router's
+shorts fail routing and LVS; DRC passes because a short is no rule of the
+deck. The core draw's mutant survivors (3, 9, 17 and 21) are the former 2,
+9, 16 and 20 of ``runs/mutants.rst``.
+
+The own checks on the final database: ``scan-sim`` (every chain), 
+``bist-netlist`` (all 12 macros, each injected miscompare reported),
+``check-decap-spares`` (lowest window 4.62%, spares 2.49%, every cell within
+114.6 um of a group), ``check-utilization`` (52.39%), ``reset-x`` and
+``latency`` (30 link cycles for all 5,120 beats, spread 0) pass.
+``check-clock-tree`` fails on four SRAM clocks that lead their capture
+registers by up to 1.047 ns (1.0 allowed), and ``flat-timing`` fails on
+the core's setup (-5.506 ns) and on a shift hold miss of 35 ps at the
+boundary, from ``link_valid`` to the link capture registers' clock gate.
+
+CHIP_SIGNOFF
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pass F12 (3d99e0e)
+     - Pass F13 (1e77e7c)
+   * - cells at the scan stage, share of the rows
+     - 52.47%
+     - 52.39%
+   * - first global route, overflowed edges
+     - 1 (pass F10)
+     - 31
+   * - routed estimate after the repairs
+     - -1.314 ns (pass F10)
+     - -6.309 ns
+   * - router markers after the ECO
+     - 0
+     - 190
+   * - setup at sign-off, slow corner
+     - -1.248 ns, 84 endpoints
+     - -5.173 ns, 100 endpoints
+   * - hold at sign-off
+     - +0.048 ns
+     - +0.048 ns
+   * - pins over a limit
+     - 1
+     - 2
+   * - routing, LVS
+     - pass
+     - 69 markers and 15 shorts; 3 LVS shorts
+   * - power, IR drop
+     - 75.31 mW, 0.42%
+     - 75.00 mW, 0.34%
+   * - core sign-off
+     - OPEN, 26 passed
+     - FAIL, 24 passed
+
+What was not done
+-----------------
+
+No placement of the mended netlist that routes was found in this pass; the
+layout is the first one the flow gave. The bench's bound for a dropped
+frame after a copy into staging is loose by about 60 link edges while
+``link_clk`` runs, because the copy's time is known at the pins only within
+the handshake's six ring periods (``doc/testbench.rst``, Known limits).
+
+Next
+----
+
+Give each weight lane, with its output registers, rows of its own in the
+east strip beside the channel that carries its outputs west, and the
+phase unit's input registers rows beside that channel in the west strip,
+so that no lane's place is left to global placement. Judge it at the
+global route against pass F11's netlist on this machine (1 overflowed
+edge, -1.291 ns after the timing repair) before routing.

@@ -699,3 +699,23 @@ means the stage does not give the figure yet.
      - 0 (router, sign-off); 0 open nets
      - 698,811
      - ``core_twelfth_pass.rst``
+   * - pass F13, the mended RTL (output FIFO's clear, BIST fail bits), every stage from synthesis on a clean clone
+     - 1e77e7c
+     - final, sign-off of both levels (core FAIL, 24 passed)
+     - -5.173 (sign-off), -6.309 (routed estimate)
+     - -103 (sign-off)
+     - +0.048 (sign-off)
+     - 31 edges (first route)
+     - 190 (router, after the ECO); sign-off 69 markers, 15 shorts, 3 LVS shorts; DRC clean
+     - 697,900
+     - ``core_thirteenth_pass.rst``
+   * - pass F11's netlist built again on this machine, to the global route (4 threads)
+     - 032ae5b
+     - global route, timing repair
+     - -1.291 (routed estimate, as pass F11)
+     - -98.8
+     - -0.086
+     - 1 edge (as pass F11)
+     - 
+     - 
+     - ``core_thirteenth_pass.rst``
