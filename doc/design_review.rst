@@ -375,9 +375,10 @@ ports before its fix, and each run named below failed before the fix.
        full FIFO as a link stop.
      - minor
      - The output FIFO no longer uses the asynchronous FIFO with that
-       assertion. Its own assertion checks that the writer stays quiet once
-       the reader has drained.
-     - ``pause_seven``
+       assertion, which still guards the input FIFO. The probe inside the
+       RTL checks the output FIFO's clear instead: no word may show once
+       its reader has drained, until the writer has seen it.
+     - ``pause_seven``; ``make output-steps``
    * - R21
      - A core-side reset of the output FIFO (soft reset, BIST start, link
        stop) cleared the head register at a time set by ``core_clk``, and

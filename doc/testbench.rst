@@ -335,7 +335,9 @@ that it had.
 ``make output-steps`` runs ``output_path_steps`` once more inside a wrapper,
 ``tests/sim/output_steps.sv``, that probes the RTL. While the run watches the
 steps, ``head_valid`` of the output framer and the output registers must
-change only at rising ``link_clk`` edges, ``rst_n`` aside. The probe names
+change only at rising ``link_clk`` edges, ``rst_n`` aside, and the output
+FIFO must show no word while its reader is draining and has reported itself
+drained. The probe fails when it sees no change or no drained cycle. The probe names
 registers that a netlist need not keep, so it stays out of sign-off, whose
 runs also simulate the netlists. This run goes on past a failed assertion, so
 that every step is probed, and the target fails on the assertion all the

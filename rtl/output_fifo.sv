@@ -140,10 +140,4 @@ module output_fifo #(
     );
   end
 
-  // Check that the writer stays quiet once the reader has drained
-  quiet_while_drained: assert property (
-    @(posedge read_clk)
-    !(drained && read_draining && read_valid)
-  );
-
 endmodule

@@ -33,12 +33,30 @@ module output_steps;
     end
   end
 
+  // Fail a word that the output FIFO shows after its reader has drained
+  // The writer must stay quiet from its clear until it sees the reader's
+  // acknowledge.
+  wire drained = bench.dut.u_core.u_out_framer.u_output_fifo.drained;
+  wire draining = bench.dut.u_core.u_out_framer.u_output_fifo.read_draining;
+  wire read_valid = bench.dut.u_core.u_out_framer.u_output_fifo.read_valid;
+  int drained_cycles = 0;
+
+  always @(posedge link_clk) begin
+    if (bench.steps_watch && bench.rst_n && drained && draining) begin
+      drained_cycles++;
+      if (read_valid)
+        bench.fail("the output FIFO shows a word after its reader has drained");
+    end
+  end
+
   // Report at the end of the steps, and fail a probe that saw nothing
   always @(negedge bench.steps_watch) begin
-    $display("[%0.1f ns] output path probe: %0d changes, %0d between link_clk edges", $realtime, changes,
-             between_edges);
+    $display("[%0.1f ns] output path probe: %0d changes, %0d between link_clk edges, %0d drained cycles",
+             $realtime, changes, between_edges, drained_cycles);
     if (changes == 0)
       bench.fail("the output path probe saw no change");
+    if (drained_cycles == 0)
+      bench.fail("the output path probe saw no drained output FIFO");
   end
 
 endmodule
