@@ -173,7 +173,22 @@ registers by up to 1.047 ns (1.0 allowed), and ``flat-timing`` fails on
 the core's setup (-5.506 ns) and on a shift hold miss of 35 ps at the
 boundary, from ``link_valid`` to the link capture registers' clock gate.
 
-CHIP_SIGNOFF
+The chip's sign-off of the same run timed the output bus by the core's view
+and found ``out_frame`` late::
+
+    fail output_setup/func/slow_1p08V_125C: -0.2873 ns (at least 0), u_core/out_frame to out_frame; 1 of 23 endpoints miss
+
+Its gate simulation from all ones, where the core runs from its RTL, stopped
+on the output FIFO's ``quiet_while_drained`` assertion at 1 ns, before the
+bench first asserts ``rst_n``::
+
+    [1000] %Error: output_fifo.sv:144: Assertion failed in fireworm_tb.dut.u_u_core.u_out_framer.u_output_fifo.quiet_while_drained: 'assert' failed.
+
+An all-ones state is no state the FIFO can reach, so the check moved to the
+RTL probe of ``make output-steps`` (4752dee), which fails with a reader
+that acknowledges before it is empty (17 errors). Synthesis of 4752dee gives
+pass F13's netlist and database byte for byte, so the layout stands for it.
+The chip's DRC, LVS and level checks were still running when this part was written.
 
 .. list-table::
    :header-rows: 1

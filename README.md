@@ -9,7 +9,7 @@ log amplitude for every pixel. It is built in IHP SG13G2 at a core clock of
 117.5 MHz, with about 31,000 standard cells and 12 SRAM macros, as a
 hardened core (`fireworm_core`) inside a ring of 67 pads (`fireworm_chip`).
 
-| `fireworm_core`, pass F12 (3d99e0e) | `fireworm_chip`, release run around pass F9 (8949a61) |
+| `fireworm_core`, pass F13 (1e77e7c) | `fireworm_chip`, release run around pass F9 (8949a61) |
 |---|---|
 | ![Routed fireworm_core](runs/fireworm_core_layout.png) | ![fireworm_chip](runs/fireworm_chip_layout.png) |
 
@@ -85,18 +85,27 @@ by a clear request that reaches the link side through a synchronizer, so
 the output registers change only at `link_clk` edges and a frame that
 starts on the first edge after a stopped link is kept. A link stop flushes
 the pipeline for one cycle, and the BIST fail bits are kept until the ring
-sees `bist_done` fall. The interface description states the two link edges
-that a dropped frame's last beats can still take. The new netlist fills
-52.39% of the rows at the scan stage, but its placement routes much worse
-than pass F11's: the first global route overflows 31 edges, setup reads
--6.3 ns on the routed estimate (weight lane 2), and the detailed route
-leaves 221 router markers at pair 3. Pass F11's netlist, rebuilt on this
-machine, gives pass F11's figures to the last digit, so the placement, not
-the flow or the machine, moved.
-Pass F13's ECO, final views and sign-off at both levels were still running
-at this commit. Until they land, the rows below keep pass F12's layout
-figures, which were measured on the RTL before the mends; the function rows
-(bench, coverage, mutants) are from CI on 3911242.
+sees `bist_done` fall. The interface description states the link edges
+that a dropped frame's last beats can still take. Every stage ran again
+from synthesis on a clean clone, and the steps of `make signoff
+SIGNOFF_FLAGS=--record` ran on its layout. The mended netlist fills 52.39%
+of the rows, and every function, logic and crossing check of the core's
+sign-off passes on it (bench, gatesim, coverage, mutants, equivalence, the
+RTL check, crossings), as do hold, clocks, power, IR drop, antenna and DRC.
+Its placement, though, routes much worse than pass F11's: the first global
+route overflows 31 edges at pairs 2 and 3, the router leaves 190 markers,
+and `fireworm_core` ends SIGNOFF FAIL with 24 checks passing, on routing
+and LVS (the router's shorts), with setup at -5.173 ns (weight lane 2) and
+two SRAM outputs over the capacitance limit open. Pass F11's netlist,
+rebuilt on this machine, gives pass F11's figures to the last digit, so the
+placement of the new netlist, not the flow or the machine, moved.
+The chip's sign-off of the same run found the output bus's `out_frame`
+0.287 ns late at the slow corner against the chip's budget, and its gate
+simulation from all ones stopped on an assertion of the output FIFO that
+fired at 1 ns, before the bench first asserts `rst_n`; that check now runs
+in the RTL probe instead (4752dee), with a synthesized netlist byte for byte
+pass F13's.
+The chip's DRC, LVS and level checks were still running at this commit.
 
 The final figures of both levels are on one page (`doc/final_figures.rst`,
 from the release run). Every miss stands in `signoff/pending` with its
@@ -111,38 +120,38 @@ row says.
 
 | Target | Goal | Measured | Run | Commit |
 |---|---|---|---|---|
-| depth beats per link cycle | at least 1.0 | 1.0 | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): core sign-off, bench `test=workload` | 8949a61 |
-| pad-to-pad latency | at most 32 link cycles | 30 | same; `make latency` in the same run measures 30 from a pin trace | 8949a61 |
-| latency spread | 0 | 0 | same | 8949a61 |
-| testbench runs | all pass | every run on the RTL: 12 runs holding 16 tests (the four added by the mends of pass F13 run behind four of the others); the synthesized and final netlists (bench, gatesim) in the release run | CI (`make check`) on a clean clone of 3911242: chip sign-off, bench; gatesim in the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`) | 3911242; 8949a61 |
-| coverage | 90% of lines and branches | lines 99.75%, branches 99.66% | CI (`make check`) on a clean clone of 3911242: coverage (`runs/coverage.rst`) | 3911242 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% of 30, 85% of 20 in control; five survivors, each answered under its former number in `runs/mutants.rst` | CI (`make check`) on a clean clone of 3911242: mutants | 3911242 |
-| equivalence, final netlist to synthesis and RTL | proved | pass: 4,292 registers and 24 outputs equal to the synthesized netlist, 4,389 registers and 24 outputs equal to the RTL | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): equiv, rtl | 8949a61 |
-| clock-domain crossings | every crossing listed and structured | pass, all 14 items | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): crossings | 8949a61 |
-| standard cells | about 31,000 | 27,422 at 16 CORDIC iterations (25,970 logic cells at sign-off); 31,003 before the pair sum chain, which no longer lets ABC buffer one net into all five pairs (`runs/pair_sum_chain.rst`) | `make synth` in the release run (b3e6685 gave the same netlist) | 8949a61 |
-| utilization of the free core area | 52% | 52.39% at the scan stage (51.96% at freeze; the changes after it add the rest; 52.47% before the mends of pass F13) | `check_floorplan` in CI (`make check`) on a clean clone of 3911242 | 3911242 |
+| depth beats per link cycle | at least 1.0 | 1.0 | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): core sign-off, bench `test=workload` | 1e77e7c |
+| pad-to-pad latency | at most 32 link cycles | 30 | same; `make latency` in the same run measures 30 for all 5,120 beats from a pin trace | 1e77e7c |
+| latency spread | 0 | 0 | same | 1e77e7c |
+| testbench runs | all pass | every run on the RTL (12 runs holding 16 tests, the four added with the mends behind four others), the synthesized and the final netlist (bench 17 of 17, gatesim 24 of 24) | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): core sign-off; CI on a clean clone of 3911242 | 1e77e7c |
+| coverage | 90% of lines and branches | lines 99.75%, branches 99.66% | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): coverage; also in CI on 3911242 (`runs/coverage.rst`) | 1e77e7c |
+| mutants | 85% of 30, 70% of 20 in control | core draw 86.7% of 30 and 100% of 20 in control; chip draw in CI 86.7% and 85%; every survivor but the core draw's three BIST mutants answered in `runs/mutants.rst` | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): mutants; CI on 3911242 | 1e77e7c |
+| equivalence, final netlist to synthesis and RTL | proved | pass: 4,292 registers and 24 outputs equal to the synthesized netlist, 4,389 registers and 24 outputs equal to the RTL | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): equiv, rtl | 1e77e7c |
+| clock-domain crossings | every crossing listed and structured | pass, all 14 items, the output FIFO's clear request and drained acknowledge among the synchronizers | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): crossings | 1e77e7c |
+| standard cells | about 31,000 | 27,228 at 16 CORDIC iterations (25,811 logic cells at sign-off); 31,003 before the pair sum chain, which no longer lets ABC buffer one net into all five pairs (`runs/pair_sum_chain.rst`) | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): size | 1e77e7c |
+| utilization of the free core area | 52% | 52.39% at the scan stage (51.96% at freeze; the changes after it add the rest; 52.47% before the mends) | `make check-utilization` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
 | outline | fixed | core 1,051.68 x 2,551.50 um (partition 1,071.84 x 2,574.18 um, 2,759,109 um2), chip die 2,310 x 3,465 um (8,004,150 um2) | floorplan of the release run | 8949a61 |
-| global route of the core | no overflow | 1 overflowed Metal4 edge on the first route (pass F8: none); the incremental routes after repair report congestion without a count | release run, global route stage | 8949a61 |
-| detailed route of the core | no marker | 0 router markers after 17 passes and after each of three diode rounds; sign-off: 0 shorts, 0 opens, 0 rule hits on 40,899 nets | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): routing | 8949a61 |
-| antennas of the core | none | 204 nets after the route, 0 after three diode rounds (391 diodes); sign-off: 0 | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): antenna | 8949a61 |
-| DRC and LVS of the core | clean | DRC clean (862 KLayout rules) and LVS clean (77,451 instances, 41,606 nets, 51 ports compared) | the release run (`make signoff SIGNOFF_FLAGS=--record`, pass F9, `runs/core_tenth_pass.rst`): drc, lvs | 8949a61 |
-| setup, slow corner | met | -1.248 ns at sign-off (weight lane 0, `weight_q[6]` to `scaled_q[16]`; 84 endpoints, TNS -31.14 ns), -1.527 ns in the flow's own timing of each corner alone; pass F11 -1.264 ns, release run -1.155 ns; listed with its best figure after four attempts | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`): slack | 3d99e0e |
-| hold, every corner | met | met in every mode and corner at sign-off, worst +0.048 ns (shift, fast, `u_cfg_ring.held[19]` to `staging[19]`); recovery +0.588 ns, removal met; pass F11 -0.286 ns in shift and recovery -0.157 ns | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`): slack | 3d99e0e |
-| link port registers' spread | 0.5 ns | 0.399 ns at the slow corner, 0.277 ns at typical (`u_link_rx.capture_data[2]`); every clocks item passes; release run 0.878 ns | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`): clocks | 3d99e0e |
-| slew and capacitance | within the limits | no slew pin, 1 capacitance pin (`u_estimator.u_res_mem.macro/A_DOUT[7]`, 64.3 fF, 64 allowed, an SRAM output); pass F11's `u_phase_amp.c_depth[6]` (302.1 fF) is met after the ECO sized its flop | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`): electrical | 3d99e0e |
-| SRAM clock lead | 0.6 to 1.0 ns | all 12 inside at the slow corner (0.623 to 0.970 ns; `u_cm_mem` 0.904 to 0.940 ns, 1.011 ns in the release run); `make check-clock-tree` passes | `make check-clock-tree` in pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
-| decap | 4% in every 100 um window | every one of 641 windows, the lowest 4.63% | `make check-decap-spares` in pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
-| spare groups | 2% of cell area, every cell within 150 um | 2.49% of the cell area on the final database (2.05% without ties), every cell within 150 um (farthest 117.6 um) | `make check-decap-spares` in pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
-| power of the core | from the workload | 75.31 mW (release run 74.74 mW) | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`): power (`runs/signoff.csv`) | 3d99e0e |
+| global route of the core | no overflow | 31 overflowed edges on the first route, at pairs 2 and 3 (pass F11's netlist: 1 edge, on this machine too) | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): global route stage | 1e77e7c |
+| detailed route of the core | no marker | 215 router markers after 17 passes, 190 after the ECO; sign-off: 69 rule markers (Metal4 and Metal5 shorts) and 15 shorts on 41,250 placed cells' nets; pass F12 had none | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): routing | 1e77e7c |
+| antennas of the core | none | 178 nets after the route, 1 after three diode rounds, 0 after the ECO's; sign-off: 0 | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): antenna | 1e77e7c |
+| DRC and LVS of the core | clean | DRC clean; LVS: 3 shorts, the router's, every other item passes (pass F12: both clean) | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): drc, lvs | 1e77e7c |
+| setup, slow corner | met | -5.173 ns at sign-off (weight lane 2, `excess_q[0]` to `scaled_q[15]`; 100 endpoints), -5.506 ns in the flow's own timing; best figure -1.248 ns on pass F12 (3d99e0e, the RTL before the mends); listed with its best figure after four attempts | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): slack | 1e77e7c |
+| hold, every corner | met | met in every mode and corner at sign-off, worst +0.048 ns (shift, fast); recovery and removal met | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): slack | 1e77e7c |
+| link port registers' spread | 0.5 ns | 0.366 ns at the slow corner, 0.247 ns at typical (`u_link_rx.capture_data[2]`); every clocks item passes | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): clocks | 1e77e7c |
+| slew and capacitance | within the limits | no slew pin, 2 capacitance pins (`u_estimator.u_cm_mem.macro/A_DOUT[20]` 67.2 fF and `A_DOUT[0]` 66.92 fF, 64 allowed, SRAM outputs) | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): electrical | 1e77e7c |
+| SRAM clock lead | 0.6 to 1.0 ns | 8 of 12 inside at the slow corner; `u_res_mem` 1.047 ns, `u_cm_mem` 1.046 ns and pair 2's banks 1.035 ns lead by more (pass F12: all 12 inside) | `make check-clock-tree` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
+| decap | 4% in every 100 um window | every one of 641 windows, the lowest 4.62% | `make check-decap-spares` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
+| spare groups | 2% of cell area, every cell within 150 um | 2.49% of the cell area on the final database (2.05% without ties), every cell within 150 um (farthest 114.6 um) | `make check-decap-spares` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
+| power of the core | from the workload | 75.00 mW (pass F12 75.31 mW) | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): power (`runs/signoff.csv`) | 1e77e7c |
 | IR drop | 1.0% in the core, 0.6% at the chip | core VSS 0.42% (5.0 mV), VDD 0.36% (4.36 mV), fed where the chip's TopMetal2 straps cross its TopMetal1; chip VSS 0.26% (3.17 mV), VDD 0.23% (2.75 mV) at sign-off's workload power (99.21 mW) | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`): ir at both levels | 3d99e0e |
-| memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass, and each injected miscompare is reported | `make bist-netlist` in pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
-| scan shift through every chain | every chain exact | every chain shifts its own length on the final netlist | `make scan-sim` in pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
-| no unknown control output after reset | none | none on the RTL and on the chip's netlist around the final netlist (17,410 link, 20,458 core and 1,741 ring samples, 5,120 depth beats, the ring read back) | `make reset-x` in the release run; `make reset-x-netlist` after it on the same build | 8949a61 |
-| flat timing, every mode and corner | met | setup -1.527 ns inside the core (func and bist, slow); hold met in every mode and corner (pass F11: -0.292 ns in shift, -0.038 ns at `ring_cs_n`); boundary setup met (+0.249 ns at `out_data[19]`) | `make flat-timing` in pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
-| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (hold, recovery, clocks, parasitics, routing, antenna, DRC, LVS among them); slack (setup only) and electrical (one SRAM output, 0.3 fF over) open, each on its pending row | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e in pass F11's clone, its stages to the detailed route reused, `runs/core_twelfth_pass.rst`) | 3d99e0e |
+| memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass, and each injected miscompare is reported | `make bist-netlist` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
+| scan shift through every chain | every chain exact | every chain shifts its own length on the final netlist | `make scan-sim` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
+| no unknown control output after reset | none | none on the RTL (17,410 link, 20,458 core and 1,741 ring samples); not run on the chip's netlist around pass F13 | `make reset-x` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
+| flat timing, every mode and corner | met | setup -5.506 ns inside the core (func and bist, slow); shift hold -0.035 ns at the boundary, `link_valid` to the link capture registers' clock gate; func and bist hold met | `make flat-timing` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
+| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass (every function, logic and crossing check, hold, clocks, power, IR drop, antenna, DRC among them); routing and LVS fail on the router's shorts, slack (setup) and electrical (two SRAM outputs) open | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (setup +0.121 ns and hold +0.242 ns by the core's model, electrical, routing, antenna, DRC, LVS, power 99.21 mW, IR drop VDD 0.23% and VSS 0.26% among them); clocks and constrained open on their tool rows, levels open on the core | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`) | 3d99e0e |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2, at 3d99e0e (pass F12's commit), at 9f71010 and at 3911242 (the mended RTL with its tests and the testbench's dropped-frame rule), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
+The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2, at 3d99e0e (pass F12's commit), at 9f71010, at 3911242 (the mended RTL with its tests and the testbench's dropped-frame rule) and at 4752dee (the last change to code), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
 
 ## What is closed and what is open
 
@@ -160,22 +169,22 @@ lead, flat timing), `make signoff`, which rebuilds and signs off both
 levels, and release 1.0 (`doc/release.rst`). Decap now passes in every
 window (it was open on pass F8).
 
-Open: pass F13's layout of the mended RTL, whose sign-off was running at
-this commit, and whose placement routes worse than pass F11's (31
-overflowed edges on the first route, 221 router markers, setup -5.5 ns on
-the detailed route's extraction; `runs/core_thirteenth_pass.rst`).
-
-Open, each with its row in `signoff/pending` (figures from pass F12):
-- Setup of the core at the slow corner: -1.248 ns at sign-off (weight
-  lane 0's multiply, then CORDIC stage 7 and the ambient share), 84
-  endpoints, TNS -31.14 ns. Listed with its best figure after four
-  attempts (`runs/core_twelfth_pass.rst`).
-- Electrical: one SRAM output, `u_res_mem` `A_DOUT[7]`, at 64.3 fF (64
-  allowed) at the slow corner.
-- Flat timing (own check): the core's setup (-1.527 ns in the flow's timing of each corner alone); hold is met.
-- Tool rows: at the chip, the core's single functional timing view in
-  shift (clocks, constrained), retried on signoff 1.6d in pass F12.
-- At the chip level: the levels row, since the core is not signed off.
+Open, each with its row in `signoff/pending` (figures from pass F13):
+- Setup of the core at the slow corner: -5.173 ns at sign-off (weight
+  lane 2's multiply), 100 endpoints. Pass F12, on the RTL before the mends,
+  reached -1.248 ns, the best figure; the target is listed with it after
+  four attempts. The mended netlist's placement sets weight lanes 0 and 2
+  beside pairs 2 and 3.
+- Routing and LVS of the core: 69 rule markers, 15 shorts and 3 LVS shorts
+  left by the router on the same placement.
+- Electrical: two SRAM outputs, `u_cm_mem` `A_DOUT[20]` and `A_DOUT[0]`, at
+  67.2 and 66.92 fF (64 allowed).
+- SRAM clock lead (own check): four macros lead by up to 1.047 ns.
+- Flat timing (own check): the core's setup (-5.506 ns) and a 35 ps shift
+  hold miss at the link capture registers' clock gate.
+- At the chip level: the output bus's setup (`out_frame`, -0.287 ns at the
+  slow corner), and the levels row, since the core is not signed off. The
+  tool rows (clocks, constrained) are retried in each run.
 
 ## Using the repository
 
