@@ -187,7 +187,11 @@ bench first asserts ``rst_n``::
 An all-ones state is no state the FIFO can reach, so the check moved to the
 RTL probe of ``make output-steps`` (4752dee), which fails with a reader
 that acknowledges before it is empty (17 errors). Synthesis of 4752dee gives
-pass F13's netlist and database byte for byte, so the layout stands for it.
+pass F13's netlist and database byte for byte, so the layout stands for it,
+and ``signoff run signoff/fireworm_chip.toml --only gatesim`` of 4752dee on
+the same build passes::
+
+    PASS  gatesim      24 of 24 items passed, 193 s
 The chip's DRC, LVS and level checks were still running when this part was written.
 
 .. list-table::

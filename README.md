@@ -104,7 +104,8 @@ The chip's sign-off of the same run found the output bus's `out_frame`
 simulation from all ones stopped on an assertion of the output FIFO that
 fired at 1 ns, before the bench first asserts `rst_n`; that check now runs
 in the RTL probe instead (4752dee), with a synthesized netlist byte for byte
-pass F13's.
+pass F13's, and `signoff run --only gatesim` of 4752dee on the same chip
+passes 24 of 24.
 The chip's DRC, LVS and level checks were still running at this commit.
 
 The final figures of both levels are on one page (`doc/final_figures.rst`,
