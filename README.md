@@ -144,7 +144,7 @@ row says.
 | decap | 4% in every 100 um window | every one of 641 windows, the lowest 4.62% | `make check-decap-spares` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
 | spare groups | 2% of cell area, every cell within 150 um | 2.49% of the cell area on the final database (2.05% without ties), every cell within 150 um (farthest 114.6 um) | `make check-decap-spares` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
 | power of the core | from the workload | 75.00 mW (pass F12 75.31 mW) | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): power (`runs/signoff.csv`) | 1e77e7c |
-| IR drop | 1.0% in the core, 0.6% at the chip | core VSS 0.42% (5.0 mV), VDD 0.36% (4.36 mV), fed where the chip's TopMetal2 straps cross its TopMetal1; chip VSS 0.26% (3.17 mV), VDD 0.23% (2.75 mV) at sign-off's workload power (99.21 mW) | pass F12 (`make signoff SIGNOFF_FLAGS=--record` of 3d99e0e, `runs/core_twelfth_pass.rst`): ir at both levels | 3d99e0e |
+| IR drop | 1.0% in the core, 0.6% at the chip | core VDD 0.34% (4.10 mV), VSS 0.31% (3.72 mV) on pass F13, fed where the chip's TopMetal2 straps cross its TopMetal1; the chip's ir check of pass F13 passes (its figures are in the unfinished run's folder); pass F12's chip VSS 0.26%, VDD 0.23% | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): ir at both levels | 1e77e7c |
 | memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass, and each injected miscompare is reported | `make bist-netlist` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
 | scan shift through every chain | every chain exact | every chain shifts its own length on the final netlist | `make scan-sim` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
 | no unknown control output after reset | none | none on the RTL (17,410 link, 20,458 core and 1,741 ring samples); not run on the chip's netlist around pass F13 | `make reset-x` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
