@@ -15,7 +15,54 @@ source [file join $::env(PROJECT_ROOT) flow scripts regions.tcl]
 # The repairs made for the timing weights are undone. Kept, they belong to
 # no group, and the placer adds their area to the first region's density
 # (a target of 5 there), which made the placement diverge.
+# The first timing-driven round comes while the weight lanes' cells still
+# stand heaped in their boxes' middles, and buffering a lane's weight net
+# there stopped the placer (RSZ-2008, wire step options empty). The nets
+# that a lane's cells drive keep their buffers out of the placer's virtual
+# repair and are weighted as they stand; the repairs after placement see
+# them as any other net.
+set lane_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set group [$inst getGroup]
+  if {$group eq "NULL" || ![string match lane* [$group getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend lane_nets $net
+    }
+  }
+}
+puts "\[stage\] [llength $lane_nets] nets of the weight lanes kept from the placer's buffering"
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -keep_resize_below_overflow 0
+foreach net $lane_nets {
+  $net setDoNotTouch 0
+}
+
+# Open the weight lanes' boxes and place again from the seed
+# Each lane stays in one piece where its box put it, and the east logic
+# fills in around it. The second placement starts from the first without
+# an initial placement (-incremental skips a design whose cells are all
+# placed), and is routability-driven, so that it spreads the cells where
+# the estimated routes crowd. Routability-driven from the start, without a
+# seed, it inflated the west strip's cells by 27%, and legalization found
+# no site for them.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  if {![string match lane* [$region getName]]} {
+    continue
+  }
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+global_placement -density $::env(PLACE_DENSITY) -skip_initial_place -timing_driven -routability_driven -keep_resize_below_overflow 0
 puts "\[stage\] global placement done"
 
 # Set each weight lane's product register beside its multiplier

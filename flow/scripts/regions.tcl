@@ -20,6 +20,8 @@ set name_areas {
   {^u_tap_accum\.u_pair(\d)\.}                                                    pair
   {^u_tap_accum\.}                                                                west
   {^u_phase_amp\.}                                                                west
+  {^u_estimator\.g_lane\[(\d)\]\.u_weight_lane\.(weight|excess|scaled)_q\[}       lane
+  {^u_estimator\.sum_q\[(\d+)\]}                                                  sum
   {^u_(estimator|out_framer|cfg_ring|mbist)\.}                                    east
   {^(u_[a-z]+_clock_mux|u_[a-z]+_reset_sync\.|flush\$)}                           east
 }
@@ -28,9 +30,16 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
+  # The database escapes the brackets of a flattened name
+  set name [string map {\\ {}} [$inst getName]]
   foreach {pattern area} $name_areas {
-    if {[regexp $pattern [$inst getName] -> pair]} {
-      dict set area_of $inst [expr {$area eq "pair" ? "pair$pair" : $area}]
+    if {[regexp $pattern $name -> number]} {
+      # A tap sum register belongs to the lane that reads its 16 bits
+      if {$area eq "sum"} {
+        set area lane
+        set number [expr {$number / 16}]
+      }
+      dict set area_of $inst [expr {$area in {pair lane} ? "$area$number" : $area}]
       break
     }
   }
@@ -270,6 +279,28 @@ dict for {name sides} $channels {
 set first [dict get $boxes pair0]
 set last [dict get $boxes pair4]
 dict set boxes sums [list $column_east [lindex $first 1] [expr {$column_east + round(34 * $dbu)}] [lindex $last 3]]
+
+# The rows that seed each weight lane
+# Left to global placement, a lane's 16 x 12 multiply spread over the east
+# strip: on pass F13 lane 2's gates lay over 370 um of it, its single-drive
+# gates drove 0.08 to 0.17 pF, and the multiply missed setup by 5.2 ns.
+# Each lane's registers, from the tap sums it reads to its product, but for
+# its output register, which follows the phase unit's input, go with the
+# gates whose loads are all in the lane into a box of their own beside the
+# sums strip, in the order and near the heights where pass F11's placement
+# set them. The boxes only seed the lanes: held to the end, they shut the
+# rest of the east logic out of the strip beside them, and the first global
+# route overflowed 4,590 edges (runs/core_fourteenth_pass.rst), so global
+# placement opens them again and places once more from the seed.
+set lane_centers {1130 810 170 490}
+set lane_height 280
+set lane_west [expr {$column_east + round(40 * $dbu)}]
+set lane_east [expr {[$core xMax] - round(20 * $dbu)}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set middle [expr {round([lindex $lane_centers $lane] * $dbu)}]
+  set half [expr {round($lane_height * $dbu / 2)}]
+  dict set boxes lane$lane [list $lane_west [expr {$middle - $half}] $lane_east [expr {$middle + $half}]]
+}
 
 # Sum the cells of each area
 set cell_area [dict create east 0.0 sums 0.0]
