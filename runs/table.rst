@@ -719,3 +719,53 @@ means the stage does not give the figure yet.
      - 
      - 
      - ``core_thirteenth_pass.rst``
+   * - pass F14 trial B: weight lanes held in boxes 96 x 280 um beside the sums strip
+     - 6ebc0d3 with its placement scripts changed
+     - global route
+     - -7.103 (first route)
+     - -927.5
+     - -1.794
+     - 4,590 edges (first route)
+     - 
+     - 
+     - ``core_fourteenth_pass.rst``
+   * - pass F14 trial C: the same boxes 96 x 360 um
+     - 6ebc0d3 with its placement scripts changed
+     - global route
+     - -9.557 (first route)
+     - -2,205.8
+     - -2.155
+     - 8,265 edges (first route)
+     - 
+     - 
+     - ``core_fourteenth_pass.rst``
+   * - pass F14 trial D: the four lanes north of the banks
+     - 6ebc0d3 with its placement scripts changed
+     - global route
+     - -9.004 (first route)
+     - -3,618.3
+     - -2.299
+     - 13,993 edges (first route)
+     - 
+     - 
+     - ``core_fourteenth_pass.rst``
+   * - pass F14 trial H: the lanes' boxes as a seed, routability-driven placement from it, the capture registers between the region memories
+     - 6ebc0d3 with its placement scripts changed
+     - global route
+     - -3.836 (first route)
+     - -389.9
+     - -1.871
+     - 242 edges (first route)
+     - 
+     - 
+     - ``core_fourteenth_pass.rst``
+   * - pass F14: the lanes' boxes as a seed only (trial I)
+     - 7def3d6
+     - global route, timing repair
+     - -1.812 (routed estimate), -1.786 (first route)
+     - -128.6
+     - 0.000
+     - 0 edges (first route)
+     - 
+     - 
+     - ``core_fourteenth_pass.rst``

@@ -106,7 +106,25 @@ fired at 1 ns, before the bench first asserts `rst_n`; that check now runs
 in the RTL probe instead (4752dee), with a synthesized netlist byte for byte
 pass F13's, and `signoff run --only gatesim` of 4752dee on the same chip
 passes 24 of 24.
-The chip's DRC, LVS and level checks were still running at this commit.
+The chip's DRC, LVS and level checks of pass F13 never finished. That
+chip was also built from stand-in views of the core (an abstract, netlist
+and timing model written from the core's final database), because its
+build started before the core's own views were all written; the chip's
+sign-off read the core's own timing views all the same.
+
+Pass F14 (`runs/core_fourteenth_pass.rst`) lays out the same netlist with a
+new global placement (7def3d6). Each weight lane's registers and gates are
+seeded in a box of their own beside the sums strip, at the heights where
+pass F11's placement set them, and the boxes are then opened and the whole
+east logic placed once more from the seed, routability-driven. Holding the
+lanes in their boxes to the end shut the rest of the east logic out of the
+strip beside them, and the first global route overflowed 4,590 to 13,993
+edges in three trials. From the seed, the first global route has no
+overflowed edge (pass F13: 31, pass F11: 1), the routes' demand is 11% under
+pass F11's, and the timing repair there ends at -1.812 ns (the CORDIC's
+seventh stage and weight lane 0's multiply; pass F11 on this machine:
+-1.291 ns). Its detailed route and the sign-off of both levels were running
+at this commit; until they land, every figure below is pass F13's.
 
 The final figures of both levels are on one page (`doc/final_figures.rst`,
 from the release run). Every miss stands in `signoff/pending` with its
