@@ -574,7 +574,12 @@ and each channel are exclusive placement fences, so that no other unit's
 logic fills them. The east logic that reads the pairs' registers (the OR
 that joins the two halves of the sum chain and the BIST compare) has a fence
 of its own, a strip 34 um wide along the banks' east side from
-the first channel to the last. The rest of the east strip has no fence. A signal net that reaches several channels is
+the first channel to the last. The rest of the east strip has no fence.
+Each weight lane, from the tap sum registers it reads to its product
+register, is seeded in a box of its own beside that strip, and global
+placement then opens the boxes and places the east logic once more from the
+seed, so that each lane stays in one piece without shutting the other east
+logic out of the strip. A signal net that reaches several channels is
 buffered at each channel's mouth, so that its tree never runs north to south
 through a channel. One sg13g2_decap_8 is fixed every 72 um of each row before
 placement, so that rows which the logic fills keep their decap.
