@@ -170,7 +170,7 @@ row says.
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass (every function, logic and crossing check, hold, clocks, power, IR drop, antenna, DRC among them); routing and LVS fail on the router's shorts, slack (setup) and electrical (two SRAM outputs) open | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | pass F13, not finished: 20 checks pass so far (equivalence, RTL, crossings, electrical, routing, antenna, grid, power, IR drop, bench, coverage, mutants among them); slack fails on the output bus (`out_frame`, -0.287 ns, slow); gatesim failed on an assertion before the first reset and passes 24 of 24 on 4752dee; DRC, LVS and levels had no result when this was written. Pass F12: SIGNOFF OPEN, 26 checks pass | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c; 4752dee |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2, at 3d99e0e (pass F12's commit), at 9f71010, at 3911242 (the mended RTL with its tests and the testbench's dropped-frame rule) and at 4752dee (the last change to code), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
+The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2, at 3d99e0e (pass F12's commit), at 9f71010, at 3911242 (the mended RTL with its tests and the testbench's dropped-frame rule), at 4752dee (the last change to the RTL) and at 3a0643a (the seeded placement of pass F14), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
 
 ## What is closed and what is open
 
