@@ -121,3 +121,15 @@ Trial I is pass F14. At the pinned thread counts::
 The paths left at the global route are the CORDIC's seventh stage and
 weight lane 0's multiply, each about 1.8 ns short in the routed estimate
 (pass F11 on this machine: -1.291 ns, the same kinds of paths).
+
+The detailed route (``make core``, from the global route on) ended with no
+router marker::
+
+    [stage] detailed route done, 0 router markers
+    [stage] 184 nets break the antenna rule after the route
+    [stage] antenna round 1: 0 router markers, 19 nets break the antenna rule
+
+The second diode round's reroute converged slowly (1,875 markers after its
+first pass, 57 after its eighth), one worker at a time on the last tiles.
+The later diode rounds, the ECO, the final views and the sign-off of both
+levels were still running when this part was written.
