@@ -12,10 +12,10 @@ and put lane 0 beside pair 3, where the first global route overflowed
 Placement trials
 ----------------
 
-Each trial below
-changed only the placement stage (``flow/scripts/regions.tcl`` and
-``flow/scripts/global_place.tcl``) and ran from the scan stage of pass F13's
-netlist, at the pinned thread count, in a clone of its own. Each was
+Each trial below changed only the placement stage
+(``flow/scripts/regions.tcl`` and ``flow/scripts/global_place.tcl``) and ran
+from pass F13's synthesized netlist, at the pinned thread count, in a clone
+of its own. Each was
 judged at detailed placement, after the clock trees and at the first
 global route, and stopped when it fell behind pass F11's figures on this
 machine (detailed placement -0.029 ns, after the trees -0.371 ns, first
@@ -23,7 +23,10 @@ route 1 overflowed edge).
 
 All lane trials fence each lane's registers, from the tap sum register it
 reads to its product register, with the gates whose loads are all in the
-lane; the output register stays free. Fenced lanes stopped the global
+lane; the output register stays free. Trials A to H also fence the region
+memories' 64 capture registers and wrapper cells in the channel between the
+two memories, for the two memory outputs that pass F13 left over the
+capacitance limit. Fenced lanes stopped the global
 placer's first timing-driven round, in which the lanes' cells still stand
 heaped in their boxes' middles::
 
@@ -78,7 +81,7 @@ every later repair treats them as any other net).
      - 0 edges, -1.786 ns
 
 Trial B's lanes sat compact in their boxes (the middle 80% of each lane's
-gates within 180 to 240 um in y), and detailed placement met setup within
+gates within 170 to 240 um in y), and detailed placement met setup within
 35 ps. The boxes were full, though: the repairs took them to 72% of their
 rows, and the clock trees then put 5,661 um2 of clock and pad buffers into
 lane 1's box (93%). Legalization moved lane gates up to 200 um away, and
@@ -93,14 +96,13 @@ whose other ends lie in the west strip, ran up to 2 mm along it, and the
 routes' demand rose from pass F13's 410,000 to 590,000.
 
 Trials H and I open the boxes after the first placement and place once
-more from there, routability-driven. Trial H kept pass F14's other new box,
-the region memories' 64 capture registers between the two memories, meant
-for the two memory outputs that pass F13 left over the capacitance limit;
-its first route overflowed 242 edges, nearly all around the region
-memories (x = 0 to 600 um, y = 2,200 to 2,500 um). Trial I leaves those
-registers free, as before. Its first route has no overflowed edge (pass
-F11: 1), and the routes' demand is 371,000, 11% under pass F11's. Every lane's gates stay within 140 to 250 um in y (pass F11: 190 to
-220 um).
+more from there, routability-driven. Trial H kept the box of the capture
+registers between the region memories; its first route overflowed 242
+edges, nearly all around the region memories (x = 0 to 600 um, y = 2,200
+to 2,500 um). Trial I leaves those registers free, as before. Its first
+route has no overflowed edge (pass F11: 1), and the routes' demand is
+371,000, 11% under pass F11's. After the trees the middle 80% of each
+lane's gates lie within 140 to 250 um in y (pass F11: 190 to 220 um).
 
 Trials A to I ran in clones of 6ebc0d3 with only the two placement scripts
 changed. Trial I's scripts are those of 7def3d6 but for their comments. A
