@@ -135,3 +135,20 @@ The second diode round's reroute converged slowly (1,875 markers after its
 first pass, 57 after its eighth), one worker at a time on the last tiles.
 The later diode rounds, the ECO, the final views and the sign-off of both
 levels were still running when this part was written.
+
+Next
+----
+
+Finish pass F14: the diode rounds, the ECO, the final views, then the steps
+of ``make signoff SIGNOFF_FLAGS=--record``, with the chip's build started
+only once the core's views are all written.
+
+The chip's late ``out_frame`` on pass F13 has a cause that the core's
+output window leaves out. In the chip's sign-off, the core's ``out_frame``
+pin drives 174 fF of wire and pad input and reaches the pad with a slew of
+1.09 ns, so the pad takes 4.29 ns; ``out_data[19]`` drives 137 fF and its
+pad takes 4.12 ns. The core's output window (``flow/scripts/out_window.tcl``)
+counts the last cell's delay into a port load of 0.1 pF. The window at the
+global route of pass F14 reads -0.020 ns at the slow corner, so the chip's
+output setup is likely to miss again unless the window takes each port's
+load from the chip's route.
