@@ -131,15 +131,24 @@ router marker::
     [stage] 184 nets break the antenna rule after the route
     [stage] antenna round 1: 0 router markers, 19 nets break the antenna rule
 
-The second diode round's reroute converged slowly (1,875 markers after its
-first pass, 57 after its eighth), one worker at a time on the last tiles.
-The later diode rounds, the ECO, the final views and the sign-off of both
-levels were still running when this part was written.
+The three diode rounds each reroute the design; every one ended with no
+router marker, the second and third after converging slowly (1,875
+markers after the second round's first pass, 57 after its eighth), one
+worker at a time on the last tiles. The stage took 2 h 40 min::
+
+    [stage] antenna round 1: 0 router markers, 19 nets break the antenna rule
+    [stage] antenna round 2: 0 router markers, 5 nets break the antenna rule
+    [stage] antenna round 3: 0 router markers, 3 nets break the antenna rule
+    [stage] 0 open nets on sign-off's extraction
+
+The ECO (which repairs the antennas left, the pins over a limit and hold),
+the final views and the sign-off of both levels were still running when
+this part was written.
 
 Next
 ----
 
-Finish pass F14: the diode rounds, the ECO, the final views, then the steps
+Finish pass F14: the ECO, the final views, then the steps
 of ``make signoff SIGNOFF_FLAGS=--record``, with the chip's build started
 only once the core's views are all written.
 

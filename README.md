@@ -124,10 +124,11 @@ overflowed edge (pass F13: 31, pass F11: 1), the routes' demand is 11% under
 pass F11's, and the timing repair there ends at -1.812 ns (the CORDIC's
 seventh stage and weight lane 0's multiply; pass F11 on this machine:
 -1.291 ns). The detailed route ends with no router marker after 12
-passes (pass F13: 215), with 184 nets over the antenna ratio; the first
-diode round leaves 19. The later diode rounds, the ECO and the sign-off of
-both levels were still running at this commit, so every figure below is
-still pass F13's.
+passes (pass F13: 215), with 184 nets over the antenna ratio, and the
+three diode rounds end with no router marker, 3 nets over the ratio and no
+open net on sign-off's extraction. The ECO and the sign-off of both levels
+were still running at this commit, so every figure below is still pass
+F13's.
 
 The final figures of both levels are on one page (`doc/final_figures.rst`,
 from the release run). Every miss stands in `signoff/pending` with its
