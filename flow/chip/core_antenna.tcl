@@ -5,8 +5,12 @@ puts "\[stage\] read [file tail $::env(CHIP_CORE_ODB)]"
 set block [ord::get_db_block]
 
 # Read the gate area of every input pin of the kit's cells and SRAMs
-# A pin that lists its gate on several layers counts it once.
+# A pin that lists its gate on several layers counts it once. An antenna
+# diode's pin lists a diffusion area and no gate: it adds no gate, and its
+# diode is left out of the abstract, which only makes the chip's check
+# stricter.
 set pin_area {}
+set diode_pins {}
 foreach lef $::env(CHIP_GATE_LEFS) {
   set file [open $lef]
   set master ""
@@ -17,6 +21,9 @@ foreach lef $::env(CHIP_GATE_LEFS) {
     }
     if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} {
       continue
+    }
+    if {[regexp {ANTENNADIFFAREA\s+[0-9.]+} $line]} {
+      dict set diode_pins $master/$pin 1
     }
     if {[regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
       if {![dict exists $pin_area $master/$pin] || $area > [dict get $pin_area $master/$pin]} {
@@ -32,6 +39,7 @@ foreach lef $::env(CHIP_GATE_LEFS) {
 # antenna check would then see too little gate.
 set gate_area {}
 set unknown {}
+set diodes 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
     continue
@@ -42,6 +50,10 @@ foreach bterm [$block getBTerms] {
       continue
     }
     set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $pin_area $key] && [dict exists $diode_pins $key]} {
+      incr diodes
+      continue
+    }
     if {![dict exists $pin_area $key]} {
       lappend unknown "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       continue
@@ -55,6 +67,7 @@ foreach bterm [$block getBTerms] {
 if {[llength $unknown] > 0} {
   error "core inputs reach gates without an area in the LEFs: [lrange $unknown 0 9]"
 }
+puts "\[stage\] $diodes antenna diodes on core inputs add no gate area"
 
 # Write the abstract with an antenna model on each input pin
 set file [open $::env(CHIP_CORE_LEF_SOURCE)]
