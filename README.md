@@ -126,9 +126,22 @@ seventh stage and weight lane 0's multiply; pass F11 on this machine:
 -1.291 ns). The detailed route ends with no router marker after 12
 passes (pass F13: 215), with 184 nets over the antenna ratio, and the
 three diode rounds end with no router marker, 3 nets over the ratio and no
-open net on sign-off's extraction. The ECO and the sign-off of both levels
-were still running at this commit, so every figure below is still pass
-F13's.
+open net on sign-off's extraction. The ECO sized up every pin over a limit,
+met hold and left 2 nets over the ratio, but its layout was not kept,
+because its setup read 6 ps worse (-1.813 against -1.807 ns) and the flow
+keeps an ECO only where no figure is worse. The core's sign-off of pass F14
+(`signoff run --record` in the pass's clone, with the chip's grid as the
+supply points) passes routing and LVS, and equivalence, structure, bench
+(17 of 17), gatesim (24 of 24), coverage, mutants, crossings, the RTL
+check, clocks, constrained, exceptions, sdc, macros, grid, parasitics,
+corners, power and IR drop. Open: setup -1.497 ns (weight lane 0's
+multiply, 52 endpoints; pass F12: -1.248 ns) and a shift hold miss of
+0.169 ns at the link capture registers' clock gate; 5 pins over the
+capacitance limit (308.7 fF against 300); 3 nets over the antenna ratio.
+Each of the last three the rejected ECO had mended. Its DRC had no result
+when this was written. The chip, the own checks and the rows of the table
+below are not yet run on pass F14, so they stay pass F13's, and
+`signoff/pending` names the pass of each row.
 
 The final figures of both levels are on one page (`doc/final_figures.rst`,
 from the release run). Every miss stands in `signoff/pending` with its
