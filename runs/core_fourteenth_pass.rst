@@ -141,14 +141,27 @@ worker at a time on the last tiles. The stage took 2 h 40 min::
     [stage] antenna round 3: 0 router markers, 3 nets break the antenna rule
     [stage] 0 open nets on sign-off's extraction
 
-The ECO (which repairs the antennas left, the pins over a limit and hold),
-the final views and the sign-off of both levels were still running when
-this part was written.
+The ECO sized up every pin over a limit, met hold in shift and left 2
+nets over the antenna ratio, but its layout was not kept::
+
+    [stage] ECO, func slow: setup WNS -1.813 ns, TNS -56.025 ns, hold WNS 0.000 ns, TNS 0.000 ns
+    [stage] the ECO's layout is not kept: setup WNS -1.807 to -1.813
+
+The core's sign-off (``signoff run signoff/fireworm_core.toml --record`` in
+the pass's clone, after ``make core-sources``) passes routing and LVS, and
+every function, logic and crossing check, clocks, power and IR drop. Open:
+setup -1.497 ns (weight lane 0, 52 endpoints), shift hold -0.169 ns at the
+link capture registers' clock gate, 5 pins over the capacitance limit
+(308.7 fF, 300 allowed) and 3 nets over the antenna ratio, all but setup
+mended in the rejected ECO. Its DRC had no result when this was written.
+The chip's build first stopped on two antenna diodes at core inputs, whose
+pins list no gate area (mended in 71b6d38).
 
 Next
 ----
 
-Finish pass F14: the ECO, the final views, then the steps
+Keep an ECO whose setup is a few picoseconds worse where it mends hold,
+limits and antennas, and run it again on pass F14. Then finish the steps
 of ``make signoff SIGNOFF_FLAGS=--record``, with the chip's build started
 only once the core's views are all written.
 
