@@ -143,7 +143,9 @@ names are the testbench's runs (``+test=NAME``) and the model's checks.
      - serious
      - A write to a full output FIFO is taken as a link stop: every frame
        in flight is dropped, the FIFO emptied through a synchronized clear
-       (R19) and ``link_lost`` set.
+       (R19) and ``link_lost`` set. A frame whose ``link_frame`` is sampled
+       at one of the last two rising edges before that write is either
+       dropped or processed in full.
        Pauses that add up to at most six link cycles within any 30 link
        cycles lose nothing.
      - ``link_stop``

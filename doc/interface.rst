@@ -419,10 +419,11 @@ stopped then, and at none later.
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Counted in rising ``link_clk`` edges after ``rst_n`` rises, or after the
-  copy that clears ``core_soft_reset`` or ``link_soft_reset``, a beat sampled
-  at edge 4 or earlier is dropped and one sampled at edge 10 or later is
-  taken. In between the outcome depends on the phase of the two clocks. A
+- Counted in rising ``link_clk`` edges after ``rst_n`` rises, a beat
+  sampled at edge 4 or earlier is dropped. Counted after the copy that
+  clears ``core_soft_reset`` or ``link_soft_reset``, a beat sampled at edge
+  3 or earlier is dropped. After either, a beat sampled at edge 10 or later
+  is taken. In between the outcome depends on the phase of the two clocks. A
   frame whose first beat is dropped is dropped in full, so a frame is either
   processed in full or not at all.
 - The ring acts first at the third rising ``ring_clk`` edge after ``rst_n``
@@ -443,7 +444,9 @@ longer pause at full rate fills the output FIFO. A write to a full output
 FIFO is taken as a stopped link: the core drops every frame in flight, the
 one in progress included, empties the output FIFO, sets ``link_lost`` and
 starts again at the next ``link_frame``, which may come at the first rising
-edge after ``link_clk`` restarts. Depth beats already sent stay valid. The
+edge after ``link_clk`` restarts. A frame whose ``link_frame`` is sampled at
+one of the last two rising edges before that write is either dropped or
+processed in full. Depth beats already sent stay valid. The
 last beats of a dropped frame can be sent as Resets describes, and no later
 one.
 
