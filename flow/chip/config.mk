@@ -101,3 +101,7 @@ export CHIP_DIODE_CELL = sg13g2_antennanp
 # Hold delays at the core's inputs
 export CHIP_HOLD_DELAY_PINS = ring_cs_n ring_cs_n
 export CHIP_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
+
+# Buffers at the core's output bus pins, toward the pads
+export CHIP_OUTPUT_BUFFER_PINS = out_valid out_frame $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19,out_data[$(bit)])
+export CHIP_OUTPUT_BUFFER_CELL = sg13g2_buf_8

@@ -33,6 +33,57 @@ foreach pin $::env(CHIP_HOLD_DELAY_PINS) {
 }
 puts "\[stage\] delayed [dict size $delayed] core inputs by [llength $::env(CHIP_HOLD_DELAY_PINS)] cells of $::env(CHIP_HOLD_DELAY_CELL)"
 
+# Drive the listed core outputs to their pads from a buffer at the core's pin
+# The core's output bus ends in delay cells that set its window, and the
+# core's constraints give each output 0.1 pF of load. The chip's wire of
+# about 300 um to the pad and the pad's input came to 174 fF on out_frame
+# in pass F13's chip sign-off, where the pad took 4.29 ns from a 1.09 ns
+# slew against 3.49 ns from a sharp one, and the bus missed its setup budget
+# by 0.287 ns. A buffer of the cell that drives out_clk in the core keeps
+# the core's load to a short wire and a buffer's input, and gives the data
+# pads the same input slew as the out_clk pad, which the core's budgets
+# assume.
+set buffered [dict create]
+set buffered_nets {}
+foreach pin $::env(CHIP_OUTPUT_BUFFER_PINS) {
+  set iterm [$core findITerm $pin]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+    error "the core has no output $pin to buffer"
+  }
+  if {[dict exists $buffered $pin]} {
+    error "core output $pin is listed twice for a buffer"
+  }
+  set net [$iterm getNet]
+  set pad ""
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] isPad]} {
+      set pad $other
+    }
+  }
+  if {$pad eq ""} {
+    error "core output $pin reaches no pad"
+  }
+  set name [regsub -all {[][]} $pin _]
+  lassign [diode_spot $iterm] x y
+  insert_buffer -buffer_cell $::env(CHIP_OUTPUT_BUFFER_CELL) \
+    -load_pins [get_pins [[$pad getInst] getName]/[[$pad getMTerm] getName]] \
+    -location [list [micron $x] [micron $y]] -buffer_name drive_$name -net_name ${name}_driven
+  # insert_buffer may add a number to the names, so the buffer is found
+  # as the driver of the pad's new net
+  set driver ""
+  foreach other [[$pad getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ne $::env(CHIP_OUTPUT_BUFFER_CELL)} {
+    error "no buffer drives the pad of core output $pin"
+  }
+  dict set buffered $pin $driver
+  lappend buffered_nets $net
+}
+puts "\[stage\] drove [dict size $buffered] core outputs to their pads by cells of $::env(CHIP_OUTPUT_BUFFER_CELL)"
+
 # Put an antenna diode beside each core input and each output pad's input
 # The core's abstract carries no antenna figures, so check_antennas cannot
 # see a long chip wire on a gate inside the core or on an output pad's gate.
@@ -43,15 +94,20 @@ foreach iterm [$core getITerms] {
   if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
     continue
   }
-  lappend pad_nets $net
   set pin $iterm
   if {![$iterm isInputSignal]} {
+    # A buffered output's diode goes beside the pad, on the buffer's net
+    set pin_name [[$iterm getMTerm] getName]
+    if {[dict exists $buffered $pin_name]} {
+      set net [[[dict get $buffered $pin_name] findITerm X] getNet]
+    }
     foreach other [$net getITerms] {
       if {[[[$other getInst] getMaster] isPad]} {
         set pin $other
       }
     }
   }
+  lappend pad_nets $net
   set diode [odb::dbInst_create $block $diode_master "antenna_[regsub -all {[][]} [[$iterm getMTerm] getName] _]"]
   [$diode findITerm A] connect $net
   $diode setLocation {*}[diode_spot $pin]
@@ -108,7 +164,7 @@ puts "\[stage\] global route of $routed nets, overflow $overflow (most $horizont
 # The core has no timing view yet, so its pins count as no load and only
 # the pads' side of each net is checked.
 set lengths [file join $reports wire_length.csv]
-report_wire_length -net [get_nets [lmap net [concat $pad_nets $delayed_nets] {$net getName}]] \
+report_wire_length -net [get_nets [lmap net [concat $pad_nets $delayed_nets $buffered_nets] {$net getName}]] \
   -global_route -verbose -file $lengths
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
 estimate_parasitics -global_routing

@@ -494,14 +494,30 @@ if {[dict get $after open] == 0 && [catch {
 
 # Keep the ECO's layout where it is no worse than the detailed route's
 # Otherwise the detailed route's layout and parasitics go on as 5_3_eco.
+# Setup may read up to 10 ps worse where the ECO mends another figure. The
+# ECO reroutes the wires beside its changed nets, which moves the setup
+# figure by a few ps either way with no change on the paths themselves;
+# pass F14's ECO met hold, cleared every pin over a limit and left 2 nets
+# over the antenna ratio in place of 3, and read 6 ps worse on a setup miss
+# of 1.8 ns, which it did not try to mend. A hold, limit or antenna miss
+# fails sign-off at any size, so those figures may not grow at all.
+set setup_tolerance 0.010
 set worse {}
+set mended {}
 foreach {key sense text} {open less "open nets" markers less "router markers" antennas less "nets over the antenna ratio"
     electrical less "slew, capacitance and fanout violations" setup more "setup WNS" hold more "hold WNS"} {
   set old [dict get $before $key]
   set new [dict get $after $key]
   if {($sense eq "less" && $new > $old) || ($sense eq "more" && $new < $old)} {
     lappend worse "$text $old to $new"
+  } elseif {$key ne "setup" && (($sense eq "less" && $new < $old) || ($sense eq "more" && $new > $old))} {
+    lappend mended "$text $old to $new"
   }
+}
+if {[llength $worse] == 1 && [string match "setup WNS *" [lindex $worse 0]] && [llength $mended] > 0
+    && [dict get $after setup] >= [dict get $before setup] - $setup_tolerance} {
+  puts "\[stage\] the ECO mends [join $mended {, }]; its [lindex $worse 0] is within $setup_tolerance ns"
+  set worse {}
 }
 set kept after
 if {[llength $worse] > 0} {
