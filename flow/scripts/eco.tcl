@@ -453,7 +453,8 @@ global_route_layers routed
 global_route -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
 set unmarked [unmark_congested_guides]
 puts "\[stage\] [llength $rerouted] changed nets, $unrouted of them lost their wires; global route done, $unmarked congested guides unmarked"
-lassign [route_detailed repair] markers antenna_nets
+set last_label repair
+lassign [route_detailed $last_label] markers antenna_nets
 
 # Repair antennas by diodes, up to two rounds
 # Every cell but the gap fill is held, so that only the diodes move, and
@@ -470,7 +471,148 @@ while {$antenna_nets > 0 && $round < 2} {
   global_route_layers routed
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
   release_cells
-  lassign [route_detailed antennas$round] markers antenna_nets
+  set last_label antennas$round
+  lassign [route_detailed $last_label] markers antenna_nets
+}
+
+# Size up the gates that stay over the antenna ratio
+# A diode protects a gate only where the router joins it to the gate's
+# piece below the layer that breaks the ratio. At the banks' mouths the
+# router joined them higher: on pass F14 mouth_255/A kept a Metal2 ratio of
+# 375 with five diodes on its net, and mouth_212/A one of 216. The ratio
+# falls as the gate area on the piece grows, so each such gate goes to the
+# weakest cell of its function whose input has the area to bring its worst
+# ratio under 90% of the limit, or else the strongest. Only the sized cells
+# move, and only their nets are routed again.
+proc value_or {dictionary key default} {
+  if {[dict exists $dictionary $key]} {
+    return [dict get $dictionary $key]
+  }
+  return $default
+}
+
+proc gate_areas {} {
+  set areas [dict create]
+  set file [open $::env(SC_LEF)]
+  set macro ""
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+      set pin ""
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+(\S+)} $line -> area]} {
+      dict set areas $macro $pin [expr {[value_or [value_or $areas $macro {}] $pin 0.0] + $area}]
+    }
+  }
+  close $file
+  return $areas
+}
+
+proc antenna_pins {report} {
+  set pins [dict create]
+  set file [open $report]
+  set pin ""
+  set previous ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {$pin ne "" && [regexp {Required ratio:\s+(\S+).*\(VIOLATED\)} $line -> required]} {
+      if {![regexp {ratio:\s+(\S+)} $previous -> ratio]} {
+        close $file
+        error "unparsed antenna ratio before: $line"
+      }
+      set excess [expr {$ratio / $required}]
+      if {$excess > [value_or $pins $pin 0.0]} {
+        dict set pins $pin $excess
+      }
+    }
+    set previous $line
+  }
+  close $file
+  return $pins
+}
+
+set sizing_round 0
+set areas [gate_areas]
+while {$antenna_nets > 0 && $sizing_round < 2} {
+  incr sizing_round
+  remove_gap_fill
+  note_layout
+  set sized_gates 0
+  dict for {pin excess} [antenna_pins $reports/5_3_antenna_$last_label.rpt] {
+    if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name]} {
+      error "unparsed antenna pin $pin"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no cell $inst_name for antenna pin $pin"
+    }
+    set master [[$inst getMaster] getName]
+    set area [value_or [value_or $areas $master {}] $pin_name 0.0]
+    if {$area <= 0.0 || ![regexp {^(sg13g2_\w+)_(\d+)$} $master -> family drive]} {
+      puts "\[stage\] $pin stays over the antenna ratio ([format %.2f $excess] times the limit), $master has no gate area or no stronger cell"
+      continue
+    }
+    set choice ""
+    foreach stronger {2 4 8 16} {
+      set name ${family}_$stronger
+      if {$stronger <= $drive || [[ord::get_db] findMaster $name] eq "NULL"} {
+        continue
+      }
+      set allowed 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set allowed 0
+        }
+      }
+      if {!$allowed} {
+        continue
+      }
+      set choice $name
+      if {[value_or [value_or $areas $name {}] $pin_name 0.0] >= $area * $excess / 0.9} {
+        break
+      }
+    }
+    set sta_inst [sta::find_instance [$inst getName]]
+    if {$choice eq "" || $sta_inst eq "NULL" || $sta_inst eq "" || [catch {replace_cell $sta_inst $choice} message]} {
+      puts "\[stage\] $pin stays over the antenna ratio ([format %.2f $excess] times the limit), $master kept"
+      continue
+    }
+    incr sized_gates
+    puts [format "\[stage\] %s over the antenna ratio (%.2f times the limit): %s to %s, gate area %.3f to %.3f um2" \
+      $pin $excess $master $choice $area [value_or [value_or $areas $choice {}] $pin_name 0.0]]
+  }
+  if {$sized_gates == 0} {
+    break
+  }
+  global_connect
+  set held [hold_cells unchanged]
+  if {[catch {detailed_placement} message]} {
+    puts "\[stage\] legalization failed at the default reach ($message), trying 2,000 sites and 300 rows"
+    detailed_placement -max_displacement {2000 300}
+  }
+  release_cells
+  set resized_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      incr resized_nets
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route_layers routed
+  global_route -allow_congestion -congestion_report_file $reports/5_3_congestion_sizing$sizing_round.rpt
+  set unmarked [unmark_congested_guides]
+  puts "\[stage\] sizing$sizing_round: $sized_gates gates sized up, $resized_nets nets routed again, $unmarked congested guides unmarked"
+  set last_label sizing$sizing_round
+  lassign [route_detailed $last_label] markers antenna_nets
 }
 save_stage 5_3_eco
 
