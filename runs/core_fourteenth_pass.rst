@@ -157,20 +157,88 @@ mended in the rejected ECO. Its DRC had no result when this was written.
 The chip's build first stopped on two antenna diodes at core inputs, whose
 pins list no gate area (mended in 71b6d38).
 
+ECO kept, and the chip around it
+--------------------------------
+
+The ECO stage now keeps a layout whose setup reads up to 10 ps worse where
+it mends another figure and makes none other worse (5b79b58), and sizes up
+a gate that stays over the antenna ratio after its diode rounds
+(3a6ee21). Both ran on pass F14's detailed route, in the pass's clone with
+the flow scripts of 3a6ee21 copied in (``make core``, from the ECO on, at
+the pinned thread counts)::
+
+    [stage] repair: detailed route done, 0 router markers left, 5 nets over the antenna ratio
+    [stage] antennas1: detailed route done, 0 router markers left, 3 nets over the antenna ratio
+    [stage] antennas2: detailed route done, 0 router markers left, 2 nets over the antenna ratio
+    [stage] mouth_255/A over the antenna ratio (1.87 times the limit): sg13g2_buf_2 to sg13g2_buf_8, gate area 0.213 to 0.725 um2
+    [stage] mouth_212/A over the antenna ratio (1.08 times the limit): sg13g2_buf_2 to sg13g2_buf_4, gate area 0.213 to 0.315 um2
+    [stage] sizing1: 2 gates sized up, 4 nets routed again, 0 congested guides unmarked
+    [stage] sizing1: detailed route done, 0 router markers left, 0 nets over the antenna ratio
+    [stage] the ECO mends nets over the antenna ratio 3 to 0, slew, capacitance and fanout violations 18 to 0, hold WNS -0.203 to 0.0; its setup WNS -1.807 to -1.813 is within 0.010 ns
+
+Five diodes stood on ``mouth_255``'s net beside the gate, but the router
+had joined them above Metal2, the layer whose ratio the gate broke, so
+only a larger gate area mends it. The flow's chip configuration
+(``flow/chip/config.mk``) is an input of the core's floorplan stage, so
+the chip change of 5b79b58 ran the floorplan, scan and power grid stages
+again; their databases came out byte for byte as before. The global
+placement's recorded inputs differed as well: run again in a scratch
+folder it wrote the same log, line for line, and a DEF whose every
+component is as before (only the order of a group's members differs), so
+the later stages were kept.
+
+The core's sign-off of the kept layout (``signoff run
+signoff/fireworm_core.toml --record`` in the pass's clone, after ``make
+core-sources``) ends SIGNOFF FAIL only on the two rows of
+``signoff/pending`` that no longer fail (antenna, electrical: "nothing
+fails under the pending row"), which are now removed. Every other check
+passes, routing (no router marker), DRC, LVS, antenna, electrical and
+hold among them, but slack, which stays open on setup::
+
+    OPEN  slack        61 of 63 items passed
+        fail setup/func/slow_1p08V_125C: -1.5027 ns (at least 0), u_estimator.g_lane[0].u_weight_lane.excess_q[10]$_SDFF_PP0_/Q to u_estimator.g_lane[0].u_weight_lane.scaled_q[15]$_DFF_P_/D; 52 of 10496 endpoints miss, by 28.55 ns in all
+
+The worst path runs 9.27 ns through 27 cells of weight lane 0's multiply.
+Its first eight cells are of drive 1 and carry 19 to 105 fF with slews of
+0.33 to 0.67 ns; six of them are XOR and XNOR gates, which the kit has in
+one drive strength only, so sizing on the routed layout cannot make up
+1.5 ns. Hold is met in every mode and corner (worst +0.055 ns, fast),
+power reads 65.31 mW and IR drop 0.279% (3.34 mV).
+
+In pass F13's chip the core's ``out_frame`` delay cell drove 174 fF of
+wire and pad input, and the pad took 4.29 ns from its 1.09 ns slew. The
+chip now drives each of the 22 output bus pads from a ``sg13g2_buf_8``
+beside the core's pin (5b79b58), the cell that drives ``out_clk`` in the
+core, so the core's load is a short wire and a buffer's input, inside the
+0.1 pF of its constraints::
+
+    [stage] drove 22 core outputs to their pads by cells of sg13g2_buf_8
+    [stage] global route of 73 nets, overflow 0 (most 0 across, 0 up and down)
+    [stage] pad-to-core nets 15185 um in all, the longest out_data_19__driven24 at 338 um and 60 fF of wire
+
+``make chip-gds`` took 20 minutes, after the core's views were all
+written. Its sign-off (``signoff run
+signoff/fireworm_chip.toml --record``) passes setup and hold, so the
+chip's ``slack`` row of ``signoff/pending`` is removed; of the checks that
+had ended when this was written, all pass but the two 'tool:' rows
+(clocks, constrained), which fail as before with signoff 1.6d.
+
+The project's own checks on the same layout (``make scan-sim bist-netlist
+check-decap-spares check-utilization check-clock-tree reset-x latency
+flat-timing`` in the pass's clone) all pass but flat timing, which fails
+on the core's setup alone (-1.813 ns at the slow corner on the flow's
+extraction). Hold is met across the hierarchy in every mode and corner,
+shift included, and the output bus meets setup with 0.763 ns to spare at
+the slow corner. The SRAM clock lead is inside 0.6 to 1.0 ns for all 12
+macros (0.645 to 0.944 ns); pass F13 had four over.
+
 Next
 ----
 
-Keep an ECO whose setup is a few picoseconds worse where it mends hold,
-limits and antennas, and run it again on pass F14. Then finish the steps
-of ``make signoff SIGNOFF_FLAGS=--record``, with the chip's build started
-only once the core's views are all written.
-
-The chip's late ``out_frame`` on pass F13 has a cause that the core's
-output window leaves out. In the chip's sign-off, the core's ``out_frame``
-pin drives 174 fF of wire and pad input and reaches the pad with a slew of
-1.09 ns, so the pad takes 4.29 ns; ``out_data[19]`` drives 137 fF and its
-pad takes 4.12 ns. The core's output window (``flow/scripts/out_window.tcl``)
-counts the last cell's delay into a port load of 0.1 pF. The window at the
-global route of pass F14 reads -0.020 ns at the slow corner, so the chip's
-output setup is likely to miss again unless the window takes each port's
-load from the chip's route.
+Setup is the one figure of the core left open. The flow's own timing puts
+the worst paths in weight lane 0's multiply (-1.81 ns) and in the
+CORDIC's seventh stage (-1.65 ns), with a few in its third and fourth
+stages; lanes 1 to 3 meet it. Neither can be mended on the routed layout:
+their XOR and XNOR gates have no stronger cell, and buffering them
+reroutes hundreds of nets (pass F10). They need shorter wires from
+placement or fewer levels from the RTL within the 52% rule.

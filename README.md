@@ -9,7 +9,7 @@ log amplitude for every pixel. It is built in IHP SG13G2 at a core clock of
 117.5 MHz, with about 31,000 standard cells and 12 SRAM macros, as a
 hardened core (`fireworm_core`) inside a ring of 67 pads (`fireworm_chip`).
 
-| `fireworm_core`, pass F13 (1e77e7c) | `fireworm_chip`, release run around pass F9 (8949a61) |
+| `fireworm_core`, pass F14 with the ECO of 3a6ee21 | `fireworm_chip` around it (3a6ee21) |
 |---|---|
 | ![Routed fireworm_core](runs/fireworm_core_layout.png) | ![fireworm_chip](runs/fireworm_chip_layout.png) |
 
@@ -126,22 +126,39 @@ seventh stage and weight lane 0's multiply; pass F11 on this machine:
 -1.291 ns). The detailed route ends with no router marker after 12
 passes (pass F13: 215), with 184 nets over the antenna ratio, and the
 three diode rounds end with no router marker, 3 nets over the ratio and no
-open net on sign-off's extraction. The ECO sized up every pin over a limit,
-met hold and left 2 nets over the ratio, but its layout was not kept,
-because its setup read 6 ps worse (-1.813 against -1.807 ns) and the flow
-keeps an ECO only where no figure is worse. The core's sign-off of pass F14
-(`signoff run --record` in the pass's clone, with the chip's grid as the
-supply points) passes routing and LVS, and equivalence, structure, bench
-(17 of 17), gatesim (24 of 24), coverage, mutants, crossings, the RTL
-check, clocks, constrained, exceptions, sdc, macros, grid, parasitics,
-corners, power and IR drop. Open: setup -1.497 ns (weight lane 0's
-multiply, 52 endpoints; pass F12: -1.248 ns) and a shift hold miss of
-0.169 ns at the link capture registers' clock gate; 5 pins over the
-capacitance limit (308.7 fF against 300); 3 nets over the antenna ratio.
-Each of the last three the rejected ECO had mended. Its DRC had no result
-when this was written. The chip, the own checks and the rows of the table
-below are not yet run on pass F14, so they stay pass F13's, and
-`signoff/pending` names the pass of each row.
+open net on sign-off's extraction. The ECO stage now keeps a layout whose setup reads at most 10 ps worse
+where it mends another figure (5b79b58), and sizes up a gate that stays
+over the antenna ratio after its diode rounds (3a6ee21). On pass F14 it
+sized up every pin over a limit, met hold in shift with two delay cells,
+took the two mouth buffers left over the ratio to larger inputs, and ended
+with no router marker, no net over the ratio and setup at -1.813 ns
+against -1.807 ns, so its layout was kept. The chip now drives each of the
+22 output bus pads from a buffer at the core's pin (5b79b58): in pass F13's
+chip the core's last delay cell drove 174 fF to the `out_frame` pad, whose
+slow input made the bus 0.287 ns late.
+
+The core's sign-off of that layout (`signoff run --record` in the pass's
+clone, with the chip's grid as the supply points) passes every check but
+slack, which stays open on setup alone: -1.503 ns at the slow corner in
+func and bist (weight lane 0's multiply, 52 endpoints; pass F12: -1.248
+ns). Routing (no marker), DRC, LVS, antenna, electrical, hold (worst
++0.055 ns) and clocks all pass; it read SIGNOFF FAIL only on the two
+pending rows (antenna, electrical) that no longer failed, which are
+removed. The chip around it (`make chip-gds`, then `signoff run --record`)
+passes its own setup and hold, with the output bus now inside its
+budget, and every check that had ended when this was written but the two
+'tool:' rows (clocks, constrained); its DRC, LVS and levels were still
+running. The project's own checks on the same layout all
+pass but flat timing, which misses only the core's setup (-1.813 ns on the
+flow's extraction); hold is met across the hierarchy in every mode and
+corner, the output bus has 0.763 ns of setup margin at the slow corner, and
+all 12 SRAM clocks lead inside 0.6 to 1.0 ns.
+
+The layout of pass F14 was built in a clone of 6ebc0d3 with the flow
+scripts of 3a6ee21 copied in; its two placement scripts differ from
+3a6ee21's in comments only, and a clean clone of 7def3d6 gives the same
+placement. The table below gives pass F14's figures where the row names
+it; the other rows stay with the run they name.
 
 The final figures of both levels are on one page (`doc/final_figures.rst`,
 from the release run). Every miss stands in `signoff/pending` with its
@@ -156,34 +173,34 @@ row says.
 
 | Target | Goal | Measured | Run | Commit |
 |---|---|---|---|---|
-| depth beats per link cycle | at least 1.0 | 1.0 | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): core sign-off, bench `test=workload` | 1e77e7c |
-| pad-to-pad latency | at most 32 link cycles | 30 | same; `make latency` in the same run measures 30 for all 5,120 beats from a pin trace | 1e77e7c |
-| latency spread | 0 | 0 | same | 1e77e7c |
-| testbench runs | all pass | every run on the RTL (12 runs holding 16 tests, the four added with the mends behind four others), the synthesized and the final netlist (bench 17 of 17, gatesim 24 of 24) | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): core sign-off; CI on a clean clone of 3911242 | 1e77e7c |
-| coverage | 90% of lines and branches | lines 99.75%, branches 99.66% | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): coverage; also in CI on 3911242 (`runs/coverage.rst`) | 1e77e7c |
+| depth beats per link cycle | at least 1.0 | 1.0 | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): core sign-off, bench `test=workload` | 3a6ee21 |
+| pad-to-pad latency | at most 32 link cycles | 30 | same; `make latency` in the same run measures 30 for all 5,120 beats from a pin trace | 3a6ee21 |
+| latency spread | 0 | 0 | same | 3a6ee21 |
+| testbench runs | all pass | every run on the RTL (12 runs holding 16 tests), the synthesized and the final netlist (bench 17 of 17, gatesim 24 of 24) at both levels | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): core and chip sign-off; CI on a clean clone of 3911242 | 3a6ee21 |
+| coverage | 90% of lines and branches | lines 99.75%, branches 99.66% | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): coverage; also in CI on 3911242 (`runs/coverage.rst`) | 3a6ee21 |
 | mutants | 85% of 30, 70% of 20 in control | core draw 86.7% of 30 and 100% of 20 in control; chip draw in CI 86.7% and 85%; every survivor but the core draw's three BIST mutants answered in `runs/mutants.rst` | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): mutants; CI on 3911242 | 1e77e7c |
-| equivalence, final netlist to synthesis and RTL | proved | pass: 4,292 registers and 24 outputs equal to the synthesized netlist, 4,389 registers and 24 outputs equal to the RTL | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): equiv, rtl | 1e77e7c |
-| clock-domain crossings | every crossing listed and structured | pass, all 14 items, the output FIFO's clear request and drained acknowledge among the synchronizers | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): crossings | 1e77e7c |
-| standard cells | about 31,000 | 27,228 at 16 CORDIC iterations (25,811 logic cells at sign-off); 31,003 before the pair sum chain, which no longer lets ABC buffer one net into all five pairs (`runs/pair_sum_chain.rst`) | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): size | 1e77e7c |
-| utilization of the free core area | 52% | 52.39% at the scan stage (51.96% at freeze; the changes after it add the rest; 52.47% before the mends) | `make check-utilization` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
+| equivalence, final netlist to synthesis and RTL | proved | pass: 4,292 registers and 24 outputs equal to the synthesized netlist, 4,389 registers and 24 outputs equal to the RTL | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): equiv, rtl | 3a6ee21 |
+| clock-domain crossings | every crossing listed and structured | pass, all 14 items, the output FIFO's clear request and drained acknowledge among the synchronizers | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): crossings | 3a6ee21 |
+| standard cells | about 31,000 | 27,228 at 16 CORDIC iterations (25,811 logic cells at sign-off); 31,003 before the pair sum chain, which no longer lets ABC buffer one net into all five pairs (`runs/pair_sum_chain.rst`) | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): size | 3a6ee21 |
+| utilization of the free core area | 52% | 52.39% at the scan stage (51.96% at freeze; the changes after it add the rest; 52.47% before the mends) | `make check-utilization` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | outline | fixed | core 1,051.68 x 2,551.50 um (partition 1,071.84 x 2,574.18 um, 2,759,109 um2), chip die 2,310 x 3,465 um (8,004,150 um2) | floorplan of the release run | 8949a61 |
-| global route of the core | no overflow | 31 overflowed edges on the first route, at pairs 2 and 3 (pass F11's netlist: 1 edge, on this machine too) | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): global route stage | 1e77e7c |
-| detailed route of the core | no marker | 215 router markers after 17 passes, 190 after the ECO; sign-off: 69 rule markers (Metal4 and Metal5 shorts) and 15 shorts on 41,250 placed cells' nets; pass F12 had none | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): routing | 1e77e7c |
-| antennas of the core | none | 178 nets after the route, 1 after three diode rounds, 0 after the ECO's; sign-off: 0 | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): antenna | 1e77e7c |
-| DRC and LVS of the core | clean | DRC clean; LVS: 3 shorts, the router's, every other item passes (pass F12: both clean) | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): drc, lvs | 1e77e7c |
-| setup, slow corner | met | -5.173 ns at sign-off (weight lane 2, `excess_q[0]` to `scaled_q[15]`; 100 endpoints), -5.506 ns in the flow's own timing; best figure -1.248 ns on pass F12 (3d99e0e, the RTL before the mends); listed with its best figure after four attempts | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): slack | 1e77e7c |
-| hold, every corner | met | met in every mode and corner at sign-off, worst +0.048 ns (shift, fast); recovery and removal met | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): slack | 1e77e7c |
-| link port registers' spread | 0.5 ns | 0.366 ns at the slow corner, 0.247 ns at typical (`u_link_rx.capture_data[2]`); every clocks item passes | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): clocks | 1e77e7c |
-| slew and capacitance | within the limits | no slew pin, 2 capacitance pins (`u_estimator.u_cm_mem.macro/A_DOUT[20]` 67.2 fF and `A_DOUT[0]` 66.92 fF, 64 allowed, SRAM outputs) | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): electrical | 1e77e7c |
-| SRAM clock lead | 0.6 to 1.0 ns | 8 of 12 inside at the slow corner; `u_res_mem` 1.047 ns, `u_cm_mem` 1.046 ns and pair 2's banks 1.035 ns lead by more (pass F12: all 12 inside) | `make check-clock-tree` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
-| decap | 4% in every 100 um window | every one of 641 windows, the lowest 4.62% | `make check-decap-spares` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
-| spare groups | 2% of cell area, every cell within 150 um | 2.49% of the cell area on the final database (2.05% without ties), every cell within 150 um (farthest 114.6 um) | `make check-decap-spares` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
-| power of the core | from the workload | 75.00 mW (pass F12 75.31 mW) | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): power (`runs/signoff.csv`) | 1e77e7c |
+| global route of the core | no overflow | no overflowed edge on the first route (pass F13: 31; pass F11: 1) | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): global route stage | 3a6ee21 |
+| detailed route of the core | no marker | no router marker after 12 passes, none after the diode rounds and the ECO; sign-off routing passes | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): routing | 3a6ee21 |
+| antennas of the core | none | 184 nets after the route, 3 after three diode rounds, 0 after the ECO's diode rounds and gate sizing; sign-off: 0 | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): antenna | 3a6ee21 |
+| DRC and LVS of the core | clean | both clean | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): drc, lvs | 3a6ee21 |
+| setup, slow corner | met | -1.503 ns at sign-off (weight lane 0, `excess_q[10]` to `scaled_q[15]`; 52 endpoints, -28.55 ns in all), -1.813 ns in the flow's own timing; best figure -1.248 ns on pass F12 (3d99e0e, the RTL before the mends); listed with its best figure after four attempts | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): slack | 3a6ee21 |
+| hold, every corner | met | met in every mode and corner at sign-off, worst +0.055 ns (func and shift, fast); recovery and removal met | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): slack | 3a6ee21 |
+| link port registers' spread | 0.5 ns | 0.382 ns at the slow corner, 0.253 ns at typical (`u_link_rx.capture_data[2]`); every clocks item passes | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): clocks | 3a6ee21 |
+| slew and capacitance | within the limits | no pin over a limit | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): electrical | 3a6ee21 |
+| SRAM clock lead | 0.6 to 1.0 ns | all 12 inside at the slow corner, 0.645 to 0.944 ns (pass F13: four over) | `make check-clock-tree` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
+| decap | 4% in every 100 um window | every one of 641 windows, the lowest 4.82% | `make check-decap-spares` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
+| spare groups | 2% of cell area, every cell within 150 um | 2.58% of the cell area on the final database (2.13% without ties), every cell within 150 um (farthest 116.6 um) | `make check-decap-spares` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
+| power of the core | from the workload | 65.31 mW, of it 37.03 mW in the clock tree (pass F13: 75.00 mW) | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): power (`runs/signoff.csv`) | 3a6ee21 |
 | IR drop | 1.0% in the core, 0.6% at the chip | core VDD 0.34% (4.10 mV), VSS 0.31% (3.72 mV) on pass F13, fed where the chip's TopMetal2 straps cross its TopMetal1; the chip's ir check of pass F13 passes (its figures are in the unfinished run's folder); pass F12's chip VSS 0.26%, VDD 0.23% | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): ir at both levels | 1e77e7c |
-| memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass, and each injected miscompare is reported | `make bist-netlist` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
-| scan shift through every chain | every chain exact | every chain shifts its own length on the final netlist | `make scan-sim` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
-| no unknown control output after reset | none | none on the RTL (17,410 link, 20,458 core and 1,741 ring samples); not run on the chip's netlist around pass F13 | `make reset-x` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
-| flat timing, every mode and corner | met | setup -5.506 ns inside the core (func and bist, slow); shift hold -0.035 ns at the boundary, `link_valid` to the link capture registers' clock gate; func and bist hold met | `make flat-timing` in pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
+| memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass, and each injected miscompare is reported | `make bist-netlist` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
+| scan shift through every chain | every chain exact | every chain shifts its own length on the final netlist | `make scan-sim` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
+| no unknown control output after reset | none | none on the RTL (17,410 link, 20,458 core and 1,741 ring samples); not run on the chip's netlist | `make reset-x` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
+| flat timing, every mode and corner | met | setup -1.813 ns inside the core (func and bist, slow), the core's own miss; hold met in every mode and corner; the output bus +0.763 ns in setup at the slow corner | `make flat-timing` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass (every function, logic and crossing check, hold, clocks, power, IR drop, antenna, DRC among them); routing and LVS fail on the router's shorts, slack (setup) and electrical (two SRAM outputs) open | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | pass F13, not finished: 20 checks pass so far (equivalence, RTL, crossings, electrical, routing, antenna, grid, power, IR drop, bench, coverage, mutants among them); slack fails on the output bus (`out_frame`, -0.287 ns, slow); gatesim failed on an assertion before the first reset and passes 24 of 24 on 4752dee; DRC, LVS and levels had no result when this was written. Pass F12: SIGNOFF OPEN, 26 checks pass | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c; 4752dee |
 
