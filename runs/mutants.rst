@@ -534,6 +534,19 @@ new output FIFO or of the changed framer and BIST controller survives this
 draw. The core's draw of the same commit is in the sign-off run of pass
 F13 (``runs/core_thirteenth_pass.rst``).
 
+In the chip's sign-off of pass F14 with the ECO of 3a6ee21 (``signoff run
+signoff/fireworm_chip.toml --record`` in the pass's clone) the same draw
+passed both bars (all 86.7%, control 85%) but left two more control
+survivors than the run of 3911242::
+
+    note: survivor 102 (control): rtl/code_gen.sv:130: u_core.u_code_gen.accept inverted as the condition of 'if (accept) begin', in the logic of u_core.u_code_gen.a_penult
+    note: survivor 105 (control): rtl/estimator.sv:187: '(t_last & ~last_run) | (t_penult & last_run)' stuck at 1 in 'accept & (slot == 3'd1) & ((t_last & ~last_run) | (t_penult & last_run))', in the logic of u_core.u_estimator.prefetch
+
+Survivor 102 loads ``a_penult`` only in cycles without a beat, which is
+mutant 105 above (proof ``m105``), and survivor 105 prefetches at pixel 1
+of every run, which is mutant 107 above (proof ``m107``). Why the run of
+3911242 caught them and this one did not was not studied.
+
 Survivors of the core draw
 --------------------------
 

@@ -178,7 +178,7 @@ row says.
 | latency spread | 0 | 0 | same | 3a6ee21 |
 | testbench runs | all pass | every run on the RTL (12 runs holding 16 tests), the synthesized and the final netlist (bench 17 of 17, gatesim 24 of 24) at both levels | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): core and chip sign-off; CI on a clean clone of 3911242 | 3a6ee21 |
 | coverage | 90% of lines and branches | lines 99.75%, branches 99.66% | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): coverage; also in CI on 3911242 (`runs/coverage.rst`) | 3a6ee21 |
-| mutants | 85% of 30, 70% of 20 in control | core draw 86.7% of 30 and 100% of 20 in control; chip draw in CI 86.7% and 85%; every survivor but the core draw's three BIST mutants answered in `runs/mutants.rst` | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): mutants; CI on 3911242 | 1e77e7c |
+| mutants | 85% of 30, 70% of 20 in control | core draw 86.7% of 30 and 100% of 20 in control; chip draw passes (its figures in the chip's record); every survivor but the core draw's three BIST mutants answered in `runs/mutants.rst` | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): mutants; CI on 3911242 | 3a6ee21 |
 | equivalence, final netlist to synthesis and RTL | proved | pass: 4,292 registers and 24 outputs equal to the synthesized netlist, 4,389 registers and 24 outputs equal to the RTL | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): equiv, rtl | 3a6ee21 |
 | clock-domain crossings | every crossing listed and structured | pass, all 14 items, the output FIFO's clear request and drained acknowledge among the synchronizers | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): crossings | 3a6ee21 |
 | standard cells | about 31,000 | 27,228 at 16 CORDIC iterations (25,811 logic cells at sign-off); 31,003 before the pair sum chain, which no longer lets ABC buffer one net into all five pairs (`runs/pair_sum_chain.rst`) | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): size | 3a6ee21 |
@@ -196,13 +196,13 @@ row says.
 | decap | 4% in every 100 um window | every one of 641 windows, the lowest 4.82% | `make check-decap-spares` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | spare groups | 2% of cell area, every cell within 150 um | 2.58% of the cell area on the final database (2.13% without ties), every cell within 150 um (farthest 116.6 um) | `make check-decap-spares` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | power of the core | from the workload | 65.31 mW, of it 37.03 mW in the clock tree (pass F13: 75.00 mW) | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): power (`runs/signoff.csv`) | 3a6ee21 |
-| IR drop | 1.0% in the core, 0.6% at the chip | core VDD 0.34% (4.10 mV), VSS 0.31% (3.72 mV) on pass F13, fed where the chip's TopMetal2 straps cross its TopMetal1; the chip's ir check of pass F13 passes (its figures are in the unfinished run's folder); pass F12's chip VSS 0.26%, VDD 0.23% | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`): ir at both levels | 1e77e7c |
+| IR drop | 1.0% in the core, 0.6% at the chip | core 0.279% (3.34 mV), fed where the chip's TopMetal2 straps cross its TopMetal1; the chip's ir check passes | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): ir at both levels | 3a6ee21 |
 | memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass, and each injected miscompare is reported | `make bist-netlist` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | scan shift through every chain | every chain exact | every chain shifts its own length on the final netlist | `make scan-sim` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | no unknown control output after reset | none | none on the RTL (17,410 link, 20,458 core and 1,741 ring samples); not run on the chip's netlist | `make reset-x` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | flat timing, every mode and corner | met | setup -1.813 ns inside the core (func and bist, slow), the core's own miss; hold met in every mode and corner; the output bus +0.763 ns in setup at the slow corner | `make flat-timing` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
-| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass (every function, logic and crossing check, hold, clocks, power, IR drop, antenna, DRC among them); routing and LVS fail on the router's shorts, slack (setup) and electrical (two SRAM outputs) open | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c |
-| sign-off of `fireworm_chip` | SIGNOFF PASS | pass F13, not finished: 20 checks pass so far (equivalence, RTL, crossings, electrical, routing, antenna, grid, power, IR drop, bench, coverage, mutants among them); slack fails on the output bus (`out_frame`, -0.287 ns, slow); gatesim failed on an assertion before the first reset and passes 24 of 24 on 4752dee; DRC, LVS and levels had no result when this was written. Pass F12: SIGNOFF OPEN, 26 checks pass | pass F13 (steps of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of the mended RTL, `runs/core_thirteenth_pass.rst`) | 1e77e7c; 4752dee |
+| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF FAIL as run, only on the two pending rows that no longer failed (antenna, electrical), now removed; 25 checks pass (every function, logic and crossing check, routing, DRC, LVS, antenna, electrical, hold, clocks, power, IR drop among them); slack open on setup | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
+| sign-off of `fireworm_chip` | SIGNOFF PASS | not finished when written: every check that had ended passes (setup and hold, electrical, routing, antenna, grid, equivalence, crossings, bench, gatesim, coverage, mutants, power, IR drop among them) but the two 'tool:' rows; DRC, LVS and levels still running | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 
 The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2, at 3d99e0e (pass F12's commit), at 9f71010, at 3911242 (the mended RTL with its tests and the testbench's dropped-frame rule), at 4752dee (the last change to the RTL) and at 3a0643a (the seeded placement of pass F14), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
 
@@ -222,22 +222,17 @@ lead, flat timing), `make signoff`, which rebuilds and signs off both
 levels, and release 1.0 (`doc/release.rst`). Decap now passes in every
 window (it was open on pass F8).
 
-Open, each with its row in `signoff/pending` (figures from pass F13):
-- Setup of the core at the slow corner: -5.173 ns at sign-off (weight
-  lane 2's multiply), 100 endpoints. Pass F12, on the RTL before the mends,
-  reached -1.248 ns, the best figure; the target is listed with it after
-  four attempts. The mended netlist's placement sets weight lanes 0 and 2
-  beside pairs 2 and 3.
-- Routing and LVS of the core: 69 rule markers, 15 shorts and 3 LVS shorts
-  left by the router on the same placement.
-- Electrical: two SRAM outputs, `u_cm_mem` `A_DOUT[20]` and `A_DOUT[0]`, at
-  67.2 and 66.92 fF (64 allowed).
-- SRAM clock lead (own check): four macros lead by up to 1.047 ns.
-- Flat timing (own check): the core's setup (-5.506 ns) and a 35 ps shift
-  hold miss at the link capture registers' clock gate.
-- At the chip level: the output bus's setup (`out_frame`, -0.287 ns at the
-  slow corner), and the levels row, since the core is not signed off. The
-  tool rows (clocks, constrained) are retried in each run.
+Open, each with its row in `signoff/pending` (figures from pass F14 with
+the ECO of 3a6ee21):
+- Setup of the core at the slow corner: -1.503 ns at sign-off (weight
+  lane 0's multiply), 52 endpoints; the flow's own timing also names the
+  CORDIC's seventh stage. Pass F12, on the RTL before the mends, reached
+  -1.248 ns, the best figure; the target is listed with it after four
+  attempts.
+- Flat timing (own check): the core's setup alone; hold is met across the
+  hierarchy.
+- At the chip level: the levels row, since the core is not signed off, and
+  the two tool rows (clocks, constrained), retried in each run.
 
 ## Using the repository
 
