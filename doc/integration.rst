@@ -4,8 +4,9 @@ Fireworm-DPP integration notes
 ``fireworm_core`` is a hardened block of 1,071.84 x 2,574.18 um that holds
 all of the logic and the twelve SRAMs. ``fireworm_chip`` places it in R0 at
 (619.20, 445.62) um inside a ring of 67 pads on a die of 2,310 x 3,465 um,
-and adds only the pad ring, antenna diodes on the pad-to-core nets, the
-power grid, the bond pads, the seal ring and fill. You can take either
+and adds only the pad ring, antenna diodes on the pad-to-core nets, two
+delay cells on ``ring_cs_n`` and a buffer at each of the 22 output bus pins
+of the core, the power grid, the bond pads, the seal ring and fill. You can take either
 level into a design of your own. The ports and their function are given in
 the interface description, and the clocking and floorplan in the
 specification.
@@ -442,7 +443,13 @@ through the pads: each is widened or narrowed by the slow-corner delay of
 its pad from the kit's pad Liberty, a 5% derate on each pad and 0.1 ns of
 wire between pad and core pin, always against the core. The core is then
 driven by ``sg13g2_buf_8`` and loaded with 0.1 pF. The derivations are in
-``constraints/fireworm_core/functional.sdc``.
+``constraints/fireworm_core/functional.sdc``. The core's output bus ends in
+delay cells of weak drive, so the chip drives each output bus pad from a
+``sg13g2_buf_8`` beside the core's pin, which holds the core's load to a
+short wire and a buffer's input and gives the data pads the same input slew
+as the ``out_clk`` pad. A level that takes the core into a design of its
+own does the same: a delay cell that drives the pad's wire and input
+directly (about 170 fF) slows the pad by 0.8 ns at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -520,12 +527,12 @@ Neither level is signed off. The table lists every miss that stands, by
 its key in ``signoff/pending``, with the latest run that measured it. When
 a row leaves that file, remove it here, and when a later run measures it,
 change the figure and the run. Release 1.0 comes from the release run
-(pass F9, 8949a61): ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-clone, which rebuilt both levels and signed them off. The core ends
-SIGNOFF OPEN: routing, antennas, DRC, LVS, parasitics, power and IR drop
-pass, and only the rows below stand. The chip around it ends SIGNOFF OPEN
-with its own timing, routing, DRC, LVS and IR drop passing. The final
-figures page gives each level's figures with the run that made them.
+(pass F9, 8949a61); the layout described here is pass F14 with the ECO of
+3a6ee21, which lays out the RTL with the output FIFO's mended resets. The
+core ends with every check but setup passing, routing, antennas, DRC, LVS,
+electrical, hold, parasitics, power and IR drop among them. The chip
+around it passes its own timing, electrical, routing, antenna, power and
+IR drop.
 
 .. list-table::
    :header-rows: 1
@@ -535,62 +542,45 @@ figures page gives each level's figures with the run that made them.
      - Miss
      - Run
    * - ``fireworm_core:slack``
-     - setup -1.155 ns at the slow corner in ``func`` and ``bist`` (weight
-       lane 0, ``excess_q[2]`` to ``scaled_q[16]``; then the CORDIC stages
-       and the ambient share's product), 83 endpoints, TNS -27.74 ns; hold
-       -0.0004 ns in ``shift`` at the slow corner, from ``link_valid`` to
-       the link capture registers' clock gate. Recovery and removal are met
-       in every mode and corner
-     - core, release run
-   * - ``fireworm_core:clocks``
-     - ``link_clk`` port registers spread 0.878 ns at the slow corner and
-       0.578 ns at the typical corner (0.5 ns allowed), 4 of 40 over
-     - core, release run
-   * - ``fireworm_core:electrical``
-     - 2 pins over the slew limit and 4 over the capacitance limit at the
-       slow corner (one an SRAM output at 72.9 fF, 64 allowed), 1
-       capacitance pin at the typical corner
-     - core, release run
-   * - ``check-clock-tree``
-     - the region memory ``u_cm_mem`` leads its capture registers by up to
-       1.011 ns at the slow corner (0.6 to 1.0 ns required); the other 11
-       SRAMs lie inside
-     - own checks, release run
+     - setup -1.503 ns at the slow corner in ``func`` and ``bist`` (weight
+       lane 0, ``excess_q[10]`` to ``scaled_q[15]``; the flow's own timing
+       also names the CORDIC's seventh stage), 52 endpoints, TNS -28.55 ns.
+       Hold, recovery and removal are met in every mode and corner
+     - core, pass F14
    * - ``flat-timing``
-     - setup -1.452 ns inside the core (``func`` and ``bist``, slow); hold
-       -0.035 ns at the fast corner from ``ring_cs_n`` into the ring's
-       edge counter, and up to -0.024 ns inside the core; every boundary
-       setup meets
-     - own checks, release run
+     - setup -1.813 ns inside the core (``func`` and ``bist``, slow), the
+       core's own miss on the flow's extraction; hold met in every mode and
+       corner; every boundary setup meets
+     - own checks, pass F14
    * - ``fireworm_chip:clocks``
      - in ``shift`` no clock reaches a register of the chip's own, since
        every register lies inside the core's timing model
-     - chip, release run
+     - chip, pass F14
    * - ``fireworm_chip:constrained``
      - the sign-off reads one timing view of the core, written in ``func``,
        for every mode, so in ``shift`` the core's ``link_clk`` and
        ``ring_clk`` pins have no clock. ``make flat-timing`` times
        ``shift`` instead
-     - chip, release run
+     - chip, pass F14
    * - ``fireworm_chip:levels``
      - the core's own sign-off does not pass
-     - chip, release run
+     - chip, pass F14
 
-The runs are these:
+The runs are these, each in the pass's clone with the flow scripts of
+3a6ee21, and recorded in the run record "Fourteenth routing pass of the
+core":
 
-- core, release run: ``signoff run signoff/fireworm_core.toml --record``
-  inside ``make signoff`` on a clean clone of 8949a61, recorded in the run
-  record "Tenth routing pass of the core (release run)";
-- own checks, release run: ``make scan-sim``, ``bist-netlist``,
-  ``reset-x``, ``latency``, ``check-decap-spares``, ``check-utilization``,
-  ``check-clock-tree`` and ``flat-timing`` inside the same ``make
-  signoff``, and ``make reset-x-netlist`` on the same build after it;
-- chip, release run: ``make chip-gds`` around the core's views and
-  ``signoff run signoff/fireworm_chip.toml --record`` inside the same
-  ``make signoff``.
+- core, pass F14: ``signoff run signoff/fireworm_core.toml --record`` after
+  ``make core`` and ``make core-sources``;
+- own checks, pass F14: ``make scan-sim``, ``bist-netlist``, ``reset-x``,
+  ``latency``, ``check-decap-spares``, ``check-utilization``,
+  ``check-clock-tree`` and ``flat-timing``;
+- chip, pass F14: ``make chip-gds`` around the core's views and ``signoff
+  run signoff/fireworm_chip.toml --record``.
 
-The scan shift simulation, memory BIST and the four-state reset check pass
-on the release run's final netlist (run record "Tenth routing pass of the
-core (release run)").
+The scan shift simulation and memory BIST pass on pass F14's final
+netlist, and the four-state reset check on the RTL; ``make
+reset-x-netlist`` was last run on the release run's netlist (run record
+"Tenth routing pass of the core (release run)").
 Beyond these, ESD, simultaneous switching of the 24 outputs and the current
 density of the grid were not analysed at either level.
