@@ -578,9 +578,8 @@ core":
 - chip, pass F14: ``make chip-gds`` around the core's views and ``signoff
   run signoff/fireworm_chip.toml --record``.
 
-The scan shift simulation and memory BIST pass on pass F14's final
-netlist, and the four-state reset check on the RTL; ``make
-reset-x-netlist`` was last run on the release run's netlist (run record
-"Tenth routing pass of the core (release run)").
+The scan shift simulation, memory BIST and the four-state reset check
+(``make reset-x-netlist``, on the chip's netlist) pass on pass F14's final
+netlist.
 Beyond these, ESD, simultaneous switching of the 24 outputs and the current
 density of the grid were not analysed at either level.

@@ -230,7 +230,9 @@ on the core's setup alone (-1.813 ns at the slow corner on the flow's
 extraction). Hold is met across the hierarchy in every mode and corner,
 shift included, and the output bus meets setup with 0.763 ns to spare at
 the slow corner. The SRAM clock lead is inside 0.6 to 1.0 ns for all 12
-macros (0.645 to 0.944 ns); pass F13 had four over.
+macros (0.645 to 0.944 ns); pass F13 had four over. ``make
+reset-x-netlist`` on the chip's netlist around the final netlist finds
+every control output known after reset.
 
 Next
 ----
