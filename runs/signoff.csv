@@ -22,16 +22,16 @@ fireworm_core,bench_latency_link_cycles,30
 fireworm_core,bench_latency_spread_link_cycles,0
 fireworm_core,bench_workload_end_ns,169406
 fireworm_core,bench_workload_start_ns,118206
-fireworm_core,cell_area_um2,697900
+fireworm_core,cell_area_um2,673373
 fireworm_core,core_area_um2,2.68336e+06
 fireworm_core,die_area_um2,2.75911e+06
 fireworm_core,excepted_endpoints,904
 fireworm_core,exceptions,22
-fireworm_core,hold_slack_ns,0.048452
+fireworm_core,hold_slack_ns,0.054954
 fireworm_core,max_delays_ns,8.51
 fireworm_core,period_ns,8.51
-fireworm_core,power_mw,74.9994
-fireworm_core,setup_slack_ns,-5.1731
+fireworm_core,power_mw,65.3084
+fireworm_core,setup_slack_ns,-1.50267
 fireworm_core,synth_cells,27228
-fireworm_core,timed_endpoints,38576
-fireworm_core,wire_length_um,3.09925e+06
+fireworm_core,timed_endpoints,38220
+fireworm_core,wire_length_um,2.76421e+06

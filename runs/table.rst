@@ -769,3 +769,13 @@ means the stage does not give the figure yet.
      - 
      - 
      - ``core_fourteenth_pass.rst``
+   * - pass F14 with the ECO of 3a6ee21: the ECO kept, its antenna gates sized up; the chip with buffers at the core's output bus pins
+     - 3a6ee21
+     - core and chip sign-off
+     - -1.503 (sign-off), -1.813 (flow)
+     - -28.55 (sign-off)
+     - +0.055
+     - 0 edges (first route)
+     - 0 (core sign-off)
+     - 673,373
+     - ``core_fourteenth_pass.rst``
