@@ -221,7 +221,11 @@ written. Its sign-off (``signoff run
 signoff/fireworm_chip.toml --record``) passes setup and hold, so the
 chip's ``slack`` row of ``signoff/pending`` is removed; of the checks that
 had ended when this was written, all pass but the two 'tool:' rows
-(clocks, constrained), which fail as before with signoff 1.6d.
+(clocks, constrained), which fail as before with signoff 1.6d. Its DRC
+ran for over two hours; LVS and levels were run alone meanwhile
+(``signoff run signoff/fireworm_chip.toml --only lvs,levels`` with a
+folder of its own): LVS passes, 23 of 23 items, and levels stays open on
+the core's run, whose recorded verdict reads FAIL on the two stale rows.
 
 The project's own checks on the same layout (``make scan-sim bist-netlist
 check-decap-spares check-utilization check-clock-tree reset-x latency
