@@ -198,6 +198,11 @@ hold among them, but slack, which stays open on setup::
     OPEN  slack        61 of 63 items passed
         fail setup/func/slow_1p08V_125C: -1.5027 ns (at least 0), u_estimator.g_lane[0].u_weight_lane.excess_q[10]$_SDFF_PP0_/Q to u_estimator.g_lane[0].u_weight_lane.scaled_q[15]$_DFF_P_/D; 52 of 10496 endpoints miss, by 28.55 ns in all
 
+With those rows removed, a second run of the same layout (``signoff run
+signoff/fireworm_core.toml``, not recorded) ends::
+
+    SIGNOFF OPEN fireworm_core (not signed off): 28 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults
+
 The worst path runs 9.27 ns through 27 cells of weight lane 0's multiply.
 Its first eight cells are of drive 1 and carry 19 to 105 fF with slews of
 0.33 to 0.67 ns; six of them are XOR and XNOR gates, which the kit has in

@@ -4,19 +4,19 @@ fireworm_chip,bench_latency_link_cycles,30
 fireworm_chip,bench_latency_spread_link_cycles,0
 fireworm_chip,bench_workload_end_ns,169406
 fireworm_chip,bench_workload_start_ns,118206
-fireworm_chip,cell_area_um2,299.376
+fireworm_chip,cell_area_um2,818.294
 fireworm_chip,core_area_um2,4.01723e+06
 fireworm_chip,die_area_um2,8.00415e+06
 fireworm_chip,excepted_endpoints,4
 fireworm_chip,exceptions,4
-fireworm_chip,hold_slack_ns,0.241904
+fireworm_chip,hold_slack_ns,0.141059
 fireworm_chip,max_delays_ns,8.51
 fireworm_chip,period_ns,8.51
-fireworm_chip,power_mw,99.2088
-fireworm_chip,setup_slack_ns,0.12129
+fireworm_chip,power_mw,23.9292
+fireworm_chip,setup_slack_ns,0.661493
 fireworm_chip,synth_cells,49
 fireworm_chip,timed_endpoints,89
-fireworm_chip,wire_length_um,14109.9
+fireworm_chip,wire_length_um,14048.7
 fireworm_core,bench_depth_beats_per_link_cycle,1
 fireworm_core,bench_latency_link_cycles,30
 fireworm_core,bench_latency_spread_link_cycles,0

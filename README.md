@@ -142,9 +142,10 @@ clone, with the chip's grid as the supply points) passes every check but
 slack, which stays open on setup alone: -1.503 ns at the slow corner in
 func and bist (weight lane 0's multiply, 52 endpoints; pass F12: -1.248
 ns). Routing (no marker), DRC, LVS, antenna, electrical, hold (worst
-+0.055 ns) and clocks all pass; it read SIGNOFF FAIL only on the two
-pending rows (antenna, electrical) that no longer failed, which are
-removed. The chip around it (`make chip-gds`, then `signoff run --record`)
++0.055 ns) and clocks all pass. The recorded run read SIGNOFF FAIL only on
+the two pending rows (antenna, electrical) that no longer failed; with
+them removed, a second run of the same layout ends SIGNOFF OPEN, 28 checks
+passing and slack open. The chip around it (`make chip-gds`, then `signoff run --record`)
 passes its own setup and hold, with the output bus now inside its
 budget, and every check that had ended when this was written but the two
 'tool:' rows (clocks, constrained); its DRC was still running. LVS passes
@@ -202,7 +203,7 @@ row says.
 | scan shift through every chain | every chain exact | every chain shifts its own length on the final netlist | `make scan-sim` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | no unknown control output after reset | none | none on the RTL and none on the chip's netlist around the core's final netlist (17,410 link, 20,458 core and 1,741 ring samples each) | `make reset-x` and `make reset-x-netlist` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | flat timing, every mode and corner | met | setup -1.813 ns inside the core (func and bist, slow), the core's own miss; hold met in every mode and corner; the output bus +0.763 ns in setup at the slow corner | `make flat-timing` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
-| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF FAIL as run, only on the two pending rows that no longer failed (antenna, electrical), now removed; 25 checks pass (every function, logic and crossing check, routing, DRC, LVS, antenna, electrical, hold, clocks, power, IR drop among them); slack open on setup | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
+| sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass (every function, logic and crossing check, routing, DRC, LVS, antenna, electrical, hold, clocks, power, IR drop among them); slack open on setup. The recorded run before it read SIGNOFF FAIL only on two pending rows that no longer failed (antenna, electrical), since removed | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | not finished when written: every check that had ended passes (setup and hold, electrical, routing, antenna, grid, equivalence, crossings, bench, gatesim, coverage, mutants, power, IR drop among them) but the two 'tool:' rows; DRC still running; LVS passes and levels is open on the core in a run of those two alone | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 
 The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2, at 3d99e0e (pass F12's commit), at 9f71010, at 3911242 (the mended RTL with its tests and the testbench's dropped-frame rule), at 4752dee (the last change to the RTL) and at 3a0643a (the seeded placement of pass F14), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
