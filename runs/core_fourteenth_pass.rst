@@ -232,6 +232,21 @@ ran for over two hours; LVS and levels were run alone meanwhile
 folder of its own): LVS passes, 23 of 23 items, and levels stays open on
 the core's run, whose recorded verdict reads FAIL on the two stale rows.
 
+The chip's run had started while the core's own run was still going, so it
+found no report of the core. Its DRC then checked inside the core for 3 h
+20 min and failed on the 11,264 off-grid Metal1 pins of the kit's SRAM
+layouts, as on earlier builds (``runs/chip_second_build.rst``); its LVS
+stopped on "nothing shows that this macro is clean"; and its power counted
+the core as 0, so the 23.93 mW it recorded is the pads' alone. Run again
+alone, each with a folder of its own, once the core's report was written::
+
+    PASS  power        5 of 5 items passed, 151 s
+            note: each fireworm_core counts with the 65.31 mW of its own run
+    PASS  ir           2 of 2 items passed, 221 s
+    figures: power_mw=89.238
+
+The drop is 0.199% on VDD and 0.229% on VSS (0.6% allowed).
+
 The project's own checks on the same layout (``make scan-sim bist-netlist
 check-decap-spares check-utilization check-clock-tree reset-x latency
 flat-timing`` in the pass's clone) all pass but flat timing, which fails

@@ -146,11 +146,17 @@ ns). Routing (no marker), DRC, LVS, antenna, electrical, hold (worst
 the two pending rows (antenna, electrical) that no longer failed; with
 them removed, a second run of the same layout ends SIGNOFF OPEN, 28 checks
 passing and slack open. The chip around it (`make chip-gds`, then `signoff run --record`)
-passes its own setup and hold, with the output bus now inside its
-budget, and every check that had ended when this was written but the two
+passes its own setup (+0.661 ns) and hold (+0.141 ns), with the output
+bus now inside its budget, and every check that had ended when this was written but the two
 'tool:' rows (clocks, constrained); its DRC was still running. LVS passes
 and levels stays open on the core, in a run of those two alone
-(`signoff run --only lvs,levels` with a folder of its own). The project's own checks on the same layout all
+(`signoff run --only lvs,levels` with a folder of its own). The chip's run
+started while the core's own run was still going, so it found no report
+of the core: it checked the core's inside in DRC, counted the core's power
+as 0 (the recorded 23.93 mW in `runs/signoff.csv` is the pads' alone) and
+could not black-box the core in LVS. Power and IR drop, run again alone
+once the core's report was written, read 89.24 mW with the core's
+65.31 mW, and a drop of 0.229%. The project's own checks on the same layout all
 pass but flat timing, which misses only the core's setup (-1.813 ns on the
 flow's extraction); hold is met across the hierarchy in every mode and
 corner, the output bus has 0.763 ns of setup margin at the slow corner, and
@@ -198,7 +204,7 @@ row says.
 | decap | 4% in every 100 um window | every one of 641 windows, the lowest 4.82% | `make check-decap-spares` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | spare groups | 2% of cell area, every cell within 150 um | 2.58% of the cell area on the final database (2.13% without ties), every cell within 150 um (farthest 116.6 um) | `make check-decap-spares` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | power of the core | from the workload | 65.31 mW, of it 37.03 mW in the clock tree (pass F13: 75.00 mW) | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): power (`runs/signoff.csv`) | 3a6ee21 |
-| IR drop | 1.0% in the core, 0.6% at the chip | core 0.279% (3.34 mV), fed where the chip's TopMetal2 straps cross its TopMetal1; the chip's ir check passes | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): ir at both levels | 3a6ee21 |
+| IR drop | 1.0% in the core, 0.6% at the chip | core 0.279% (3.34 mV), fed where the chip's TopMetal2 straps cross its TopMetal1; chip VDD 0.199% (2.38 mV), VSS 0.229% (2.75 mV), at 89.24 mW with the core's 65.31 mW (`signoff run --only power,ir` with a folder of its own, after the core's run) | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`): ir at both levels | 3a6ee21 |
 | memory BIST on the final netlist | all 12 SRAMs pass | all 12 pass, and each injected miscompare is reported | `make bist-netlist` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | scan shift through every chain | every chain exact | every chain shifts its own length on the final netlist | `make scan-sim` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | no unknown control output after reset | none | none on the RTL and none on the chip's netlist around the core's final netlist (17,410 link, 20,458 core and 1,741 ring samples each) | `make reset-x` and `make reset-x-netlist` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
