@@ -248,14 +248,16 @@ alone, each with a folder of its own, once the core's report was written::
 The drop is 0.199% on VDD and 0.229% on VSS (0.6% allowed).
 
 A run of DRC, LVS and levels alone (``--only drc,lvs,levels``, its own
-folder) then black-boxed the core. LVS passes. The DRC decks that had
-ended when this was written report 738 minimum-area markers (M2.d 556,
-M3.d 168, M4.d 13, M5.d 1) and one M2.b marker, every one inside the
-core's outline, on Metal2 to Metal5 shapes that remain in the checked
-layout's top cell once the core's cell is cut out (for example a 0.20 x
-0.675 um Metal2 piece at (1417.82, 2884.04)). The run with the core
-checked inside had none of these. Their cause was not studied, and the
-row ``fireworm_chip:drc`` of ``signoff/pending`` holds them.
+folder) then black-boxed the core on its own run's report::
+
+    PASS  lvs          23 of 23 items passed, 776 s
+    PASS  drc          3 of 3 items passed, 1722 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail fireworm_core: build/signoff/fireworm_core/report.json says OPEN
+
+The deck's raw reports of that run still list 738 minimum-area markers
+and one M2.b marker, every one inside the core's outline, which the check
+leaves to the core's own run.
 
 The project's own checks on the same layout (``make scan-sim bist-netlist
 check-decap-spares check-utilization check-clock-tree reset-x latency

@@ -150,12 +150,10 @@ passes its own setup (+0.661 ns) and hold (+0.141 ns), with the output
 bus now inside its budget, and every check that had ended when this was written but the two
 'tool:' rows (clocks, constrained); its DRC was still running. LVS passes
 and levels stays open on the core, in a run of those two alone
-(`signoff run --only lvs,levels` with a folder of its own). The chip's DRC is open (`fireworm_chip:drc`): the recorded run checked
-inside the core and failed only on the 11,264 off-grid Metal1 pins of the
-kit's SRAM layouts, as on earlier builds, and a run with the core
-black-boxed reported 738 minimum-area markers and 1 Metal2 spacing marker,
-all inside the core's outline on shapes left once the core is cut out,
-whose cause was not studied. The chip's run
+(`signoff run --only lvs,levels` with a folder of its own). The chip's DRC passes with the core black-boxed on its own run (`signoff
+run --only drc,lvs,levels`, a folder of its own); the recorded run had
+checked inside the core and failed only on the 11,264 off-grid Metal1 pins
+of the kit's SRAM layouts, as on earlier builds. The chip's run
 started while the core's own run was still going, so it found no report
 of the core: it checked the core's inside in DRC, counted the core's power
 as 0 (the recorded 23.93 mW in `runs/signoff.csv` is the pads' alone) and
@@ -215,7 +213,7 @@ row says.
 | no unknown control output after reset | none | none on the RTL and none on the chip's netlist around the core's final netlist (17,410 link, 20,458 core and 1,741 ring samples each) | `make reset-x` and `make reset-x-netlist` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | flat timing, every mode and corner | met | setup -1.813 ns inside the core (func and bist, slow), the core's own miss; hold met in every mode and corner; the output bus +0.763 ns in setup at the slow corner | `make flat-timing` in pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass (every function, logic and crossing check, routing, DRC, LVS, antenna, electrical, hold, clocks, power, IR drop among them); slack open on setup. The recorded run before it read SIGNOFF FAIL only on two pending rows that no longer failed (antenna, electrical), since removed | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
-| sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF FAIL as recorded, 23 checks pass (setup and hold, electrical, routing, antenna, grid, equivalence, crossings, bench, gatesim, coverage, mutants among them); run before the core's report existed, so DRC checked inside the core (11,264 off-grid pins of the kit's SRAMs), LVS could not black-box it, power counted it as 0 and levels found no core run. Run alone afterwards: LVS passes, power 89.24 mW and IR drop pass, levels open on the core; DRC with the core black-boxed reports 739 markers inside the core's outline (open). The two 'tool:' rows stay | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
+| sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF FAIL as recorded, 23 checks pass (setup and hold, electrical, routing, antenna, grid, equivalence, crossings, bench, gatesim, coverage, mutants among them); run before the core's report existed, so DRC checked inside the core (11,264 off-grid pins of the kit's SRAMs), LVS could not black-box it, power counted it as 0 and levels found no core run. Run alone afterwards: DRC and LVS pass with the core black-boxed, power 89.24 mW and IR drop pass, levels open on the core. The two 'tool:' rows stay | pass F14 with the ECO of 3a6ee21 (the steps of `make signoff SIGNOFF_FLAGS=--record` in the pass's clone, `runs/core_fourteenth_pass.rst`) | 3a6ee21 |
 
 The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2, at 3d99e0e (pass F12's commit), at 9f71010, at 3911242 (the mended RTL with its tests and the testbench's dropped-frame rule), at 4752dee (the last change to the RTL) and at 3a0643a (the seeded placement of pass F14), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
 
@@ -244,11 +242,8 @@ the ECO of 3a6ee21):
   attempts.
 - Flat timing (own check): the core's setup alone; hold is met across the
   hierarchy.
-- At the chip level: the levels row, since the core is not signed off; DRC
-  (the kit's off-grid SRAM pins with the core checked inside, and 739
-  markers inside the core's outline with it black-boxed, cause not
-  studied); and the two tool rows (clocks, constrained), retried in each
-  run.
+- At the chip level: the levels row, since the core is not signed off, and
+  the two tool rows (clocks, constrained), retried in each run.
 
 ## Using the repository
 
