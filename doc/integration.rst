@@ -531,8 +531,8 @@ change the figure and the run. Release 1.0 comes from the release run
 3a6ee21, which lays out the RTL with the output FIFO's mended resets. The
 core ends with every check but setup passing, routing, antennas, DRC, LVS,
 electrical, hold, parasitics, power and IR drop among them. The chip
-around it passes its own timing, electrical, routing, antenna, power and
-IR drop.
+around it passes its own timing, electrical, routing, antenna, DRC, LVS,
+power and IR drop.
 
 .. list-table::
    :header-rows: 1
