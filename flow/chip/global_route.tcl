@@ -12,11 +12,10 @@ set reports [file join $::env(CHIP_DIR) reports]
 file mkdir $reports
 
 # Delay the listed core inputs at the core's pin
-# Flat timing at the fast corner held ring_cs_n 9 ps short into the core's
-# ring register, where the core's timing model showed margin, and 38 ps
-# short around pass F11's core with one delay cell. A pin listed twice gets
-# two cells in a row. The ring runs at 100 ns, so the delay costs no setup
-# margin worth counting.
+# Flat timing at the fast corner holds ring_cs_n short into the core's ring
+# register, where the core's timing model shows margin, and one delay cell
+# can leave it short. A pin listed twice gets two cells in a row. The ring
+# runs at 100 ns, so the delay costs no setup margin worth counting.
 set delayed [dict create]
 set delayed_nets {}
 foreach pin $::env(CHIP_HOLD_DELAY_PINS) {
@@ -36,13 +35,12 @@ puts "\[stage\] delayed [dict size $delayed] core inputs by [llength $::env(CHIP
 # Drive the listed core outputs to their pads from a buffer at the core's pin
 # The core's output bus ends in delay cells that set its window, and the
 # core's constraints give each output 0.1 pF of load. The chip's wire of
-# about 300 um to the pad and the pad's input came to 174 fF on out_frame
-# in pass F13's chip sign-off, where the pad took 4.29 ns from a 1.09 ns
-# slew against 3.49 ns from a sharp one, and the bus missed its setup budget
-# by 0.287 ns. A buffer of the cell that drives out_clk in the core keeps
-# the core's load to a short wire and a buffer's input, and gives the data
-# pads the same input slew as the out_clk pad, which the core's budgets
-# assume.
+# about 300 um to the pad and the pad's input come to about 174 fF, and the
+# slow edge that this load gives makes the pad late enough for the bus to
+# miss its setup budget. A buffer of the cell that drives out_clk in the
+# core keeps the core's load to a short wire and a buffer's input, and
+# gives the data pads the same input slew as the out_clk pad, which the
+# core's budgets assume.
 set buffered [dict create]
 set buffered_nets {}
 foreach pin $::env(CHIP_OUTPUT_BUFFER_PINS) {

@@ -56,12 +56,9 @@ export CORE_UTILIZATION = 52
 # The west strip carries the link data from its pins to the code generator
 # and down again to every channel's west mouth, and it holds the phase unit.
 # The bank column leaves the two strips about 250 um between them, and all
-# north-to-south wiring runs there. At 44 um (east strip 202 um) the second
-# pass's global route overflowed 316 vertical edges in the west strip and
-# spilled 592 edges of west-only nets over the banks. At 80 um with all
-# east units in the east strip (166 um) the east strip overflowed and spilled
-# 6,055 edges over the banks. At 100 um with the phase unit moved west, the
-# route overflowed 525 edges in all (runs/core_third_pass.rst).
+# north-to-south wiring runs there. A narrower west strip overflows one
+# strip or the other, and its wiring spills over the banks
+# (runs/core_third_pass.rst).
 export WEST_STRIP_WIDTH = 100
 export BANK_CHANNEL = 62.5
 # Back to back, the banks' wells break the kit's NW.b and NW.b1 rules at
@@ -90,10 +87,10 @@ export SETUP_SLACK_MARGIN = 0.0
 export GRT_REPAIR_MARGIN ?= 20
 
 # Runs
-# Placement and routing repeat exactly only at a fixed thread count. Pass
-# F8 (bb3d84e) ran global placement to global route at 10 threads, and the
-# detailed route, its diode rounds, the ECO stage and the final stage at 14,
-# so those are the counts that rebuild it.
+# Placement and routing repeat exactly only at a fixed thread count, so
+# the counts are pinned, 10 from global placement to global route and 14
+# for the detailed route, its diode rounds, the ECO stage and the final
+# stage.
 export NUM_CORES ?= 10
 STAGE_THREADS_5_2_route_before_diodes ?= 14
 STAGE_THREADS_5_2_detail_route ?= 14

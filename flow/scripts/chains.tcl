@@ -1,9 +1,8 @@
 # Remove chains of rebuffer cells
 # With buffering, repair_timing strings single-fanout buffers on side paths,
-# which then sit on the critical path once legalized: 27 in a row on a
-# CORDIC stage after placement, and 30 buf_1 cells (2.9 ns) on the routed
-# estimate of pass D4 after the setup repair there. Each rebuffer that
-# drives only another buffer goes. The caller repairs setup again by sizing.
+# which then sit on the critical path once legalized (up to 30 buf_1 cells
+# in a row on a CORDIC stage). Each rebuffer that drives only another
+# buffer goes. The caller repairs setup again by sizing.
 proc remove_rebuffer_chains {} {
   set chain {}
   foreach inst [[ord::get_db_block] getInsts] {

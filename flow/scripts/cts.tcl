@@ -6,8 +6,8 @@ read_constraints
 areas_init
 
 # Lift the placement fences
-# The trees put about 13,000 um2 of buffers into some channels, which took
-# a fence past 92% and left the legalizer without sites (DPL-0017). The
+# The trees put about 13,000 um2 of buffers into some channels, which takes
+# a fence past 92% and leaves the legalizer without sites (DPL-0017). The
 # logic stays where the fences put it, and the tree cells take the nearest
 # free sites wherever they are.
 foreach region [[ord::get_db_block] getRegions] {
@@ -31,13 +31,12 @@ set dbu [$block getDbUnitsPerMicron]
 # Liberty allows a fanout of 8 on every net, clocks included, and a branch
 # longer than the buffer distance gets repeaters. A pad buffer adds about
 # 0.13 ns at the slow corner once a chain of them is legalized (0.11 to
-# 0.21 ns on one chain of 16), a repeater on a branch about 0.18 ns. The
+# 0.21 ns along a chain of 16), a repeater on a branch about 0.18 ns. The
 # SRAM branch is hung for a lead of 0.90 ns, and each leaf is then padded
 # until its latest capture register leads by at most 0.90 ns, inside the
-# 0.6 to 1.0 ns window. No pad can bring the region memories earlier: the
-# branch reaches their leaf at 2.52 ns however early it is hung (0.80 or
-# 0.90 ns, passes D2 and D3), and their capture registers clock 0.57 to
-# 0.69 ns later.
+# 0.6 to 1.0 ns window. No pad can bring the region memories earlier,
+# because the branch reaches their leaf at 2.52 ns however early it is hung
+# and their capture registers clock 0.57 to 0.69 ns later.
 set fanout 8
 set buffer_distance 200
 set leaf_master [$db findMaster sg13g2_buf_8]
@@ -370,7 +369,7 @@ proc split_by_span {items span} {
 # buffer beside its group, since sg13g2_slgcp_1 is a weak driver, and that
 # buffer tops a tree of the group's registers. A gate of macro clocks drives
 # a buffer beside itself, which drives the branch to the macros, because the
-# BIST gate loaded 0.37 pF of wire directly (0.30 allowed).
+# BIST gate would load 0.37 pF of wire directly (0.30 pF allowed).
 set tree_buffers {}
 set gate_trees [dict create]
 set gate_count 0
@@ -390,11 +389,11 @@ foreach inst $gates {
   }
   $gated setSigType CLOCK
   if {[llength [dict get $loads macros]] > 0} {
-    # The gate moves to its branch's top at the east mouth, beside the core
-    # tree's top. Where the placer had left it, its branch ran 1.2 mm to the
-    # top, and the macros' A_BIST_CLK came 1.4 ns after the registers that
-    # launch the BIST address, write and read enables (pass C1: hold -1.28
-    # ns at the region memories), where the functional A_CLK leads them.
+    # Move the gate to its branch's top at the east mouth, beside the core
+    # tree's top. Where the placer leaves it, its branch runs 1.2 mm to the
+    # top, and the macros' A_BIST_CLK comes 1.4 ns after the registers that
+    # launch the BIST address, write and read enables, which fails hold at
+    # the region memories. The functional A_CLK leads those registers.
     set top [grow_channels [dict get $loads macros] clkbuf_gate$gate_count]
     lassign [pin_location [$top findITerm A]] x y
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -491,10 +490,9 @@ proc hang_reset_syncs {iterms root} {
     [$iterm getInst] setLocation $x $y
     $iterm connect $net
   }
-  # The gates that drive only the synchronizers' RESET_B move with them
-  # They stayed where the registers had been placed, and in pass B4 one of
-  # them drove 0.5 pF back to the pin, with a slew of 4 ns at RESET_B and a
-  # recovery time of 2 ns.
+  # Move the gates that drive only the synchronizers' RESET_B with them
+  # Left where the registers were placed, such a gate drives 0.5 pF back to
+  # the pin, with a slew of 4 ns at RESET_B and a recovery time of 2 ns.
   set moved 0
   foreach iterm $iterms {
     set reset [[$iterm getInst] findITerm RESET_B]
@@ -559,10 +557,9 @@ proc rst_n_parity {net depth} {
 
 # Feed the synchronizers and their reset gates from rst_n at its pin
 # rst_n's buffers and its inverter stand where the rest of its loads are,
-# at the north end, so the moved gates took rst_n 2.4 mm north and back
-# (recovery -0.33 ns at sign-off on pass F4, 4.2 ns from the pin). Each
-# input that carries rst_n or its inverse gets a cell of its own beside
-# the pin instead.
+# at the north end, and through them rst_n would run 2.4 mm north and back
+# to the moved gates and miss its recovery check. Each input that carries
+# rst_n or its inverse gets a cell of its own beside the pin instead.
 proc local_rst_n {iterms x y} {
   set block [ord::get_db_block]
   set pin_net [[$block findBTerm rst_n] getNet]
@@ -619,16 +616,11 @@ proc local_rst_n {iterms x y} {
 }
 
 # Give every leaf that clocks only spare flops a register of the design
-# As sinks of their own, eight spare flops made a leaf that clocked no
-# register of the design (pass D2, check-decap-spares). Taken off the tree
-# and joined to the nearest leaves with room below the fanout, the 141
-# spare flops hung on wires of up to 731 um, since nearly every leaf is
-# full (pass E2, 7c30787); with two over the fanout allowed at a leaf, the
-# farthest was 187 um away, and 72 leaves broke the fanout limit on the
-# routed estimate (pass E4). The spare flops therefore stay sinks of the
-# tree, and a leaf of spare flops alone trades one of them for the nearest
-# register of a leaf that clocks two or more, so that no leaf's load count
-# changes.
+# The spare flops stay sinks of the tree, because nearly every leaf is full
+# and joining them to leaves with room hangs them on long wires or breaks
+# the fanout limit. A leaf of spare flops alone would clock no register of
+# the design (check-decap-spares), so it trades one of them for the nearest
+# register of a leaf that clocks two or more. No leaf's load count changes.
 proc mix_spare_leaves {} {
   set is_spare {iterm {regexp {^spare_\d+_flop$} [[$iterm getInst] getName]}}
   set spare_only {}
@@ -724,14 +716,13 @@ proc build_root {root_net name {move_source 0}} {
 # Move a test clock mux to the top of its tree
 # In test_mode the mux passes core_clk, and the ring's registers are scan
 # registers at the tester's ports. Beside the ring_clk pin at the north end,
-# the mux was reached from the core tree through 1,300 um of repeaters and
-# drove 800 um of trunk back to its tree, and the ring's registers came 2.7
-# ns after the core's. At its tree's top the core tree meets it early, and
-# the pad clock's wire gets the repeaters instead. The link mux beside the
-# link_clk pin in the west strip drove seven repeaters (1.4 ns) to its top
-# at the east mouth and was itself reached through eleven from the core's
-# root, so the link's registers came 1.6 ns after the core's in shift and
-# the shift hold repair put 528 buffers into the north end; it moves too.
+# the mux is reached from the core tree through 1,300 um of repeaters and
+# drives 800 um of trunk back to its tree, and the ring's registers clock
+# 2.7 ns after the core's. At its tree's top the core tree meets it early,
+# and the pad clock's wire gets the repeaters instead. The link mux moves
+# too, because beside the link_clk pin in the west strip it is far from both
+# the core's root and its own tree's top at the east mouth, and the link's
+# registers then clock 1.6 ns after the core's in shift.
 proc move_mux {mux x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $mux setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -772,9 +763,9 @@ puts "\[stage\] built the core, link and ring register trees"
 # Build the SRAM branch
 # It is hung on the core tree later, early enough for the macros to be
 # clocked ahead of their channel registers.
-# The region memories at the north end get a branch of their own. On the
-# pairs' branch their leaf came at 2.52 ns however early the branch hung,
-# 0.57 ns before their capture registers (0.6 ns at least; pass D3).
+# The region memories at the north end get a branch of their own, because
+# on the pairs' branch their leaf comes at 2.52 ns however early the branch
+# is hung, short of the 0.6 ns lead on their capture registers.
 set bank_pins {}
 set region_pins {}
 foreach pin [dict get $core_loads macros] {
@@ -987,9 +978,9 @@ set ring_mux [$block findInst u_ring_clock_mux.mux_cell]
 set out_mux [$block findInst u_out_framer.u_out_clock_mux.mux_cell]
 set out_port [[$block findBTerm out_clk] getNet]
 # Hang the test clock muxes and the SRAM branch first
-# They need the earliest points of the core tree, and the gates hung before
-# them had taken the trunk's free branches: the ring mux then hung 1.3 ns
-# late, and the ring's registers came that much after the core's in shift.
+# They need the earliest points of the core tree. Gates hung before them
+# take the trunk's free branches, which leaves the ring mux and the ring's
+# registers about 1.3 ns late in shift.
 set hangings {}
 foreach {tree loads} [list core $core_loads link $link_loads ring $ring_loads] {
   foreach mux [dict get $loads muxes] {
@@ -1001,8 +992,8 @@ foreach top $sram_tops {
 }
 # The gates of macro clocks come next, since they too take the trunk, then
 # the gates of port registers, which must clock near their tree's mean. Hung
-# among the rest, the link capture registers' gate found only a leaf's
-# branch free and clocked them 0.9 ns after the link's mean (pass F2).
+# among the rest, the link capture registers' gate finds only a leaf's
+# branch free and clocks them about 0.9 ns after the link's mean.
 proc clocks_port_registers {inst} {
   foreach clock_pin [node_sinks $inst] {
     set data [[$clock_pin getInst] findITerm D]
@@ -1026,12 +1017,11 @@ proc clocks_port_registers {inst} {
   }
   return 0
 }
-# The gates of port registers go farthest from their tree's top first,
-# since the early nodes that can reach them are few: hung in the trees'
-# order, the link capture registers' gates nearer the top took the root's
-# branches, and the farthest, _41376_ at the west edge 2,560 um from the
-# link tree's top, clocked its registers 0.59 ns after the port registers'
-# mean (pass F9's trees).
+# Hang the gates of port registers farthest from their tree's top first,
+# since few early nodes can reach them. In the trees' order, the link
+# capture registers' gates nearer the top take the root's branches, and the
+# farthest (_41376_ at the west edge, 2,560 um from the link tree's top)
+# clocks its registers too late after the port registers' mean.
 foreach order {macro port other} {
   set found {}
   foreach {tree loads} [list core $core_loads link $link_loads ring $ring_loads] {
@@ -1097,17 +1087,16 @@ proc hang_delay {kind iterm} {
 # The estimate's repeater delay is an average, and a branch that crosses
 # the bank column gets its repeaters only at the crossing's ends. The link
 # capture registers at the west edge (y = 370 to 680 um) hang 1,000 um or
-# more from every link tree buffer, and on the estimate a branch from the
-# east strip's node (3.20 ns, 1,000 um away) tied with one from the
-# tree's root (1.75 ns, 2,560 um away), and the shorter won and the registers clocked 0.88 ns after the link port
-# registers' mean (pass F9's trees; sign-off of pass F8: 0.914 ns, 0.5
-# allowed). So the estimate's best few are each hung in turn and timed,
-# and the one whose registers' mean comes nearest the target without
-# passing it wins, as in the estimate's own score. The tree's root and
-# its driver are always among them, and each may take four such branches
-# rather than two: the root drives no sinks of its own to be evened out,
-# and its first two branches went to gates nearer the root (pass F9's
-# trees: _41376__clone74 and _41406_ on clkbuf_link_root).
+# more from every link tree buffer. There the estimate ties a branch from
+# the east strip's node (1,000 um away) with one from the tree's root
+# (2,560 um away), and the shorter clocks the registers more than the
+# allowed 0.5 ns after the link port registers' mean. The estimate's best
+# few are therefore each hung in turn and timed, and the one whose
+# registers' mean comes nearest the target without passing it wins, as in
+# the estimate's own score. The tree's root and its driver are always among
+# them, and each may take four such branches rather than two, because the
+# root drives no sinks of its own to be evened out and its first two
+# branches go to gates nearer the root.
 set port_gate_trials 6
 proc hang_port_gate {iterm candidates delay target roots} {
   set ranked [rank_candidates $iterm $candidates $delay $target $roots]
@@ -1159,8 +1148,7 @@ foreach pass {guess measured} {
 
     # Hang the gates of port registers at the mean arrival instead
     # Port skew is measured from the port registers' mean, and at the 90th
-    # percentile the link capture registers' gate came 0.72 ns after it
-    # (pass F4 sign-off, u_link_rx.capture_data[2]).
+    # percentile the link capture registers' gate comes too late after it.
     set port_gate [expr {$kind eq "gate" && [clocks_port_registers [$iterm getInst]]}]
     if {$port_gate} {
       set target [dict get $port_targets $tree]
@@ -1177,11 +1165,11 @@ foreach pass {guess measured} {
 
     # Hang the test clock muxes and the SRAM branch on the trunk or the top
     # The padding below is sized by each node's own sinks, so a branch hung
-    # under an early subtree's entry was delayed with it: the ring mux, hung
-    # at 1.4 ns, came out at 2.4 ns behind the pads of its entry.
-    # A port register's gate may also hang on the trunk, since the link
-    # capture registers' gate found every node near it full and hung 1.0 ns
-    # after the mean on a chain of six repeaters (pass F5 tree)
+    # under an early subtree's entry is delayed with it (the ring mux, hung
+    # at 1.4 ns, comes out at 2.4 ns behind the pads of its entry).
+    # A port register's gate may also hang on the trunk, since every node
+    # near the link capture registers is full and their gate would otherwise
+    # hang after the mean on a long chain of repeaters.
     set candidates [tree_candidates clkbuf_$tree]
     if {$kind eq "sram" || ($kind eq "mux" && $tree eq "core") \
       || ($kind eq "gate" && [llength [macro_pins [$iterm getInst]]] > 0)} {
@@ -1335,10 +1323,9 @@ proc channel_leaves {top} {
 }
 # The lead is read on each macro's capture registers, those whose D pin
 # takes its read data directly or through buffers, as check-clock-tree
-# reads it. Read on the registers beside the macros, the padding left pair
-# 2's banks at up to 1.000 ns on their capture registers (pass C2). A leaf
-# is padded until its latest capture register leads by no more than
-# lead_high.
+# reads it. Read on the registers beside the macros, the padding can leave
+# a pair's banks at the 1.0 ns limit on their capture registers. A leaf is
+# padded until its latest capture register leads by no more than lead_high.
 proc capture_clock_pins {net} {
   set found {}
   foreach iterm [$net getITerms] {

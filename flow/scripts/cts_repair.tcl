@@ -36,9 +36,9 @@ report_slack "before repair"
 set hold_before [count_cells hold*]
 
 # Repair setup at both corners by sizing, then legalize
-# With buffering, repair_timing strung 1,440 single-fanout buf_1 cells in
-# chains of up to 40 on the CORDIC stages, which took setup from -2.93 to
-# -3.04 ns, so only sizing is allowed here.
+# With buffering, repair_timing strings single-fanout buf_1 cells in long
+# chains on the CORDIC stages and makes setup worse, so only sizing is
+# allowed here.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -skip_buffering
 global_connect
 detailed_placement
@@ -53,12 +53,12 @@ report_slack "setup repaired"
 # latency for both, the fast one for the early edge and the slow one for
 # the late edge, so repair_timing sees setup at the slow corner 1.5 ns too
 # early and hold at the fast corner 1.5 ns too late; the sign-off times
-# each corner in a session of its own. Three cells on every port (pass C1)
-# left setup -0.62 ns at the slow corner on out_data[0] and hold 0.44 ns at
-# the fast corner on out_data[17]. So each port's own window is read here
-# at each corner, from the arrivals of its data and of link_clk at the
-# out_clk mux, and each port gets the count of cells that leaves the most
-# slack on both sides. The cells and their nets are kept from repair.
+# each corner in a session of its own. One cell count for every port does
+# not fit every port's window (out_data[0] misses setup at the slow
+# corner), so each port's own window is read here at each corner, from the
+# arrivals of its data and of link_clk at the out_clk mux, and each port
+# gets the count of cells that leaves the most slack on both sides. The
+# cells and their nets are kept from repair.
 source [file join $::env(PROJECT_ROOT) flow scripts out_window.tcl]
 
 sta::worst_slack_cmd max

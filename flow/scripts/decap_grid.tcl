@@ -1,13 +1,13 @@
 # Fireworm core decap grid
 #
 # Decap that only fills the sites left free after routing misses the rows
-# that the logic fills: in the first routed pass 77 of 602 windows of 100 um
-# held under 4% decap, in the west strip and in the channel rows along the
-# bank pins. So one decap cell stands every DECAP_GRID_PITCH um of each row,
-# fixed before global placement, and the logic places around it. Each row's
-# first cell is set off by the golden ratio of the pitch from the row
-# before, which spreads the cells evenly over rows narrower than the pitch,
-# such as the west strip's.
+# that the logic fills, and leaves windows of 100 um under 4% decap in the
+# west strip and in the channel rows along the bank pins. So one decap cell
+# stands every DECAP_GRID_PITCH um of each row, fixed before global
+# placement, and the logic places around it. Each row's first cell is set
+# off by the golden ratio of the pitch from the row before, which spreads
+# the cells evenly over rows narrower than the pitch, such as the west
+# strip's.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,10 +31,9 @@ proc place_decap {row x} {
 # Rows at a bank's edge take the grid at half the pitch
 # A window of 100 um at a bank's edge holds the one row next to the bank
 # and nothing else, and where the logic fills that row the window holds
-# one or two grid cells: pass F8 left 11 such windows at 3.48 to 3.57%
-# (y = 111, 561 and 1,011 um). At half the pitch every 100 um of row holds
-# two whole cells or more. A row is at an edge where a row above or below
-# it does not cover its whole span.
+# one or two grid cells, just under 4%. At half the pitch every 100 um of
+# row holds two whole cells or more. A row is at an edge where a row above
+# or below it does not cover its whole span.
 proc row_covered {spans x0 x1} {
   foreach span [lsort -integer -index 0 $spans] {
     lassign $span s0 s1
@@ -91,11 +90,10 @@ foreach row $rows {
 
   # Close the row's last 50 um tile
   # A row that runs a few um into a tile beside a bank, as the west strip's
-  # do at its east edge, left windows there with logic and no decap. Every
+  # do at its east edge, leaves windows there with logic and no decap. Every
   # eighth row gets a cell flush with its end where its last cell ends in
   # an earlier tile. Tiles are compared by where the cells end, since the
-  # flush cell itself starts in the tile before (pass F4 left 21 windows at
-  # x = 110 um with 0% when their starts were compared).
+  # flush cell itself starts in the tile before.
   set end [expr {[$box xMax] - $width}]
   set end [expr {[$box xMin] + (($end - [$box xMin]) / $site) * $site}]
   set end_tile [expr {([$box xMax] - 1 - $core_x) / $tile}]

@@ -8,8 +8,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Legalize, with a wider search where the fences are tight
-# With the frozen outline the first call stopped on a pair channel's cell
-# (DPL-0017) at the default reach of 500 sites and 100 rows.
+# With the frozen outline a call at the default reach of 500 sites and 100
+# rows can stop on a pair channel's cell (DPL-0017).
 proc legalize {} {
   if {[catch {detailed_placement} message]} {
     puts "\[stage\] legalization failed at the default reach ($message), trying 2,000 sites and 300 rows"
@@ -23,7 +23,7 @@ source [file join $::env(PROJECT_ROOT) flow scripts mouths.tcl]
 estimate_parasitics -placement
 
 # Buffer the inputs at their pins
-# Unbuffered, rst_n loaded its pad with 481 fF and test_mode with 224 fF,
+# Unbuffered, rst_n loads its pad with 481 fF and test_mode with 224 fF,
 # past the pad's output slew. The buffers start on the pins, outside the
 # rows, so they are moved just inside the core, where those at the west
 # edge join the west strip's fence.
@@ -36,8 +36,8 @@ buffer_ports -inputs
 
 # Buffer the two outputs that logic drives directly
 # out_clk leaves its clock mux and ring_dout its shift register's last
-# stage, which feeds the held copy too, and sign-off wants a buffer or pad
-# at every port (pass F4: port_buffers failed on both).
+# stage, which feeds the held copy too, and sign-off's port_buffers check
+# wants a buffer or pad at every port.
 foreach port {out_clk ring_dout} {
   set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
@@ -99,8 +99,8 @@ check_placement -verbose
 puts "\[stage\] setup repaired by sizing and legalized"
 
 # Hold the spare groups where they stand
-# Legalized again after the trees, the groups were pulled apart by up to
-# 241 um, so their cells are made firm here.
+# Legalized again after the trees, the groups are pulled apart, so their
+# cells are made firm here.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match spare_* [$inst getName]] || [string match tie_spare_* [$inst getName]]} {
     $inst setPlacementStatus FIRM

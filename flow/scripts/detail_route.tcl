@@ -25,9 +25,8 @@ proc count_markers {report} {
 
 # Route on Metal2 to Metal5
 # The guides hold no TopMetal1, and the router is kept off it too. The
-# router stops after 17 passes (0 to 16), whatever markers are left: in the
-# third pass it reached 857 markers by then, from 29,333, and pass 17 went
-# back up to 1,923.
+# router stops after 17 passes (0 to 16), whatever markers are left,
+# because a further pass can raise the count again.
 proc set_detail_layers {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -70,15 +70,14 @@ puts "\[stage\] $markers router markers left"
 
 # Route the open nets again
 # The router can leave a net that sign-off's extraction reads as open
-# without a marker. On pass F10 the extraction found the branch of
-# spare_25_lo_1 to its spare flop's D and SCD apart from the tie cell,
-# after the first route and after the diodes, while LVS passed on the same
-# layout. Routed again among the same wires, the net came out the same,
-# wire for wire, and read open again. So a tie cell that drives an open
-# net is mirrored in its row first (the site allows it), which moves its
-# output pin by about 0.8 um and gives the router another shape. Each open
-# net then loses its wires, the layout is routed globally again, so that
-# the net gets guides among the routed wires, and the router routes it anew.
+# without a marker, while LVS passes on the same layout (the branch of
+# spare_25_lo_1 to its spare flop's D and SCD). Routed again among the same
+# wires, such a net comes out the same, wire for wire, and reads open
+# again. So a tie cell that drives an open net is mirrored in its row
+# first (the site allows it), which moves its output pin by about 0.8 um
+# and gives the router another shape. Each open net then loses its wires,
+# the layout is routed globally again, so that the net gets guides among
+# the routed wires, and the router routes it anew.
 extract 5_2_detail_route
 set open [open_nets [file join $::env(BUILD_DIR) 5_2_detail_route_slow.spef]]
 puts "\[stage\] [llength $open] open nets on sign-off's extraction[expr {[llength $open] ? ": [join $open {, }]" : ""}]"

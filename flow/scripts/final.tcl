@@ -9,8 +9,8 @@ set reports [file join $::env(BUILD_DIR) reports]
 
 # Tie every supply pin to its net
 # global_connect skips cells marked do-not-touch, and the output delay cells
-# of the post-tree repair were marked before it ran, which left 132 supply
-# pins on no net.
+# of the post-tree repair are marked before it runs, which leaves their
+# supply pins on no net.
 set kept {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -40,8 +40,8 @@ file copy -force [file join $::env(BUILD_DIR) 5_3_eco_typ.spef] [file join $::en
 
 # Date the copies now
 # file copy keeps the source's time. Where the ECO stage kept the detailed
-# route, its parasitics are older than 6_final.odb, and the hand-off took
-# them for stale ones (pass F8).
+# route, its parasitics are older than 6_final.odb, and the hand-off would
+# take them for stale ones.
 foreach name {6_final.spef 6_final_slow.spef 6_final_typ.spef 6_final_fast.spef} {
   file mtime [file join $::env(BUILD_DIR) $name] [clock seconds]
 }

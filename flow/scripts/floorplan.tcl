@@ -9,8 +9,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Give every tied input a tie cell of its own
-# One tie cell per constant drove all of them, up to 1,400 SRAM mask pins on
-# one net. This has to come before the buffers are removed.
+# One tie cell per constant would drive all of them, up to 1,400 SRAM mask
+# pins on one net. This has to come before the buffers are removed.
 foreach {cell port} [concat $::env(TIEHI_CELL_AND_PORT) $::env(TIELO_CELL_AND_PORT)] {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 0 $library/$cell/$port
@@ -172,11 +172,11 @@ foreach inst [$block getInsts] {
 }
 
 # Build the core at the frozen outline
-# The 52% rule sized the east strip to a core 1,051.68 um wide, once the
-# banks stood 1.92 um apart back to back. The outline stays, and a later
+# The 52% rule sizes the east strip to a core 1,051.68 um wide, with the
+# banks 1.92 um apart back to back. The outline stays, and a later
 # netlist must stay within a point of the rule. The changes after freeze
-# (reset stages, registered copy hold, pair sum chain) took the netlist from
-# 51.96% to 52.51%, which check-utilization reports against the rule.
+# (reset stages, registered copy hold, pair sum chain) add about half a
+# point, which check-utilization reports against the rule.
 set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_width 1051.68
 set free_area [build_rows $core_width]

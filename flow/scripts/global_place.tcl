@@ -14,10 +14,10 @@ source [file join $::env(PROJECT_ROOT) flow scripts regions.tcl]
 # Spread the cells with timing weights on the critical nets
 # The repairs made for the timing weights are undone. Kept, they belong to
 # no group, and the placer adds their area to the first region's density
-# (a target of 5 there), which made the placement diverge.
+# (a target of 5 there), which makes the placement diverge.
 # The first timing-driven round comes while the weight lanes' cells still
 # stand heaped in their boxes' middles, and buffering a lane's weight net
-# there stopped the placer (RSZ-2008, wire step options empty). The nets
+# there stops the placer (RSZ-2008, wire step options empty). The nets
 # that a lane's cells drive keep their buffers out of the placer's virtual
 # repair and are weighted as they stand; the repairs after placement see
 # them as any other net.
@@ -47,8 +47,8 @@ foreach net $lane_nets {
 # an initial placement (-incremental skips a design whose cells are all
 # placed), and is routability-driven, so that it spreads the cells where
 # the estimated routes crowd. Routability-driven from the start, without a
-# seed, it inflated the west strip's cells by 27%, and legalization found
-# no site for them.
+# seed, it inflates the west strip's cells until legalization finds no site
+# for them.
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
   if {![string match lane* [$region getName]]} {
@@ -68,10 +68,9 @@ puts "\[stage\] global placement done"
 # Set each weight lane's product register beside its multiplier
 # The product register feeds the saturation's 16 multiplexers and, through
 # them, the lane's output register at the phase unit's input. Pulled by that
-# net, the placer set it beside the output register: on pass D4 scaled_q[15]
-# of lane 0 stood at y = 113 um, 1.15 mm south of the last gate of its
-# 16 x 12 multiply, and the 40-gate path spent 1.5 ns on that wire (setup
-# -1.67 ns). Beside the gate that drives its D input, the register leaves
+# net, the placer sets it beside the output register, up to 1.15 mm from
+# the last gate of its 16 x 12 multiply, and the path then spends 1.5 ns on
+# that wire. Beside the gate that drives its D input, the register leaves
 # the long wire to the saturation stage, one multiplexer deep. Detailed
 # placement legalizes it there.
 set pulled 0

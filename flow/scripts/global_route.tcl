@@ -8,14 +8,12 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Time the routed estimate with wires fitted to sign-off's extraction
-# The platform's layer values (setRC.tcl) made the routed estimate of pass
-# F8 light: nets above 50 fF were extracted at 1.29 times the estimate
-# (median; 2.27 at the 90th percentile), Metal5 at 0.086 fF/um against
-# 0.186 extracted, and Metal2 at 2.5 ohm/um against 0.44. Slew and
-# capacitance violations on the extraction (105 pins) were then none on the
-# estimate, and setup was -0.97 ns against -1.36 ns at sign-off. The
-# fitted values (scripts/fit_layer_rc.py on pass F8's routed layout) take
-# the median of those nets to 1.09 and the 90th percentile to 1.34.
+# The platform's layer values (setRC.tcl) make the routed estimate light.
+# They give Metal5 0.086 fF/um against 0.186 extracted and Metal2 2.5
+# ohm/um against 0.44, and nets above 50 fF are extracted at 1.29 times the
+# estimate (median), so slew and capacitance violations at sign-off do not
+# show on the estimate. The fitted values (scripts/fit_layer_rc.py) take
+# that ratio to 1.09 at the median and 1.34 at the 90th percentile.
 proc apply_layer_rc {} {
   set path [file join $::env(PROJECT_ROOT) flow fireworm_core layer_rc.tcl]
   set file [open $path]
@@ -48,9 +46,9 @@ apply_layer_rc
 # too, although the SRAMs obstruct only Metal1 to Metal4, and nothing could
 # cross the bank column. The router therefore gets TopMetal1 with no
 # capacity, which opens Metal5 over the banks and keeps every signal off
-# TopMetal1. Metal2 and Metal3 are held back most, as the pin layers. The
-# pair trial held back 0.65 of Metal2 and 0.5 of Metal3, which left the
-# strips too few tracks from north to south once the trees were in.
+# TopMetal1. Metal2 and Metal3 are held back most, as the pin layers, but
+# holding back 0.65 of Metal2 and 0.5 of Metal3 leaves the strips too few
+# tracks from north to south once the trees are in.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock $::env(MIN_ROUTING_LAYER)-TopMetal1
 foreach {layer adjustment} {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 1.0} {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -91,12 +89,12 @@ proc legalize {} {
 
 # Split the loads of a net over the fanout limit
 # It runs inside an incremental route, so that the router knows the new
-# net: called before, the legalization's moves made the router look up a
-# net it did not hold, and the stage crashed (pass C2, signal 11 in
+# net. Called before it, the legalization's moves make the router look up a
+# net it does not hold, and the stage crashes (signal 11 in
 # GlobalRouter::addDirtyNet).
 # repair_design counts a scan input under scan_en's case analysis as no
 # load, so a capture register with eight FIFO entries and its chain's next
-# register kept a fanout of 9. The loads other than the nearest move behind
+# register keeps a fanout of 9. The loads other than the nearest move behind
 # one buffer at their mean place.
 set fanout_splits 0
 proc split_fanout {} {
@@ -151,11 +149,10 @@ proc split_fanout {} {
 
 # Buffer the one-size gates that drive long nets on failing paths
 # The kit makes xor2, xnor2, nand3, o21ai and a few others in one size
-# only, and the timing repair no longer rebuffers, so such a gate keeps a
-# long net however late its path. On pass F4, two xnor2_1 and an xor2_1 in
-# weight lane 1's multiplier drove 45 to 82 fF with slews up to 1.13 ns,
-# 3.0 ns of the path's -2.94 ns at sign-off. Each gets a buf_4 beside it
-# that takes all of its loads, and the timing repair may size the buffer.
+# only, and the timing repair does not rebuffer, so such a gate keeps a
+# long net however late its path (xnor2_1 and xor2_1 in weight lane 1's
+# multiplier). Each gets a buf_4 beside it that takes all of its loads, and
+# the timing repair may size the buffer.
 set weak_buffers 0
 proc buffer_weak_drivers {slew_limit} {
   set block [ord::get_db_block]
@@ -187,12 +184,12 @@ proc buffer_weak_drivers {slew_limit} {
 }
 
 # Strengthen the drivers of the SRAMs' inputs
-# The SRAMs allow 0.595 ns of slew at an input. On pass F8 sign-off found
-# 70 inputs over it (up to 0.85 ns), and the fitted routed estimate of the
-# same nets read up to 1.42 times less: their wires reach pins inside the
-# pin band, where the router detours. A buffer or inverter that drives an
-# input over the target slew goes to size 8, a one-size gate or a register
-# gets a buf_8 beside it, so that the extracted slew stays under the limit.
+# The SRAMs allow 0.595 ns of slew at an input, and the fitted routed
+# estimate reads the slew at those inputs up to 1.42 times less than
+# sign-off, because their wires reach pins inside the pin band, where the
+# router detours. A buffer or inverter that drives an input over the target
+# slew goes to size 8, a one-size gate or a register gets a buf_8 beside
+# it, so that the extracted slew stays under the limit.
 if {![info exists ::env(MACRO_INPUT_SLEW)]} {
   set ::env(MACRO_INPUT_SLEW) 0.40
 }
@@ -256,14 +253,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports
 # stands in, by the rules of the placement stage, and is legalized there.
 # The changed nets are routed again, and a second round repairs what the
 # moves left. test_mode is set free, as in the earlier repairs.
-# The rounds keep to Liberty's limit. Aimed at 40% of it, they took setup
-# from -1.42 to -4.14 ns through the moves into the areas (pass C3); aimed
-# so in the repair after the trees instead, the first route overflowed 133
-# edges against 24 and setup was -1.95 ns on it (pass C4).
+# The rounds keep to Liberty's limit. Aimed at 40% of it, they cost setup
+# heavily through the moves into the areas, and aimed so in the repair after
+# the trees they leave the first route far more congested.
 # The repairs aim inside the slew and capacitance limits by a margin in
-# percent. On pass E5 the extracted wire capacitance of nets above 50 fF was
-# 1.26 to 1.38 times the estimate at the slow corner (1.12 of it the
-# corner's own scaling), while nets under 20 fF read 0.66 to 0.91 times it.
+# percent, because the extraction reads the wires of nets above 50 fF
+# heavier than the estimate and those of nets under 20 fF lighter.
 if {![info exists ::env(GRT_SLEW_MARGIN)]} {
   set ::env(GRT_SLEW_MARGIN) $::env(GRT_REPAIR_MARGIN)
 }
@@ -283,16 +278,11 @@ foreach round {1 2} {
 
 # Repair setup, then hold, on the routed estimate
 # Setup is repaired with buffering too, its new buffers held to 2% of the
-# cells. At the tree the buffering strung chains of single-fanout buf_1
-# cells on the CORDIC stages; on the routed estimate of pass D2 it took
-# setup from -1.627 to -1.380 ns and TNS from -77.6 to -12.0 ns, and
-# -1.466 and -24.4 ns once the new cells were legalized in their areas,
-# where sizing alone had left -1.631 and -65.8 ns.
-# The rebuffering move strung chains of single-fanout buf_1 cells here too
-# (pass D4: 30 in a row, 2.9 ns, on the CORDIC stage 6), and removing them
-# in this session crashed the stage whether inside or outside an
-# incremental route (signal 11 in GlobalRouter::removeNet, passes E3 and
-# E5). So the repair's moves leave rebuffering out: buffers come only from
+# cells, because sizing alone leaves far more negative slack.
+# The rebuffering move strings chains of single-fanout buf_1 cells on the
+# CORDIC stages, and removing them crashes the stage inside or outside an
+# incremental route (signal 11 in GlobalRouter::removeNet). The repair's
+# moves therefore leave rebuffering out, and buffers come only from
 # splitting the loads of a net.
 global_route -start_incremental -allow_congestion
 if {![info exists ::env(WEAK_DRIVE_SLEW)]} {
@@ -337,10 +327,8 @@ for {set round 1} {$round <= 4 && $violations != 0} {incr round} {
 
 # Repair hold once more, after the last moves
 # The hold repair above runs before its cells are legalized and routed
-# again, and the electrical rounds after it move cells too: on a trial of
-# the port gates' trees hold read -0.086 ns once the timing repair was
-# routed and -0.365 ns after the electrical rounds
-# (u_estimator.res_wdata_q[0]/SCD), with no repair left to follow. The
+# again, and the electrical rounds after it move cells too, which can leave
+# hold failing with no repair to follow (u_estimator.res_wdata_q[0]/SCD). The
 # electrical rounds above then run once more on what the hold cells move.
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental -allow_congestion
@@ -370,13 +358,10 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_1_timing.rpt
 
 # Antennas are repaired on the routed layout, not here
-# Jumpers and diodes placed at this point (passes E5 and F3) rerouted nets
-# after their slew repair: on pass F3 they took the estimate from setup
-# -2.57 ns and no slew, capacitance or fanout violation to -5.59 ns and
-# 172 violations, and a slew repair after them stops with EST-0104
-# (inconsistent parasitics state). On pass E5 sign-off found 202 pins over
-# the slew limit and 75 over the capacitance limit where the estimate had
-# shown none.
+# Jumpers and diodes placed at this point reroute nets after their slew
+# repair, which brings back setup, slew and capacitance violations, and a
+# slew repair after them stops with EST-0104 (inconsistent parasitics
+# state).
 
 # Fill the gaps with decap, then with filler cells
 # Decap takes every gap it fits, and filler cells take the rest, in one

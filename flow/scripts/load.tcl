@@ -125,7 +125,7 @@ proc pad_registers {} {
 }
 
 # Move a cell into a fence, at the middle of the cells it meets there
-# Left over a macro, far from the fence it joined, such cells made the
+# Left over a macro, far from the fence it joined, such a cell makes the
 # legalizer fail on the fence's own cells (DPL-0017).
 proc move_into {inst box members} {
   lassign $box x0 y0 x1 y1
@@ -244,11 +244,11 @@ proc move_to_strip {inst areas} {
 # Cells made by repair, the clock tree and scan belong to no group, so the
 # legalizer would move them out of every fence. A cell whose centre lies
 # inside a fence joins its group and is moved wholly inside, since the
-# legalizer stopped on a buffer that stood across the fence's edge
+# legalizer stops on a buffer that stands across the fence's edge
 # (DPL-0017). A channel's fence takes only a cell whose loads all belong to
 # its pair, and any other cell in a channel or over a bank goes to the strip
-# on its loads' side, since repair had laid buffers of nets between the
-# strips in the channels, and their wires then crossed the banks. A cell
+# on its loads' side, since repair lays buffers of nets between the strips
+# in the channels, and their wires then cross the banks. A cell
 # left over a macro by a buffer tree otherwise joins the nearest fenced area
 # among those of its nets, which may take several passes along a buffer
 # chain. Spare groups have no loads, and each joins the fence it stands in,

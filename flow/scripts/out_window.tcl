@@ -39,7 +39,7 @@ proc corner_arrival {name corner side {edges {rise fall}}} {
 }
 
 # Window and delay figures
-# The cells' delays are those of pass C1 (sg13g2_dlygate4sd3_1 into the next
+# The cells' delays are measured ones (sg13g2_dlygate4sd3_1 into the next
 # cell, and driving the port's 0.1 pF as the last one).
 set out_period 10.0
 set out_setup_limit [expr {$out_period - 6.45 - 0.255}]

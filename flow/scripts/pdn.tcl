@@ -29,7 +29,7 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::env(TOP_STRAP_WIDTH) \
   -pitch $::env(TOP_STRAP_PITCH) -offset [expr {$::env(TOP_STRAP_PITCH) / 4.0}] \
   -spacing [expr {$::env(TOP_STRAP_PITCH) / 2.0 - $::env(TOP_STRAP_WIDTH)}]
 # Join the rails to TopMetal1 through two columns of vias
-# A full stack under each 5 um strap took every upright track of Metal2 and
+# A full stack under each 5 um strap takes every upright track of Metal2 and
 # Metal4 beneath it at each rail, a fifth of the strips' north-to-south
 # capacity, where all such wiring must run. Two columns keep 4 um of it
 # free under each strap, at a drop far below the core's 1% share.
@@ -42,9 +42,9 @@ add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 # reach a Metal5 track over a bank by a Metal5 jog across the pin edge. Each
 # orientation of each SRAM therefore gets its own strap offset, which leaves
 # the first 9 um inside the pin edge free of straps and puts VDD nearest it,
-# and the core grid keeps 3 um clear outside every SRAM edge. With straps
-# 0.89 um inside the edge of every upright SRAM, pass E5 ended with 29 Metal4
-# shorts to VDD and VSS there.
+# and the core grid keeps 3 um clear outside every SRAM edge. Straps
+# 0.89 um inside the edge of an upright SRAM leave Metal4 shorts to VDD and
+# VSS there.
 set pin_edge_clearance 9.0
 set sram_grids [dict create]
 foreach inst [[ord::get_db_block] getInsts] {

@@ -6,14 +6,12 @@ set dbu [$block getDbUnitsPerMicron]
 # Name the area of each cell that keeps its module in its name
 # Synthesis is flat, so only registers, clock gates, the tie cells named
 # after their loads and the gates of the pair sum chain carry a module.
-# The phase unit stands in the west strip: its pipeline's wires are local,
-# and in the east strip they took the north-to-south tracks that the
-# estimator and the pair sums need there. The code generator stands in the
-# east strip: in the west strip's north end, which held 82 to 83% of its
-# rows, the repairs at global route shoved 778 cells about and the routes
-# overflowed there, and its pixel compare missed setup by 2.4 ns (pass C5).
-# With the phase unit moved east instead, the net-based areas took 143,000
-# um2 of logic with it and left the west strip at 21% (pass D1).
+# The phase unit stands in the west strip, because its pipeline's wires are
+# local and in the east strip they take the north-to-south tracks that the
+# estimator and the pair sums need. The code generator stands in the east
+# strip, because the west strip's north end is nearly full, and there the
+# repairs at global route overflow the routes and its pixel compare misses
+# setup.
 set name_areas {
   {^u_code_gen\.}                                                                 east
   {^u_(link_rx|demod)\.}                                                          west
@@ -168,12 +166,12 @@ proc fanin_pairs {inst} {
 }
 
 # Give the east logic that reads the pairs a fence at the channels' mouths
-# Left free, the global placer set the and-or gates of the pair sum
+# Left free, the global placer sets the and-or gates of the pair sum
 # multiplexer in the channels, among the pairs that drive them, and the sum
-# buses then ran from channel to channel over the banks: 9,617 of the first
-# routed pass's 9,720 router markers lay there. Every combinational east
-# cell with a pair's register in its fan-in now stands in a strip of the
-# east strip along the banks, where the buses leave the channels.
+# buses then run from channel to channel over the banks, where nearly all
+# the router's markers lie. Every combinational east cell with a pair's
+# register in its fan-in therefore stands in a strip of the east strip
+# along the banks, where the buses leave the channels.
 set readers {}
 dict for {inst area} $area_of {
   if {$area eq "east" && ![[$inst getMaster] isSequential] && [llength [fanin_pairs $inst]] > 0} {
@@ -188,14 +186,12 @@ puts "\[stage\] [llength $readers] east cells read the pairs' registers"
 # Put the gates of the pair sum chain in the same strip
 # Each pair's chain gates for a bit join the pair's sum, gated by its
 # select, to the bus from the pair before and drive the bus to the next
-# pair. In the pair's
-# channel, every bus bit entered and left the channel at its east mouth,
-# beside the pair's own 64 sums and the mouth buffers. On pass F7 the
-# global router then sent sum chain nets over the banks and down into the
-# channels through the SRAMs' pin bands, where nothing fits on Metal4: all
-# 24 overflowed edges of its first route, and half of the detailed route's
-# 6 markers. In the strip, the bus runs from pair to pair outside the
-# channels, and only the pair's own sums leave each mouth.
+# pair. In the pair's channel, every bus bit enters and leaves the channel
+# at its east mouth, beside the pair's own 64 sums and the mouth buffers,
+# and the global router sends sum chain nets over the banks and down into
+# the channels through the SRAMs' pin bands, where nothing fits on Metal4.
+# In the strip, the bus runs from pair to pair outside the channels, and
+# only the pair's own sums leave each mouth.
 set chain_gates {}
 dict for {inst area} $area_of {
   if {![string match pair* $area] || [[$inst getMaster] isSequential]} {
@@ -281,16 +277,15 @@ set last [dict get $boxes pair4]
 dict set boxes sums [list $column_east [lindex $first 1] [expr {$column_east + round(34 * $dbu)}] [lindex $last 3]]
 
 # The rows that seed each weight lane
-# Left to global placement, a lane's 16 x 12 multiply spread over the east
-# strip: on pass F13 lane 2's gates lay over 370 um of it, its single-drive
-# gates drove 0.08 to 0.17 pF, and the multiply missed setup by 5.2 ns.
-# Each lane's registers, from the tap sums it reads to its product, but for
-# its output register, which follows the phase unit's input, go with the
-# gates whose loads are all in the lane into a box of their own beside the
-# sums strip, in the order and near the heights where pass F11's placement
-# set them. The boxes only seed the lanes: held to the end, they shut the
-# rest of the east logic out of the strip beside them, and the first global
-# route overflowed 4,590 edges (runs/core_fourteenth_pass.rst), so global
+# Left to global placement, a lane's 16 x 12 multiply spreads over the
+# east strip, its single-drive gates drive long wires, and the multiply
+# misses setup. Each lane's registers, from the tap sums it reads to its
+# product, but for its output register, which follows the phase unit's
+# input, go with the gates whose loads are all in the lane into a box of
+# their own beside the sums strip, in the order and near the heights of an
+# earlier placement. The boxes only seed the lanes. Held to the end, they
+# shut the rest of the east logic out of the strip beside them and the
+# first global route overflows (runs/core_fourteenth_pass.rst), so global
 # placement opens them again and places once more from the seed.
 set lane_centers {1130 810 170 490}
 set lane_height 280

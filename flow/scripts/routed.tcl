@@ -107,11 +107,9 @@ proc unmark_congested_guides {} {
 # TopMetal1 is open but empty, so that Metal5 over the banks stays usable.
 # On a routed layout ("routed") the router routes only the nets without
 # wires, in the tracks that the wires leave, so Metal2 to Metal5 are not
-# held back a second time. Held back on the ECO of pass F11, the few tracks
-# left at tap pair 2's and 3's channel mouths counted as none, and 91 cells
-# overflowed, 77 of them over the SRAMs' pin edges, where Metal4 holds only
-# the SRAMs' supply pins. Routed again without the adjustments, the same
-# nets overflowed one cell.
+# held back a second time. Held back again, the few tracks left at tap
+# pair 2's and 3's channel mouths count as none, and cells overflow over
+# the SRAMs' pin edges, where Metal4 holds only the SRAMs' supply pins.
 proc global_route_layers {{layout placed}} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock $::env(MIN_ROUTING_LAYER)-TopMetal1
   set adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 1.0}

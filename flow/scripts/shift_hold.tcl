@@ -29,9 +29,9 @@ report_checks -path_delay min -group_path_count 20 -format end > [file join $::e
 # root, and in mode func rst_n meets their recovery check within the 3.4 ns
 # window that the chip's pins give. In shift the link and ring reset
 # synchronizers, on later trees, share rst_n's first nets with them, and
-# the repair put three delay cells there (pass B4: recovery -5.98 ns at
-# u_core_reset_sync in mode func). The nets that lead to the root's
-# synchronizers are held, so the delay goes on the branches that need it.
+# delay cells put there fail recovery at u_core_reset_sync in mode func.
+# The nets that lead to the root's synchronizers are held, so the delay
+# goes on the branches that need it.
 set root_resets [get_pins {u_staging_reset_sync.*/RESET_B u_core_reset_sync.*/RESET_B}]
 if {[llength $root_resets] != 4} {
   error "expected the four RESET_B pins of the root's synchronizers, found [llength $root_resets]"
@@ -113,13 +113,12 @@ report_checks -path_delay min -group_path_count 20 -format end >> [file join $::
 # Give the later trees' reset synchronizers room for removal
 # In shift the ring and link synchronizers take core_clk through their
 # test muxes and trees, about 3.5 ns after the pin, and rst_n reaches
-# them over two long nets. On pass F6 the placement estimate put the
-# ring synchronizer's removal at +0.20 ns after this repair, and sign-off's
-# extraction at -0.463 ns (slow corner): the estimate took those two nets
-# (330 to 370 fF) 0.53 ns slower than their wires. Each synchronizer whose
-# removal slack in shift is under that gap and a margin gets one delay
-# cell on its reset pins. Their recovery in func and bist is timed against
-# link_clk and ring_clk, 1.7 ns or more to spare on pass F6.
+# them over two long nets (330 to 370 fF). The placement estimate takes
+# those nets about 0.53 ns slower than their wires, so a removal check met
+# on the estimate can fail at sign-off. Each synchronizer whose removal
+# slack in shift is under that gap and a margin gets one delay cell on its
+# reset pins. Their recovery in func and bist is timed against link_clk and
+# ring_clk, with time to spare.
 set removal_margin 0.70
 set delayed 0
 foreach sync {u_ring_reset_sync u_link_reset_sync} {

@@ -28,9 +28,9 @@ proc hierarchy {args} {
 # The gates between the pair's registers and its bus output take public
 # names first, so that they keep the pair's instance path, as the registers
 # do. The rest of the pair's logic stays unnamed and is placed by its nets.
-# Named, the reduction for the BIST compare went into the channel, and its
-# last gate drove the wire to the controller from there, 0.96 ns late after
-# placement.
+# Named, the reduction for the BIST compare goes into the channel, and its
+# last gate drives the long wire to the controller from there, which fails
+# timing after placement.
 proc abc {args} {
   yosys abc {*}$args
   yosys rename -enumerate {tap_pair$*/o:sum_out} %ci*:-sg13g2_dfrbpq_1 {tap_pair$*/c:$*} %i
