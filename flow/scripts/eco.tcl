@@ -100,6 +100,14 @@ proc report_session {label} {
   puts $out
 }
 
+# Read a dictionary entry, or a default where it has none
+proc value_or {dictionary key default} {
+  if {[dict exists $dictionary $key]} {
+    return [dict get $dictionary $key]
+  }
+  return $default
+}
+
 # Note each cell and the pins of each net, to find what a repair touches
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -221,9 +229,9 @@ note_layout
 # Read the extracted wires into the repair session
 # Both corners are loaded, so that setup and hold are repaired together.
 # Nets that the repair makes or changes fall back to the placement
-# estimate. Against the extraction, that estimate of pass E5's nets above
-# 50 fF was 1.3 times too light at the slow corner (median), so the slow
-# corner's estimate is raised by that much.
+# estimate. That estimate reads nets above 50 fF about 1.3 times lighter
+# than the extraction at the slow corner (median), so the slow corner's
+# estimate is raised by that much.
 set slow [sta::find_scene slow]
 set_wire_rc -signal -corner slow -resistance [expr {[est::wire_signal_resistance $slow] * 1.15e-9}] \
   -capacitance [expr {[est::wire_signal_capacitance $slow] * 1.3e6}]
@@ -239,18 +247,14 @@ keep_repair_off_outputs
 
 # Size up the drivers that break a limit
 # A stronger cell of the same function meets the limit without a new net,
-# and only the driver's own nets are routed again. repair_design with 30%
-# margins did this job up to pass F11, but it buffered hundreds of nets at
-# 70% of a limit (539 changed nets on pass F11 for 3 slew and 3
-# capacitance pins), and one of its new nets (net23137, from fanout23138
-# to the mouth buffers mouth_210 and mouth_211) came back from every
-# reroute with 355 um of Metal2 into one gate, over the antenna ratio. A
-# buffer or inverter goes to drive 8 or 16, any other cell to its next
-# drive. A pin whose driver has no stronger cell is reported and left.
-# The pins are those that a mode and corner timed alone finds, as sign-off
-# times them, and those that this session finds. With both corners loaded
-# the session read u_phase_amp.c_depth[6]/Q at the limit, where sign-off
-# read 302.1 fF against 300 on pass F11.
+# and only the driver's own nets are routed again. repair_design with
+# margins buffers hundreds of nets for a few pins, and its new nets can come
+# back from every reroute over the antenna ratio. A buffer or inverter goes
+# to drive 8 or 16, any other cell to its next drive. A pin whose driver has
+# no stronger cell is reported and left. The pins are those that a mode and
+# corner timed alone finds, as sign-off times them, and those that this
+# session finds, because with both corners loaded a pin just over a limit
+# at sign-off can read at the limit here.
 proc stronger_cell {master} {
   if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> family drive]} {
     return ""
@@ -329,9 +333,8 @@ report_session "drivers sized up"
 
 # Size up the buffers on the recovery paths that miss
 # rst_n reaches the link and ring reset synchronizers through a
-# set_max_delay of one core period across the die. On pass F10 two diodes
-# on its long wire and a buf_2 the repairs had left (buf_4 on pass F9) took
-# recovery at u_link_reset_sync from +0.38 to -0.16 ns at sign-off. Each
+# set_max_delay of one core period across the die, and diodes on its long
+# wire can take the recovery check at u_link_reset_sync below zero. Each
 # buffer on such a path goes to drive 8, which needs no new net.
 set resized 0
 foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1] {
@@ -356,23 +359,137 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_c
 }
 report_session "recovery paths sized up"
 
-# Read the extracted wires again after the sizing
-# replace_cell leaves the estimator's state behind the netlist, and the
-# hold repair then stops with EST-0104.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $::env(BUILD_DIR) 5_2_detail_route_$corner.spef]
+# Read the extracted wires again after a change of cells
+# replace_cell and insert_buffer leave the estimator's state behind the
+# netlist, and the hold repair then stops with EST-0104. New nets take the
+# placement estimate.
+proc read_wires {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file join $::env(BUILD_DIR) 5_2_detail_route_$corner.spef]
+  }
+}
+read_wires
+
+# List the core clock's registers that miss setup by more than a slack
+# Each entry is the data pin, the slack in ns and the output pins along the
+# path after the launching register. Ports, SRAM pins and clock gates are
+# left out. The path objects are read to the end before any other timing
+# query, which would free them.
+proc register_paths {slack per_endpoint} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $slack -group_path_count 1000 \
+      -endpoint_path_count $per_endpoint] {
+    set clock [get_property $path_end endpoint_clock]
+    set data [get_full_name [$path_end pin]]
+    if {$clock eq "" || [get_full_name $clock] ne "core_clk" || ![regexp {/D$} $data]} {
+      continue
+    }
+    set outputs {}
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {[regexp {/Q$} [get_full_name $pin]]} {
+        set outputs {}
+      } else {
+        lappend outputs [get_full_name $pin]
+      }
+    }
+    lappend found [list $data [sta::time_sta_ui [$path_end slack]] $outputs]
+  }
+  return $found
 }
 
-# Repair hold, and leave setup to the stages before
-# Setup was repaired here too by sizing and pin swaps, but the sized cells'
-# nets were all routed again: on pass F10 that took 1,122 nets off their
-# wires, left 125 router markers and read -2.14 ns on the extraction
-# against -1.54 ns before the ECO, so the layout was not kept (on pass F9,
-# 51 markers and -1.93 against -1.45 ns). Buffering before that took setup
-# to -0.17 ns in this session, but its 731 new buffers doubled the
-# rerouted nets, and their detours left -2.79 ns on the extracted wires
-# (pass E5).
+# Size up the weak gates on the paths that miss setup
+# The repairs before routing sized the gates against estimated wires, and
+# on the long multiply and CORDIC nets the routed wires leave drive-1 gates
+# with slews of 0.3 to 0.7 ns. Each gate after the launching register on a
+# path that misses by more than 0.3 ns, whose output slew is over 0.15 ns,
+# goes to its next drive (a buffer or inverter to drive 8). Only the sized
+# cells' nets are routed again. repair_timing is not used here, because its
+# sizing of every failing path reroutes over a thousand nets.
+set setup_sized 0
+foreach round {1 2} {
+  set outputs {}
+  foreach entry [register_paths -0.3 3] {
+    foreach name [lindex $entry 2] {
+      if {[lsearch -exact $outputs $name] < 0} {
+        lappend outputs $name
+      }
+    }
+  }
+  foreach name $outputs {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set cell [lindex [get_cells -of_objects $pin] 0]
+    set master [get_property [lindex [get_lib_cells -of_objects $cell] 0] name]
+    set stronger [stronger_cell $master]
+    if {$stronger eq "" || [get_property $pin slew_max] < 0.15} {
+      continue
+    }
+    if {[catch {replace_cell $cell $stronger} message]} {
+      puts "\[stage\] [get_full_name $cell] on a failing setup path kept as $master ($message)"
+      continue
+    }
+    incr setup_sized
+  }
+  read_wires
+}
+report_session "$setup_sized gates on failing setup paths sized up"
+
+# Clock the registers that still miss setup later
+# A delay cell on the clock pins of a leaf net's failing registers moves
+# their capture edge later (useful skew). A register is taken only where the
+# paths that it launches keep 1 ns beyond the delay, and its data input keeps
+# 0.15 ns of hold. Registers that miss by more than 1 ns get about 0.6 ns at
+# the slow corner (dlygate4sd3_1), the others about 0.3 ns (dlygate4sd2_1).
+# The scan input of each delayed register gets the same delay cell, so that
+# shift hold from the register before it in its chain is kept.
+set late_groups [dict create]
+set worst_of [dict create]
+foreach entry [register_paths -0.8 1] {
+  lassign $entry data_name slack
+  set data [get_pins [string map {[ \\[ ] \\]} $data_name]]
+  set register [get_full_name [lindex [get_cells -of_objects $data] 0]]
+  set escaped [string map {[ \\[ ] \\]} $register]
+  set clock_pin [get_pins -quiet $escaped/CLK]
+  set output [get_pins -quiet $escaped/Q]
+  set scan_pin [get_pins -quiet $escaped/SCD]
+  if {[llength $clock_pin] != 1 || [llength $output] != 1 || [llength $scan_pin] != 1} {
+    puts "\[stage\] $register misses setup and has no single clock, output and scan pin, left"
+    continue
+  }
+  set delay [expr {$slack < -1.0 ? 0.6 : 0.3}]
+  set outgoing [get_property $output slack_max]
+  set hold [get_property $data slack_min]
+  if {$outgoing < $delay + 1.0 || $hold < 0.15} {
+    puts [format "\[stage\] %s misses setup by %.3f ns, left on time: outgoing slack %.3f ns, hold %.3f ns" \
+      $register $slack $outgoing $hold]
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $clock_pin]]
+  dict lappend late_groups $net [list $clock_pin $scan_pin $register]
+  dict set worst_of $net [expr {min([value_or $worst_of $net 0.0], $slack)}]
+}
+set late_registers 0
+set group 0
+dict for {net members} $late_groups {
+  incr group
+  set cell [expr {[dict get $worst_of $net] < -1.0 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd2_1"}]
+  insert_buffer -buffer_cell $cell -load_pins [lmap member $members {lindex $member 0}] \
+    -buffer_name eco_late_clock_$group -net_name eco_late_clock_net_$group
+  foreach member $members {
+    incr late_registers
+    lassign $member clock_pin scan_pin register
+    insert_buffer -buffer_cell $cell -load_pins $scan_pin -buffer_name eco_late_scan_$late_registers \
+      -net_name eco_late_scan_net_$late_registers
+    puts "\[stage\] $register clocked late by $cell on $net"
+  }
+}
+read_wires
+report_session "$late_registers registers on [dict size $late_groups] leaf nets clocked late"
+
+# Repair hold
 repair_timing -hold -hold_margin 0.03
 report_session "hold repaired"
 
@@ -381,11 +498,9 @@ report_session "hold repaired"
 # read_sdc -mode stopped at the port delays that both modes set, so each
 # register or clock gate input that misses hold in shift alone gets a delay
 # cell of about 0.4 ns at the slow corner, where its setup in mode func can
-# give that much. The link capture registers' gate missed by 0.29 ns at
-# its GATE pin on pass F10, with scan_en on link_valid. A scan data input
-# (SCD) is timed in shift alone, at a 50 ns period, and mode func reads no
-# setup slack there (u_estimator.res_wdata_q[0] missed by 0.007 ns on
-# pass F11).
+# give that much (the link capture registers' clock gate, with scan_en on
+# link_valid). A scan data input (SCD) is timed in shift alone, at a 50 ns
+# period, and mode func reads no setup slack there.
 set delayed 0
 foreach {name slack} [dict get $before shift_hold] {
   set pin [get_pins -quiet $name]
@@ -444,11 +559,10 @@ foreach net [$block getNets] {
 # Route globally and mark no guide as congested
 # The global router routes the nets without wires, in the tracks that the
 # routed wires leave, and the detailed router keeps the wires it finds. An
-# incremental global route, started before the repair, had left 2,118
-# markers in the detailed router's seventh pass, against 146 after this
-# call (pass E5). Guides in an overflowing cell come marked as congested,
-# which stops the detailed router (DRT-0352), so they are written again
-# unmarked and the congestion report names the cells.
+# incremental global route started before the repair leaves the detailed
+# router many times more markers. Guides in an overflowing cell come marked
+# as congested, which stops the detailed router (DRT-0352), so they are
+# written again unmarked and the congestion report names the cells.
 global_route_layers routed
 global_route -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
 set unmarked [unmark_congested_guides]
@@ -459,9 +573,9 @@ lassign [route_detailed $last_label] markers antenna_nets
 # Repair antennas by diodes, up to two rounds
 # Every cell but the gap fill is held, so that only the diodes move, and
 # repair_antennas routes the nets that get diodes globally, with the global
-# route's layers. A round with jumpers as well sent the long nets across
-# the banks again, which added 94 Metal4 shorts at the banks' edges on
-# pass E5, so diodes alone are used, as at the detailed route stage. On a
+# route's layers. A round with jumpers as well sends the long nets across
+# the banks again, where they short on Metal4 at the banks' edges, so diodes
+# alone are used, as at the detailed route stage. On a
 # routed layout -jumper_only finds the violations but inserts no jumper.
 set round 0
 while {$antenna_nets > 0 && $round < 2} {
@@ -478,19 +592,12 @@ while {$antenna_nets > 0 && $round < 2} {
 # Size up the gates that stay over the antenna ratio
 # A diode protects a gate only where the router joins it to the gate's
 # piece below the layer that breaks the ratio. At the banks' mouths the
-# router joined them higher: on pass F14 mouth_255/A kept a Metal2 ratio of
-# 375 with five diodes on its net, and mouth_212/A one of 216. The ratio
+# router can join them higher, so that a mouth buffer's input keeps its
+# Metal2 ratio with several diodes on its net. The ratio
 # falls as the gate area on the piece grows, so each such gate goes to the
 # weakest cell of its function whose input has the area to bring its worst
 # ratio under 90% of the limit, or else the strongest. Only the sized cells
 # move, and only their nets are routed again.
-proc value_or {dictionary key default} {
-  if {[dict exists $dictionary $key]} {
-    return [dict get $dictionary $key]
-  }
-  return $default
-}
-
 proc gate_areas {} {
   set areas [dict create]
   set file [open $::env(SC_LEF)]
@@ -636,13 +743,11 @@ if {[dict get $after open] == 0 && [catch {
 
 # Keep the ECO's layout where it is no worse than the detailed route's
 # Otherwise the detailed route's layout and parasitics go on as 5_3_eco.
-# Setup may read up to 10 ps worse where the ECO mends another figure. The
-# ECO reroutes the wires beside its changed nets, which moves the setup
-# figure by a few ps either way with no change on the paths themselves;
-# pass F14's ECO met hold, cleared every pin over a limit and left 2 nets
-# over the antenna ratio in place of 3, and read 6 ps worse on a setup miss
-# of 1.8 ns, which it did not try to mend. A hold, limit or antenna miss
-# fails sign-off at any size, so those figures may not grow at all.
+# Setup may read up to 10 ps worse where the ECO mends another figure,
+# because rerouting the wires beside the changed nets moves the setup
+# figure by a few ps either way with no change on the worst paths. A hold,
+# limit or antenna miss fails sign-off at any size, so those figures may
+# not grow at all.
 set setup_tolerance 0.010
 set worse {}
 set mended {}
