@@ -527,12 +527,13 @@ Neither level is signed off. The table lists every miss that stands, by
 its key in ``signoff/pending``, with the latest run that measured it. When
 a row leaves that file, remove it here, and when a later run measures it,
 change the figure and the run. Release 1.0 comes from the release run
-(pass F9, 8949a61); the layout described here is pass F14 with the ECO of
-3a6ee21, which lays out the RTL with the output FIFO's mended resets. The
-core ends with every check but setup passing, routing, antennas, DRC, LVS,
-electrical, hold, parasitics, power and IR drop among them. The chip
-around it passes its own timing, electrical, routing, antenna, DRC, LVS,
-power and IR drop.
+(pass F9, 8949a61). The layout described here is pass F15, which lays out
+the RTL with the output FIFO's mended resets: pass F14's placement and
+routes, with the ECO stage of a69926b. The core ends with every check but
+setup passing, routing, antennas, DRC, LVS, electrical, hold, parasitics,
+power and IR drop among them. The chip around it passes its own timing,
+electrical, routing, antenna, DRC, LVS, power and IR drop, with the core
+black-boxed on its own run.
 
 .. list-table::
    :header-rows: 1
@@ -542,44 +543,42 @@ power and IR drop.
      - Miss
      - Run
    * - ``fireworm_core:slack``
-     - setup -1.503 ns at the slow corner in ``func`` and ``bist`` (weight
-       lane 0, ``excess_q[10]`` to ``scaled_q[15]``; the flow's own timing
-       also names the CORDIC's seventh stage), 52 endpoints, TNS -28.55 ns.
-       Hold, recovery and removal are met in every mode and corner
-     - core, pass F14
+     - setup -0.910 ns at the slow corner in ``func`` and ``bist`` (CORDIC
+       stage 7, ``g_cordic[6]`` ``y_out[21]`` to ``g_cordic[7]``
+       ``x_out[21]``), 51 endpoints, TNS -14.64 ns. Hold, recovery and
+       removal are met in every mode and corner
+     - core, pass F15
    * - ``flat-timing``
-     - setup -1.813 ns inside the core (``func`` and ``bist``, slow), the
+     - setup -1.287 ns inside the core (``func`` and ``bist``, slow), the
        core's own miss on the flow's extraction; hold met in every mode and
        corner; every boundary setup meets
-     - own checks, pass F14
+     - own checks, pass F15
    * - ``fireworm_chip:clocks``
      - in ``shift`` no clock reaches a register of the chip's own, since
        every register lies inside the core's timing model
-     - chip, pass F14
+     - chip, pass F15
    * - ``fireworm_chip:constrained``
      - the sign-off reads one timing view of the core, written in ``func``,
        for every mode, so in ``shift`` the core's ``link_clk`` and
        ``ring_clk`` pins have no clock. ``make flat-timing`` times
        ``shift`` instead
-     - chip, pass F14
+     - chip, pass F15
    * - ``fireworm_chip:levels``
      - the core's own sign-off does not pass
-     - chip, pass F14
+     - chip, pass F15
 
-The runs are these, each in the pass's clone with the flow scripts of
-3a6ee21, and recorded in the run record "Fourteenth routing pass of the
-core":
+The runs are these, each in the pass's clone, whose flow scripts differ
+from those of a69926b in comments only, and recorded in the run record
+"Fifteenth routing pass of the core":
 
-- core, pass F14: ``signoff run signoff/fireworm_core.toml --record`` after
-  ``make core`` and ``make core-sources``;
-- own checks, pass F14: ``make scan-sim``, ``bist-netlist``, ``reset-x``,
+- core, pass F15: ``make eco`` and ``make core`` from pass F14's detailed
+  route, then ``signoff run signoff/fireworm_core.toml --record``;
+- chip, pass F15: ``make chip-gds`` around the core's views and, after the
+  core's run had ended, ``signoff run signoff/fireworm_chip.toml
+  --record``;
+- own checks, pass F15: ``make scan-sim``, ``bist-netlist``, ``reset-x``,
   ``latency``, ``check-decap-spares``, ``check-utilization``,
-  ``check-clock-tree`` and ``flat-timing``;
-- chip, pass F14: ``make chip-gds`` around the core's views and ``signoff
-  run signoff/fireworm_chip.toml --record``.
+  ``check-clock-tree``, ``flat-timing`` and ``reset-x-netlist``.
 
-The scan shift simulation, memory BIST and the four-state reset check
-(``make reset-x-netlist``, on the chip's netlist) pass on pass F14's final
-netlist.
 Beyond these, ESD, simultaneous switching of the 24 outputs and the current
 density of the grid were not analysed at either level.

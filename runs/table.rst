@@ -779,3 +779,13 @@ means the stage does not give the figure yet.
      - 0 (core sign-off)
      - 673,373
      - ``core_fourteenth_pass.rst``
+   * - pass F15: pass F14's route with the ECO of a69926b (weak gates on failing paths sized up, 23 registers clocked late)
+     - a69926b
+     - core and chip sign-off
+     - -0.910 (sign-off), -1.287 (flow)
+     - -14.64 (sign-off)
+     - +0.046
+     - 0 edges (pass F14's first route)
+     - 0 (core sign-off)
+     - 674,382
+     - ``core_fifteenth_pass.rst``
