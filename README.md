@@ -50,7 +50,7 @@ for byte.
 Release 1.0 (8949a61, `doc/release.rst`) is the last release, built and
 judged by one `make signoff SIGNOFF_FLAGS=--record` on a clean clone with
 `build/` empty (pass F9). The RTL has changed since: the output FIFO's
-resets and the BIST status were mended in 1e77e7c, with their tests. Every
+resets and the BIST status were mended (0ad45fc to 1e77e7c), with their tests. Every
 layout pass has its run record in `runs/`, and `runs/table.rst` lists them
 with their figures. The final figures page (`doc/final_figures.rst`) is
 the release run's.
@@ -97,7 +97,7 @@ Timing before routing uses the global route's estimate, as each row says.
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass (every function, logic and crossing check, routing, DRC, LVS, antenna, electrical, hold, clocks, power, IR drop among them); slack open on setup | pass F15 (`signoff run --record`) | a69926b |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (setup +0.662 ns and hold +0.144 ns, electrical, routing, antenna, grid, DRC and LVS with the core black-boxed on its passing run, power 89.34 mW, IR drop, equivalence, crossings, bench, gatesim, coverage, mutants among them); open: levels on the core, and the two 'tool:' rows (clocks, constrained) | pass F15 (`signoff run --record`, after the core's run) | a69926b |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2, at 3d99e0e (pass F12's commit), at 9f71010, at 3911242 (the mended RTL with its tests and the testbench's dropped-frame rule), at 4752dee (the last change to the RTL) and at 3a0643a (the seeded placement of pass F14), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
+The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2, at 3d99e0e (pass F12's commit), at 9f71010, at 3911242 (the mended RTL with its tests and the testbench's dropped-frame rule), at 4752dee (the last change to the RTL) at 3a0643a (the seeded placement of pass F14) and at dd4a155 (pass F15's figures, in 20.5 minutes), on this machine. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
 
 ## What is closed and what is open
 
