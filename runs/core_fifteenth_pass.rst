@@ -153,6 +153,38 @@ later than the session had estimated before legalization: its inverter
 inverter to drive 4 only, or a second delay cell on that leaf, would take
 more, but neither was run.
 
+What is left
+------------
+
+On pass F15's final layout with its own extraction (OpenSTA, both corners
+loaded, D and Q pin slacks), the late-clocked registers of CORDIC stage 7
+that still miss have no hold left to give, and the register that launches
+the worst path has no slack of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Setup at D
+     - Slack of the paths it launches
+     - Hold at D
+   * - ``g_cordic[7].u_stage.x_out[21]``
+     - -1.287 ns
+     - 4.321 ns
+     - 0.039 ns
+   * - ``g_cordic[7].u_stage.x_out[18]``
+     - -1.062 ns
+     - 3.794 ns
+     - 0.019 ns
+   * - ``g_cordic[6].u_stage.y_out[21]``
+     - -0.738 ns
+     - -1.287 ns
+     - 0.394 ns
+
+A later clock at those registers would need hold cells at their D inputs,
+which lengthen the same paths, so the next step is fewer logic levels in
+the CORDIC's sign-controlled adds within the 52% rule.
+
 What was not run
 ----------------
 
