@@ -183,9 +183,35 @@ proc set_detail_layers {} {
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# List the nets that a router report's markers name
+# A report that does not exist names none.
+proc marker_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source -> name] && [lsearch -exact $names $name] < 0} {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  return $names
+}
+
 # Fill the gaps and route the nets without wires
 # The router stops after 17 passes (0 to 16), as at the detailed route
-# stage. Returns the router markers and the nets over the antenna ratio.
+# stage. Where markers are left, the signal and clock nets that they name
+# lose their wires, get guides among the routed wires and are routed anew,
+# up to two times, since the router's passes keep a short in place while
+# both of its nets keep their wires. Returns the router markers and the
+# nets over the antenna ratio.
 proc route_detailed {label} {
   filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
@@ -195,6 +221,32 @@ proc route_detailed {label} {
   file delete $drc_report
   detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
   set markers [count_markers $drc_report]
+  set attempt 0
+  while {$markers > 0 && $attempt < 2} {
+    incr attempt
+    set names {}
+    foreach name [marker_nets $drc_report] {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend names $name
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    if {[llength $names] == 0} {
+      break
+    }
+    global_route_layers routed
+    global_route -allow_congestion -congestion_report_file $::reports/5_3_congestion_${label}_marked$attempt.rpt
+    set unmarked [unmark_congested_guides]
+    set_detail_layers
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
+    set left [count_markers $drc_report]
+    puts "\[stage\] $label: $markers router markers, [llength $names] nets on them routed anew ([join $names {, }]), $unmarked congested guides unmarked: $left markers"
+    set markers $left
+  }
   set antenna_nets [check_antennas -report_file $::reports/5_3_antenna_$label.rpt]
   puts "\[stage\] $label: detailed route done, $markers router markers left, $antenna_nets nets over the antenna ratio"
   return [list $markers $antenna_nets]
@@ -540,6 +592,18 @@ foreach inst [$block getInsts] {
 puts "\[stage\] $changed new and changed cells legalized among $held held ones"
 
 # Take the wires off every net whose pins changed or moved
+# The signal and clock nets that the detailed route's markers name lose
+# their wires too, so that the router routes them anew among the routed
+# wires: a short that the detailed route's passes left between two nets
+# stays where it is while both keep their wires.
+set marked {}
+foreach name [marker_nets $reports/5_2_route_drc.rpt] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    lappend marked $name
+  }
+}
+puts "\[stage\] [llength $marked] nets on the detailed route's markers routed anew[expr {[llength $marked] ? ": [join $marked {, }]" : ""}]"
 set unrouted 0
 set rerouted {}
 foreach net [$block getNets] {
@@ -547,7 +611,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net] || $name in $marked} {
     lappend rerouted $net
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -764,6 +828,24 @@ foreach {key sense text} {open less "open nets" markers less "router markers" an
 if {[llength $worse] == 1 && [string match "setup WNS *" [lindex $worse 0]] && [llength $mended] > 0
     && [dict get $after setup] >= [dict get $before setup] - $setup_tolerance} {
   puts "\[stage\] the ECO mends [join $mended {, }]; its [lindex $worse 0] is within $setup_tolerance ns"
+  set worse {}
+}
+
+# Keep the ECO's layout where it alone is clean
+# A layout with no open net, router marker, net over the antenna ratio,
+# pin over a limit or hold miss is kept over one that has any of these,
+# whatever the setup figures, since each of those misses fails sign-off at
+# any size and setup is judged on its own figure.
+proc clean_layout {figures} {
+  foreach key {open markers antennas electrical} {
+    if {[dict get $figures $key] > 0} {
+      return 0
+    }
+  }
+  return [expr {[dict get $figures hold] >= 0.0}]
+}
+if {[llength $worse] > 0 && [clean_layout $after] && ![clean_layout $before]} {
+  puts "\[stage\] the ECO's layout is clean and the detailed route's is not; kept with [join $worse {, }]"
   set worse {}
 }
 set kept after
