@@ -297,6 +297,17 @@ puts [format "\[stage\] detailed route: output bus, each corner alone: setup %.3
   $out_setup $out_hold]
 keep_repair_off_outputs
 
+# Read the extracted wires again after a change of cells
+# replace_cell and insert_buffer leave the estimator's state behind the
+# netlist, and the hold repair then stops with EST-0104. New nets take the
+# placement estimate.
+proc read_wires {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file join $::env(BUILD_DIR) 5_2_detail_route_$corner.spef]
+  }
+}
+
 # Size up the drivers that break a limit
 # A stronger cell of the same function meets the limit without a new net,
 # and only the driver's own nets are routed again. repair_design with
@@ -349,6 +360,7 @@ foreach {-> name} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLA
   }
 }
 set sized {}
+set block_outputs {}
 foreach name $limit_pins {
   set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
   if {[llength $net] != 1} {
@@ -367,6 +379,10 @@ foreach name $limit_pins {
     }
     set master [[$inst getMaster] getName]
     set stronger [stronger_cell $master]
+    if {$stronger eq "" && [[$inst getMaster] isBlock]} {
+      lappend block_outputs $driver $inst
+      continue
+    }
     if {$stronger eq ""} {
       puts "\[stage\] $name breaks a limit, and its driver [$inst getName] ($master) has no stronger cell, left"
       continue
@@ -380,6 +396,33 @@ foreach name $limit_pins {
 }
 dict for {name change} $sized {
   puts "\[stage\] $name sized up, $change"
+}
+
+# Buffer the memory outputs that break a limit
+# An SRAM's output has no stronger cell, so a buffer at the pin takes the
+# net's loads and the SRAM drives only the short wire to it. Legalization
+# puts the buffer on the nearest free site below the macro, whose pins lie
+# on its bottom edge. The wires are read again before and after, since
+# the sizing above leaves the estimator's state behind the netlist.
+set buffered 0
+if {[llength $block_outputs] > 0} {
+  read_wires
+}
+foreach {driver inst} $block_outputs {
+  set pin_name [get_full_name $driver]
+  set iterm [$inst findITerm [get_property $driver lib_pin_name]]
+  if {$iterm eq "NULL"} {
+    error "no terminal for the memory output $pin_name"
+  }
+  set box [$iterm getBBox]
+  set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  incr buffered
+  set buffer [insert_buffer -net [get_nets -of_objects $driver] -buffer_cell sg13g2_buf_8 -location $location \
+    -buffer_name eco_macro_out_$buffered -net_name eco_macro_out_net_$buffered]
+  puts "\[stage\] $pin_name breaks a limit: buffered by [get_full_name $buffer] (sg13g2_buf_8) at $location um"
+}
+if {$buffered > 0} {
+  read_wires
 }
 report_session "drivers sized up"
 
@@ -411,16 +454,6 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_c
 }
 report_session "recovery paths sized up"
 
-# Read the extracted wires again after a change of cells
-# replace_cell and insert_buffer leave the estimator's state behind the
-# netlist, and the hold repair then stops with EST-0104. New nets take the
-# placement estimate.
-proc read_wires {} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner [file join $::env(BUILD_DIR) 5_2_detail_route_$corner.spef]
-  }
-}
 read_wires
 
 # List the core clock's registers that miss setup by more than a slack
