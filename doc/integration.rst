@@ -527,13 +527,11 @@ Neither level is signed off. The table lists every miss that stands, by
 its key in ``signoff/pending``, with the latest run that measured it. When
 a row leaves that file, remove it here, and when a later run measures it,
 change the figure and the run. Release 1.0 comes from the release run
-(pass F9, 8949a61). The layout described here is pass F15, which lays out
-the RTL with the output FIFO's mended resets: pass F14's placement and
-routes, with the ECO stage of a69926b. The core ends with every check but
-setup passing, routing, antennas, DRC, LVS, electrical, hold, parasitics,
-power and IR drop among them. The chip around it passes its own timing,
-electrical, routing, antenna, DRC, LVS, power and IR drop, with the core
-black-boxed on its own run.
+(pass F9, 8949a61). The layout described here is pass F16, a clean build
+of 63e859d from synthesis, which lays out the RTL with the output FIFO's
+mended resets. The core passes every check but setup and one SRAM output's
+capacitance, routing, antennas, DRC, LVS, hold, parasitics, power and IR
+drop among them. The chip around it passes its own timing, electrical, routing, antenna, DRC, LVS, power and IR drop, with the core black-boxed on its own run.
 
 .. list-table::
    :header-rows: 1
@@ -543,40 +541,44 @@ black-boxed on its own run.
      - Miss
      - Run
    * - ``fireworm_core:slack``
-     - setup -0.910 ns at the slow corner in ``func`` and ``bist`` (CORDIC
+     - setup -0.761 ns at the slow corner in ``func`` and ``bist`` (CORDIC
        stage 7, ``g_cordic[6]`` ``y_out[21]`` to ``g_cordic[7]``
-       ``x_out[21]``), 51 endpoints, TNS -14.64 ns. Hold, recovery and
+       ``x_out[21]``), 50 endpoints, TNS -12.39 ns. Hold, recovery and
        removal are met in every mode and corner
-     - core, pass F15
+     - core, pass F16
+   * - ``fireworm_core:electrical``
+     - ``u_cm_mem`` ``A_DOUT[17]`` carries 64.55 fF at the slow corner,
+       64 fF allowed
+     - core, pass F16
    * - ``flat-timing``
-     - setup -1.287 ns inside the core (``func`` and ``bist``, slow), the
-       core's own miss on the flow's extraction; hold met in every mode and
-       corner; every boundary setup meets
-     - own checks, pass F15
+     - setup -1.120 ns inside the core (``func`` and ``bist``, slow), the
+       core's own miss on the flow's extraction; hold -0.018 ns at the fast
+       corner in ``func`` and ``bist`` from the ``ring_din`` pad to
+       ``u_cfg_ring.shift[0]``; hold met in ``shift``
+     - own checks, pass F16
    * - ``fireworm_chip:clocks``
      - in ``shift`` no clock reaches a register of the chip's own, since
        every register lies inside the core's timing model
-     - chip, pass F15
+     - chip, pass F16
    * - ``fireworm_chip:constrained``
      - the sign-off reads one timing view of the core, written in ``func``,
        for every mode, so in ``shift`` the core's ``link_clk`` and
        ``ring_clk`` pins have no clock. ``make flat-timing`` times
        ``shift`` instead
-     - chip, pass F15
+     - chip, pass F16
    * - ``fireworm_chip:levels``
      - the core's own sign-off does not pass
-     - chip, pass F15
+     - chip, pass F16
 
-The runs are these, each in the pass's clone, whose flow scripts differ
-from those of a69926b in comments only, and recorded in the run record
-"Fifteenth routing pass of the core":
+The runs are these, in one clone of 63e859d with ``build/`` empty, and
+recorded in the run record "Sixteenth routing pass of the core":
 
-- core, pass F15: ``make eco`` and ``make core`` from pass F14's detailed
-  route, then ``signoff run signoff/fireworm_core.toml --record``;
-- chip, pass F15: ``make chip-gds`` around the core's views and, after the
+- core, pass F16: ``make core`` from synthesis, ``make core-sources``, then
+  ``signoff run signoff/fireworm_core.toml --record``;
+- chip, pass F16: ``make chip-gds`` around the core's views and, after the
   core's run had ended, ``signoff run signoff/fireworm_chip.toml
   --record``;
-- own checks, pass F15: ``make scan-sim``, ``bist-netlist``, ``reset-x``,
+- own checks, pass F16: ``make scan-sim``, ``bist-netlist``, ``reset-x``,
   ``latency``, ``check-decap-spares``, ``check-utilization``,
   ``check-clock-tree``, ``flat-timing`` and ``reset-x-netlist``.
 

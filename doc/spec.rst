@@ -368,7 +368,7 @@ that misses setup by more than 0.8 ns, and whose own outgoing paths
 keep at least 1 ns beyond the delay, is clocked later through a delay cell
 between its leaf net and its clock pin (about 0.3 or 0.6 ns at the slow
 corner). The same cell stands on its scan input, so that the chain's shift
-hold is kept. On the current layout these are 23 registers of CORDIC
+hold is kept. On the current layout these are 20 registers of CORDIC
 stages 3, 4 and 7 and of weight lane 0's product. None of them is a port
 register or an SRAM's capture register.
 

@@ -789,3 +789,13 @@ means the stage does not give the figure yet.
      - 0 (core sign-off)
      - 674,382
      - ``core_fifteenth_pass.rst``
+   * - pass F16: a clean build of 63e859d from synthesis; the ECO routes the nets on the detailed route's markers anew and buffers an SRAM output over its limit
+     - 63e859d
+     - core and chip sign-off
+     - -0.761 (sign-off), -1.120 (flow)
+     - -12.39 (sign-off)
+     - +0.049
+     - 0 edges (first route)
+     - 0 (core sign-off)
+     - 674,080
+     - ``core_sixteenth_pass.rst``
