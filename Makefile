@@ -158,7 +158,8 @@ $(eval $(call openroad_stage,5_2_route_before_diodes,$(BUILD_DIR)/5_1_global_rou
 $(eval $(call openroad_stage,5_2_detail_route,$(BUILD_DIR)/5_2_route_before_diodes.odb,diodes,\
   flow/scripts/routed.tcl signoff/fireworm_core.toml))
 $(eval $(call openroad_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,eco,\
-  flow/scripts/out_window.tcl flow/scripts/routed.tcl flow/scripts/routed_timing.tcl signoff/fireworm_core.toml))
+  flow/scripts/out_window.tcl flow/scripts/routed.tcl flow/scripts/routed_timing.tcl flow/scripts/limits.tcl \
+  signoff/fireworm_core.toml))
 $(eval $(call openroad_stage,6_final,$(BUILD_DIR)/5_3_eco.odb,final))
 
 # Time each mode and corner of the routed layout in a session of its own
@@ -213,6 +214,23 @@ $(BUILD_DIR)/fireworm_core_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/fireworm
 	python3 flow/scripts/forwarded_clock_arc.py $@
 
 $(BUILD_DIR)/fireworm_core.lef: $(BUILD_DIR)/fireworm_core_slow.lib
+
+# The ECO's limit listing must give a pin 0.5 fF over its capacitance limit,
+# which report_check_types -violators leaves out, and a pin inside the
+# margin, and must fail to list the second with the margin taken away
+LIMITS_CASES = tests/cases/limits
+.PHONY: limits-check
+limits-check:
+	@mkdir -p $(BUILD_DIR)
+	CELL_LIB=$(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib CASE_DIR=$(LIMITS_CASES) \
+	  sta -no_init -no_splash -exit -threads 1 $(LIMITS_CASES)/limits_check.tcl > $(BUILD_DIR)/limits_check.log 2>&1 \
+	  || { cat $(BUILD_DIR)/limits_check.log; exit 1; }
+	@grep -E '^(PASS|FAIL|note|limits)' $(BUILD_DIR)/limits_check.log
+	@if LIMITS_MARGIN=0 CELL_LIB=$(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib CASE_DIR=$(LIMITS_CASES) \
+	  sta -no_init -no_splash -exit -threads 1 $(LIMITS_CASES)/limits_check.tcl > $(BUILD_DIR)/limits_check_bad.log 2>&1; then \
+	  echo "the limits check passed with no margin"; exit 1; fi
+	@grep -q '^FAIL  u_near/X' $(BUILD_DIR)/limits_check_bad.log || { echo "the limits check failed, but not on u_near"; exit 1; }
+	@echo "the limits check failed with no margin, as it must"
 
 .PHONY: global_route detail_route eco final final_timing gds abstract core
 global_route: $(BUILD_DIR)/5_1_global_route.odb

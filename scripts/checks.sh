@@ -61,6 +61,11 @@ step "layer fit check"
 make layer-rc-bad
 done_step
 
+# Fail the ECO's limit listing without its margin
+step "limit listing check"
+make limits-check
+done_step
+
 # Build the core through placement
 # Each stage stops on an SDC name that matches nothing, an untimed endpoint,
 # a grid in pieces or a supply pin left off it.

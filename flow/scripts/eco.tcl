@@ -2,6 +2,7 @@
 
 source [file join $::env(PROJECT_ROOT) flow scripts load.tcl]
 source [file join $::env(PROJECT_ROOT) flow scripts routed.tcl]
+source [file join $::env(PROJECT_ROOT) flow scripts limits.tcl]
 open_stage 5_2_detail_route
 set ::clock_tree_built 1
 read_constraints
@@ -41,8 +42,9 @@ proc run_sessions {script threads jobs} {
 
 # Time a saved layout in each mode and corner alone, as sign-off does
 # Returns a dictionary of the slew, capacitance and fanout violations and
-# the open nets summed over modes and corners, the setup WNS of mode func
-# at the slow corner, the worst hold WNS, and the hold misses of mode shift.
+# the open nets summed over modes and corners, the pins at or near a slew or
+# capacitance limit in any of them, the setup WNS of mode func at the slow
+# corner, the worst hold WNS, and the hold misses of mode shift.
 proc time_corners {stage label} {
   set jobs {}
   foreach mode {func shift bist} {
@@ -73,8 +75,8 @@ proc time_corners {stage label} {
           dict lappend result shift_hold $pin $slack
         }
       }
-      foreach {-> section pin} [regexp -all -line -inline {^\[electrical\] (\S+) (\S+)$} $text] {
-        if {$section ne "fanout" && [lsearch -exact [dict get $result electrical_pins] $pin] < 0} {
+      foreach {-> section pin} [regexp -all -line -inline {^\[near\] (\S+) (\S+) \S+ \S+$} $text] {
+        if {[lsearch -exact [dict get $result electrical_pins] $pin] < 0} {
           dict lappend result electrical_pins $pin
         }
       }
@@ -93,10 +95,13 @@ proc report_session {label} {
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
       [sta::time_sta_ui [expr {min(0.0, [sta::worst_slack_scene $scene min])}]]]
   }
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set violators [sta::redirect_string_end]
-  append out " [regexp -all -line {\(VIOLATED\)$} $violators] slew, capacitance and fanout violations"
+  set violations 0
+  foreach row [limit_rows] {
+    if {[lindex $row 4] < 0.0} {
+      incr violations
+    }
+  }
+  append out " $violations slew, capacitance and fanout violations"
   puts $out
 }
 
@@ -308,7 +313,7 @@ proc read_wires {} {
   }
 }
 
-# Size up the drivers that break a limit
+# Size up the drivers that break a limit or come within the margin of it
 # A stronger cell of the same function meets the limit without a new net,
 # and only the driver's own nets are routed again. repair_design with
 # margins buffers hundreds of nets for a few pins, and its new nets can come
@@ -317,7 +322,8 @@ proc read_wires {} {
 # no stronger cell is reported and left. The pins are those that a mode and
 # corner timed alone finds, as sign-off times them, and those that this
 # session finds, because with both corners loaded a pin just over a limit
-# at sign-off can read at the limit here.
+# at sign-off can read at the limit here. Pins within the margin
+# (limits.tcl) are taken too, since the ECO's own routing moves their load.
 proc stronger_cell {master} {
   if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> family drive]} {
     return ""
@@ -349,22 +355,22 @@ proc stronger_cell {master} {
 }
 
 unset_case_analysis [get_ports test_mode]
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set violators [sta::redirect_string_end]
+set session_rows [limit_rows]
 set_case_analysis 0 [get_ports test_mode]
 set limit_pins [dict get $before electrical_pins]
-foreach {-> name} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $violators] {
-  if {[lsearch -exact $limit_pins $name] < 0} {
+foreach row $session_rows {
+  lassign $row section name
+  if {$section ne "fanout" && [lsearch -exact $limit_pins $name] < 0} {
     lappend limit_pins $name
   }
 }
+puts "\[stage\] [llength $limit_pins] pins at or within [expr {round($::limit_margin * 100)}]% of a slew or capacitance limit"
 set sized {}
 set block_outputs {}
 foreach name $limit_pins {
   set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
   if {[llength $net] != 1} {
-    puts "\[stage\] $name breaks a limit on no single net, left"
+    puts "\[stage\] $name is at or near a limit on no single net, left"
     continue
   }
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -384,11 +390,11 @@ foreach name $limit_pins {
       continue
     }
     if {$stronger eq ""} {
-      puts "\[stage\] $name breaks a limit, and its driver [$inst getName] ($master) has no stronger cell, left"
+      puts "\[stage\] $name is at or near a limit, and its driver [$inst getName] ($master) has no stronger cell, left"
       continue
     }
     if {[catch {replace_cell $cell $stronger} message]} {
-      puts "\[stage\] $name breaks a limit, and its driver [$inst getName] ($master) was kept ($message)"
+      puts "\[stage\] $name is at or near a limit, and its driver [$inst getName] ($master) was kept ($message)"
       continue
     }
     dict set sized [$inst getName] "$master to $stronger"
@@ -398,7 +404,7 @@ dict for {name change} $sized {
   puts "\[stage\] $name sized up, $change"
 }
 
-# Buffer the memory outputs that break a limit
+# Buffer the memory outputs that break a limit or come within the margin
 # An SRAM's output has no stronger cell, so a buffer at the pin takes the
 # net's loads and the SRAM drives only the short wire to it. Legalization
 # puts the buffer on the nearest free site below the macro, whose pins lie
@@ -419,7 +425,7 @@ foreach {driver inst} $block_outputs {
   incr buffered
   set buffer [insert_buffer -net [get_nets -of_objects $driver] -buffer_cell sg13g2_buf_8 -location $location \
     -buffer_name eco_macro_out_$buffered -net_name eco_macro_out_net_$buffered]
-  puts "\[stage\] $pin_name breaks a limit: buffered by [get_full_name $buffer] (sg13g2_buf_8) at $location um"
+  puts "\[stage\] $pin_name is at or near a limit: buffered by [get_full_name $buffer] (sg13g2_buf_8) at $location um"
 }
 if {$buffered > 0} {
   read_wires

@@ -37,29 +37,21 @@ puts [format "\[stage\] %s, %s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f
 # Count slew, capacitance and fanout violations
 # Sign-off reads the netlist without the antenna diodes, so a diode's own
 # pin and a diode as a load are not counted. The count with them is
-# reported too.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set text [sta::redirect_string_end]
+# reported too. Each pin near its limit is listed for the ECO's repair.
+source [file join $::env(PROJECT_ROOT) flow scripts limits.tcl]
 set counts [dict create slew 0 capacitance 0 fanout 0]
 set with_diodes 0
-set section ""
-foreach line [split $text \n] {
-  if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
-    continue
-  }
-  if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S*\s*\(VIOLATED\)$} $line -> pin limit value]} {
-    continue
-  }
-  if {$section eq ""} {
-    error "violation outside a section: $line"
-  }
-  incr with_diodes
+foreach row [limit_rows] {
+  lassign $row section pin limit value slack
   set iterm [find_iterm $pin]
   if {[[$iterm getInst] getMaster] eq $diode} {
+    if {$slack < 0.0} {
+      incr with_diodes
+    }
     continue
   }
   if {$section eq "fanout"} {
+    incr with_diodes
     set net [$iterm getNet]
     set loads [llength [$net getBTerms]]
     foreach other [$net getITerms] {
@@ -70,12 +62,16 @@ foreach line [split $text \n] {
     if {$loads <= $limit} {
       continue
     }
+    dict incr counts $section
+    puts "\[electrical\] $section $pin"
+    continue
   }
-  dict incr counts $section
-  puts "\[electrical\] $section $pin"
-}
-if {$with_diodes != [regexp -all -line {\(VIOLATED\)$} $text]} {
-  error "unparsed lines in the slew, capacitance and fanout report"
+  puts [format "\[near\] %s %s %.6f %.6f" $section $pin $value $limit]
+  if {$slack < 0.0} {
+    incr with_diodes
+    dict incr counts $section
+    puts "\[electrical\] $section $pin"
+  }
 }
 
 # Count open nets
