@@ -206,11 +206,17 @@ $(BUILD_DIR)/fireworm_core_views.sdc: $(BUILD_DIR)/6_final_func.sdc
 
 # Abstract views, each corner's Liberty written in a session of its own
 CORE_VIEWS = $(foreach corner,slow typ fast,$(BUILD_DIR)/fireworm_core_$(corner).lib)
-# The forwarded clock's arcs are then rewritten as one from link_clk.
+# The inputs' setup and hold arcs are then timed again with the derates, in
+# a session of the same corner, and the view takes the derated values. The
+# forwarded clock's arcs are rewritten as one from link_clk.
 $(BUILD_DIR)/fireworm_core_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/fireworm_core_views.sdc \
-  flow/scripts/abstract.tcl flow/scripts/forwarded_clock_arc.py
+  flow/scripts/abstract.tcl flow/scripts/view_checks.tcl flow/scripts/view_derates.py flow/scripts/forwarded_clock_arc.py
+	rm -f $@ $(BUILD_DIR)/fireworm_core_$*_checks.txt
 	CORNERS=$* $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(LOGS)/abstract_$*.log | awk '/^(\[stage\]|\[ERROR|Error)/ { print; fflush() }'
 	@test -f $@
+	CORNERS=$* $(OPENROAD) flow/scripts/view_checks.tcl 2>&1 | tee $(LOGS)/view_checks_$*.log | awk '/^(\[stage\]|\[ERROR|Error)/ { print; fflush() }'
+	@test -f $(BUILD_DIR)/fireworm_core_$*_checks.txt
+	python3 flow/scripts/view_derates.py $@ $(BUILD_DIR)/fireworm_core_$*_checks.txt || { rm -f $@; exit 1; }
 	python3 flow/scripts/forwarded_clock_arc.py $@
 
 $(BUILD_DIR)/fireworm_core.lef: $(BUILD_DIR)/fireworm_core_slow.lib
@@ -231,6 +237,31 @@ limits-check:
 	  echo "the limits check passed with no margin"; exit 1; fi
 	@grep -q '^FAIL  u_near/X' $(BUILD_DIR)/limits_check_bad.log || { echo "the limits check failed, but not on u_near"; exit 1; }
 	@echo "the limits check failed with no margin, as it must"
+
+# The view's derate rewrite must stop, leaving the view as it was, on a
+# table whose value without derates differs from the view's, on an arc
+# with no row, on a row with no arc and on a row cut short, and must write
+# the derated values of a table that matches
+VIEW_DERATE_CASES = tests/cases/view_derates
+VIEW_DERATE_BAD = $(BUILD_DIR)/view_derates_bad
+.PHONY: view-derates-bad
+view-derates-bad:
+	@rm -rf $(VIEW_DERATE_BAD) && mkdir -p $(VIEW_DERATE_BAD)
+	@for case in mismatch missing extra short_row; do \
+	  cp $(VIEW_DERATE_CASES)/view.lib $(VIEW_DERATE_BAD)/$$case.lib; \
+	  if python3 flow/scripts/view_derates.py $(VIEW_DERATE_BAD)/$$case.lib $(VIEW_DERATE_CASES)/table_$$case.txt \
+	      > $(VIEW_DERATE_BAD)/$$case.log 2>&1; then \
+	    echo "the view derates passed the faulty table $$case"; exit 1; fi; \
+	  cmp -s $(VIEW_DERATE_CASES)/view.lib $(VIEW_DERATE_BAD)/$$case.lib || \
+	    { echo "the view derates changed the view on the faulty table $$case"; exit 1; }; \
+	  echo "table $$case: $$(tail -1 $(VIEW_DERATE_BAD)/$$case.log)"; \
+	done
+	@cp $(VIEW_DERATE_CASES)/view.lib $(VIEW_DERATE_BAD)/good.lib
+	python3 flow/scripts/view_derates.py $(VIEW_DERATE_BAD)/good.lib $(VIEW_DERATE_CASES)/table.txt
+	@for value in -0.08416 -0.05923 0.42988 0.39811 0.07041; do \
+	  grep -q "values(\"$$value\")" $(VIEW_DERATE_BAD)/good.lib || { echo "the good table's $$value is not in the view"; exit 1; }; \
+	done
+	@echo "the view derates failed on every faulty table, as they must, and wrote every value of the good one"
 
 .PHONY: global_route detail_route eco final final_timing gds abstract core
 global_route: $(BUILD_DIR)/5_1_global_route.odb

@@ -66,6 +66,11 @@ step "limit listing check"
 make limits-check
 done_step
 
+# Fail the timing view's derate rewrite on tables that do not match the view
+step "view derate check"
+make view-derates-bad
+done_step
+
 # Build the core through placement
 # Each stage stops on an SDC name that matches nothing, an untimed endpoint,
 # a grid in pieces or a supply pin left off it.

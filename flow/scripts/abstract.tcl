@@ -27,7 +27,9 @@ set_propagated_clock [all_clocks]
 
 # Write the timing model from the routed parasitics
 # With several corners loaded the fast view takes the slow clock-to-output,
-# so each corner has its session.
+# so each corner has its session. The model's setup and hold arcs leave out
+# the derates; view_checks.tcl and view_derates.py put them in after this
+# session.
 read_spef [file join $::env(BUILD_DIR) 6_final_$corner.spef]
 write_timing_model -library_name fireworm_core_$corner [file join $::env(BUILD_DIR) fireworm_core_$corner.lib]
 puts "\[stage\] wrote fireworm_core_$corner.lib"
