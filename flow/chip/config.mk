@@ -99,7 +99,7 @@ export CHIP_MAX_ROUTING_LAYER = Metal5
 export CHIP_DIODE_CELL = sg13g2_antennanp
 
 # Hold delays at the core's inputs
-export CHIP_HOLD_DELAY_PINS = ring_cs_n ring_cs_n
+export CHIP_HOLD_DELAY_PINS = ring_cs_n ring_cs_n ring_din
 export CHIP_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
 
 # Buffers at the core's output bus pins, toward the pads

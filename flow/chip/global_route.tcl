@@ -111,6 +111,22 @@ foreach iterm [$core getITerms] {
   $diode setLocation {*}[diode_spot $pin]
   $diode setPlacementStatus PLACED
 }
+# A delay cell's input gets a diode too: the wire from the pad to the cell
+# beside the core's pin is as long as the one it replaced, and it ends on
+# the delay cell's small gate (ring_din's read 220 against 200 on Metal3).
+foreach net $delayed_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne $::env(CHIP_HOLD_DELAY_CELL)} {
+      continue
+    }
+    lappend pad_nets $net
+    set diode [odb::dbInst_create $block $diode_master "antenna_[$inst getName]"]
+    [$diode findITerm A] connect $net
+    $diode setLocation {*}[diode_spot $iterm]
+    $diode setPlacementStatus PLACED
+  }
+}
 global_connect
 detailed_placement
 check_placement -verbose
@@ -125,7 +141,8 @@ foreach net $pad_nets {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $::env(CHIP_DIODE_CELL)} {
       set diode $iterm
-    } elseif {($inst eq $core && [$iterm isInputSignal]) || ([[$inst getMaster] isPad] && [$iterm isInputSignal])} {
+    } elseif {[$iterm isInputSignal] && ($inst eq $core || [[$inst getMaster] isPad]
+        || [[$inst getMaster] getName] eq $::env(CHIP_HOLD_DELAY_CELL))} {
       set target $iterm
     }
   }
