@@ -5,7 +5,7 @@ Fireworm-DPP integration notes
 all of the logic and the twelve SRAMs. ``fireworm_chip`` places it in R0 at
 (619.20, 445.62) um inside a ring of 67 pads on a die of 2,310 x 3,465 um,
 and adds only the pad ring, antenna diodes on the pad-to-core nets, two
-delay cells on ``ring_cs_n`` and a buffer at each of the 22 output bus pins
+delay cells on ``ring_cs_n`` and one on ``ring_din`` at the core's pins, a buffer at each of the 22 output bus pins
 of the core, the power grid, the bond pads, the seal ring and fill. You can take either
 level into a design of your own. The ports and their function are given in
 the interface description, and the clocking and floorplan in the
@@ -130,7 +130,18 @@ on the three clock pins, setup and hold arcs of each input to its clock,
 and clock-to-output arcs. ``out_clk`` follows ``link_clk`` by one
 combinational arc, rewritten by ``flow/scripts/forwarded_clock_arc.py``
 from the two edge arcs that ``write_timing_model`` gives a generated clock
-at a port. The model leaves out:
+at a port. ``write_timing_model`` writes the setup and hold arcs without
+the constraints' 5% derates. A level above does not derate a check arc, so
+each arc is timed again in a session of its corner
+(``flow/scripts/view_checks.tcl``), each input launched at 0 ns from its
+clock's port. ``flow/scripts/view_derates.py`` then writes the derated
+values into the view, once the values without derates match the model's.
+The clock-to-output arcs are left as written, since the level above
+derates them as cell delays. The arcs are scalars, timed with no slew at
+the input and clock pins. Pass F16's pads give 0.03 to 0.05 ns of slew at
+the fast corner, which the arcs leave out. By an estimate from that layout,
+this makes the view's hold at ``ring_din`` about 13 ps better than flat
+timing. The model leaves out:
 
 - every path from register to register inside the core, with its own slack,
   so a passing chip says nothing about the core's own timing;
@@ -494,12 +505,12 @@ directly (about 170 fF) slows the pad by 0.8 ns at the slow corner.
      - ``core_clk``
      - 1.0, 10.0
      - 1.0, 10.0
-     - mean ``core_clk`` arrival
+     - the edge at the ``core_clk`` pin
    * - every output but ``out_clk``, ``shift``
      - ``core_clk``
      - 0.0, 10.0
      - 0.0, 10.0
-     - mean ``core_clk`` arrival
+     - the edge at the ``core_clk`` pin
    * - ``out_clk``, ``shift``
      - ``core_clk``
      - 0.0, 41.0
@@ -512,6 +523,19 @@ at the next edge. Where the core's reference is a mean arrival, the budget
 counts from the mean clock arrival at the core's registers of that clock,
 so the core's own tree is left to the level above. In the hand-off SDC that
 mean is named as the clock pin of the register nearest it.
+
+For ``ring_din`` and ``ring_cs_n`` this asks the level above to deliver
+the data no earlier than 0.11 ns before ``ring_clk`` reaches the core's
+registers. ``fireworm_chip`` does not keep that budget. In pass F16's
+flat timing at the fast corner, ``ring_din`` reaches the core's pin at
+0.092 ns, and ``ring_clk`` reaches the reference register
+``u_cfg_ring.held[87]`` at 1.370 ns. Hold on these inputs rests instead on
+delay cells inside the core, which its repair in ``shift`` placed, and on
+the chip's delay cells. The chip's timing of the core's view and
+``make flat-timing`` judge it, and the core's own ``func`` timing does
+not. The budgets' pad delays are also the slow corner's. At the fast
+corner the ``ring_clk`` pad, which drives the larger load, is 0.034 ns
+slower than the data pads. Both are open items.
 
 Time the output bus one corner at a time. With several corners loaded in
 one OpenSTA session the generated clock ``out_clk`` takes one latency for

@@ -799,3 +799,13 @@ means the stage does not give the figure yet.
      - 0 (core sign-off)
      - 674,080
      - ``core_sixteenth_pass.rst``
+   * - pass F17 (trial, not recorded): pass F16's detailed route through the ECO that lists pins near a limit without OpenSTA's violator filter, the derated timing views and the chip's delay cell on ring_din
+     - 6766b16
+     - core sign-off, chip, own checks
+     - -0.761 (sign-off), -1.121 (flow)
+     - -12.29 (sign-off)
+     - +0.049
+     - 0 edges (pass F16's route)
+     - 0 (core sign-off)
+     - 674,150
+     - ``core_seventeenth_pass.rst``

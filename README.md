@@ -25,9 +25,26 @@ antenna and hold among them. `fireworm_chip` ends SIGNOFF OPEN with 26 checks pa
 `signoff/pending` with its figure, and the table below gives each target
 with its measured result.
 
+The commits after 46c4f1e change the flow, and their layout, pass F17
+(`runs/core_seventeenth_pass.rst`), is a trial, not a record. It runs
+pass F16's detailed route through the new ECO, views and chip. The figures
+below therefore stay pass F16's. In that trial:
+
+- the core's capacitance pins all pass;
+- the setup figure is unchanged (-0.761 ns at sign-off);
+- the flat timing meets hold in every mode and corner (worst +0.220 ns,
+  through `ring_din`);
+- one clock pin, of a register that the ECO clocks late, reads 159.43 ps
+  of slew at the typical corner, against 150 ps, which fails the core's
+  clocks check.
+
 The ECO stage works on sign-off's own parasitics of the detailed route. It
-sizes up the drivers of pins over a limit and the weak gates on failing
-setup paths, buffers an SRAM output over its limit at the pin, clocks the
+sizes up the drivers of pins over a slew or capacitance limit or within 2%
+of it, and the weak gates on failing setup paths. It buffers an SRAM output
+over or near its limit at the pin. Its listing of those pins reads
+OpenSTA's report without the violator filter, which leaves out a pin less
+than about 1 fF over (`flow/scripts/limits.tcl`, `make limits-check`).
+It clocks the
 registers that still miss setup later where their own outgoing paths have
 time to spare (a delay cell between the leaf net and the clock pin, and
 the same cell on the scan input), repairs hold, routes the touched nets
@@ -88,7 +105,7 @@ global route's estimate, as each row says.
 | sign-off of `fireworm_core` | SIGNOFF PASS | SIGNOFF FAIL as recorded, 26 checks pass (every function, logic and crossing check, routing, DRC, LVS, antenna, hold, clocks, power, IR drop among them); failed: electrical (one SRAM output pin); open: slack. With the pin's row now in `signoff/pending`, the same layout ends SIGNOFF OPEN (27 passed; open: slack, electrical) | pass F16 (`signoff run --record`, then a run into a folder of its own) | 63e859d |
 | sign-off of `fireworm_chip` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass (setup +0.675 ns and hold +0.120 ns, electrical, routing, antenna, grid, DRC and LVS with the core black-boxed on its run, power 89.32 mW, IR drop, equivalence, crossings, bench, gatesim, coverage, mutants among them); open: levels on the core, and the two 'tool:' rows (clocks, constrained) | pass F16 (`signoff run --record`, after the core's run) | 63e859d |
 
-The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2, at 3d99e0e (pass F12's commit), at 9f71010, at 3911242 (the mended RTL with its tests and the testbench's dropped-frame rule), at 4752dee (the last change to the RTL) at 3a0643a (the seeded placement of pass F14) at dd4a155 (in 20.5 minutes) and at 9f25709 (in 21 minutes), on this machine; the commits after 9f25709 change the ECO stage, which CI does not run, and the documents. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
+The CI script (`.ci/run` on a clean clone with an empty HOME) passed, 15 checks of 15, at b890f72 (the release commit), at e6d43f2, at 3d99e0e (pass F12's commit), at 9f71010, at 3911242 (the mended RTL with its tests and the testbench's dropped-frame rule), at 4752dee (the last change to the RTL) at 3a0643a (the seeded placement of pass F14) at dd4a155 (in 20.5 minutes) and at 9f25709 (in 21 minutes), on this machine. CI now holds 17 checks: the limit listing (`make limits-check`) and the timing view's derate rewrite (`make view-derates-bad`) were added at e38d960 and 754c00a; on a clean clone of 6766b16 all 17 passed, in about 14 minutes. The commits after it change only the documents. `make handoff` wrote all 19 views of both levels and their manifest from the release run's databases (8949a61; the manifest is copied to `runs/release_manifest.txt`). `signoff run --release` at each level, on the same layouts, ends as `doc/release.rst` quotes.
 
 ## What is closed and what is open
 
@@ -113,10 +130,30 @@ Open, each with its row in `signoff/pending` (figures from pass F16):
   drive strength only, and their registers' hold limits how much later
   they can be clocked.
 - One SRAM output of the core, `u_cm_mem` `A_DOUT[17]`, at 64.55 fF
-  against 64 fF at the slow corner. The ECO's own timing of the layout
-  reads it under the limit, so it buffers only `A_DOUT[16]`; a margin at
-  SRAM outputs was not run.
-- Flat timing (own check): the core's setup, and a hold miss of 18 ps at the fast corner from the chip's `ring_din` pad into the core's configuration ring, which the chip's sign-off does not see since it times the core by its Liberty view.
+  against 64 fF at the slow corner. The ECO missed it because OpenSTA's
+  violator filter left it out. The ECO of e38d960 buffers it (pass F17),
+  but that layout is not recorded: it fails the clocks check at one late
+  clocked register (159.43 ps of clock pin slew at the typical corner).
+- Flat timing (own check): the core's setup, and a hold miss of 18 ps at
+  the fast corner from the chip's `ring_din` pad into the core's
+  configuration ring. The chip's sign-off did not see that miss, because
+  the core's timing views carried no derates in their check arcs (mended
+  at 754c00a). With the chip's delay cell on `ring_din` (6766b16), the
+  flat timing of pass F17 meets hold in every mode and corner, worst
+  +0.220 ns through `ring_din`. Pass F17 is not recorded.
+- The budgets of `ring_din` and `ring_cs_n` count from the mean `ring_clk`
+  arrival at the core's registers, and this chip does not keep them. At
+  the fast corner the data reaches the core's pin 1.28 ns before
+  `ring_clk` reaches the reference register, where 0.11 ns is allowed.
+  Hold rests on delay cells inside the core and the chip. The budgets'
+  pad delays are the slow corner's, and at the fast corner the more heavily
+  loaded `ring_clk` pad is 0.034 ns slower than the data pads. Counting
+  these inputs from the core's pin, as `rst_n` and the link bus are,
+  changes every stage from synthesis on and waits for a full build
+  (`runs/core_seventeenth_pass.rst`).
+- The scan stage gave three different databases from one floorplan
+  database in six runs, so a clean build can give a layout other than the
+  recorded one. The cause is not found (`runs/core_seventeenth_pass.rst`).
 - At the chip level: the levels row, since the core is not signed off, and
   the two tool rows (clocks, constrained), retried in each run.
 
@@ -133,8 +170,8 @@ and is not part of this repository.
 | `make signoff` | rebuilds both levels from the RTL to GDS, runs `signoff` on the core and then the chip, and runs the project's own checks; it takes hours and runs outside CI |
 | `make place` | synthesis, floorplan, scan flops, power grid and placement of `fireworm_core` into `build/fireworm_core/` |
 | `make cts_repair` | scan chains, clock trees and post-tree repair of the core |
-| `make core` | global and detailed routing, the final database, netlist and parasitics, GDS, abstract views (LEF and a Liberty file for each corner) and timing of every mode and corner |
-| `make eco` | the ECO stage on the routed core, on sign-off's own parasitics: drivers of pins over a limit and weak gates on failing setup paths sized up, an SRAM output over its limit buffered at the pin, registers that still miss setup clocked later where their outgoing paths have room, hold repair, legalization among the routed cells, a route of the touched nets and of the nets on the detailed route's markers (those on markers it leaves are routed anew, up to two times), diode rounds and then larger gates for antennas. It keeps its layout where no figure is worse than the detailed route's, allowing setup up to 10 ps worse where another figure is mended, and where its layout alone has no open net, marker, antenna, limit pin or hold miss; the final views are built from its result |
+| `make core` | global and detailed routing, the final database, netlist and parasitics, GDS, abstract views (LEF and a Liberty file for each corner, its inputs' setup and hold arcs derated) and timing of every mode and corner |
+| `make eco` | the ECO stage on the routed core, on sign-off's own parasitics: drivers of pins over a limit or within 2% of it and weak gates on failing setup paths sized up, an SRAM output over or near its limit buffered at the pin, registers that still miss setup clocked later where their outgoing paths have room, hold repair, legalization among the routed cells, a route of the touched nets and of the nets on the detailed route's markers (those on markers it leaves are routed anew, up to two times), diode rounds and then larger gates for antennas. It keeps its layout where no figure is worse than the detailed route's, allowing setup up to 10 ps worse where another figure is mended, and where its layout alone has no open net, marker, antenna, limit pin or hold miss; the final views are built from its result |
 | `make chip-gds` | the chip from its pad ring to a sealed, filled GDS around the core's views |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty and SPEF at each corner, netlists, SDC of each mode) and their manifest, from each level's routed database; it fails by name where the chip's database is missing or older than the core's |
 | `make handoff-core` | the core's views and their manifest alone |
@@ -148,6 +185,7 @@ and is not part of this repository.
 | `make verif-checks` | the four-state reset check and the latency check from a trace of the pins, each with its faulty input |
 | `make reset-x-netlist` | the four-state reset check on the chip's netlist around the core's final netlist, with the kit's cell, pad and SRAM models |
 | `make check-decap-spares`, `check-utilization`, `check-clock-tree`, `flat-timing` | decap and spare coverage, the 52% rule, SRAM clock lead and skew, and flat timing across the hierarchy |
+| `make limits-check`, `view-derates-bad` | the ECO's listing of pins over or near a slew or capacitance limit on a small case, and the timing views' derate rewrite on faulty tables; both in CI |
 | `make bench-long` | the full 4,095-subframe frame, outside the sign-off bench |
 | `python3 model/check_model.py` | the reference model's checks |
 
